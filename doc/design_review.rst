@@ -1,0 +1,148 @@
+Regnitz-RRG design review
+=========================
+
+Before design work started, the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through the plan,
+recomputed its budgets, and reported only faults that they could show with a
+failing case. The plan was corrected and then fixed, and no requirement was
+eased. A second review of the detailed scheduling and reset rules found three
+more cases. The fixes below are part of the specification, and each case has a
+testbench run or flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A firmware read-and-clear slips into the free cycle between the read and
+       the write of a datapath read-modify-write on the same word. A term is
+       lost or counted twice, and a clear of the whole word also wipes the
+       other accumulator in it.
+     - high
+     - The read waits for a cycle with no read-modify-write of its word in
+       flight and clears only the accumulator it names, through the write
+       mask.
+     - ``accumulator_races``
+   * - R2
+     - At 600 Msps every accumulator port is busy in every cycle. With 8 links
+       at twice their rate, a read of a disabled link never finds a free
+       cycle and always ends in ``pslverr``.
+     - high
+     - The terms of samples n and n + 2 share one read-modify-write, added in
+       order with saturation after each, so each SRAM is busy at most half the
+       time.
+     - ``accumulator_races``, ``workload``
+   * - R3
+     - The tap SRAM has one port. A burst that starts 81 to 111 cycles after
+       the previous one loads while the previous bank is written back, and
+       its FIR starts on a half-loaded bank.
+     - high
+     - Loads take priority and the write-back pauses. It still ends before
+       the next burst but one can start.
+     - ``errors``, ``back_to_back``
+   * - R4
+     - Link A has bursts at 0 and 64 in bank X. X is freed after the first
+       write-back, and a burst of link C at 128 loads over A's live taps.
+     - high
+     - A later burst of the same link claims its bank and cancels the free.
+     - ``errors``
+   * - R5
+     - An APB reset while the core serves an access, or a core reset of three
+       cycles that the bridge misses, pairs an old acknowledge with a new
+       access or leaves ``pready`` low for ever.
+     - high
+     - The core latches an access on request and drops one whose request
+       falls first. After its reset the bridge waits for the acknowledge to
+       be low, and it takes the core reset through a synchronizer that
+       asserts at once.
+     - ``apb_reset``, ``core_reset``, ``apb_races``
+   * - R6
+     - During a core reset the samples in flight either vanish against the
+       one-in-one-out rule or leave ``residual_*`` unknown, and
+       ``symbol_ready`` stays high for one edge, so a symbol is taken and lost.
+     - high
+     - Samples are discarded and ``residual_valid`` is low during the reset,
+       the delay line's valid bits are reset, and ``symbol_ready`` is gated by
+       the synchronized reset. The first accepting cycle of every port is
+       specified.
+     - ``core_reset``
+   * - R7
+     - A stalled symbol stream leaves 256-symbol-old entries in the ring. The
+       link is cancelled and adapted against them, and the damage is written
+       back. Throttling the shared port for one link would stall all links.
+     - medium
+     - Each window is checked against the link's symbol count, and an
+       underrun or overrun passes the sample through with a status bit. The
+       symbol port is never throttled for one link.
+     - ``ring_stall``
+   * - R8
+     - A link that is disabled and enabled again while a bank still holds its
+       old taps takes them up again instead of the centre-tap start.
+     - medium
+     - An enable change clears the link's bank tag, and a newly enabled link
+       always loads the start values.
+     - ``relink``
+   * - R9
+     - A step change applied at the input burst start reaches the last
+       samples of the link's previous burst, which are still in the pipeline.
+     - medium
+     - Enable, step and bank are latched per burst and travel with every
+       sample. A symbol is mapped with the constellation in force at its
+       acceptance.
+     - ``back_to_back``
+   * - R10
+     - Mapping accumulators by lane and beat overflows the 64 words at
+       ``LANES`` = 6 and needs five writes a cycle at ``LANES`` = 10.
+     - medium
+     - Accumulators are mapped by tap pair, independent of ``LANES``, and the
+       RTL is correct for every ``LANES`` from 6 to 10.
+     - Runs at ``LANES`` 6 and 10, including ``accumulator_races``
+   * - R11
+     - Macros turned so that their pin edge faces north put M4 pins, a
+       horizontal layer, on a horizontal edge, where they may be unreachable.
+       The turned south row left 8.7 um per gap, and the fallback north row
+       needed 196 um in a 177 um core.
+     - high
+     - Macros stand upright (R0 or MY) with the pin edge toward a channel of
+       logic. A routed trial confirms the orientation, and the arrangement is
+       checked at the smallest plausible cell area.
+     - Routed trial with one macro of each type, floorplan check in CI
+   * - S1
+     - Nothing brought a link's sample count back in line with its symbol
+       count after a pause. A link whose bursts stop while its symbols go on
+       fails every window from then on and is never cancelled again.
+     - high
+     - At a burst start the link realigns its base to the symbol count when
+       it is fresh or when the window of the burst's first sample is out of
+       range.
+     - ``ring_stall``
+   * - S2
+     - Disabling a link in mid-burst freed the bank that the burst was still
+       using, so a burst of another link could load over it.
+     - high
+     - An enable change clears only the bank's tag. The bank stays busy, and
+       only the burst that owns it frees it after the write-back.
+     - ``errors``, ``relink``
+   * - S3
+     - The core reset reached running bridge logic asynchronously through the
+       bridge's reset synchronizer, so ``pready`` and ``pslverr`` could see
+       different values of it in one cycle.
+     - high
+     - The ``pclk`` copy of the core reset passes a two-flop synchronizer
+       before any bridge logic uses it.
+     - ``core_reset``
+
+The budget review found the timing budgets to close: about 630 ps of logic per
+update-loop stage, 580 ps for the accumulator read after the SRAM's derated
+240 ps, 390 ps for the root clock-gate enables and 300 ps or more at the ports.
+Recomputed in the specification with the setup uncertainty and a skew reserve,
+the accumulator read leaves 509 ps, too little for an adder behind the SRAM.
+The design registers all SRAM read data before any adder, so no path behind an
+SRAM needs more. Leakage at TT was found to be under 1% of full-load power even
+at 32% SLVT. The idle, partial-load and IR-drop budgets could not be shown to
+pass or fail without activity data and are measured from the first full run.

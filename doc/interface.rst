@@ -1,0 +1,412 @@
+Regnitz-RRG interface
+=====================
+
+Regnitz-RRG is one hard macro with two clock domains. The core clock ``clk``
+runs the datapath, the symbol intake and the register file at 1.2 GHz. The APB
+clock ``pclk`` runs the APB3 slave at 100 MHz and is asynchronous to ``clk``.
+Composite samples enter on the west edge and leave as residuals on the east
+edge. The transmitted symbols enter beside them on the west edge. Firmware sets
+up links and constellations and reads the correlation accumulators through APB.
+
+This document gives what you can see at the ports and registers. How the
+samples are computed is in the specification (``doc/specification.rst``),
+which also defines ``LANES``, ``BEATS``, ``LATENCY`` and ``VISIBLE``.
+
+In this document an *edge* is a rising edge of ``clk`` unless a ``pclk`` edge is
+named. An input is accepted at the edge that samples it, and a sample accepted
+at edge ``a`` is called the sample at ``a``.
+
+
+Ports
+-----
+
+Every output except ``symbol_ready`` and ``scan_out`` is driven straight by a
+register. ``symbol_ready`` is a register ANDed with the synchronized core reset.
+
+====================  ===  =====  ======  =====================================
+Port                  Dir  Width  Clock   Description
+====================  ===  =====  ======  =====================================
+``clk``               in   1              Core clock, 833.3 ps in function mode
+``rst_n``             in   1      async   Core reset, active low
+``pclk``              in   1              APB clock, 10 ns, asynchronous to
+                                          ``clk``
+``presetn``           in   1      async   APB reset, active low
+``composite_valid``   in   1      clk     A sample is present
+``composite_start``   in   1      clk     First sample of a burst of 32
+``composite_link``    in   4      clk     Link number, 0 to 15
+``composite_sample``  in   24     clk     Q in [23:12], I in [11:0], two's
+                                          complement
+``symbol_valid``      in   1      clk     A symbol is present
+``symbol_ready``      out  1      clk     The block takes a symbol at the next
+                                          edge
+``symbol_index``      in   5      clk     Point of the link's constellation, 0
+                                          to 31
+``symbol_link``       in   4      clk     Link number, 0 to 15
+``residual_valid``    out  1      clk     A residual is present
+``residual_start``    out  1      clk     Copy of ``composite_start`` of the
+                                          sample
+``residual_link``     out  4      clk     Copy of ``composite_link`` of the
+                                          sample
+``residual_sample``   out  24     clk     Residual, Q in [23:12], I in [11:0],
+                                          two's complement
+``paddr``             in   12     pclk    Byte address, bits [1:0] are ignored
+``psel``              in   1      pclk    APB3 select
+``penable``           in   1      pclk    APB3 enable
+``pwrite``            in   1      pclk    APB3 direction, 1 for a write
+``pwdata``            in   32     pclk    Write data
+``prdata``            out  32     pclk    Read data
+``pready``            out  1      pclk    Transfer completes in this cycle
+``pslverr``           out  1      pclk    Transfer fails, valid with ``pready``
+``irq``               out  1      pclk    Interrupt, level, active high
+``scan_mode``         in   1      static  Test mode, bypasses the reset
+                                          synchronizers. Held at 0 in function
+                                          mode
+``scan_enable``       in   1      static  Scan shift. Held at 0 in function
+                                          mode
+``scan_in``           in   16     shift   Chain inputs 0 to 15
+``scan_out``          out  16     shift   Chain outputs 0 to 15. Driven only in
+                                          the stitched layout, 0 in the RTL
+====================  ===  =====  ======  =====================================
+
+Pins are placed by edge. ``composite_*`` and ``symbol_*`` (41 pins) are on the
+west edge, ``residual_*`` (30 pins) on the east edge, and the APB port, ``irq``,
+the clocks, the resets and the scan ports (120 pins) on the north edge.
+
+
+Timing at the ports
+-------------------
+
+The budgets below hold in function mode at every corner. Each external delay is
+measured from the mean clock arrival at the port registers. Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+
+===============  =============  ======================  ======================
+Ports            Clock          Input delay (ns)        Output delay (ns)
+===============  =============  ======================  ======================
+``composite_*``  clk            0 to 0.330
+``symbol_*``     clk            0 to 0.375              0 to 0.375
+``residual_*``   clk                                    0 to 0.330
+APB and ``irq``  pclk           0 to 4.0                0 to 4.0
+===============  =============  ======================  ======================
+
+========  ===========  ===================  ==================================
+Clock     Mode         Period (ns)          Uncertainty, hold and setup (ns)
+========  ===========  ===================  ==================================
+``clk``   func         0.8333               0.008 and 0.025
+``clk``   shift        10.0                 0.008 and 0.025
+``pclk``  func, shift  10.0                 0.008 and 0.300
+========  ===========  ===================  ==================================
+
+In shift mode both clocks run at 10 ns and ``scan_enable`` is 1.
+
+
+Composite and residual ports
+----------------------------
+
+A sample is accepted at every edge at which ``composite_valid`` is 1 and the
+core is out of reset. There is no back-pressure. The port takes at most one
+sample every ``BEATS`` edges (every second edge at ``LANES`` = 8). A sample that
+comes sooner is still accepted, but it passes through uncancelled and sets
+``STATUS.rate``. ``composite_start``, ``composite_link`` and
+``composite_sample`` are only looked at when ``composite_valid`` is 1.
+
+Every accepted sample gives exactly one residual, in order of acceptance. The
+residual of the sample at ``a`` is on ``residual_*`` in the cycle after edge
+``a + LATENCY``, with ``residual_valid`` = 1, and with ``residual_start`` and
+``residual_link`` equal to the sample's own. In every other cycle
+``residual_valid`` is 0 and ``residual_start``, ``residual_link`` and
+``residual_sample`` hold their last value. After a core reset these three are
+not specified until the first residual.
+
+
+Symbol port
+-----------
+
+A symbol is accepted at an edge at which both ``symbol_valid`` and
+``symbol_ready`` are 1. The port is shared by all links and is never throttled
+for one link. ``symbol_ready`` can fall for all links for a few cycles while the
+constellation SRAM serves an APB access or while the ring drains its write
+buffer. Over any longer stretch the port takes at least one symbol every second
+cycle. The block looks at ``symbol_valid``, ``symbol_index`` and ``symbol_link``
+only at edges where ``symbol_ready`` is 1, so the source can change or withdraw
+them at any time.
+
+
+APB port
+--------
+
+The slave follows APB3 without ``pprot`` or ``pstrb``. Every access is carried
+to the core by a four-phase handshake. The bridge raises a request with the
+address, direction and data, which it holds until the request falls. The core
+synchronizes the request, latches the access, carries it out and raises the
+acknowledge with the read data and an error flag. The bridge synchronizes the
+acknowledge, completes the transfer and drops the request, and the core then
+drops the acknowledge. The bridge raises its next request only after it has
+seen the acknowledge low. One access is in flight at a time.
+
+The number of wait states is not fixed, and a testbench must not rely on it.
+``pready`` is 1 in exactly one cycle of every transfer, the cycle in which the
+transfer completes, and is 0 at all other times, including while ``psel`` is 0.
+``pslverr`` is 0 whenever ``pready`` is 0. ``prdata`` is defined only in the
+completing cycle of a read with ``pslverr`` = 0.
+
+An access acts on the core at one ``clk`` edge, its *service edge*. This edge
+lies after the ``pclk`` edge that samples the setup phase and before the
+``pclk`` edge at which the transfer completes. Where this document orders an
+access against an event in the core, "before" and "after" refer to this window,
+and an event inside the window can fall on either side.
+
+A transfer completes with ``pslverr`` = 1 and changes nothing in these cases:
+
+* The address is not in the register map.
+* It writes ``ID``, ``LANES`` or ``ACC``.
+* It reads ``ACC`` and is not served within 4,096 ``clk`` cycles of reaching
+  the core. This also sets ``STATUS.acc_timeout``.
+* The bridge sees the core reset asserted (see `Resets`_).
+
+Under any traffic that the composite and symbol ports allow, an accumulator read
+is served within a few cycles, so ``STATUS.acc_timeout`` is not expected in
+normal operation.
+
+
+Register map
+------------
+
+Addresses are byte addresses on ``paddr[11:0]``. Every register is 32 bits
+wide. Reserved bits read as 0 and ignore writes. All registers live in the
+``clk`` domain and take their reset values on core reset. The APB reset does
+not change them.
+
+==========  =============  =======  =============  ============================
+Address     Name           Access   Reset          Contents
+==========  =============  =======  =============  ============================
+0x000       ``ID``         RO       0x5252_4701    Block identifier
+0x004       ``STATUS``     W1C      0              Sticky event bits, below
+0x008       ``IRQ_MASK``   RW       0              [6:0] enable ``STATUS`` bit
+                                                   n onto ``irq``
+0x00C       ``LANES``      RO       ``LANES`` and  [3:0] ``LANES``, [7:4]
+                                    ``BEATS``      ``BEATS`` (0x28 at ``LANES``
+                                                   = 8)
+0x100 + 4L  ``LINK[L]``,   RW       0              Link table entry, below
+            L = 0 to 15
+0x400 + 4w  ``CONST[w]``,  RW       none           Two constellation points,
+            w = 0 to 63                            below
+0x800 + 4i  ``ACC[i]``, i  RC       0              Correlation accumulator,
+            = 0 to 511                             read clears, below
+==========  =============  =======  =============  ============================
+
+``STATUS`` bits are set by the events of the specification and cleared by
+writing 1. A bit that is set at the same edge as a write clears it stays set.
+
+===  ================  ========================================================
+Bit  Name              Set when
+===  ================  ========================================================
+0    ``disabled``      a sample of a burst of a disabled link passes through
+1    ``framing``       a sample arrives outside a burst or of another link than
+                       the open burst, or a start cuts an open burst short
+2    ``rate``          a sample comes fewer than ``BEATS`` edges after the
+                       previous one
+3    ``no_bank``       a sample of a burst that found no free tap bank passes
+                       through
+4    ``underrun``      a sample's window holds a symbol that has not arrived
+5    ``overrun``       a sample's window holds a symbol that the ring no longer
+                       keeps
+6    ``acc_timeout``   an accumulator read timed out
+===  ================  ========================================================
+
+``LINK[L]`` holds the settings of link L.
+
+=======  ============  =======================================================
+Bits     Field         Meaning
+=======  ============  =======================================================
+[0]      ``ENABLE``    The link is cancelled
+[6:4]    ``STEP``      The update term is shifted right by 8 + ``STEP`` (8 to
+                       15)
+[9:8]    ``SELECT``    Constellation used to map the link's symbols
+[23:16]  ``DELAY``     Ring delay in symbols, used when the link realigns
+=======  ============  =======================================================
+
+``CONST[w]`` holds points 2(w mod 16) and 2(w mod 16) + 1 of constellation
+w / 16 (integer division), so point p of constellation s is in
+``CONST[16s + p/2]``. Each coordinate is 6-bit two's complement. The
+constellation SRAM has no reset, so you must write every point that a link can
+use before you enable the link. Its contents survive a core reset.
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+[5:0]    I of the even point
+[11:6]   Q of the even point
+[21:16]  I of the odd point
+[27:22]  Q of the odd point
+=======  ======================================================================
+
+``ACC[i]`` with i = 32 x link + 16 x phase + tap returns the accumulator of that
+link, phase and tap, with I in [15:0] and Q in [31:16] as 16-bit two's
+complement, and clears that accumulator alone. All 512 accumulators are cleared
+in the 64 cycles after a core reset.
+
+
+Interrupt
+---------
+
+The core keeps a register ``irq_level`` = OR of (``STATUS`` AND ``IRQ_MASK``)
+on ``clk``. ``irq`` is a ``pclk`` register that follows ``irq_level`` through a
+two-flop synchronizer. ``irq`` therefore follows a change of ``STATUS`` or
+``IRQ_MASK`` within one ``clk`` cycle plus four ``pclk`` cycles. To clear the
+interrupt, write 1 to the ``STATUS`` bits that you have handled.
+
+
+Where requests meet
+-------------------
+
+Every case in which two requests can meet on one address or resource is listed
+here with its outcome, or with the note that the order is free. The rules that
+the outcomes rest on are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Accumulator read-and-clear and datapath updates of the same word
+     - The read is served at an edge with no read-modify-write of that word in
+       flight. It returns the accumulator it names and clears only that one
+       through the write mask, so the other accumulator of the word is kept.
+       Every update term is counted exactly once, either in the value of one
+       read or in the accumulator afterwards. Which read takes a term is free
+       within two bounds: a read whose setup phase comes at least 40 ``clk``
+       cycles after a burst's last residual includes every term of that burst
+       not read before, and no read includes a term of a sample accepted after
+       the read completes. Without saturation, the sum of all reads and the
+       final contents is therefore exact.
+   * - Accumulator read and the clear after core reset
+     - The read waits until the clear has ended and returns 0 for every
+       accumulator not updated since.
+   * - Constellation write and symbol mapping
+     - A symbol is mapped with the constellation as the SRAM holds it at the
+       symbol's acceptance edge. A write whose service edge comes before that
+       edge is used, one that comes after is not. The write has priority on the
+       SRAM, so ``symbol_ready`` can fall while it runs.
+   * - Constellation read and symbol mapping
+     - Order free. Neither changes the other's result, and ``symbol_ready``
+       can fall while the read runs.
+   * - ``LINK.SELECT`` write and symbol mapping
+     - A symbol uses the select in force at its acceptance edge. Symbols
+       already in the ring keep their points.
+   * - ``LINK.STEP`` write and bursts in flight
+     - Step is latched at a burst start and travels with every sample of the
+       burst. A burst that starts after the service edge uses the new step,
+       every earlier burst keeps its own to the end.
+   * - ``LINK.DELAY`` write
+     - Delay is used only when the link realigns at a burst start. The new
+       value acts at the first realignment after the service edge.
+   * - ``LINK.ENABLE`` change and bursts in flight
+     - Enable is latched at a burst start. A write that changes the enable bit
+       makes the link fresh and clears the tag of any tap bank that names it.
+       A burst already running keeps its enable, step and bank to its end, and
+       only that burst frees its bank after the write-back. The next enabled
+       burst of the link starts from the centre tap and realigns. A write that
+       leaves the enable bit as it is changes nothing here.
+   * - ``LINK`` write whose service edge is a burst start of that link
+     - Order free. The burst uses either the old or the new settings.
+   * - Tap SRAM load and write-back
+     - Not visible at the ports. A load has priority and a write-back pauses
+       for it, so every burst starts on a fully loaded bank. The spacing rule
+       of the specification decides when a burst gets a bank.
+   * - Ring write and window read
+     - Not visible at the ports. A symbol accepted at edge s can be read by
+       every sample whose window is read from edge s + 8 on, which every sample
+       accepted at or after s is.
+   * - ``STATUS`` write-one-to-clear and a new event on the same bit
+     - The bit stays set.
+   * - Several pass-through causes for one sample
+     - The sample sets the bit of its first cause in the order ``rate``,
+       ``framing``, ``disabled``, ``no_bank``, then ``underrun`` or
+       ``overrun``, and no other. A start that cuts a burst short sets
+       ``framing`` in addition to whatever its own sample sets.
+   * - APB access and core reset
+     - See `Resets`_. A transfer that is waiting when the core reset asserts
+       completes either normally or with ``pslverr``, and the order is free.
+       Its write may be lost, and a register that it wrote is cleared by the
+       reset anyway.
+   * - APB access and APB reset
+     - See `Resets`_. The transfer never completes. Its effect in the core is
+       either fully done or not done at all.
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own two-flop
+synchronizer in its own clock domain. Before the first reset every output is
+unknown, and a testbench must judge none.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Let E be the first ``clk`` edge at which the first flop of the core reset
+synchronizer samples ``rst_n`` high. The synchronized reset is released after
+edge E + 1, so registers leave reset at edge E + 2.
+
+While ``rst_n`` is low:
+
+* Composite samples are discarded and give no residual.
+* ``residual_valid`` is 0 from the first edge after ``rst_n`` falls.
+* ``symbol_ready`` is 0 from the moment ``rst_n`` falls.
+* A sample whose residual was due at an edge after ``rst_n`` fell is lost.
+
+The core reset clears the link table (so every link is disabled), ``STATUS``,
+``IRQ_MASK``, the scheduler with its burst, bank and symbol-count state, and the
+valid bits of the composite delay line. The correlator then clears all
+accumulators in the 64 cycles after release. The constellation SRAM keeps its
+contents. The tap SRAM and the ring keep theirs too, but they are never read
+before they are written again, because every link must be enabled afresh and
+every symbol count restarts from 0.
+
+The APB side takes the core reset through a reset synchronizer on ``pclk``
+that asserts at once, so a pulse of any length is caught, followed by a
+two-flop synchronizer. Let Q be the first ``pclk`` edge at which the first flop
+of that reset synchronizer samples ``rst_n`` high. While the bridge sees the
+core reset, every transfer completes with ``pslverr`` = 1 and no request
+reaches the core. ``irq`` falls as ``STATUS`` and ``IRQ_MASK`` clear. After the
+reset the core ignores a request until it has seen the request low once.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+Let P be the first ``pclk`` edge at which the first flop of the APB reset
+synchronizer samples ``presetn`` high. The bridge leaves reset at ``pclk``
+edge P + 2.
+
+While ``presetn`` is low, ``pready``, ``pslverr`` and ``irq`` are 0 and no
+transfer is accepted. A transfer in flight is abandoned. If the core has not yet
+carried it out, the core drops it when it sees the request fall. If the core
+has carried it out, the effect stays. A write is then done, and a read of
+``ACC`` has cleared its accumulator and its value is lost. After its reset the
+bridge raises no request until it has seen the acknowledge low, so the first
+transfer can wait longer than usual.
+
+The core domain runs on unchanged. Samples, symbols, registers, ``STATUS`` and
+the accumulators are not touched. From edge P + 2 ``irq`` follows
+``irq_level`` again.
+
+First accepting cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+=================  ==============  ===========================================
+Port               After           First accepting cycle
+=================  ==============  ===========================================
+composite          core reset      The sample at edge E + 2. Samples at E + 1
+                                   and before are discarded
+symbol             core reset      ``symbol_ready`` is set at edge E + 2, so
+                                   the first symbol is accepted at edge E + 3
+APB                core reset      A transfer whose setup phase is sampled at
+                                   ``pclk`` edge Q + 4 or later reaches the
+                                   core. An earlier one completes with
+                                   ``pslverr``
+APB                APB reset       A transfer whose setup phase is sampled at
+                                   ``pclk`` edge P + 2 or later
+composite, symbol  APB reset       Not affected
+=================  ==============  ===========================================

@@ -1,0 +1,611 @@
+Regnitz-RRG specification
+=========================
+
+Regnitz-RRG rebuilds a satellite hub's own outbound carrier, link by link, so
+that the modem can subtract it from the composite signal that the channelizer
+delivers. For every composite sample the block computes a reference from the
+link's transmitted symbols and its adaptive taps, puts out the residual
+(composite minus reference), and updates the taps from that residual. Up to 16
+links share the block. Each arrives as bursts of 32 complex samples at two
+samples per symbol, and the transmitted symbols of all links arrive on a port
+of their own, already delayed by the round trip.
+
+The block is one flat hard macro in ASAP7, closed at 1.2 GHz, with about 50,000
+placed cells and ten SRAMs. The top module and sign-off level is
+``regnitz_rrg``. Its ports, registers, handshakes and reset behaviour are in the
+interface description (``doc/interface.rst``). The adaptive rule follows two
+published equalizers, with the known transmitted symbols in place of blind
+decisions (see `References`_).
+
+
+Data flow
+---------
+
+A composite sample is captured at the west edge and enters a delay line of
+fixed length while the scheduler makes the link's taps ready. The symbol intake
+maps each incoming symbol index to a constellation point and writes it into the
+link's ring. When the sample leaves the delay line, the FIR multiplies the
+16-symbol window by the 16 taps of the sample's phase, and the residual unit
+subtracts the result from the delayed composite. The residual leaves at the east
+edge and is also fed back to the update lanes, which adjust the taps and feed
+the correlation accumulators.
+
+======================  =======================================================
+Unit                    Function
+======================  =======================================================
+``rrg_apb_bridge``      APB3 slave on ``pclk``. Carries one access at a time to
+                        the core by a request and acknowledge handshake.
+``rrg_registers``       Register file on ``clk``: status, interrupt mask, link
+                        table, and the core side of the handshake.
+``rrg_scheduler``       Frames bursts, counts each link's samples and symbols,
+                        checks windows, assigns tap banks, orders tap loads and
+                        write-backs, and drives the root clock-gate enables.
+``rrg_symbol_intake``   Maps each symbol through the link's constellation (one
+                        64x28 SRAM) and writes the point into the link's ring.
+``rrg_symbol_ring``     256 symbols per link in four 256x64 SRAMs, and the
+                        window registers.
+``rrg_tap_bank`` (two)  32 complex taps (two phases of 16) of the link that
+                        owns the bank, with load, write-back and update ports.
+``rrg_fir``             ``LANES`` complex MAC lanes, adder tree and beat
+                        accumulator.
+``rrg_residual``        Composite delay line, subtraction, rounding and
+                        saturation, output registers.
+``rrg_tap_update``      Residual fan-out registers, ``LANES`` update lanes and
+                        the saturating tap adders.
+``rrg_correlator``      Pairs update terms, read-modify-writes the accumulators
+                        in four 64x64 1R1W SRAMs, and serves firmware
+                        read-and-clear.
+wrappers                ``rrg_sram_*``, ``rrg_clock_gate``, ``rrg_sync`` and
+                        ``rrg_reset_sync`` hold every macro, clock gate and
+                        synchronizer.
+======================  =======================================================
+
+The idle tap sets of all links live in one 256x64 tap SRAM, 16 words per link
+with two complex taps a word. The ten SRAMs are therefore five
+``fakeram_256x64`` (ring and taps), one ``fakeram7_64x28`` (constellations) and
+four ``fakeregfile_64x64`` (accumulators).
+
+
+Parameters and constants
+------------------------
+
+``LANES`` is a parameter of ``regnitz_rrg`` from 6 to 10. Its default is the
+macro ``RRG_LANES``, which ``rrg_pkg.sv`` sets to 8 unless the build defines
+it, and the testbench reads the same macro. A change of ``LANES`` changes the
+beat count, the tap select and the number of lanes, and nothing else.
+
+==================  =====================  ====================================
+Name                Value                  Meaning
+==================  =====================  ====================================
+``BEATS``           ceil(16 / ``LANES``)   Cycles per sample: 3 at ``LANES`` 6
+                                           and 7, 2 at 8, 9 and 10
+``VISIBLE``         ``BEATS`` + 9          Tap visibility distance in cycles,
+                                           11 at ``LANES`` = 8
+``LATENCY``         ``rrg_pkg::LATENCY``,  Cycles from a composite sample to
+                    ``LATENCY_8`` at       its residual
+                    ``LANES`` = 8
+``WINDOW_LATENCY``  3                      Cycles from a window request to the
+                                           window (internal)
+==================  =====================  ====================================
+
+Tap j (0 to 15) is handled in beat j / ``LANES`` by lane j mod ``LANES``
+(integer division). At full load the composite port carries a sample every
+``BEATS`` cycles, so the aggregate rate is 1.2 GHz divided by ``BEATS``, which
+is 600 Msps at ``LANES`` = 8 and 400 Msps at 6 or 7.
+
+``LATENCY`` is the same for every sample, and ``rrg_pkg`` gives its value for
+each ``LANES``. Throughout this document an edge is a rising edge of ``clk``,
+and the sample at ``a`` is the sample accepted at edge ``a``. The residual of
+the sample at ``a`` is driven at edge ``a + LATENCY`` and is on the port in the
+following cycle.
+
+
+Arithmetic
+----------
+
+All values are two's complement. ``x >>> k`` is an arithmetic right shift, that
+is, the floor of x / 2^k, and ``sat_n`` clamps to the range of an n-bit signed
+number. Every quantity below is computed exactly before the stated shift or
+clamp.
+
+===============  ==============================================================
+Quantity         Format
+===============  ==============================================================
+Composite c      12-bit I and Q, ``composite_sample`` = {Q, I}
+Symbol point s   6-bit I and Q, from the constellation
+Tap w            16-bit I and Q with 14 fraction bits, so 16384 is one
+FIR tap ``w12``  ``w >>> 4``, the upper 12 bits of each of I and Q
+Residual e       12-bit I and Q, ``residual_sample`` = {Q, I}
+Update term u    I and Q, at most 11 bits after the shift
+Accumulator      16-bit I and Q
+===============  ==============================================================
+
+For a cancellable sample with window symbols s_0 to s_15 and taps w_0 to w_15 of
+its phase, the reference sum is
+
+.. code-block:: text
+
+   SI = sum over j of ( w12I_j * sI_j - w12Q_j * sQ_j )
+   SQ = sum over j of ( w12I_j * sQ_j + w12Q_j * sI_j )
+
+which needs at most 23 bits. The residual divides the sum by 32 and rounds half
+up before it saturates:
+
+.. code-block:: text
+
+   eI = sat12( (32 * cI - SI + 16) >>> 5 )
+   eQ = sat12( (32 * cQ - SQ + 16) >>> 5 )
+
+A pass-through sample has S = 0, so its residual equals its composite. A tap of
+one therefore maps a full-scale symbol to half of the composite's full scale.
+
+Each cancellable sample then updates the 16 taps of its phase with the residual
+times the conjugate of the tap's symbol, shifted right by the link's step:
+
+.. code-block:: text
+
+   shift = 8 + STEP                        (8 to 15)
+   uI_j  = (eI * sI_j + eQ * sQ_j) >>> shift
+   uQ_j  = (eQ * sI_j - eI * sQ_j) >>> shift
+   w_j   = sat16(w_j + u_j)                (I and Q apart)
+   acc_j = sat16(acc_j + u_j)              (I and Q apart)
+
+Here ``STEP`` is the value latched at the burst's start, and e is the saturated
+residual. The shift truncates toward minus infinity. The taps of one link and
+phase are updated in order of acceptance, and so is each accumulator.
+
+A fresh link starts with phase 0 tap 8 at one (I = 16384, Q = 0) and every
+other tap of both phases at zero. With these values a phase-0 sample gets the
+residual e = c - 32 s_8, where s_8 is symbol n - 8 of its window, and a phase-1
+sample gets e = c.
+
+The update is the stochastic-gradient (LMS) rule of both equalizers in the
+references (*Efficient FPGA implementation of MCMA blind equalization
+algorithm*, section 2.1.3, and *Multi-modulus blind equalization algorithm based
+on point decision and FPGA implement*, section 1). Because the transmitted
+symbols are known, the residual takes the place of the blind error. The step is
+a power of two applied as a shift, as in sections 2.1.4 and 2.2 of the first
+paper, and the products are truncated, as in section 2.2 of both. The two
+samples per symbol follow section 2.1.2 of the first paper, and the centre-tap
+start follows its section 1.3 and section 3 of the second.
+
+
+Bursts and framing
+------------------
+
+A burst is 32 samples of one link, and its first sample has
+``composite_start`` = 1. The samples take positions 0 to 31. Position i has
+phase i mod 2 and a window whose newest symbol is ``base + i / 2``, where
+``base`` is set at the burst's start (see `Window and realignment`_). Both
+phases of a symbol period therefore see the same window, each through its own
+16 taps, which makes the filter fractionally spaced at half a symbol.
+
+The scheduler runs on the free clock and handles every accepted sample in this
+order:
+
+#. If the previous accepted sample of any link came fewer than ``BEATS`` edges
+   before, the sample passes through and sets ``STATUS.rate``. It takes no
+   position, opens and closes no burst, and still counts as the previous
+   sample for the next one. The first sample after a core reset has no
+   previous sample.
+#. If ``composite_start`` = 1 and a burst is open (fewer than 32 positions),
+   that burst ends here and ``STATUS.framing`` is set. Its earlier samples were
+   handled normally. In either case the sample opens a new burst of its link
+   at position 0.
+#. If ``composite_start`` = 0 and a burst of the same link is open, the sample
+   takes the next position. The burst closes after position 31.
+#. Otherwise, with no open burst or an open burst of another link, the sample
+   passes through and sets ``STATUS.framing``. It takes no position, and the
+   open burst stays open.
+
+At the burst's start the link's ``ENABLE`` and ``STEP`` and the tap bank are
+latched, and they travel down the pipeline with every sample of the burst. A
+sample that holds a position is then cancelled unless one of these causes
+applies:
+
+==================================  ============  =============================
+Cause                               Status bit    Scope
+==================================  ============  =============================
+Link disabled at the burst's start  ``disabled``  Whole burst
+No tap bank at the burst's start    ``no_bank``   Whole burst
+Window not yet written              ``underrun``  One sample
+Window already overwritten          ``overrun``   One sample
+==================================  ============  =============================
+
+A sample that is not cancelled passes through with a reference of zero, makes
+no tap or accumulator update, and sets exactly one status bit, that of its first
+cause in the order ``rate``, ``framing``, ``disabled``, ``no_bank``,
+``underrun`` and ``overrun``. The ``framing`` bit that a start sets when it cuts
+a burst short is an extra event and does not make the start sample a
+pass-through.
+
+
+Symbols and the ring
+--------------------
+
+A symbol accepted for link L is mapped through constellation ``LINK[L].SELECT``
+as the constellation SRAM holds it at the acceptance edge. The symbol gets the
+number k = A_L, where A_L counts the link's accepted symbols since core reset
+and wraps at 16 bits, and is written to ring slot k mod 256. Symbols of a
+disabled link are mapped, counted and written like any other.
+
+Word w of a link's ring (slots 4w to 4w + 3) lies in ring SRAM w mod 4 at
+address 16L + w / 4, four 12-bit symbols ({Q, I}) a word. A 16-symbol window
+spans at most five consecutive words, which lie in four different SRAMs except
+for the first and last, so any window is read in at most two SRAM cycles. The
+ring SRAMs have no write mask, so the intake keeps the partly filled word of
+each link in registers and writes the whole word each time.
+
+The ring always takes a symbol, and the symbol port is never throttled for one
+link. A symbol accepted at edge s can be read from edge s + 8 on, and the ring
+reads for the sample at ``a`` happen after edge ``a + 8``. Every symbol accepted
+at or before the sample's own edge is therefore in the ring when its window is
+read.
+
+
+Window and realignment
+----------------------
+
+For the window check of the sample at ``a`` of link L, let A be A_L and F be the
+smaller of 224 and the link's total count of accepted symbols since reset, both
+taken after every symbol accepted at edges up to and including ``a``. With the
+window's newest symbol n, let d = A - 1 - n, taken as a signed 16-bit number.
+
+* If d < 0, the window is an underrun.
+* Else, if d + 16 > F, the window is an underrun when F < 224 and an overrun
+  when F = 224.
+* Else the window is held, and window symbol j (0 to 15) is symbol n - j.
+
+The ring has 256 slots per link, but the check keeps only 224. The other 32
+cover the symbols that can arrive, at most one per edge, between the check at
+``a`` and the end of the window read, which comes well before ``a + 32``. If you
+set ``DELAY`` above 208, the first window after a realignment always fails the
+check.
+
+At every burst start of an enabled link, whether or not it finds a tap bank,
+the link's base is set. It continues as the previous base plus 16 unless the
+link is fresh, or unless position 0 would fail the window check with that base.
+In those cases the link realigns, and the base becomes A - 1 - ``DELAY``, with A
+taken at the start sample as above. After a realignment the newest symbol of
+the window of position 0 lies ``DELAY`` symbols before the newest accepted
+symbol.
+
+Realignment at a failing first window lets a link whose bursts stopped while
+its symbols went on cancel again at its next burst. Without it the link's
+sample count would stay behind its symbol count for ever.
+
+
+Tap banks
+---------
+
+Two tap banks hold the taps of the links being cancelled. Each bank has an
+owner tag, which names a link or is empty, and is either busy or free.
+
+At the start of a burst of an enabled link the scheduler picks the bank in this
+order:
+
+#. A bank whose tag names the link is claimed and used as it is, whatever its
+   state. If it was being written back or freed, the free is cancelled, and the
+   update loop continues across the burst boundary.
+#. Otherwise the lower-numbered free bank is taken. Its tag is set to the link
+   and it is loaded, with the start values if the link is fresh (which clears
+   fresh), or else with the link's 16 words from the tap SRAM.
+#. Otherwise the whole burst passes through with ``STATUS.no_bank``. The link's
+   tag and fresh state do not change.
+
+A bank is busy from the start of the burst that takes or claims it until that
+burst's last update has landed and the bank's 16 words have been written back
+to the tap SRAM. It then becomes free and keeps its tag. A bank is busy for at
+least 32 cycles after such a start.
+
+A write that changes a link's ``ENABLE`` bit makes the link fresh and clears the
+tag of any bank that names it. A bank that is in use stays busy. Only the burst
+that owns a bank frees it, after its own write-back. A fresh link's next enabled
+burst therefore takes a free bank, loads the start values and realigns.
+
+The tap SRAM has a single port. A load takes priority and a write-back pauses
+while the other bank loads, so a burst always starts its FIR on a fully loaded
+bank. The load takes 16 cycles, and the composite delay line is long enough to
+cover it.
+
+A burst that starts at least 32 x ``BEATS`` cycles (64 at ``LANES`` = 8) after
+the previous burst's start always gets a bank. At ``LANES`` = 8, a full burst k
+starting at edge t_k has its last sample at t_k + 62, and its last update lands
+about 32 cycles later. Its write-back starts near t_k + 94 and, with one pause
+of 16 cycles for the load of burst k + 1, ends by the later of t_k + 110 and
+t_(k+1) + 32. Burst k + 2 cannot start before t_k + 128 or before
+t_(k+1) + 64, so the bank of burst k is free by then. A burst that a start cut
+short ends sooner and frees its bank sooner. A burst of the same link that
+follows directly claims its own bank and needs no load.
+
+
+Pipeline and tap visibility
+---------------------------
+
+Let t be the edge at which beat 0 of a sample reads its taps, a fixed number of
+cycles after the sample's acceptance. Beat k reads taps k x ``LANES`` to
+(k + 1) x ``LANES`` - 1 at edge t + k. The stages at ``LANES`` = 8 are:
+
+================  ===========================  ================================
+At ``LANES`` = 8  In general                   Stage
+================  ===========================  ================================
+t, t + 1          t + k                        Taps and symbols of beat k into
+                                               operand registers
+t + 1 to t + 3    t + k + 1 to t + k + 2       Partial products, complex
+                                               combine
+t + 3 to t + 5    t + k + 3 to t + k + 4       Adder tree and beat
+                                               accumulation
+t + 6             t + ``BEATS`` + 4            Subtract, round, saturate,
+                                               residual registered
+t + 7             t + ``BEATS`` + 5            Residual copied to the update
+                                               lanes (fan-out registers)
+t + 8 to t + 10   t + ``BEATS`` + 6 + k to     Update product and step shift
+                  t + ``BEATS`` + 7 + k        of beat k
+t + 10, t + 11    t + ``BEATS`` + 8 + k        Saturating add into the taps of
+                                               beat k
+================  ===========================  ================================
+
+The update lanes use the symbols that the sample used, carried down the
+pipeline. A tap of beat k written at edge t_n + ``BEATS`` + 8 + k is seen by a
+read at edge t_m + k if and only if t_m + k > t_n + ``BEATS`` + 8 + k. The
+condition is the same for every beat, which gives the visibility rule that the
+model implements:
+
+   An update made by a cancellable sample n is seen by a later cancellable
+   sample m of the same link and phase if and only if a_m - a_n >= ``VISIBLE``,
+   where ``VISIBLE`` = ``BEATS`` + 9. It applies to all 16 taps at once.
+
+At full rate at ``LANES`` = 8, sample n + 6 of a link reads its taps 12 cycles
+after sample n, so it sees n's update with one cycle to spare, while n + 2 and
+n + 4 do not. The rule holds across back-to-back bursts of one link, because
+the second burst claims the first one's bank. A burst that loads its bank from
+the tap SRAM sees every update of the link's earlier bursts.
+
+
+Correlation accumulators
+------------------------
+
+Every update term u_j of a cancellable sample is also added to the accumulator
+of its link, phase and tap, with saturation after each term, in order of
+acceptance.
+
+Each of the four 1R1W accumulator SRAMs holds two accumulators a word as
+{Q, I}, 32 bits each. The accumulator of link L, phase p and tap j lies in SRAM
+(j / 2) mod 4 at word 4L + 2p + (j / 2) / 4, in bits [31:0] for even j and
+[63:32] for odd j. The mapping does not depend on ``LANES``.
+
+The terms of sample n are held in registers until sample n + 2 of the same
+link, phase and burst brings its own. One read-modify-write then adds both
+terms in order, saturating after each, which equals two single updates. Each
+SRAM is therefore busy in at most half of the cycles at full load. Terms left
+without a partner, at the end of a burst or before a pass-through sample, are
+written alone within 32 cycles. All terms of a burst are in the SRAMs 40 cycles
+after its last residual leaves the block.
+
+A firmware read of ``ACC[i]`` is served at an edge at which no read-modify-write
+of that word is in flight. It returns the accumulator it names and clears that
+accumulator alone through the write mask. Terms still in the holding registers
+land after the clear and count toward the next read. An access not served
+within 4,096 cycles completes with an error and changes nothing. After a core
+reset the correlator clears all 256 words in its first 64 cycles, and firmware
+reads wait until it has finished.
+
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (833.3 ps) enters on the north edge, and the clock root with its five
+root clock gates sits at the north centre. Each gate is an ``rrg_clock_gate`` in
+the top, placed next to the root, so a stopped gate stops its whole subtree.
+
+============  =================================================================
+Gate          Subtree
+============  =================================================================
+pipe          FIR, residual datapath and tap update
+bank0, bank1  One tap bank each
+intake        Symbol intake and the constellation SRAM
+correlator    Correlator and the accumulator SRAMs
+============  =================================================================
+
+Each gate's enable comes straight from a register beside the gate, so the only
+logic on that path is wire. Every gate is forced on while the synchronized core
+reset is asserted, so that synchronous resets act, and while ``scan_enable`` is
+1 through the gate's test input. Synthesis adds leaf gates from register
+enables. The scheduler, input capture, delay line control, register file, core
+side of the handshake and the ring run on the free clock. The ring SRAMs are
+clocked by the free clock and kept quiet by their chip enables.
+
+With no bursts and no symbols every root gate is off, and only the free-clock
+logic toggles. Standard-cell power must then be at most 12% of full load, and
+at most 40% with 4 of 16 links at their full-load rate. Keep the free-clock
+logic small to meet the idle figure.
+
+``pclk`` (10 ns) clocks the APB bridge and ``irq``. The two domains meet only in
+the handshake, the interrupt level and the reset copies, each through
+``rrg_sync`` or ``rrg_reset_sync``.
+
+Each reset is asserted asynchronously and released through ``rrg_reset_sync``,
+two flops in its own domain. Every other register has a synchronous reset or
+none. The APB side receives the core reset through its own ``pclk``
+``rrg_reset_sync`` of ``rst_n``, which asserts at once and so catches a pulse of
+any length. Its output then passes a two-flop ``rrg_sync`` before any bridge
+logic uses it, so that ``pready`` and ``pslverr`` always see the same value.
+What each reset does alone, and when each port accepts again, is given in the
+interface description.
+
+In test, ``scan_mode`` bypasses the reset synchronizers and ``scan_enable``
+forces the clock gates on. There are 16 chains, each inside one clock domain.
+Chain 0 holds every ``pclk`` flop, and chains 1 to 15 share the ``clk`` flops
+evenly. Synchronizer and reset-synchronizer flops stay off the chains. The
+chains are stitched in layout, so the RTL ties ``scan_out`` to 0. Shift runs at
+10 ns on both clocks.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 (width to height) at 54% utilization,
+counting standard cells and macros over the core area, and is fixed at RTL
+freeze. The macro sizes come from the kit's LEF views.
+
+=====================  =====  ============  ===========  ===========  ========
+Macro                  Count  Size (um)     Area (um2)   Signal pins  Per um
+=====================  =====  ============  ===========  ===========  ========
+``fakeram_256x64``     5      16.72 x 42.0  702.24       139          3.3
+``fakeram7_64x28``     1      14.63 x 6.0   87.78        65           11.1
+``fakeregfile_64x64``  4      8.36 x 28.0   234.08       208          8.1
+=====================  =====  ============  ===========  ===========  ========
+
+The macros take 4,535.3 um2. With C um2 of standard cells the core area is
+(C + 4,535.3) / 0.54, its height is the square root of that area divided by 1.6,
+and its width is 1.6 times the height. At the expected 6,000 um2 of cells the
+core is 176.7 x 110.4 um, and the macros fill 23% of it.
+
+Every macro has all its signal pins on its west edge in R0, on M4, a horizontal
+layer. For the 256x64 SRAM and the register file this is a long edge, but for
+the 64x28 SRAM it is the 6 um short edge, where the pins use about half of the
+M4 tracks. The macros therefore stand upright, in R0 with the pins to the west
+or MY with the pins to the east, and every pin edge faces a channel of logic.
+No pin edge faces another macro's pin edge.
+
+The datapath runs from west to east: input capture, symbol intake and window,
+tap banks with the FIR and update lanes, residual, output registers. The macros
+are arranged as follows:
+
+* Ring SRAMs 0 and 1 with the constellation SRAM above them form a column at
+  the west edge, 90 um tall, in MY.
+* Ring SRAMs 2 and 3 form a second column, 84 um tall, in MY, one channel
+  further east. The symbol intake and window logic sit in the channel and east
+  of it.
+* The tap SRAM and the four accumulator SRAMs stand in a row along the south
+  edge, in MY, under the tap banks and update lanes, with a channel east of
+  each macro.
+* The APB bridge and the registers sit at the north centre with the clock root
+  and the root gates.
+
+With c the width of one channel, this needs a core width of
+2 x 16.72 + 50.16 + 7c = 83.6 + 7c um and a height of 90 um plus the gaps in the
+west column. A channel must hold the macro's interface registers and adders,
+about 150 um2 beside a register file, which at 54% over its 28 um height needs
+a channel of 10 um. This width is an estimate until the first placement.
+
+===========  ====================  ====================  ====================
+Cells (um2)  Core (um)             Channel c (um)        Height spare (um)
+===========  ====================  ====================  ====================
+6,000        176.7 x 110.4         13.3                  20.4
+4,500        163.6 x 102.3         11.4                  12.3
+3,430        153.6 x 96.0          10.0                  6.0
+===========  ====================  ====================  ====================
+
+The width runs out first. The arrangement holds down to about 3,430 um2 of
+cells, which is 57% of the expected area, and it is checked against the outline
+at the smallest cell area that synthesis gives before RTL freeze. A routed trial
+with one macro of each type confirms the pin access of each orientation.
+
+The pins are placed by edge: ``composite_*`` and ``symbol_*`` on the west edge,
+``residual_*`` on the east edge, and the APB port, ``irq``, the clocks, the
+resets and the scan ports on the north edge. Signals route on M1 to M7. The
+power grid has rails on M1 and M2 and a mesh on M8 and M9, and M3 to M7 carry
+only the via stacks that join them and reach the macros' M4 power pins. Static
+IR drop must stay within 3% of each rail, with 2 mW taken for each single-port
+SRAM and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT, with SLVT
+only where timing needs it, at most 32% of the cells.
+
+
+Timing budgets
+--------------
+
+The budgets below are for the slow corner (SS, 0.63 V, 100 C) at 833.3 ps. Each
+subtracts the setup uncertainty of 25 ps and a local skew reserve of 30 ps, and
+divides what remains by 1.05 for OCV. A ``DFFHQNx1`` launches in 97 ps (40 ps
+clock slew, 5.8 fF, derated) and needs 15 ps of setup. The SRAMs launch in
+218 ps in their library (229 ps derated) and need 50 ps of setup. The SRAM
+views are single-corner abstracts, so every figure that rests on them is an
+estimate.
+
+===============================  ===========  =========  ====================
+Path                             Review (ps)  Here (ps)  Note
+===============================  ===========  =========  ====================
+Update-loop stage, flop to flop  630          634        One 12x6 product or
+                                                         one 16-bit
+                                                         saturating add per
+                                                         stage
+Accumulator SRAM read to flop    580          509        Estimate. Too short
+                                                         for an adder, so
+                                                         read data is
+                                                         registered first
+Flop to SRAM input                            601        Estimate
+Root clock-gate enable           390          371        Estimate, with 270 ps
+                                                         of insertion delay
+                                                         at the enable
+                                                         register and 52 ps
+                                                         of gate setup
+``composite_*`` input            300 or more  441        From the pin to the
+                                                         capture register
+``symbol_*`` input               300 or more  398
+``symbol_ready`` output          300 or more  320        Includes the AND
+                                                         with the reset, the
+                                                         tightest port
+``residual_*`` output            300 or more  363
+APB in and out                                5,322      At 10 ns with 300 ps
+                                                         uncertainty
+===============================  ===========  =========  ====================
+
+With the uncertainty and the skew reserve taken off, the accumulator read path
+leaves 509 ps, which does not hold a 16-bit adder after the SRAM. The RTL
+therefore registers all SRAM read data before any adder. The leakage, idle,
+partial-load and IR-drop figures need activity data and are measured from the
+first full run.
+
+
+Verification
+------------
+
+A bit-exact reference model comes before the RTL, and the self-checking
+testbench compares every residual (value, link, start flag, order and latency)
+and every accumulator read with it at the ports. Status bits and ``irq`` are
+checked where this document fixes them. Where the design leaves a few cycles
+free (``symbol_ready``, the accumulator service edge, the APB crossing), a test
+keeps a margin or checks an invariant that does not depend on them.
+
+=====================  ========================================================
+Run                    Contents
+=====================  ========================================================
+``workload``           16 links at full load with back-to-back bursts. Measures
+                       cycles per output and gives the activity for power
+``idle``               No bursts and no symbols after set-up
+``partial``            4 of 16 links at their full-load rate
+``apb_races``          APB accesses against datapath events and each other
+``accumulator_races``  Read-and-clears around a burst's first and last beats,
+                       on both halves of a word, and reads under 8 links at
+                       double rate
+``core_reset``         Core reset alone in mid-traffic, short pulses, accesses
+                       right after
+``apb_reset``          APB reset alone during a waiting read, accesses right
+                       after
+``errors``             Framing, rate, no free bank, disabled link, burst
+                       spacing from 64 to 130 cycles, disable in mid-burst
+``back_to_back``       Step and constellation changes between bursts of one
+                       link
+``saturation``         Residual, tap and accumulator saturation
+``ring_stall``         Stalled symbols, and 300 symbols to a link without
+                       bursts
+``relink``             Disable, another link's burst, re-enable and restart
+=====================  ========================================================
+
+The same testbench also runs at ``LANES`` 6 and 10 outside sign-off. Full-load
+power comes from sign-off. Idle and partial-load power are measured on the final
+netlist at TT (0.7 V, 25 C) as standard-cell power from testbench activity, by
+the same method for all three figures.
+
+
+References
+----------
+
+Li Shujing, Wang Lei, Zhang Dongwei and Zhang Fan, *Efficient FPGA
+implementation of MCMA blind equalization algorithm*, Modern Electronics
+Technique, 2019, no. 1.
+
+Zhang Xiaojuan, Guan Mingming and Wu Changqi, *Multi-modulus blind equalization
+algorithm based on point decision and FPGA implement*, Application of
+Electronic Technique, 2011, no. 2.
