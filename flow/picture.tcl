@@ -1,0 +1,19 @@
+# Layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+set picture_def [setting_from_env PICTURE_DEF $run_dir/place.def]
+set picture_file [setting_from_env PICTURE_FILE $run_dir/place.png]
+read_def $picture_def
+
+# Draw the layout
+save_image -resolution 0.1 $picture_file
+puts "picture: $picture_file"

@@ -1,0 +1,113 @@
+# Layout settings
+
+# Design and inputs
+set design regnitz_rrg
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set netlist [setting_from_env NETLIST $flow_root/build/synth/regnitz_rrg.v]
+set sdc_file [setting_from_env SDC_FILE $flow_root/constraints/regnitz_rrg_func.sdc]
+set run_dir [setting_from_env RUN_DIR $flow_root/build/layout]
+set thread_count 4
+
+# Libraries at the slow corner
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_64x28 fakeregfile_64x64}
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend liberty_files $lib_dir/$master.lib
+}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 1.6
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# The margin and the macro rows step in 2.16 um, the least common multiple of the site,
+# row and track pitches, so that their edges fall on all of them. Macro columns step in
+# 0.432 um, which the sites and the M4/M5 tracks share.
+set placement_grid 2.16
+set core_margin 4.32
+set macro_step_x 0.432
+
+set ring_sram_pattern {*ring*}
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+set west_channel 12.96
+set macro_channel 10.8
+set macro_row_gap 2.16
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 20
+
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {composite_* symbol_*}
+set east_pins {residual_*}
+set north_pins {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
+  scan_mode scan_enable scan_in* scan_out*}
+set north_pin_span 0.6
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grid_layers {M8 M9}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m8_pitch 10.8
+set m8_width 0.08
+set m8_offset_rows 8
+set m9_pitch 5.4
+set m9_width 0.8
+set m9_offset 1.08
+set stack_columns 2
+set stack_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chain_count 16
+set scan_swap_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set sync_first_stage first_stage
+set scan_core_clock clk
+set scan_apb_clock pclk
+set scan_enable_port scan_enable
+set scan_enable_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_L
+set buffer_patterns {BUF* HB*}
+set clock_gate_pattern ICG*
+set tie_low_pattern TIELO*
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.62
+set report_path_count 20
