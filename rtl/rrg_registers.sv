@@ -265,11 +265,19 @@ module rrg_registers #(
       link_toggle <= 1'b0;
       if (execute && select_link && access_write) begin
         link_enable[link] <= access_low[0];
-        link_step[3*link +: 3] <= access_low[6:4];
-        link_select[2*link +: 2] <= access_low[9:8];
-        link_delay[8*link +: 8] <= access_high[7:0];
         link_toggle <= link_enable[link] != access_low[0];
         link_toggle_id <= link;
+
+        // Loop over the links so that every field is written at a constant offset. A write at
+        // a variable offset becomes a shift by a negative amount in the netlist, which simulates
+        // as zero.
+        for (int i = 0; i < 16; i++) begin
+          if (link == 4'(i)) begin
+            link_step[3*i +: 3] <= access_low[6:4];
+            link_select[2*i +: 2] <= access_low[9:8];
+            link_delay[8*i +: 8] <= access_high[7:0];
+          end
+        end
       end
     end
   end

@@ -24,7 +24,7 @@ module rrg_symbol_ring (
   logic [ENTRIES-1:0][47:0]  entry_data;
 
   // Word being filled, per link
-  logic [15:0][35:0]         staging;
+  logic [15:0][2:0][11:0]    staging;
   logic [15:0][7:0]          next_slot;
 
   // Window pipeline
@@ -82,7 +82,7 @@ module rrg_symbol_ring (
 
   always_ff @(posedge clk) begin
     if (ring_write && write_position != 2'd3) begin
-      staging[ring_write_link][12*write_position +: 12] <= ring_write_symbol;
+      staging[ring_write_link][write_position] <= ring_write_symbol;
     end
   end
 
