@@ -1,0 +1,15 @@
+# Regnitz-RRG scan shift mode
+
+# Core clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# scan_mode is held high through the whole test, so the resets come straight from the pins.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_enable is high while the chains shift, which selects scan data at every flop and forces
+# the root clock gates open.
+set_case_analysis 1 [get_ports scan_enable]
+
+source [file join [file dirname [info script]] regnitz_rrg_common.sdc]
