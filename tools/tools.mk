@@ -1,0 +1,62 @@
+# Tool commands and rules
+
+# Tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQCHECK ?= eqcheck
+
+# Threads for every tool
+THREADS ?= 4
+SYNTH_OPTIONS ?=
+PNR_OPTIONS ?= -threads $(THREADS) -no_splash -exit
+SIM_OPTIONS ?= --threads $(THREADS) --build-threads $(THREADS)
+EQCHECK_OPTIONS ?=
+
+# Size of the design
+LANES ?= 8
+
+# Slow corner views, LVT first
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_CELL_GROUPS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(ASAP7_CELL_GROUPS))))
+MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_64x28.lib fakeregfile_64x64.lib)
+
+# Sources, package first
+RTL_FILES ?= rtl/rrg_pkg.sv $(filter-out rtl/rrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+# Synthesis
+SYNTH_ROOT = build/synth
+SYNTH_DIR = $(SYNTH_ROOT)/lanes$(LANES)
+
+$(SYNTH_DIR)/regnitz_rrg.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) RRG_LANES=$(LANES) SYNTH_THREADS=$(THREADS) \
+	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	$(SYNTH) $(SYNTH_OPTIONS) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^synth:|FLOW-04|SDC-|ERROR' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_ROOT)/regnitz_rrg.v: $(SYNTH_DIR)/regnitz_rrg.v
+	cp $< $@
+
+.PHONY: synth synth-sizes equivalence
+synth: $(SYNTH_ROOT)/regnitz_rrg.v
+	cat $(SYNTH_DIR)/summary.txt
+
+synth-sizes:
+	for lanes in 6 8 10; do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$$lanes $(SYNTH_ROOT)/lanes$$lanes/regnitz_rrg.v || exit 1; done
+	cat $(SYNTH_ROOT)/lanes6/summary.txt $(SYNTH_ROOT)/lanes8/summary.txt $(SYNTH_ROOT)/lanes10/summary.txt
+
+# Equivalence of the netlist with the RTL
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in
+# the real synthesis folder and reads the run one folder below.
+$(SYNTH_DIR)/equivalence.json: $(SYNTH_DIR)/regnitz_rrg.v tools/equivalence.yaml
+	sed -e 's|@RUN@|lanes$(LANES)|g' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	    tools/equivalence.yaml > $(SYNTH_DIR)/equivalence.yaml
+	cd $$(realpath $(SYNTH_ROOT)) && time $(EQCHECK) $(EQCHECK_OPTIONS) --config lanes$(LANES)/equivalence.yaml
+
+equivalence: $(SYNTH_DIR)/equivalence.json
