@@ -14,6 +14,10 @@ set picture_def [setting_from_env PICTURE_DEF $run_dir/place.def]
 set picture_file [setting_from_env PICTURE_FILE $run_dir/place.png]
 read_def $picture_def
 
-# Draw the layout
-save_image -resolution 0.1 $picture_file
+# Draw the cells and macros without the grid
+save_image -resolution 0.15 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Misc/Instances/Names} false} \
+  $picture_file
 puts "picture: $picture_file"
