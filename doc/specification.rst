@@ -577,8 +577,9 @@ Run                    Contents
 ``partial``            4 of 16 links at their full-load rate
 ``apb_races``          APB accesses against datapath events and each other
 ``accumulator_races``  Read-and-clears around a burst's first and last beats,
-                       on both halves of a word, and reads under 8 links at
-                       double rate
+                       on both halves of a word, reads under 8 links at
+                       double rate, and a read that waits through 3,200
+                       cycles of two-sample bursts
 ``core_reset``         Core reset alone in mid-traffic, short pulses, accesses
                        right after
 ``apb_reset``          APB reset alone during a waiting read, accesses right
@@ -586,10 +587,11 @@ Run                    Contents
 ``errors``             Framing, rate, no free bank, disabled link, burst
                        spacing from 64 to 130 cycles, disable in mid-burst
 ``back_to_back``       Step and constellation changes between bursts of one
-                       link
+                       link, and samples at and one cycle short of the
+                       visibility distance on both tap banks
 ``saturation``         Residual, tap and accumulator saturation
-``ring_stall``         Stalled symbols, and 300 symbols to a link without
-                       bursts
+``ring_stall``         Stalled symbols, 300 symbols to a link without bursts,
+                       and symbols at one a cycle under full-rate window reads
 ``relink``             Disable, another link's burst, re-enable and restart
 =====================  ========================================================
 

@@ -262,14 +262,26 @@ def back_to_back(test):
     # Vary the sample spacing so that same-phase samples meet the
     # visibility distance exactly and one cycle short of it.
     traffic.new_segment()
-    time = 300
-    for _ in range(4):
-        gaps = [b + test.rng.randrange(2) for _ in range(32)]
-        traffic.feed(5, time)
-        for position in range(32):
-            test.sample(time, 5, position == 0, phase=position % 2)
-            time += gaps[position]
+    uneven_bursts(test, traffic, 300, [5, 5, 5, 5])
+    test.sync()
+
+    # repeat on both tap banks
+    test.require_bank(5, 0)
+    test.require_bank(8, 1)
+    traffic.new_segment()
+    uneven_bursts(test, traffic, 300, [8, 5, 8, 8, 5, 8])
     final_checks(test, link_accumulators(2) + link_accumulators(8) + centre_accumulators([5, 7, 9]))
+
+
+def uneven_bursts(test, traffic, time, links):
+    """Bursts back to back, each gap the full-rate spacing or one cycle more."""
+    for link in links:
+        gaps = [test.beats + test.rng.randrange(2) for _ in range(32)]
+        traffic.feed(link, time)
+        for position in range(32):
+            test.sample(time, link, position == 0, phase=position % 2)
+            time += gaps[position]
+    return time
 
 
 def slow_first_burst(test, traffic, time, link):
@@ -355,6 +367,40 @@ def ring_stall(test):
     for k in range(260):
         traffic.send(320 + 4 * k, 2, 10**6)
     traffic.burst(time + 100, 2)
+    test.sync()
+
+    # Send symbols of three links at one a cycle while link 4 cancels at full
+    # rate, so that their completed words wait for SRAMs that the window reads
+    # keep busy. Then cancel the three links over those symbols.
+    flooded = (1, 2, 3)
+    for link in flooded + (4,):
+        test.register_write(0x100 + 4 * link, link_word(1, 1, 0, 100))
+    test.sync()
+
+    # align the flooded links on a four-word boundary
+    port = SymbolPort(test, 3)
+    for link in flooded:
+        for _ in range(-test.model.links[link].count % 16):
+            port.send(100, link)
+
+    # preload link 4
+    for _ in range(140):
+        port.send(100, 4)
+
+    # flood during five bursts of link 4
+    time = port.next + 100
+    for k in range(120):
+        for order, link in enumerate(flooded):
+            test.symbol(time + 40 + 3 * k + order, link, random_index(test))
+    for _ in range(5):
+        time = burst(test, time, 4)
+    test.sync()
+
+    # read the flooded words back
+    time = 300
+    for _ in range(5):
+        for link in flooded:
+            time = burst(test, time, link)
     final_checks(test, link_accumulators(0) + centre_accumulators([1, 2]))
 
 
@@ -473,6 +519,18 @@ def accumulator_races(test):
     test.sync()
     if test.model.peak >= 16384:
         raise Undecided("accumulator_races: sums come close to saturation")
+
+    # Keep the correlator busy with alternating two-sample bursts of links 1
+    # and 2 for 3,200 cycles while a read of link 5 waits. The read must still
+    # complete without a timeout. A full burst of each link first gives it a
+    # bank of its own, so that every short burst claims its bank.
+    time = burst(test, 100, 1)
+    time = burst(test, time, 2)
+    test.read(time + 100, 0x800 + 4 * (5 * 32 + 8))
+    end = time + 3200
+    while time < end:
+        time = burst(test, time, 1, count=2)
+        time = burst(test, time, 2, count=2)
     final_checks(test, sorted(read))
 
 

@@ -218,6 +218,12 @@ class Scenario:
     def run_apb_reset(self, time, length):
         self.emit(time, [(APB_RESET << 60) | length])
 
+    def require_bank(self, link, bank):
+        """Refuse a segment that relies on a link owning a tap bank that it may not own."""
+        self.flush()
+        if any(option[bank].tag != link for option in self.model.banks):
+            raise Undecided(f"{self.name}: link {link} does not surely own bank {bank}")
+
     def check_irq(self):
         self.flush()
         self.emit(self.cursor, [(IRQ << 60) | self.model.irq()])
