@@ -21,7 +21,22 @@ module rrg_reset_sync (
     end
   end
 
+  logic normal_mode;
+
   // Bypass in scan so that the reset is controlled from the pin
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  // The select is built from kit cells so that synthesis cannot add a consensus term, which
+  // would leave a path from the raw reset past the synchronizer with scan_mode at 0.
+  INVx1_ASAP7_75t_L u_mode_invert (
+    .A (scan_mode),
+    .Y (normal_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_select (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (normal_mode),
+    .B2 (second_stage),
+    .Y  (rst_n_out)
+  );
 
 endmodule

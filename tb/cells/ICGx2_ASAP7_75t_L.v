@@ -1,4 +1,5 @@
 // Simulation model of the integrated clock gate
+/* verilator lint_off LATCH */
 
 module ICGx2_ASAP7_75t_L (
   input  CLK,
