@@ -40,6 +40,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 # gives the counts by module at the cost of a flat build. The netlist is written flat.
 set_keep_hierarchy -all -across
 
+# Keep the synchronizers whole
+# Their borders stay, so that no reset or crossing logic is folded into the flops beside them and
+# the crossing checks find the raw resets only at the synchronizer chains.
+set_keep_hierarchy -ports rrg_reset_sync rrg_sync
+
 # Read the RTL and the functional constraints
 read_rtl -top regnitz_rrg -define RRG_LANES=$lanes -ignore_assertions {*}$argv
 read_sdc -read_dir /opt/signoff [file join $project constraints regnitz_rrg_func.sdc]
@@ -47,6 +52,9 @@ read_sdc -read_dir /opt/signoff [file join $project constraints regnitz_rrg_func
 # Keep the root clock gates
 # A gate whose enable synthesis finds constant would otherwise become a wire.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+
+# Keep the reset bypass select as instantiated
+set_dont_touch [get_cells -hierarchical {*u_bypass_select *u_mode_invert}]
 
 # Build
 puts "synth: building"
