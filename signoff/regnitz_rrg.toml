@@ -1,10 +1,14 @@
 include = "signoff/regnitz_rrg.limits.toml"
 design = "design.json"
 
+# The layout defaults to the final one; -D layout=... points a partial run at an earlier stage.
+[vars]
+layout = "build/flow/lanes8/final"
+
 [files]
-synth = "build/regnitz_rrg/synth/regnitz_rrg.v"
-def = "build/regnitz_rrg/layout/final.def"
-gds = "build/regnitz_rrg/layout/final.gds"
+synth = "build/synth/lanes8/regnitz_rrg.v"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +72,48 @@ name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "APB addresses are word aligned, so the byte offset is ignored; the bridge starts an access on psel and answers in the access phase whatever penable says"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_registers.acknowledge", "u_registers.irq_level"]
+reason = "request and acknowledge of the four-phase handshake and the interrupt level, each a register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_apb_bridge.u_core_reset_sync.first_stage", "u_apb_bridge.u_core_reset_sync.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_bridge.u_apb_reset_sync.first_stage", "u_apb_bridge.u_apb_reset_sync.second_stage"]
+reason = "the APB reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_data"]
+to = ["u_registers.access_write", "u_registers.access_address", "u_registers.access_high", "u_registers.access_low"]
+reason = "the access is held stable while the request is high and is latched only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.acknowledge_error", "u_registers.acknowledge_data"]
+to = ["u_apb_bridge.pslverr", "u_apb_bridge.prdata"]
+reason = "the answer is held stable while the acknowledge is high and is taken only after the synchronized acknowledge rises"
+
+# Scan is added in layout
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement; scan_in is unread and scan_out tied low in the RTL"
