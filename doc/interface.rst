@@ -164,9 +164,11 @@ A transfer completes with ``pslverr`` = 1 and changes nothing in these cases:
   the core. This also sets ``STATUS.acc_timeout``.
 * The bridge sees the core reset asserted (see `Resets`_).
 
-Under any traffic that the composite and symbol ports allow, an accumulator read
-is served within a few cycles, so ``STATUS.acc_timeout`` is not expected in
-normal operation.
+With bursts of 32 samples, an accumulator read is served within a few cycles,
+so ``STATUS.acc_timeout`` is not expected in normal operation. Bursts cut short
+by framing errors leave terms that are written alone, and a stream of them can
+keep every accumulator SRAM busy in every cycle. A read then waits until the
+stream ends, or until the timeout.
 
 
 Register map

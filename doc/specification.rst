@@ -293,6 +293,13 @@ order:
 #. Otherwise the whole burst passes through with ``STATUS.no_bank``. The link's
    tag and fresh state do not change.
 
+The tap SRAM has one port, so a start that would load a bank from it while an
+earlier load from the SRAM is still running also passes through with
+``STATUS.no_bank``. A load runs for at least 16 cycles after its start, and the
+exact end is left free up to 24 cycles. A fresh link loads the start values
+without the SRAM and is not held back by a running load. With starts at least
+32 x ``BEATS`` cycles apart this never happens.
+
 A bank is busy from the start of the burst that takes or claims it until that
 burst's last update has landed and the bank's 16 words have been written back
 to the tap SRAM. It then becomes free and keeps its tag. A bank is busy for at

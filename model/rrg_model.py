@@ -120,6 +120,7 @@ class Model:
         self.last_accept = None
         self.last_burst_start = None
         self.last_banked_start = None
+        self.last_load_start = None
         self.banks = {(Bank(), Bank())}
         self.residuals = []
 
@@ -233,12 +234,26 @@ class Model:
             return "free"
         return "unknown"
 
+    def load_blocked(self, number, time):
+        # The tap SRAM has one port, so a start that needs a load while an
+        # earlier load of 16 words still runs gets no bank. The exact end of
+        # that load is left free, so a start near it is undecided.
+        if self.links[number].fresh or self.last_load_start is None:
+            return False
+        distance = time - self.last_load_start[0]
+        if distance < 16 and not self.last_load_start[1]:
+            return True
+        if distance < 24:
+            raise Undecided(f"bank at {time} depends on the end of the load at {self.last_load_start[0]}")
+        return False
+
     def choose_bank(self, number, time):
         spacing = BURST_LENGTH * self.beats
         spaced = (self.last_burst_start is None or time - self.last_burst_start >= spacing) and \
             (self.last_banked_start is None or time - self.last_banked_start >= spacing)
         outcomes = set()
         following = set()
+        loaded = set()
         for option in self.banks:
             choices = [k for k in range(2) if option[k].tag == number]
             if not choices:
@@ -258,11 +273,15 @@ class Model:
                     raise Undecided(f"bank availability at {time} depends on write-back timing")
                 else:
                     choices = []
+            loads = bool(choices) and option[choices[0]].tag != number
+            if loads and self.load_blocked(number, time):
+                choices = []
             if not choices:
                 outcomes.add(False)
                 following.add(option)
                 continue
             outcomes.add(True)
+            loaded.add(loads)
             for k in choices:
                 banks = list(option)
                 banks[k] = Bank(number, True, time, time)
@@ -273,6 +292,9 @@ class Model:
         banked = outcomes.pop()
         if banked:
             self.last_banked_start = time
+            # A load whose need is unsure is kept as one that may not block.
+            if True in loaded:
+                self.last_load_start = (time, self.links[number].fresh or len(loaded) != 1)
         return banked
 
     def close_burst(self):
