@@ -332,7 +332,10 @@ the outcomes rest on are in the specification.
      - See `Resets`_. A transfer that is waiting when the core reset asserts
        completes either normally or with ``pslverr``, and the order is free.
        Its write may be lost, and a register that it wrote is cleared by the
-       reset anyway.
+       reset anyway. A short core reset ends in the core up to three ``pclk``
+       cycles before the bridge sees it, so a write that starts in that time
+       can take effect and still complete with ``pslverr``. Firmware must
+       therefore set up the block again after every core reset.
    * - APB access and APB reset
      - See `Resets`_. The transfer never completes. Its effect in the core is
        either fully done or not done at all.
