@@ -35,10 +35,14 @@ set_design_rules -same_polarity
 # and every gate is one more branch for the clock tree to balance.
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 
-# Group cells by module
-# Logic is optimized across module borders and its cells are then grouped by module, which
-# gives the counts by module at the cost of a flat build. The netlist is written flat.
-set_keep_hierarchy -all -across
+# Group cells by module for the counts only
+# The netlist for layout is built flat, which gave 2 to 4% fewer cells and 20 to 30 ps more slack
+# than a build with its cells grouped by module. A second build groups them, still optimizing
+# across the borders, to count cells by module.
+set grouped $::env(SYNTH_GROUPED)
+if {$grouped} {
+  set_keep_hierarchy -all -across
+}
 
 # Keep the synchronizers whole
 # Their borders stay, so that no reset or crossing logic is folded into the flops beside them and
@@ -117,6 +121,9 @@ if {$cells(total\ all) != $built} {
 set standard [expr {$cells(vt\ LVT) + $cells(vt\ SLVT)}]
 set summary [open [file join $out_dir summary.txt] w]
 puts $summary "LANES $lanes, worst slack [format %.1f [worst_slack]] ps with ideal clocks"
+if {!$grouped} {
+  puts $summary "Flat build: logic cells count under regnitz_rrg, flops under their instance."
+}
 puts $summary [format "%-10s %-28s %8s %8s %12s" group name cells flops area_um2]
 foreach key [lsort [array names cells]] {
   puts $summary [format "%-10s %-28s %8d %8d %12.1f" {*}$key $cells($key) $flops($key) $areas($key)]

@@ -31,24 +31,39 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 SYNTH_ROOT = build/synth
 SYNTH_DIR = $(SYNTH_ROOT)/lanes$(LANES)
 
+SYNTH_ENV = RRG_LANES=$(LANES) SYNTH_THREADS=$(THREADS) \
+	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
+
 $(SYNTH_DIR)/regnitz_rrg.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RRG_LANES=$(LANES) SYNTH_THREADS=$(THREADS) \
-	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
-	$(SYNTH) $(SYNTH_OPTIONS) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_GROUPED=0 \
+	  $(SYNTH) $(SYNTH_OPTIONS) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^synth:|FLOW-04|SDC-|ERROR' $(SYNTH_DIR)/synth.log
+
+# Counts by module, from a second build with the cells grouped
+$(SYNTH_DIR)/modules/summary.txt: $(SYNTH_DIR)/regnitz_rrg.v
+	mkdir -p $(SYNTH_DIR)/modules
+	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR)/modules SYNTH_GROUPED=1 \
+	  $(SYNTH) $(SYNTH_OPTIONS) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/modules/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/modules/synth.log; exit 1; }
 
 $(SYNTH_ROOT)/regnitz_rrg.v: $(SYNTH_DIR)/regnitz_rrg.v
 	cp $< $@
 
-.PHONY: synth synth-sizes equivalence
-synth: $(SYNTH_ROOT)/regnitz_rrg.v
+.PHONY: synth synth-modules synth-sizes equivalence
+synth: $(SYNTH_DIR)/regnitz_rrg.v
+	cp $< $(SYNTH_ROOT)/regnitz_rrg.v
 	cat $(SYNTH_DIR)/summary.txt
 
+synth-modules: $(SYNTH_DIR)/modules/summary.txt
+	cat $<
+
 synth-sizes:
-	for lanes in 6 8 10; do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$$lanes $(SYNTH_ROOT)/lanes$$lanes/regnitz_rrg.v || exit 1; done
-	cat $(SYNTH_ROOT)/lanes6/summary.txt $(SYNTH_ROOT)/lanes8/summary.txt $(SYNTH_ROOT)/lanes10/summary.txt
+	for lanes in 6 8 10; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LANES=$$lanes synth-modules || exit 1; \
+	done
+	for lanes in 6 8 10; do cat $(SYNTH_ROOT)/lanes$$lanes/summary.txt $(SYNTH_ROOT)/lanes$$lanes/modules/summary.txt; done
 
 # Equivalence of the netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in
