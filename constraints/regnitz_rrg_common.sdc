@@ -76,14 +76,6 @@ set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_output_delay {*}$core_edge -max 330 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 
-# Asynchronous resets
-# rst_n and presetn are asserted asynchronously and reach only the reset synchronizers (and, in
-# scan_mode, the synchronous resets they bypass). A bound of one core period keeps every first
-# stage within one edge of the others; hold has no meaning for them.
-set reset_inputs [get_ports {rst_n presetn}]
-set_max_delay -ignore_clock_latency -from $reset_inputs 833.3
-set_false_path -hold -from $reset_inputs
-
 # Clock domain crossings
 # clk and pclk are asynchronous. Every word that crosses is held until a two-flop synchronizer
 # on the far side qualifies it, two or more core periods later, so one core period bounds it.

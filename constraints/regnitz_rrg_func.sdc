@@ -13,3 +13,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 source [file join [file dirname [info script]] regnitz_rrg_common.sdc]
+
+# Asynchronous resets
+# rst_n and presetn are asserted asynchronously and reach only the reset synchronizers. A bound
+# of one core period keeps every first stage within one edge of the others, and hold has no
+# meaning for them.
+set reset_inputs [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency -from $reset_inputs 833.3
+set_false_path -hold -from $reset_inputs

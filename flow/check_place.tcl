@@ -27,8 +27,8 @@ with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 set setup_lines [lsearch -all -inline -not -exact [split $setup_report "\n"] ""]
-if {[llength $setup_lines] > 0} {
-  lappend failures "timing: [lindex $setup_lines 0] ([llength $setup_lines] lines)"
+foreach line [lrange $setup_lines 0 9] {
+  lappend failures "timing: [string trim $line]"
 }
 puts "gate: timing checks done"
 
