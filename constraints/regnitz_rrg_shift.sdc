@@ -14,11 +14,8 @@ set_case_analysis 1 [get_ports scan_enable]
 
 source [file join [file dirname [info script]] regnitz_rrg_common.sdc]
 
-# Resets from the tester
-# With scan_mode high the synchronizers are bypassed and the tester drives rst_n and presetn in
-# step with the shift clocks, so they are timed as inputs of both domains with the APB budget.
-set reset_inputs [get_ports {rst_n presetn}]
-set_input_delay {*}$core_edge -max 4000 $reset_inputs
-set_input_delay {*}$core_edge -min 0 $reset_inputs
-set_input_delay {*}$apb_edge -max 4000 -add_delay $reset_inputs
-set_input_delay {*}$apb_edge -min 0 -add_delay $reset_inputs
+# Resets held off
+# The resets are held inactive while the chains shift, so they are constant in this mode. Their
+# asynchronous timing is judged in functional mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]

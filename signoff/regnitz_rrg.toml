@@ -117,9 +117,3 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement; scan_in is unread and scan_out tied low in the RTL"
-
-# Resets in shift mode come from the tester in step with the shift clocks, with the APB budget.
-[[timing.port]]
-name = ["rst_n", "presetn"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
