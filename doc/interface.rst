@@ -348,6 +348,12 @@ Each reset is asserted asynchronously and released through its own two-flop
 synchronizer in its own clock domain. Before the first reset every output is
 unknown, and a testbench must judge none.
 
+At power-up you must assert ``presetn`` before ``rst_n`` is released. The core
+ignores a request until it has seen the request low once, which covers a bridge
+that powers up with its request high, but the bridge must have been reset for the
+request line to be defined at all. After the first reset either reset can be
+applied alone.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 

@@ -102,12 +102,14 @@ module regnitz_rrg_reset_tb;
     if (unknowns <= 20) $display("[%0t] unknown: %s = %b", $time, name, value);
   endfunction
 
+  // Check the control outputs
+  // scan_out is left out, because outside shift it shows the data of each chain's last flop,
+  // which a reset need not clear.
   always @(negedge clk) begin
     if (judged) begin
       core_checks++;
       if ($isunknown(symbol_ready)) report_unknown("symbol_ready", 32'(symbol_ready));
       if ($isunknown(residual_valid)) report_unknown("residual_valid", 32'(residual_valid));
-      if ($isunknown(scan_out)) report_unknown("scan_out", 32'(scan_out));
     end
   end
 
