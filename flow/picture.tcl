@@ -19,5 +19,6 @@ save_image -resolution 0.15 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Instances/Names} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   $picture_file
 puts "picture: $picture_file"

@@ -15,7 +15,7 @@ proc setting_from_env {name default} {
 set netlist [setting_from_env NETLIST $flow_root/build/synth/regnitz_rrg.v]
 set sdc_file [setting_from_env SDC_FILE $flow_root/constraints/regnitz_rrg_func.sdc]
 set run_dir [setting_from_env RUN_DIR $flow_root/build/layout]
-set thread_count 4
+set thread_count [setting_from_env THREADS 4]
 
 # Libraries at the slow corner
 set lib_dir $platform_dir/lib/NLDM
@@ -35,6 +35,21 @@ foreach vt {LVT SLVT} {
 }
 foreach master $macro_masters {
   lappend liberty_files $lib_dir/$master.lib
+}
+
+# Libraries at the fast corner
+# The SRAM views exist at one corner only and serve both.
+set fast_liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend fast_liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend fast_liberty_files $lib_dir/$master.lib
 }
 
 # Floorplan
@@ -111,3 +126,39 @@ set tie_low_pattern TIELO*
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.62
 set report_path_count 20
+set root_clock_port clk
+set root_gates {u_pipe_gate u_bank0_gate u_bank1_gate u_intake_gate u_correlator_gate}
+set root_gate_cell u_cell
+
+# Placement repair
+set slvt_cells {*_ASAP7_75t_SL}
+set place_slew_margin 20
+set place_cap_margin 20
+set place_setup_margin 20
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_cluster_size 24
+set small_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_buffer_offset 2.0
+set cts_setup_margin 15
+set cts_hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set route_layer_adjustment 0.25
+set macro_crossing_layer M6
+set macro_crossing_adjustment 0.1
+set route_setup_margin 5
+set route_hold_margin 3
+
+# Routed repair and fill
+set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_setup_margin 0
+set eco_hold_margin 5
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

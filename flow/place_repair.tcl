@@ -1,0 +1,44 @@
+# Placement repair
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+set_thread_count $thread_count
+
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
+read_db $run_dir/place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+report_stage_figures placed
+
+# Repair slew, capacitance and fanout in LVT
+# Buffers and resized drivers need no speed of their own, so SLVT is barred here
+# and freed again for the setup repair below.
+set_dont_use $slvt_cells
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin $place_setup_margin
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage_figures place_repair
+
+write_db $run_dir/place_repair.odb
+write_def $run_dir/place_repair.def
+
+# Report the paths left
+set report_dir $run_dir/reports
+report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report_dir/place_repair_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_repair_limits.rpt
