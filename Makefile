@@ -14,7 +14,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function signoff-ci
+.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture own-checks signoff
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -26,6 +26,9 @@ help:
 	@echo "make gate             placement gate in both modes and the floorplan check"
 	@echo "make equivalence      netlist against RTL"
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
+	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
+	@echo "make own-checks       scan flush, four-state, floorplan, layout, clock tree and power shares"
+	@echo "make signoff          everything to GDS, the sign-off command and the own checks"
 
 all: bench place gate
 
@@ -78,7 +81,7 @@ bench-lanes:
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own with a DEF beside it.
-LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc
+LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 define layout_stage
 $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
@@ -94,6 +97,39 @@ $(eval $(call layout_stage,scan_insert,scan_insert,$(FLOW_DIR)/pdn.odb,))
 $(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/scan_insert.odb,))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.odb,))
 $(eval $(call layout_stage,detail_place,place,$(FLOW_DIR)/scan_stitch.odb,))
+$(eval $(call layout_stage,place_repair,place_repair,$(FLOW_DIR)/place.odb,flow/figures.tcl))
+$(eval $(call layout_stage,cts,cts,$(FLOW_DIR)/place_repair.odb,flow/clock_report.tcl flow/figures.tcl))
+$(eval $(call layout_stage,route,route,$(FLOW_DIR)/cts.odb,flow/figures.tcl))
+$(eval $(call layout_stage,eco,final,$(FLOW_DIR)/route.odb,flow/figures.tcl))
+
+# GDS, views and final reports
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamps,flow/stream_gds.py)
+	RUN_DIR=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/stream_gds.py > $(FLOW_DIR)/logs/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/stream_gds.log; exit 1; }
+	@echo "flow: GDS written"
+
+$(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
+	$(LAYOUT_ENV) $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views.log; exit 1; }
+	for corner in slow fast; do \
+	  $(LAYOUT_ENV) MODEL_CORNER=$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_$$mode.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$mode.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/final_timing_$$mode.log; exit 1; }; \
+	done
+	@echo "flow: views written"
+
+route: $(FLOW_DIR)/final.odb
+
+gds: $(FLOW_DIR)/final.gds
+
+views: $(FLOW_DIR)/views/$(DESIGN)_slow.lib
+
+final-picture: $(FLOW_DIR)/final.odb
+	RUN_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
 flow place: $(FLOW_DIR)/place.odb
 	@grep -h -E '^(tns|wns|worst slack)|Design area' $(FLOW_DIR)/logs/detail_place.log || true
@@ -111,6 +147,36 @@ floorplan-check: gate
 
 picture: $(FLOW_DIR)/place.odb
 	RUN_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# The project's own checks on the final layout
+# Each runs even when one before it fails, and the summary line counts them.
+CHECKS_DIR := build/checks_run/lanes$(LANES)
+SIMULATE ?= tools/simulate.sh
+
+own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; echo "own checks: $$name"; \
+	  if "$$@" > $(CHECKS_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -n 3 $(CHECKS_DIR)/$$name.log; \
+	  else failed=$$((failed + 1)); echo "own checks: $$name FAILED"; tail -n 12 $(CHECKS_DIR)/$$name.log; fi; }; \
+	run netlist env LAYOUT_DEF=$(FLOW_DIR)/final.def NETLIST_OUT=$(CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
+	run scan_shift python3 scripts/scan_shift.py $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/scan; \
+	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
+	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def; \
+	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
+	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
+	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
+	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
+signoff: route gds views final-picture
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Sign-off's early check on the placed design
 early: $(FLOW_DIR)/place.odb

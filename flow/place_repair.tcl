@@ -15,6 +15,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_stage_figures placed
 
+# Buffer every signal port
+# Each port meets one buffer beside its pin, so the block shows a known load and drive. The
+# buffering command passes over inputs under case analysis, so scan_mode gets its own.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port $case_analysis_ports {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+detailed_placement
+
 # Repair slew, capacitance and fanout in LVT
 # Buffers and resized drivers need no speed of their own, so SLVT is barred here
 # and freed again for the setup repair below.

@@ -131,6 +131,8 @@ set root_gates {u_pipe_gate u_bank0_gate u_bank1_gate u_intake_gate u_correlator
 set root_gate_cell u_cell
 
 # Placement repair
+set port_buffer BUFx2_ASAP7_75t_L
+set case_analysis_ports {scan_mode}
 set slvt_cells {*_ASAP7_75t_SL}
 set place_slew_margin 20
 set place_cap_margin 20
