@@ -50,5 +50,28 @@ clocks are ideal and the wires estimated from placement.
      - 9,675
      - `first_placement.rst`_
 
+   * - first route
+     - 31d2669
+     - final (filled, GDS, views)
+     - +46.2
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 10,077
+     - `first_route.rst`_
+   * - first sign-off
+     - 123357d
+     - whole sign-off on the first route
+     - +54.9
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 10,022
+     - `first_signoff.rst`_
+
 .. _r11_macro_trial.rst: r11_macro_trial.rst
+.. _first_route.rst: first_route.rst
+.. _first_signoff.rst: first_signoff.rst
 .. _first_placement.rst: first_placement.rst

@@ -263,6 +263,9 @@ def check_outline(design, masters, settings, checks):
     for component in design["components"].values():
         master = masters[component["master"]]
         area = master["width"] * master["height"]
+        # Leave out fill and decap, which a finished layout adds in every free site
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if component["source"] == "TIMING":
             added_area += area
         else:
