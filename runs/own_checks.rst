@@ -1,0 +1,42 @@
+Own checks on the first routed layout
+=====================================
+
+``make own-checks`` ran the project's scripts on the routed layout of commit 4ce90a1
+(``build/flow/lanes8/final``, port buffers in, the first grid), in 13 minutes on 4
+threads, most of it the three power simulations.
+
+=========================  ====================================================  =======
+Check                      Result                                                State
+=========================  ====================================================  =======
+Scan shift                 all 16 chains flush: 72 flops on pclk, 832 or 833     pass
+                           on clk; chains 5, 10 and 15 invert
+Four-state                 no control output unknown after either reset, also    pass
+                           with a 3-cycle core reset, on RTL and netlist
+Floorplan                  core 202.77 x 126.90 um (1.598), 54.2% at placement,  pass
+                           pins on their edges
+Layout                     SLVT 9.6% (limit 32%), signals on M1 to M7, grid on   pass
+                           M8 and M9
+Clock tree at SS           clk 309.5 to 344.0 ps (mean 329.2, skew 34.5);        pass
+                           pclk 206.5 to 216.7 ps (skew 10.2)
+Idle power                 9.6% of full load (limit 12%)                          pass
+Partial-load power         33.8% of full load (limit 40%)                         pass
+=========================  ====================================================  =======
+
+The layout check first failed on this layout, because the floorplan check counted fill
+as netlist cells (92.5%). It now leaves fill and decap out and reads 53.8%.
+
+Power comes from the ``idle``, ``partial`` and ``workload`` bench runs on the final
+netlist, with the extracted parasitics, at TT (0.7 V, 25 C), over each run's steady
+window, by one method for all three. Standard cells only:
+
+==========  ==========  ==============  ===========
+Run         Cells (mW)  All (mW)        SRAMs (mW)
+==========  ==========  ==============  ===========
+idle        3.99        21.42           17.43
+partial     14.08       41.46           27.38
+workload    41.66       87.18           45.52
+==========  ==========  ==============  ===========
+
+The SRAM figures rest on the kit's abstract, typical-only SRAM models and are estimates.
+The SRAMs keep their clocks in idle, which is why the whole block's idle share (25%) is
+far above the cells' (9.6%); the specification's limit counts cells only.
