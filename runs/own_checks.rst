@@ -38,5 +38,7 @@ workload    41.66       87.18           45.52
 ==========  ==========  ==============  ===========
 
 The SRAM figures rest on the kit's abstract, typical-only SRAM models and are estimates.
-The SRAMs keep their clocks in idle, which is why the whole block's idle share (25%) is
-far above the cells' (9.6%); the specification's limit counts cells only.
+The four ring SRAMs and the tap SRAM are clocked by the free clock, so they keep
+drawing clock power in idle, which is why the whole block's idle share (25%) lies far
+above the cells' (9.6%). The specification's limit counts standard cells only. Gating
+those five clocks would save most of the 17 mW and is left as it is.
