@@ -93,12 +93,15 @@ set grid_layers {M8 M9}
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set m8_pitch 10.8
-set m8_width 0.08
-set m8_offset_rows 8
+set m8_width 0.144
+set m8_pitch 0.54
+set m8_spacing_min 0.04
+set m8_join_gap 0.05
+set m9_width 1.6
 set m9_pitch 5.4
-set m9_width 0.8
-set m9_offset 1.08
+# The M9 offset puts two straps of each net over every register file, whose stacks carry the
+# most current.
+set m9_offset 3.23
 set stack_columns 2
 set stack_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
