@@ -479,35 +479,34 @@ The datapath runs from west to east: input capture, symbol intake and window,
 tap banks with the FIR and update lanes, residual, output registers. The macros
 are arranged as follows:
 
-* Ring SRAMs 0 and 1 with the constellation SRAM above them form a column at
-  the west edge, 90 um tall, in MY.
-* Ring SRAMs 2 and 3 form a second column, 84 um tall, in MY, one channel
-  further east. The symbol intake and window logic sit in the channel and east
-  of it.
+* The four ring SRAMs stand in two columns back to back near the west edge. The
+  west column is in R0 with its pins toward a 13 um channel along the core's west
+  edge, where the composite and symbol inputs arrive. The east column is in MY
+  with its pins toward the symbol intake and window logic. The constellation
+  SRAM sits under the west column.
 * The tap SRAM and the four accumulator SRAMs stand in a row along the south
-  edge, in MY, under the tap banks and update lanes, with a channel east of
-  each macro.
-* The APB bridge and the registers sit at the north centre with the clock root
-  and the root gates.
+  edge, in MY, each with a channel of about 11 um east of it, under the tap
+  banks and update lanes.
+* The five root clock gates stand in a column under the ``clk`` pin at the north
+  edge, next to the clock root, and the APB bridge and registers sit near them.
 
-With c the width of one channel, this needs a core width of
-2 x 16.72 + 50.16 + 7c = 83.6 + 7c um and a height of 90 um plus the gaps in the
-west column. A channel must hold the macro's interface registers and adders,
-about 150 um2 beside a register file, which at 54% over its 28 um height needs
-a channel of 10 um. This width is an estimate until the first placement.
+At RTL freeze the synthesized netlist has 9,232 um2 of standard cells, with its
+12,563 flops counted at their scan flops' area, beside 4,535 um2 of macros. The
+floorplan stage sizes the core for that area with the tap cells included, and
+rounds it up to whole rows and sites, so the outline is as follows (the floorplan
+of the frozen RTL, ``make place``):
 
-===========  ====================  ====================  ====================
-Cells (um2)  Core (um)             Channel c (um)        Height spare (um)
-===========  ====================  ====================  ====================
-6,000        176.7 x 110.4         13.3                  20.4
-4,500        163.6 x 102.3         11.4                  12.3
-3,430        153.6 x 96.0          10.0                  6.0
-===========  ====================  ====================  ====================
+===================  =====================  ==============
+Quantity             Value                  Note
+===================  =====================  ==============
+Core                 202.77 x 126.90 um     25,731 um2, aspect 1.598
+Die                  211.41 x 135.54 um     28,655 um2, core margin 4.32 um
+Utilization          54.0%                  cells, taps and macros over the core
+===================  =====================  ==============
 
-The width runs out first. The arrangement holds down to about 3,430 um2 of
-cells, which is 57% of the expected area, and it is checked against the outline
-at the smallest cell area that synthesis gives before RTL freeze. A routed trial
-with one macro of each type confirms the pin access of each orientation.
+The core margin and the macro rows step in 2.16 um, the least common multiple of
+the site, row and track pitches, so every edge falls on all of them. That grid is
+why the aspect reads 1.598 and not 1.600.
 
 The pins are placed by edge: ``composite_*`` and ``symbol_*`` on the west edge,
 ``residual_*`` on the east edge, and the APB port, ``irq``, the clocks, the
