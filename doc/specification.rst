@@ -518,6 +518,31 @@ SRAM and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT, with SLVT
 only where timing needs it, at most 32% of the cells.
 
 
+Clock tree and power grid
+-------------------------
+
+The five root clock gates stand in a column under the ``clk`` pin, before global
+placement, so each gate is next to the root and drives its whole subtree. The
+tree is built under each gate and under the free clock on an M5 wire estimate,
+with ``BUFx4`` to ``BUFx12f`` cells under a ``BUFx16f`` root, at most 24 sinks a
+cluster and a 25 ps skew aim. The SRAM clock pins are taken off before the tree
+and hung on it afterwards, each through a buffer of its own fed from the net of
+the nearest leaf buffer, because a 25 fF pin on a leaf skewed the tree by 171 ps.
+At SS the insertion delay of ``clk`` is about 330 ps with about 35 ps of skew, and
+``pclk`` is about 210 ps with 10 ps.
+
+The grid has rails on M1 and M2 and a mesh on M8 and M9. M8 holds a 0.144 um
+strap in every gap between two rails, the nets alternating, and runs across the
+macros in line with the core straps. M9 holds 1.6 um straps every 5.4 um for each
+net. Via stacks of two cuts a level join the rails and the macros' M4 bars to M9.
+The block is fed from the flip-chip bumps above it, 40 um apart in x and 42.5 um
+in y, with VDD and VSS alternating, and each 16 um bump pad lands on the M9
+straps of its net beneath it.
+
+The block is one flat level, so its own timing is the flat timing: no partition
+lies inside it and no budget is split between levels.
+
+
 Timing budgets
 --------------
 
