@@ -71,7 +71,30 @@ clocks are ideal and the wires estimated from placement.
      - 10,022
      - `first_signoff.rst`_
 
+   * - bump-fed grid
+     - bbe131d
+     - final, IR with bump feed
+     - +33.0
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 9,935
+     - `ir_drop.rst`_
+   * - sign-off pass
+     - bbe131d
+     - whole sign-off, SIGNOFF PASS
+     - +36.8
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 9,935
+     - `signoff_pass.rst`_
+
 .. _r11_macro_trial.rst: r11_macro_trial.rst
+.. _ir_drop.rst: ir_drop.rst
+.. _signoff_pass.rst: signoff_pass.rst
 .. _first_route.rst: first_route.rst
 .. _first_signoff.rst: first_signoff.rst
 .. _first_placement.rst: first_placement.rst
