@@ -81,9 +81,9 @@ Name                Value                  Meaning
                                            and 7, 2 at 8, 9 and 10
 ``VISIBLE``         ``BEATS`` + 9          Tap visibility distance in cycles,
                                            11 at ``LANES`` = 8
-``LATENCY``         ``rrg_pkg::LATENCY``,  Cycles from a composite sample to
-                    ``LATENCY_8`` at       its residual
-                    ``LANES`` = 8
+``LATENCY``         20 + ``BEATS`` + 4     Cycles from a composite sample to
+                                           its residual, 26 at ``LANES`` = 8
+                                           and 27 at 6
 ``WINDOW_LATENCY``  3                      Cycles from a window request to the
                                            window (internal)
 ==================  =====================  ====================================
@@ -93,8 +93,10 @@ Tap j (0 to 15) is handled in beat j / ``LANES`` by lane j mod ``LANES``
 ``BEATS`` cycles, so the aggregate rate is 1.2 GHz divided by ``BEATS``, which
 is 600 Msps at ``LANES`` = 8 and 400 Msps at 6 or 7.
 
-``LATENCY`` is the same for every sample, and ``rrg_pkg`` gives its value for
-each ``LANES``. Throughout this document an edge is a rising edge of ``clk``,
+``LATENCY`` is the same for every sample. Its 20 cycles cover the tap load and
+the window read that come before the first tap read, and the 4 after the last
+beat cover the adder tree, the beat accumulation and the residual register, which
+is also the port register. Throughout this document an edge is a rising edge of ``clk``,
 and the sample at ``a`` is the sample accepted at edge ``a``. The residual of
 the sample at ``a`` is driven at edge ``a + LATENCY`` and is on the port in the
 following cycle.
