@@ -42,3 +42,24 @@ The four ring SRAMs and the tap SRAM are clocked by the free clock, so they keep
 drawing clock power in idle, which is why the whole block's idle share (25%) lies far
 above the cells' (9.6%). The specification's limit counts standard cells only. Gating
 those five clocks would save most of the 17 mW and is left as it is.
+
+Failing inputs
+--------------
+
+Each of the project's own checks was run once on an input made to fail, and failed:
+
+==========================  ====================================================  ================================================
+Check                       Bad input                                             What it printed
+==========================  ====================================================  ================================================
+Placement gate              a constraint file naming a missing port               ``[WARNING STA-0366] port 'nonexistent_port'
+                                                                                  not found`` and ``gate: 4 failures``
+Floorplan check             the tap SRAM turned to S                              ``macro u_tap_memory.u_macro stands S, not R0
+                                                                                  or MY``
+Scan shift                  the netlist before stitching                          ``FAIL chain 0 passes through TIELOx1_ASAP7_75t_L``
+Scan shift                  one flop's scan enable tied low                       ``FAIL 1 of 16 chains do not flush``
+Four-state                  no simulator on the path                              ``FAIL simulation failed with exit 2``
+Layout check                a signal wire on M8                                   ``FAIL 1 signal nets reach above M7``
+Clock tree                  a missing SPEF                                        ``FAIL missing SPEF``
+Power shares                no simulator on the path                              ``FAIL simulate.sh failed with exit 2``
+Feed points                 the DEF of the floorplan, before the grid             ``feed_points: no M9 straps on VDD``
+==========================  ====================================================  ================================================
