@@ -50,3 +50,9 @@ of cells, and clk reaches the registers in 317 to 348 ps at SS.
 Two margins are thin and were left as they are: hold at +1.1 ps (an accumulator SRAM
 read address at FF; raising the ECO's hold target to 10 ps cost 2,690 cells) and the
 VSS drop at 0.8 mV under the limit (the single-cut V5 in the register files' stacks).
+
+A third run checked that the result comes from committed files alone: ``make signoff``
+in a fresh clone of commit c8b9419, on 12 threads, rebuilt synthesis, every layout
+stage, the GDS and the views, and ended in
+``SIGNOFF PASS regnitz_rrg: 29 passed`` and ``own checks: 7 passed, 0 failed`` with
+the same figures, in 37 minutes.

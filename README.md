@@ -79,7 +79,7 @@ minutes.
 
 rebuilds everything from a clean checkout to GDS and the hand-off views (GDS, abstract
 LEF, Liberty at SS and FF, netlist, SPEF, SDC in `build/flow/lanes8/views`), runs the
-sign-off command, then the project's own checks, in about 35 minutes. Other targets:
+sign-off command, then the project's own checks, in about 37 minutes on 12 threads. Other targets:
 `make help`.
 
 The project needs these tools on the machine: the sign-off command `signoff`, which
