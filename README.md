@@ -58,10 +58,25 @@ synthesis to a filled, routed GDS with its hand-off views; every check of the si
 command that applies to this block; the project's own checks (scan flush, four-state,
 floorplan, layout, clock tree, power shares).
 
-Open: the hold slack of +1.1 ps and the VSS drop margin of 0.8 mV are thin, and the
-3,100 hold cells that the scan links take could be cut by ordering the chains by clock
-leaf. Known weaknesses and decisions left as they are stand in the run records and in
-[doc/interface.rst](doc/interface.rst).
+Nothing of the sign-off is open, so `signoff/pending` has no rows. These weaknesses,
+found by probes or by reasoning, are known and left as they are:
+
+- The hold slack of +1.1 ps (an accumulator SRAM read address at FF) and the VSS drop
+  margin of 0.8 mV (the single-cut V5 in the register files' via stacks) are thin.
+- About 3,100 hold cells serve scan links between flops on different clock leaves.
+  Ordering the chains by leaf after the clock tree would cut them.
+- The ring and tap SRAMs run on the free clock, so the block draws 21 mW in idle, of
+  which the standard cells take 4 mW.
+- A write that races a short core reset can take effect and still end with `pslverr`.
+  An accumulator read-and-clear cut short by an APB reset can clear the accumulator
+  without returning its value. The 4,096-cycle read timeout can fire in the two cycles
+  between the correlator taking a firmware access and answering it, which only a
+  4,096-cycle stream of framing errors reaches.
+- `presetn` must be applied before `rst_n` is released at power-up
+  ([doc/interface.rst](doc/interface.rst)).
+- Three mutants of the main draw survive: a step bit that recovers by the last beat at
+  eight lanes, the correlator's clock-hold counter (power only), and a pairing tag that
+  only moves term timing that the specification leaves free.
 
 ## Using the repository
 
