@@ -74,3 +74,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 2.0
+
+# outline fixed at RTL freeze: 1.6:1 at 54% utilization of the frozen netlist, about 214 x 134 um
+[[goal]]
+figure = "die_area_um2"
+min = 28500.0
+max = 28800.0
