@@ -466,9 +466,8 @@ Macro                  Count  Size (um)     Area (um2)   Signal pins  Per um
 =====================  =====  ============  ===========  ===========  ========
 
 The macros take 4,535.3 um2. With C um2 of standard cells the core area is
-(C + 4,535.3) / 0.54, its height is the square root of that area divided by 1.6,
-and its width is 1.6 times the height. At the expected 6,000 um2 of cells the
-core is 176.7 x 110.4 um, and the macros fill 23% of it.
+(C + 4,535.3) / 0.54. At the expected 6,000 um2 of cells that would be a core
+of about 176.7 x 110.4 um, with the macros filling 23% of it.
 
 Every macro has all its signal pins on its west edge in R0, on M4, a horizontal
 layer. For the 256x64 SRAM and the register file this is a long edge, but for
@@ -493,22 +492,28 @@ are arranged as follows:
   edge, next to the clock root, and the APB bridge and registers sit near them.
 
 At RTL freeze the synthesized netlist has 9,232 um2 of standard cells, with its
-12,563 flops counted at their scan flops' area, beside 4,535 um2 of macros. The
-floorplan stage sizes the core for that area with the tap cells included, and
-rounds it up to whole rows and sites, so the outline is as follows (the floorplan
-of the frozen RTL, ``make place``):
+12,563 flops counted at their scan flops' area, beside 4,535 um2 of macros. With
+about 126 um2 of tap cells the design holds 13,894 um2, so the core needs
+25,730 um2 at 54%. The outline is the die, because the die is what the chip sees.
+A die of W x W/1.6 with a 4.32 um core margin on every side gives a core of
+(W - 8.64) x (W/1.6 - 8.64) um, which is 25,730 um2 at W = 214.1 um.
 
-===================  =====================  ==============
+The core is then rounded to whole rows (0.27 um) and sites (0.054 um): 464 rows
+give a core height of 125.28 um and a die height of 133.92 um, and 3,808 sites
+give a core width of 205.632 um and a die width of 214.272 um, exactly 1.6 times
+the height. These numbers stand in the floorplan section of
+``flow/settings.tcl`` and no longer follow the netlist.
+
+===================  =====================  ==============================
 Quantity             Value                  Note
-===================  =====================  ==============
-Core                 202.77 x 126.90 um     25,731 um2, aspect 1.598
-Die                  211.41 x 135.54 um     28,655 um2, core margin 4.32 um
-Utilization          54.0%                  cells, taps and macros over the core
-===================  =====================  ==============
+===================  =====================  ==============================
+Die                  214.272 x 133.92 um    28,695 um2, aspect 1.600
+Core                 205.632 x 125.28 um    25,762 um2, margin 4.32 um
+Utilization          53.9%                  cells, taps and macros over the core
+===================  =====================  ==============================
 
 The core margin and the macro rows step in 2.16 um, the least common multiple of
-the site, row and track pitches, so every edge falls on all of them. That grid is
-why the aspect reads 1.598 and not 1.600.
+the site, row and track pitches, so that the macro edges fall on all of them.
 
 The pins are placed by edge: ``composite_*`` and ``symbol_*`` on the west edge,
 ``residual_*`` on the east edge, and the APB port, ``irq``, the clocks, the

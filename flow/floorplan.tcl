@@ -96,85 +96,71 @@ proc place_sram {inst x y orientation} {
     [[$inst getMaster] getName] $orientation $x $y]
 }
 
-# Size the core, then again with the taps of the first pass
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-foreach pass {1 2} {
-  set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
-  set core_height [expr {$rows * $row_height}]
-  set sites [expr {round($core_area / $core_height / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set die_width [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
-  puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
-    $core_width $core_height $rows $sites $die_width $die_height]
+# Lay out the fixed outline
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+  $die_width $die_height $core_width $core_height]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
 
-  initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-      [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-  set core_left $core_margin
-  set core_bottom $core_margin
-  set core_top [expr {$core_margin + $core_height}]
+# Place the ring block in the west
+# The two columns stand back to back: the west column faces the symbol intake at
+# the west edge, the east column faces the window and FIR logic.
+lassign [macro_size [lindex $ring_srams 0]] ring_width ring_height
+set west_column_x [snap_down [expr {$core_left + $west_channel}] $macro_step_x]
+set east_column_x [snap_down [expr {$west_column_x + $ring_width + 2 * $macro_halo_x + $macro_step_x}] $macro_step_x]
+set upper_row_y [snap_down [expr {$core_top - $ring_height}] $placement_grid]
+set lower_row_y [snap_down [expr {$upper_row_y - $macro_row_gap - $ring_height}] $placement_grid]
+place_sram [lindex $ring_srams 0] $west_column_x $upper_row_y R0
+place_sram [lindex $ring_srams 1] $east_column_x $upper_row_y MY
+place_sram [lindex $ring_srams 2] $west_column_x $lower_row_y R0
+place_sram [lindex $ring_srams 3] $east_column_x $lower_row_y MY
 
-  # Place the ring block in the west
-  # The two columns stand back to back: the west column faces the symbol intake at
-  # the west edge, the east column faces the window and FIR logic.
-  lassign [macro_size [lindex $ring_srams 0]] ring_width ring_height
-  set west_column_x [snap_down [expr {$core_left + $west_channel}] $macro_step_x]
-  set east_column_x [snap_down [expr {$west_column_x + $ring_width + 2 * $macro_halo_x + $macro_step_x}] $macro_step_x]
-  set upper_row_y [snap_down [expr {$core_top - $ring_height}] $placement_grid]
-  set lower_row_y [snap_down [expr {$upper_row_y - $macro_row_gap - $ring_height}] $placement_grid]
-  place_sram [lindex $ring_srams 0] $west_column_x $upper_row_y R0
-  place_sram [lindex $ring_srams 1] $east_column_x $upper_row_y MY
-  place_sram [lindex $ring_srams 2] $west_column_x $lower_row_y R0
-  place_sram [lindex $ring_srams 3] $east_column_x $lower_row_y MY
+# Place the constellation SRAM under the west column
+lassign [macro_size [lindex $constellation_srams 0]] constellation_width constellation_height
+set constellation_y [snap_down [expr {$lower_row_y - $macro_row_gap - $constellation_height}] $placement_grid]
+place_sram [lindex $constellation_srams 0] $west_column_x $constellation_y R0
+if {$constellation_y < $core_bottom} {
+  error [format "floorplan: the ring block needs %.1f um of a %.1f um core" \
+    [expr {$core_top - $constellation_y}] $core_height]
+}
 
-  # Place the constellation SRAM under the west column
-  lassign [macro_size [lindex $constellation_srams 0]] constellation_width constellation_height
-  set constellation_y [snap_down [expr {$lower_row_y - $macro_row_gap - $constellation_height}] $placement_grid]
-  place_sram [lindex $constellation_srams 0] $west_column_x $constellation_y R0
-  if {$constellation_y < $core_bottom} {
-    error [format "floorplan: the ring block needs %.1f um of a %.1f um core" \
-      [expr {$core_top - $constellation_y}] $core_height]
-  }
+# Place the tap and accumulator SRAMs along the south edge
+# Every one faces east, so each pin edge looks into a channel of logic and onto the
+# back of its neighbour, never onto another pin edge.
+set south_x [expr {$east_column_x + $ring_width + $macro_channel}]
+foreach inst [concat $tap_srams $accumulator_srams] {
+  set south_x [snap_down $south_x $macro_step_x]
+  place_sram $inst $south_x $core_bottom MY
+  lassign [macro_size $inst] width height
+  set south_x [expr {$south_x + $width + $macro_channel}]
+}
+if {$south_x > $core_margin + $core_width} {
+  error [format "floorplan: the south row needs %.1f um of a %.1f um core" \
+    [expr {$south_x - $core_margin}] $core_width]
+}
 
-  # Place the tap and accumulator SRAMs along the south edge
-  # Every one faces east, so each pin edge looks into a channel of logic and onto the
-  # back of its neighbour, never onto another pin edge.
-  set south_x [expr {$east_column_x + $ring_width + $macro_channel}]
-  foreach inst [concat $tap_srams $accumulator_srams] {
-    set south_x [snap_down $south_x $macro_step_x]
-    place_sram $inst $south_x $core_bottom MY
-    lassign [macro_size $inst] width height
-    set south_x [expr {$south_x + $width + $macro_channel}]
-  }
-  if {$south_x > $core_margin + $core_width} {
-    error [format "floorplan: the south row needs %.1f um of a %.1f um core" \
-      [expr {$south_x - $core_margin}] $core_width]
-  }
+# Cut rows and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-  # Cut rows and insert taps
-  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
-
-  # Count the taps
-  set tap_area 0.0
-  set taps {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] eq $tap_master} {
-      lappend taps $inst
-      set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $db_units / $db_units}]
-    }
-  }
-  puts [format "floorplan: pass %d, %d taps of %.1f um2" $pass [llength $taps] $tap_area]
-  if {$pass == 1} {
-    foreach inst $taps {
-      odb::dbInst_destroy $inst
-    }
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]
+# Count the taps
+set tap_area 0.0
+set taps {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $tap_master} {
+    lappend taps $inst
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $db_units / $db_units}]
   }
 }
+puts [format "floorplan: %d taps of %.1f um2" [llength $taps] $tap_area]
 foreach inst [concat $ring_srams $constellation_srams $tap_srams $accumulator_srams] {
   $inst setPlacementStatus FIRM
 }

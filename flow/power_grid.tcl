@@ -22,7 +22,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
   -spacing $m8_spacing -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
+# Keep the kit's generated V5 rule out of the stacks. Its 0.308 um cut spacing keeps signal
+# vias single, so it gives one V5 cut where every other level has two; the fixed VIA56 arrays.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch \
+  -dont_use_vias $stack_excluded_vias
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Join the SRAM supply pins
@@ -92,6 +95,7 @@ foreach inst [$block getInsts] {
   }
   puts "power grid: $grid has [llength $bars] supply bars and $strap_count M8 straps"
 
-  add_pdn_connect -grid $grid -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
+  add_pdn_connect -grid $grid -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch \
+    -dont_use_vias $stack_excluded_vias
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 }

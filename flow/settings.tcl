@@ -52,12 +52,29 @@ foreach master $macro_masters {
   lappend fast_liberty_files $lib_dir/$master.lib
 }
 
+# Libraries at the typical corner, for the power views
+set typical_liberty_files {}
+foreach vt {LVT SLVT} {
+  lappend typical_liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+foreach master $macro_masters {
+  lappend typical_liberty_files $lib_dir/$master.lib
+}
+
 # Floorplan
-set core_utilization 0.54
-set core_aspect 1.6
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
+
+# The outline was fixed at RTL freeze. The die is 1.6:1, and the core inside the same margin on
+# every side holds the frozen netlist at 54%; doc/specification.rst derives both.
+set die_width 214.272
+set die_height 133.92
 
 # The margin and the macro rows step in 2.16 um, the least common multiple of the site,
 # row and track pitches, so that their edges fall on all of them. Macro columns step in
@@ -104,6 +121,7 @@ set m9_pitch 5.4
 set m9_offset 3.23
 set stack_columns 2
 set stack_cut_pitch 0.078
+set stack_excluded_vias {^M6_M5$}
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

@@ -8,8 +8,11 @@ import re
 import subprocess
 import sys
 
+# The specification's outline: a die of 1.6:1 at 54% utilization of the frozen netlist
+DIE_ASPECT = 1.6
+ASPECT_TOLERANCE = 0.005
+UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
-ASPECT_TOLERANCE = 0.02
 MACRO_COUNT = 10
 UPRIGHT = {"N": "R0", "FN": "MY"}
 SIGNAL_TOP_LAYER = 7
@@ -19,7 +22,7 @@ SCAN_ENABLE_PORT = "scan_enable"
 
 SETTINGS = [
     "tech_lef", "cell_lefs", "macro_masters", "platform_dir", "run_dir",
-    "core_utilization", "core_aspect", "macro_halo_x", "macro_halo_y", "macro_channel",
+    "macro_halo_x", "macro_halo_y", "macro_channel",
     "west_pins", "east_pins", "north_pins", "signal_layers", "clock_layers", "grid_layers",
     "scan_chain_count", "sync_first_stage", "scan_core_clock", "scan_apb_clock", "clock_gate_pattern",
 ]
@@ -251,10 +254,19 @@ def check_outline(design, masters, settings, checks):
             max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + row_height)
     width = (core[2] - core[0]) / units
     height = (core[3] - core[1]) / units
-    aspect = width / height
-    progress(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
-    checks.expect(abs(aspect - float(settings["core_aspect"])) <= ASPECT_TOLERANCE,
-                  f"aspect {aspect:.3f} is not {settings['core_aspect']}")
+    die = design["die"]
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    aspect = die_width / die_height
+    progress(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}, "
+             f"core {width:.3f} x {height:.3f} um")
+    checks.expect(abs(aspect / DIE_ASPECT - 1) <= ASPECT_TOLERANCE,
+                  f"die aspect {aspect:.4f} is more than {100 * ASPECT_TOLERANCE:.1f}% off {DIE_ASPECT}")
+
+    # Check that the core margin is the same on every side
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    progress(f"core margins {', '.join(f'{m / units:.3f}' for m in margins)} um (west, south, east, north)")
+    checks.expect(max(margins) - min(margins) <= 1, f"core margins differ: {[m / units for m in margins]}")
 
     # Cells that timing repair added are left out, so the figure is that of the
     # netlist as synthesized and swapped for scan.
@@ -273,9 +285,8 @@ def check_outline(design, masters, settings, checks):
     utilization = netlist_area / (width * height)
     progress(f"utilization {100 * utilization:.2f}% of the netlist cells, taps and macros, "
              f"{100 * (netlist_area + added_area) / (width * height):.2f}% with the cells that placement added")
-    target = float(settings["core_utilization"])
-    checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"utilization {100 * utilization:.2f}% is more than 1 point off {100 * target:.0f}%")
+    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"utilization {100 * utilization:.2f}% is more than 1 point off {100 * UTILIZATION:.0f}%")
     return core
 
 
