@@ -184,6 +184,9 @@ foreach port [list $root_clock_port $scan_apb_clock] {
   }
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Read the constraints again on the built tree
 # The port budgets count from the mean clock arrival at the registers, which exists
 # only now.

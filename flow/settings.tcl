@@ -139,6 +139,11 @@ set scan_apb_clock pclk
 set scan_enable_port scan_enable
 set scan_enable_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_L
+# A scan link longer than scan_link_length (um) is buffered beside its flop, and a buffer drives
+# at most scan_link_span of wire. At 50 um the unbuffered links cost functional paths from the
+# same outputs 28 ps of setup after the clock tree.
+set scan_link_length 25
+set scan_link_span 100
 set buffer_patterns {BUF* HB*}
 set clock_gate_pattern ICG*
 set tie_low_pattern TIELO*
@@ -178,10 +183,12 @@ set route_layer_adjustment 0.25
 set macro_crossing_layer M6
 set macro_crossing_adjustment 0.1
 set route_setup_margin 5
-set route_hold_margin 3
+set route_hold_margin 8
 
 # Routed repair and fill
 set extraction_rules $platform_dir/rcx_patterns.rules
+# Sign-off reads hold about 4 ps worse than the flow's own extraction, and a top's flat timing
+# reads a block's hold a few ps worse again, so the routed repair aims at 10 ps.
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
