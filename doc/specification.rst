@@ -542,9 +542,17 @@ The grid has rails on M1 and M2 and a mesh on M8 and M9. M8 holds a 0.144 um
 strap in every gap between two rails, the nets alternating, and runs across the
 macros in line with the core straps. M9 holds 1.6 um straps every 5.4 um for each
 net. Via stacks of two cuts a level join the rails and the macros' M4 bars to M9.
-The block is fed from the flip-chip bumps above it, 40 um apart in x and 42.5 um
-in y, with VDD and VSS alternating, and each 16 um bump pad lands on the M9
-straps of its net beneath it.
+The kit's generated V5 rule allows only one cut, so the stacks use the fixed
+two-cut V5 via instead.
+
+The feed points are an assumption about the chip, not a property of the block.
+The IR analysis takes the block to sit under the modem's flip-chip bumps, 40 um
+apart in x and 42.5 um in y, with VDD and VSS alternating, the first VDD bump at
+(25, 25) um from the block's origin, and each 16 um bump pad landing on the M9
+straps of its net beneath it. ``scripts/feed_points.py`` generates the sign-off
+sources from the final DEF, and an own check holds the configuration equal to
+them. A chip that places the block otherwise must repeat the analysis. The
+integration notes give the placement rule that follows.
 
 The block is one flat level, so its own timing is the flat timing: no partition
 lies inside it and no budget is split between levels.
