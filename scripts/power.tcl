@@ -20,20 +20,8 @@ if {[llength $activities] == 0 || [llength $activities] % 2 != 0} {
 }
 set spef_file [setting_from_env SPEF_FILE ""]
 
-# Take the typical corner, LVT and SLVT, and the SRAM views, which exist at this corner only
-set typical_liberty {}
-foreach vt {LVT SLVT} {
-  lappend typical_liberty \
-    $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-foreach master $macro_masters {
-  lappend typical_liberty $lib_dir/$master.lib
-}
-foreach path [list $::env(LAYOUT_DEF) $sdc_file {*}$typical_liberty {*}[dict values $activities]] {
+# Check the files
+foreach path [list $::env(LAYOUT_DEF) $sdc_file {*}$typical_liberty_files {*}[dict values $activities]] {
   if {![file isfile $path]} {
     fail "missing file $path"
   }
@@ -50,7 +38,7 @@ foreach lef $cell_lefs {
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
-foreach liberty $typical_liberty {
+foreach liberty $typical_liberty_files {
   read_liberty $liberty
 }
 puts "power: reading $::env(LAYOUT_DEF)"
@@ -71,11 +59,13 @@ if {$spef_file ne ""} {
 # Report each activity in turn
 # Every file covers every net of the same netlist, so each one replaces all of the last one's
 # annotation. The group table gives power in watts, and its macro row holds the SRAMs.
+set srams [get_cells -filter "ref_name =~ fake*"]
+puts "power: [llength $srams] SRAM instances"
 foreach {name activity} $activities {
   puts "power: $name from $activity"
   read_saif -scope $::env(ACTIVITY_SCOPE) $activity
   report_activity_annotation
   report_power -digits 6
+  report_power -instances $srams -digits 6
   puts "power: $name done"
 }
-puts "power: [llength [get_cells -filter "ref_name =~ fake*"]] SRAM instances"

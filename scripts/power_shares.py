@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Idle and partial-load power shares"""
+"""Power measurements and shares"""
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -18,12 +19,25 @@ BENCH_TOP = "regnitz_rrg_tb"
 SIMULATOR_SCOPE = "regnitz_rrg_tb.dut"
 ANALYSIS_SCOPE = "regnitz_rrg_tb/dut"
 PERIOD_NS = 0.8333
+CORNER = "TT, 0.7 V, 25 C"
 FULL_LOAD = "workload"
+MEASUREMENTS = (("full load", FULL_LOAD), ("idle", "idle"), ("partial load", "partial"))
 LIMITS_PCT = {"idle": 12.0, "partial": 40.0}
 LEAST_ANNOTATED_PCT = 95.0
+TABLE = "power_table.csv"
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+
+# Lines of the timer's reports
+NUMBER = r"(-?\d+\.\d+e[-+]\d+)"
 FIGURE = re.compile(r"^FIGURE activity_(start|end)_ns ([\d.]+)$")
-GROUP_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%$")
+GROUP_ROW = re.compile(rf"^(\w+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+[\d.]+%$")
+INSTANCE_ROW = re.compile(rf"^{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)$")
 ANNOTATION_ROW = re.compile(r"^(saif|unannotated)\s+(\d+)$")
+REPORT_FURNITURE = re.compile(r"^(|Annotated \d+ pin activities\.|Group\s+Internal\s+Switching\s+Leakage\s+Total"
+                              r"|Internal\s+Switching\s+Leakage\s+Total|(Power\s+){3}Power \(Watts\)|-+"
+                              r"|([\d.]+%\s*){3})$")
+SECTION_START = re.compile(r"^power: (\w+) from ")
+SRAM_COUNT = re.compile(r"^power: (\d+) SRAM instances$")
 ESCAPED = re.compile(r"\\([^\[\]])")
 
 
@@ -53,11 +67,12 @@ def run(command, log, timeout, env=None):
 
 # Netlist and simulation
 
-def write_netlist(def_file, work, timeout):
+def write_netlist(def_file, work, threads, timeout):
     netlist = os.path.join(work, "netlist.v")
     progress(f"writing the netlist of {def_file}")
-    run(["openroad", "-no_splash", "-exit", "-threads", "3", os.path.join(ROOT, "scripts", "write_netlist.tcl")],
-        os.path.join(work, "write_netlist.log"), timeout, {"LAYOUT_DEF": def_file, "NETLIST_OUT": netlist})
+    run(["openroad", "-no_splash", "-exit", "-threads", str(threads), os.path.join(ROOT, "scripts", "write_netlist.tcl")],
+        os.path.join(work, "write_netlist.log"), timeout,
+        {"LAYOUT_DEF": def_file, "NETLIST_OUT": netlist, "THREADS": str(threads)})
     return netlist
 
 
@@ -76,14 +91,15 @@ def write_file_list(netlist, work):
     return file_list
 
 
-def simulate(simulator, file_list, test, work, timeout):
+def simulate(simulator, file_list, test, work, threads, timeout):
     plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}"]
+    threads_env = {"SIM_THREADS": str(threads)}
 
     # Run the test whole, which must pass and marks the window
     log = os.path.join(work, f"{test}.log")
     progress(f"{test}: running the testbench on the netlist")
     command = shlex.split(simulator) + ["--top", BENCH_TOP, "--files", file_list]
-    run(command + ["--log", log] + plusargs, log + ".run", timeout)
+    run(command + ["--log", log] + plusargs, log + ".run", timeout, threads_env)
     window = {}
     passed = False
     with open(log) as handle:
@@ -105,8 +121,8 @@ def simulate(simulator, file_list, test, work, timeout):
     progress(f"{test}: recording activity")
     run(command + ["--log", activity_log, "--activity", saif, "--scope", SIMULATOR_SCOPE,
                    "--from-ns", f"{window['start']:.1f}", "--to-ns", f"{window['end']:.1f}"] + plusargs,
-        activity_log + ".run", timeout)
-    return readable_saif(saif)
+        activity_log + ".run", timeout, threads_env)
+    return readable_saif(saif), window
 
 
 def readable_saif(saif):
@@ -127,40 +143,93 @@ def readable_saif(saif):
 
 # Power analysis
 
-def analyse(def_file, spef_file, activities, work, timeout):
-    env = {"LAYOUT_DEF": def_file, "ACTIVITY_SCOPE": ANALYSIS_SCOPE,
-           "ACTIVITY_FILES": " ".join(f"{name} {path}" for name, path in activities.items())}
-    if spef_file:
-        env["SPEF_FILE"] = spef_file
-    progress("analysing power at TT")
-    log = os.path.join(work, "power.log")
-    output = run(["openroad", "-no_splash", "-exit", "-threads", "3", os.path.join(ROOT, "scripts", "power.tcl")],
-                 log, timeout, env)
-
+def parse_report(output, names, log):
+    """Read each run's group table and SRAM rows, and fail on any line it does not know"""
+    sram_count = None
     results = {}
     current = None
     for line in output.splitlines():
         line = line.strip()
-        start = re.match(r"^power: (\w+) from ", line)
-        if start:
-            current = start.group(1)
-            results[current] = {}
-            continue
         if current is None:
+            count = SRAM_COUNT.match(line)
+            if count:
+                sram_count = int(count.group(1))
+            start = SECTION_START.match(line)
+            if start:
+                current = start.group(1)
+                if current in results:
+                    raise PowerError(f"the power report holds {current} twice, see {log}")
+                results[current] = {"groups": {}, "srams": {}, "done": False}
+            continue
+        figures = results[current]
+        if line == f"power: {current} done":
+            figures["done"] = True
+            current = None
             continue
         group = GROUP_ROW.match(line)
-        if group:
-            results[current][group.group(1)] = float(group.group(5))
+        instance = INSTANCE_ROW.match(line)
         annotation = ANNOTATION_ROW.match(line)
-        if annotation:
-            results[current][annotation.group(1)] = int(annotation.group(2))
-        if line == f"power: {current} done":
-            current = None
-    for name in activities:
-        missing = {"Total", "Macro", "saif", "unannotated"} - set(results.get(name, {}))
+        if group and group.group(1) in GROUPS + ("Total",):
+            figures["groups"][group.group(1)] = [float(value) for value in group.groups()[1:]]
+        elif instance:
+            figures["srams"][instance.group(5)] = [float(value) for value in instance.groups()[:4]]
+        elif annotation:
+            figures[annotation.group(1)] = int(annotation.group(2))
+        elif not REPORT_FURNITURE.match(line):
+            raise PowerError(f"unexpected line in the power report of {current}: '{line}', see {log}")
+
+    # Check that every run is whole and adds up
+    if not sram_count:
+        raise PowerError(f"the power report gives no SRAM count, see {log}")
+    for name in names:
+        figures = results.get(name)
+        if figures is None or not figures["done"]:
+            raise PowerError(f"the power report of {name} is missing or cut short, see {log}")
+        missing = [key for key in GROUPS + ("Total",) if key not in figures["groups"]]
+        missing += [key for key in ("saif", "unannotated") if key not in figures]
         if missing:
-            raise PowerError(f"the power report of {name} lacks {', '.join(sorted(missing))}, see {log}")
+            raise PowerError(f"the power report of {name} lacks {', '.join(missing)}, see {log}")
+        if len(figures["srams"]) != sram_count:
+            raise PowerError(f"the power report of {name} lists {len(figures['srams'])} of {sram_count} SRAMs, see {log}")
+        groups = figures["groups"]
+        checks = [(f"{group} row", sum(values[:3]), values[3]) for group, values in groups.items()]
+        checks.append(("group total", sum(groups[group][3] for group in GROUPS), groups["Total"][3]))
+        checks.append(("SRAM rows", sum(values[3] for values in figures["srams"].values()), groups["Macro"][3]))
+        for what, parts, whole in checks:
+            if abs(parts - whole) > 1e-4 * abs(whole) + 1e-8:
+                raise PowerError(f"the power report of {name} does not add up: {what} {parts:.6e} W "
+                                 f"against {whole:.6e} W, see {log}")
     return results
+
+
+def analyse(def_file, spef_file, activities, work, threads, timeout):
+    env = {"LAYOUT_DEF": def_file, "ACTIVITY_SCOPE": ANALYSIS_SCOPE, "THREADS": str(threads),
+           "ACTIVITY_FILES": " ".join(f"{name} {path}" for name, path in activities.items())}
+    if spef_file:
+        env["SPEF_FILE"] = spef_file
+    progress(f"analysing power at {CORNER}")
+    log = os.path.join(work, "power.log")
+    output = run(["openroad", "-no_splash", "-exit", "-threads", str(threads), os.path.join(ROOT, "scripts", "power.tcl")],
+                 log, timeout, env)
+    return parse_report(output, list(activities), log)
+
+
+def write_table(rows, path):
+    columns = ["measurement", "bench_run", "window_ns", "corner", "parasitics", "standard_cells_mw", "clock_tree_mw",
+               "srams_mw", "block_mw", "share_of_full_load_pct", "limit_pct", "result"]
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=columns)
+        writer.writeheader()
+        writer.writerows(rows)
+
+    # Print the same table
+    progress(f"power at {CORNER}, {rows[0]['parasitics']} parasitics, written to {path}")
+    progress(f"{'measurement':<13} {'run':<9} {'cells mW':>9} {'clock tree mW':>14} {'SRAMs mW':>9} "
+             f"{'block mW':>9} {'share %':>8} {'limit %':>8}  result")
+    for row in rows:
+        progress(f"{row['measurement']:<13} {row['bench_run']:<9} {row['standard_cells_mw']:>9} "
+                 f"{row['clock_tree_mw']:>14} {row['srams_mw']:>9} {row['block_mw']:>9} "
+                 f"{row['share_of_full_load_pct']:>8} {row['limit_pct'] or '-':>8}  {row['result'] or '-'}")
 
 
 def main():
@@ -170,8 +239,15 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE"),
                         help="simulation script (default: $SIMULATE)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
+    parser.add_argument("--threads", type=int, default=3, help="threads for each tool run")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     arguments = parser.parse_args()
+
+    # Remove the last table, so that a failed run leaves none
+    table = os.path.join(arguments.work, TABLE)
+    if os.path.exists(table):
+        os.remove(table)
+
     if not arguments.simulator:
         raise PowerError("no simulation script: give --simulator or set SIMULATE")
     for path in filter(None, (arguments.def_file, arguments.spef)):
@@ -181,31 +257,53 @@ def main():
     def_file = os.path.abspath(arguments.def_file)
     spef_file = os.path.abspath(arguments.spef) if arguments.spef else None
 
-    netlist = write_netlist(def_file, arguments.work, arguments.timeout)
+    netlist = write_netlist(def_file, arguments.work, arguments.threads, arguments.timeout)
     file_list = write_file_list(netlist, arguments.work)
     activities = {}
-    for test in ("idle", "partial", FULL_LOAD):
-        activities[test] = simulate(arguments.simulator, file_list, test, arguments.work, arguments.timeout)
-    results = analyse(def_file, spef_file, activities, arguments.work, arguments.timeout)
+    windows = {}
+    for _, test in MEASUREMENTS:
+        activities[test], windows[test] = simulate(arguments.simulator, file_list, test, arguments.work,
+                                                   arguments.threads, arguments.timeout)
+    results = analyse(def_file, spef_file, activities, arguments.work, arguments.threads, arguments.timeout)
 
-    # Take the SRAMs off the total
+    # Split each run into standard cells, their clock tree, and the SRAMs
     cell_mw = {}
-    for test, figures in results.items():
-        annotated = 100.0 * figures["saif"] / (figures["saif"] + figures["unannotated"])
-        cell_mw[test] = 1000.0 * (figures["Total"] - figures["Macro"])
-        progress(f"{test}: standard cells {cell_mw[test]:.3f} mW (total {1000.0 * figures['Total']:.3f} mW, "
-                 f"SRAMs {1000.0 * figures['Macro']:.3f} mW), {annotated:.1f}% of pins annotated")
+    for _, test in MEASUREMENTS:
+        groups = results[test]["groups"]
+        annotated = 100.0 * results[test]["saif"] / (results[test]["saif"] + results[test]["unannotated"])
+        cell_mw[test] = 1000.0 * (groups["Total"][3] - groups["Macro"][3])
+        progress(f"{test}: standard cells {cell_mw[test]:.3f} mW, clock tree {1000.0 * groups['Clock'][3]:.3f} mW, "
+                 f"SRAMs {1000.0 * groups['Macro'][3]:.3f} mW, {annotated:.1f}% of pins annotated")
         if annotated < LEAST_ANNOTATED_PCT:
             raise PowerError(f"{test}: only {annotated:.1f}% of pins have activity, too few to decide")
     if cell_mw[FULL_LOAD] <= 0.0:
         raise PowerError("full load gives no standard-cell power")
 
+    # List what each SRAM draws in idle
+    for name, values in sorted(results["idle"]["srams"].items()):
+        plain_name = name.replace("\\", "")
+        progress(f"idle: SRAM {plain_name} {1000.0 * values[3]:.3f} mW, of which leakage {1000.0 * values[2]:.3f} mW")
+
+    # Judge the shares and write the table
+    rows = []
     failures = 0
-    for test, limit in LIMITS_PCT.items():
+    for measurement, test in MEASUREMENTS:
+        groups = results[test]["groups"]
         share = 100.0 * cell_mw[test] / cell_mw[FULL_LOAD]
-        passed = share <= limit
-        failures += not passed
-        progress(f"{test}: {share:.1f}% of full load (limit {limit:.0f}%){'' if passed else ' FAIL'}")
+        limit = LIMITS_PCT.get(test)
+        result = ""
+        if limit is not None:
+            result = "pass" if share <= limit else "FAIL"
+            failures += share > limit
+        rows.append({
+            "measurement": measurement, "bench_run": test,
+            "window_ns": f"{windows[test]['start']:.1f}-{windows[test]['end']:.1f}",
+            "corner": CORNER, "parasitics": "extracted" if spef_file else "placement estimate",
+            "standard_cells_mw": f"{cell_mw[test]:.3f}", "clock_tree_mw": f"{1000.0 * groups['Clock'][3]:.3f}",
+            "srams_mw": f"{1000.0 * groups['Macro'][3]:.3f}", "block_mw": f"{1000.0 * groups['Total'][3]:.3f}",
+            "share_of_full_load_pct": f"{share:.1f}", "limit_pct": "" if limit is None else f"{limit:.0f}",
+            "result": result})
+    write_table(rows, table)
     if failures:
         progress(f"FAIL {failures} power shares over their limits")
         return 1
