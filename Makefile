@@ -14,7 +14,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture own-checks signoff
+.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture own-checks signoff handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -27,8 +27,9 @@ help:
 	@echo "make equivalence      netlist against RTL"
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
-	@echo "make own-checks       scan flush, four-state, floorplan, layout, clock tree and power shares"
+	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          everything to GDS, the sign-off command and the own checks"
+	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 
 all: bench place gate
 
@@ -98,7 +99,7 @@ $(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/scan_insert.odb,))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.odb,))
 $(eval $(call layout_stage,detail_place,place,$(FLOW_DIR)/scan_stitch.odb,))
 $(eval $(call layout_stage,place_repair,place_repair,$(FLOW_DIR)/place.odb,flow/figures.tcl))
-$(eval $(call layout_stage,cts,cts,$(FLOW_DIR)/place_repair.odb,flow/clock_report.tcl flow/figures.tcl))
+$(eval $(call layout_stage,cts,cts,$(FLOW_DIR)/place_repair.odb,flow/clock_report.tcl flow/figures.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,route,route,$(FLOW_DIR)/cts.odb,flow/figures.tcl))
 $(eval $(call layout_stage,eco,final,$(FLOW_DIR)/route.odb,flow/figures.tcl))
 
@@ -108,12 +109,20 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamps,flow/stream_gds.py)
 	  || { tail -n 20 $(FLOW_DIR)/logs/stream_gds.log; exit 1; }
 	@echo "flow: GDS written"
 
+MODEL_CORNERS := slow fast typical
+
 $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
 	$(LAYOUT_ENV) $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views.log; exit 1; }
-	for corner in slow fast; do \
+	$(LAYOUT_ENV) SDC_FILE=constraints/$(DESIGN)_shift.sdc CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
+	  > $(FLOW_DIR)/logs/views_shift.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	for corner in $(MODEL_CORNERS); do \
 	  $(LAYOUT_ENV) MODEL_CORNER=$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$$corner.log; exit 1; }; \
 	done
+# Drop the banner comments above the first statement of the abstract and the models. They name
+# the writer and its version, and the copies committed in views/ are compared with these files.
+	sed -i '0,/^VERSION /{/^#/d}' $(FLOW_DIR)/views/$(DESIGN).lef
+	sed -i '0,/^library *(/{/^\/\*.*\*\/$$/d}' $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(DESIGN)_%.lib)
 	for mode in func shift; do \
 	  RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_$$mode.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$mode.log 2>&1 \
@@ -165,10 +174,12 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
 	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
+	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def; \
+	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_CONFIG); \
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
-	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power; \
+	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -185,6 +196,34 @@ early: $(FLOW_DIR)/place.odb
 # Sign-off's function checks
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+# Hand-off package
+# The layout and its views, the power report of the own check and a manifest, all from one build.
+HANDOFF_DIR := build/handoff
+VIEW_DIR = $(FLOW_DIR)/views
+POWER_REPORT := $(CHECKS_DIR)/power/power_table.csv
+HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(MODEL_CORNERS:%=$(DESIGN)_%.lib) $(MODEL_CORNERS:%=$(DESIGN)_%.spef) \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+$(POWER_REPORT): $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scripts/power.tcl scripts/cell_models.py \
+  scripts/write_netlist.tcl $(BENCH_SOURCES))
+	mkdir -p $(CHECKS_DIR)
+	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
+	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) | tee $(CHECKS_DIR)/power_shares.log
+
+handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORT)
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_VIEWS:%=$(VIEW_DIR)/%) $(HANDOFF_DIR)
+	cp $(POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN)
+
+# Copy the abstract and the timing models over the committed ones in views/
+update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
+	cp $(VIEW_DIR)/$(DESIGN).lef $(MODEL_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) views/
 
 # Everything CI runs
 ci: signoff-function bench-lanes synth place gate equivalence early

@@ -6,11 +6,15 @@ set model_corner [setting_from_env MODEL_CORNER slow]
 set view_dir $run_dir/views
 
 # Read the one corner alone
-# With both corners loaded, a fast model gets the slow clock-to-output delays.
-if {$model_corner eq "fast"} {
-  set model_libraries $fast_liberty_files
-} else {
-  set model_libraries $liberty_files
+# With several corners loaded, a fast model gets the slow clock-to-output delays.
+switch $model_corner {
+  slow {set model_libraries $liberty_files}
+  fast {set model_libraries $fast_liberty_files}
+  typical {set model_libraries $typical_liberty_files}
+  default {
+    puts "views: FAIL MODEL_CORNER is $model_corner, not slow, fast or typical"
+    exit 1
+  }
 }
 foreach liberty $model_libraries {
   read_liberty $liberty

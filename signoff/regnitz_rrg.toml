@@ -121,7 +121,26 @@ reason = "the answer is held stable while the acknowledge is high and is taken o
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops after the floorplan and stitched into 16 chains after global placement; scan_in is unread and scan_out tied low in the RTL"
+reason = "the flops are swapped to scan flops after the floorplan, stitched into 16 chains after global placement and stitched again by clock leaf after the clock tree; scan_in is unread and scan_out tied low in the RTL"
+
+# Committed views
+# The abstract and the timing models in views/ are copies of the ones that make views writes from
+# the final layout; make update-views refreshes them.
+[[rebuilt]]
+committed = "views/regnitz_rrg.lef"
+built = "build/flow/lanes8/views/regnitz_rrg.lef"
+
+[[rebuilt]]
+committed = "views/regnitz_rrg_slow.lib"
+built = "build/flow/lanes8/views/regnitz_rrg_slow.lib"
+
+[[rebuilt]]
+committed = "views/regnitz_rrg_fast.lib"
+built = "build/flow/lanes8/views/regnitz_rrg_fast.lib"
+
+[[rebuilt]]
+committed = "views/regnitz_rrg_typical.lib"
+built = "build/flow/lanes8/views/regnitz_rrg_typical.lib"
 
 # Supply feed points
 # The block sits under the modem's flip-chip bump array, 40 um apart in x and 42.5 um in y,

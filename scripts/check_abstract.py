@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Abstract check"""
+
+import argparse
+import fnmatch
+import os
+import sys
+from decimal import Decimal, InvalidOperation
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CheckError, read_def  # noqa: E402
+
+# Pin edges and layers of the specification
+EDGES = {
+    "west": ["composite_*", "symbol_*"],
+    "east": ["residual_*"],
+    "north": ["clk", "rst_n", "pclk", "presetn", "paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*",
+              "pready", "pslverr", "irq", "scan_mode", "scan_enable", "scan_in*", "scan_out*"],
+}
+EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
+EDGE_COUNTS = {"west": 41, "east": 30, "north": 120}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
+MACRO_STATEMENTS = {"CLASS", "FOREIGN", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ", "LEQ", "FIXEDMASK"}
+PIN_STATEMENTS = {"SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "PROPERTY"}
+
+
+def progress(text):
+    print(f"check_abstract: {text}", flush=True)
+
+
+# LEF reading
+
+class Tokens:
+    def __init__(self, path):
+        self.path = path
+        self.words = []
+        with open(path) as handle:
+            for line in handle:
+                self.words += line.split("#", 1)[0].replace(";", " ; ").split()
+        self.position = 0
+
+    def more(self):
+        return self.position < len(self.words)
+
+    def take(self):
+        if not self.more():
+            raise CheckError(f"LEF {self.path} ends inside a statement")
+        self.position += 1
+        return self.words[self.position - 1]
+
+    def expect(self, wanted):
+        word = self.take()
+        if word != wanted:
+            raise CheckError(f"LEF {self.path}: {word} where {wanted} belongs")
+
+    def statement(self):
+        words = []
+        while (word := self.take()) != ";":
+            words.append(word)
+        return words
+
+    def value(self, what):
+        words = self.statement()
+        if not words:
+            raise CheckError(f"LEF {self.path}: {what} without a value")
+        return words[0]
+
+
+def micrometres(text, where):
+    try:
+        return Decimal(text)
+    except InvalidOperation:
+        raise CheckError(f"unparsed number {text} in {where}")
+
+
+def close(tokens, name, block, key):
+    tokens.expect(name)
+    if block[key] is None:
+        raise CheckError(f"{name} has no {key.upper()}")
+    return block
+
+
+def read_abstract(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing LEF {path}")
+    tokens = Tokens(path)
+    macros = {}
+    while tokens.more():
+        word = tokens.take()
+        if word in HEADER_STATEMENTS:
+            tokens.statement()
+        elif word == "UNITS":
+            while (word := tokens.take()) != "END":
+                tokens.statement()
+            tokens.expect("UNITS")
+        elif word == "MACRO":
+            name = tokens.take()
+            macros[name] = read_macro(tokens, name)
+        elif word == "END":
+            tokens.expect("LIBRARY")
+            if tokens.more():
+                raise CheckError(f"LEF {path} goes on after END LIBRARY")
+            return macros
+        else:
+            raise CheckError(f"unparsed LEF statement {word} in {path}")
+    raise CheckError(f"LEF {path} has no END LIBRARY")
+
+
+def read_macro(tokens, name):
+    macro = {"class": None, "size": None, "origin": (Decimal(0), Decimal(0)), "pins": {}}
+    while (word := tokens.take()) != "END":
+        if word == "PIN":
+            pin = tokens.take()
+            macro["pins"][pin] = read_lef_pin(tokens, pin)
+        elif word == "OBS":
+            while tokens.take() != "END":
+                tokens.statement()
+        elif word in ("SIZE", "ORIGIN"):
+            words = tokens.statement()
+            if len(words) != (3 if word == "SIZE" else 2) or (word == "SIZE" and words[1] != "BY"):
+                raise CheckError(f"unparsed {word} of macro {name}: {' '.join(words)}")
+            macro[word.lower()] = (micrometres(words[0], name), micrometres(words[-1], name))
+        elif word in MACRO_STATEMENTS:
+            words = tokens.statement()
+            if word == "CLASS":
+                macro["class"] = " ".join(words)
+        else:
+            raise CheckError(f"unparsed statement {word} in macro {name}")
+    return close(tokens, name, macro, "size")
+
+
+def read_lef_pin(tokens, name):
+    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+    while (word := tokens.take()) != "END":
+        if word in ("DIRECTION", "USE"):
+            pin[word.lower()] = tokens.value(f"{word} of pin {name}")
+        elif word == "PORT":
+            pin["shapes"] += read_port(tokens, name)
+        elif word in PIN_STATEMENTS or word.startswith("ANTENNA"):
+            tokens.statement()
+        else:
+            raise CheckError(f"unparsed statement {word} in pin {name}")
+    return close(tokens, name, pin, "direction")
+
+
+def read_port(tokens, name):
+    shapes = []
+    layer = None
+    while (word := tokens.take()) != "END":
+        if word == "LAYER":
+            layer = tokens.value(f"LAYER of pin {name}")
+            continue
+        words = tokens.statement()
+        if word in ("RECT", "POLYGON"):
+            if words[:1] == ["MASK"]:
+                words = words[2:]
+            numbers = [micrometres(text, f"pin {name}") for text in words]
+            if layer is None or len(numbers) < 4 or len(numbers) % 2 or (word == "RECT" and len(numbers) != 4):
+                raise CheckError(f"unparsed {word} in pin {name}: {' '.join(words)}")
+            shapes.append((layer, (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))))
+        elif word not in ("CLASS", "WIDTH"):
+            raise CheckError(f"unparsed statement {word} in a port of pin {name}")
+    return shapes
+
+
+# Checks
+
+def check_size(macro, design):
+    units = design["units"]
+    die = design["die"]
+    width, height = (value * units for value in macro["size"])
+    progress(f"SIZE {macro['size'][0]} by {macro['size'][1]} um, die {(die[2] - die[0]) / units} "
+             f"by {(die[3] - die[1]) / units} um")
+    failures = []
+    if (width, height) != (die[2] - die[0], die[3] - die[1]):
+        failures.append(f"SIZE {macro['size'][0]} by {macro['size'][1]} um is not the die of the DEF")
+    if macro["class"] != "BLOCK":
+        failures.append(f"the macro is of CLASS {macro['class']}, not BLOCK")
+    return failures
+
+
+def check_ports(macro, design):
+    pins = macro["pins"]
+    ports = design["pins"]
+    failures = [f"port {name} has no LEF pin" for name in sorted(set(ports) - set(pins))]
+    failures += [f"LEF pin {name} is no port of the DEF" for name in sorted(set(pins) - set(ports))]
+    for name in sorted(set(pins) & set(ports)):
+        if pins[name]["direction"] != ports[name]["direction"]:
+            failures.append(f"pin {name} is {pins[name]['direction']} in the LEF and "
+                            f"{ports[name]['direction']} in the DEF")
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES:
+            failures.append(f"pin {name} has USE {pin['use']} but is no supply")
+    for name, use in SUPPLIES.items():
+        if name not in pins:
+            failures.append(f"no supply pin {name}")
+        elif pins[name]["use"] != use or not pins[name]["shapes"]:
+            failures.append(f"supply pin {name} has USE {pins[name]['use']} and {len(pins[name]['shapes'])} shapes")
+    progress(f"{len(pins)} LEF pins against {len(ports)} ports, supplies {', '.join(SUPPLIES)}")
+    return failures
+
+
+def check_edges(macro, design):
+    units = design["units"]
+    die = design["die"]
+    x_offset = die[0] + macro["origin"][0] * units
+    y_offset = die[1] + macro["origin"][1] * units
+    counts = dict.fromkeys(EDGES, 0)
+    failures = []
+    for name, pin in sorted(macro["pins"].items()):
+        if name in SUPPLIES:
+            continue
+        edges = [edge for edge, patterns in EDGES.items()
+                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if len(edges) != 1:
+            failures.append(f"pin {name} matches {len(edges)} edges of the specification")
+            continue
+        edge = edges[0]
+        counts[edge] += 1
+        shapes = sorted((layer, (x_offset + left * units, y_offset + bottom * units,
+                                 x_offset + right * units, y_offset + top * units))
+                        for layer, (left, bottom, right, top) in pin["shapes"])
+        if not shapes:
+            failures.append(f"pin {name} has no shapes")
+            continue
+
+        # Find the die edges that the shapes touch
+        touching = set()
+        for layer, (left, bottom, right, top) in shapes:
+            if left < die[0] or bottom < die[1] or right > die[2] or top > die[3]:
+                failures.append(f"pin {name} reaches out of the die")
+            touching.update(side for side, on_edge in (("west", left == die[0]), ("east", right == die[2]),
+                                                        ("north", top == die[3]), ("south", bottom == die[1]))
+                            if on_edge)
+        layers = sorted({layer for layer, _ in shapes})
+        if touching != {edge} or layers != [EDGE_LAYERS[edge]]:
+            failures.append(f"pin {name} lies on the {' and '.join(sorted(touching)) or 'no'} edge on "
+                            f"{', '.join(layers)}, not on the {edge} edge on {EDGE_LAYERS[edge]}")
+
+        # Compare with the pin of the DEF
+        port = design["pins"].get(name)
+        if port and not port["placed"]:
+            failures.append(f"port {name} is not placed in the DEF")
+        elif port:
+            x, y = port["placed"]
+            placed = sorted((layer, (x + left, y + bottom, x + right, y + top))
+                            for layer, (left, bottom, right, top) in port["shapes"])
+            if shapes != placed:
+                failures.append(f"pin {name} lies elsewhere than the port of the DEF")
+    for edge, count in counts.items():
+        progress(f"{count} pins on the {edge} edge on {EDGE_LAYERS[edge]}")
+        if count != EDGE_COUNTS[edge]:
+            failures.append(f"{count} pins on the {edge} edge, where the specification has {EDGE_COUNTS[edge]}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lef", help="abstract LEF of the block")
+    parser.add_argument("def_file", help="final DEF that the abstract was written from")
+    arguments = parser.parse_args()
+
+    progress(f"reading {arguments.lef}")
+    macros = read_abstract(arguments.lef)
+    progress(f"reading {arguments.def_file}")
+    design = read_def(arguments.def_file)
+    if list(macros) != [design["name"]]:
+        raise CheckError(f"the LEF holds macros {', '.join(macros) or 'none'}, not {design['name']} alone")
+    macro = macros[design["name"]]
+
+    failures = 0
+    for check in (check_size, check_ports, check_edges):
+        for text in check(macro, design):
+            progress(f"FAIL {text}")
+            failures += 1
+    if failures:
+        progress(f"{failures} {'failure' if failures == 1 else 'failures'} in {arguments.lef}")
+        return 1
+    progress(f"{len(macro['pins'])} pins, size and edges as specified")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError) as error:
+        progress(f"FAIL {error}")
+        sys.exit(1)
