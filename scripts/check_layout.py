@@ -15,7 +15,7 @@ SLVT_LIMIT_PCT = 32.0
 SIGNAL_TOP_LAYER = 7
 VT_SUFFIXES = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-FLOORPLAN_FIGURES = re.compile(r"^check_floorplan: (core .* aspect [\d.]+|utilization [\d.]+%.*)$")
+FLOORPLAN_FIGURES = re.compile(r"^check_floorplan: (die .* aspect [\d.]+.*|utilization [\d.]+%.*)$")
 SHOWN_LINES = re.compile(r"FAIL|ports|grid straps|checks passed|checks failed")
 SEGMENT_SKIP = {"(", ")", "*", "RECT", "MASK", "VIRTUAL", "TAPER", "NEW", "ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
