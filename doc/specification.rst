@@ -421,8 +421,14 @@ logic on that path is wire. Every gate is forced on while the synchronized core
 reset is asserted, so that synchronous resets act, and while ``scan_enable`` is
 1 through the gate's test input. Synthesis adds leaf gates from register
 enables. The scheduler, input capture, delay line control, register file, core
-side of the handshake and the ring run on the free clock. The ring SRAMs are
-clocked by the free clock and kept quiet by their chip enables.
+side of the handshake and the ring run on the free clock. The ring SRAMs and the
+tap SRAM are clocked by the free clock and kept quiet by their chip enables. The
+kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the chip
+enable, so in the power analysis each of these five draws 3.23 mW at 1.2 GHz
+whenever ``clk`` runs, idle included. The constellation SRAM and the four register
+files, whose clocks the root gates stop, draw only their leakage of 0.13 mW. The
+SRAM figures are therefore estimates of the views. The idle and partial-load limits
+count standard cells only.
 
 With no bursts and no symbols every root gate is off, and only the free-clock
 logic toggles. Standard-cell power must then be at most 12% of full load, and
@@ -641,10 +647,25 @@ Run                    Contents
 ``relink``             Disable, another link's burst, re-enable and restart
 =====================  ========================================================
 
-The same testbench also runs at ``LANES`` 6 and 10 outside sign-off. Full-load
-power comes from sign-off. Idle and partial-load power are measured on the final
-netlist at TT (0.7 V, 25 C) as standard-cell power from testbench activity, by
-the same method for all three figures.
+The same testbench also runs at ``LANES`` 6 and 10 outside sign-off. Full-load,
+idle and partial-load power are measured by ``scripts/power_shares.py`` on the
+final netlist with its extracted parasitics at TT (0.7 V, 25 C), each over the
+steady window of the ``workload``, ``idle`` and ``partial`` runs, by the same
+method for all three. The limits judge standard-cell power. Sign-off's own power
+figure averages the whole workload run and feeds the IR analysis.
+
+The three measurements of the release layout (commit 48efc1f) are as follows. The
+clock tree is part of the standard cells, and the SRAM column rests on the
+typical-only SRAM views, so it is an estimate.
+
+============  ==========  ==========  =======  =======  =========  =====
+Measurement   Cells (mW)  Clock tree  SRAMs    Block    Share of   Limit
+                          (mW)        (mW)     (mW)     full load
+============  ==========  ==========  =======  =======  =========  =====
+Full load     41.95       10.82       45.52    87.47
+Idle          4.22        1.82        17.43    21.65    10.1%      12%
+Partial load  14.30       4.36        27.38    41.68    34.1%      40%
+============  ==========  ==========  =======  =======  =========  =====
 
 
 References

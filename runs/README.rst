@@ -92,9 +92,22 @@ clocks are ideal and the wires estimated from placement.
      - 9,935
      - `signoff_pass.rst`_
 
+   * - closure (c1, full4)
+     - 48efc1f
+     - whole sign-off on the 1.6:1 die, SIGNOFF PASS
+     - +38.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 9,851
+     - `closure.rst`_, `worst_paths.rst`_
+
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
 .. _signoff_pass.rst: signoff_pass.rst
 .. _first_route.rst: first_route.rst
 .. _first_signoff.rst: first_signoff.rst
 .. _first_placement.rst: first_placement.rst
+.. _closure.rst: closure.rst
+.. _worst_paths.rst: worst_paths.rst

@@ -1,0 +1,393 @@
+Regnitz-RRG integration
+=======================
+
+Regnitz-RRG is a flat ASAP7 hard macro that removes the hub's own outbound
+carriers from the composite of one receive channelizer port. The modem holds four
+instances, one for each port. Each instance has its own clock, reset, APB, scan
+and supply pins, so you place, feed and time every one of them in the same way. The function is described in the
+specification (``doc/specification.rst``), and the ports and registers in the
+interface description (``doc/interface.rst``).
+
+Every figure below that comes from the layout (clock insertion, drop, chain lengths
+and power) is taken from the final layout from which the views in ``views/`` were
+built (commit 48efc1f, sign-off run ``full4``), and it changes with every new
+layout.
+
+
+Views
+-----
+
+``make views`` writes the views from the final layout into
+``build/flow/lanes8/views``, and ``make gds`` writes the GDS beside the layout.
+``make handoff`` builds what is missing and collects the files below into
+``build/handoff``, together with ``MANIFEST.csv``, which lists each file with its
+kind, its corner or mode, its size, its checksum and the commit it was built from.
+The abstract and the three timing models are also committed in ``views/``, and
+``views/README.rst`` says how they are refreshed.
+
+=================================  ==============================  ==================
+File in ``build/handoff``          View                            Corner or mode
+=================================  ==============================  ==================
+``regnitz_rrg.gds``                Layout, filled
+``regnitz_rrg.lef``                Abstract
+``regnitz_rrg_slow.lib``           Timing model                    SS, 0.63 V, 100 C
+``regnitz_rrg_typical.lib``        Timing model                    TT, 0.70 V, 25 C
+``regnitz_rrg_fast.lib``           Timing model                    FF, 0.77 V, 0 C
+``regnitz_rrg.v``                  Netlist, without tap and fill
+                                   cells
+``regnitz_rrg_slow.spef``          Parasitics                      SS
+``regnitz_rrg_typical.spef``       Parasitics                      TT
+``regnitz_rrg_fast.spef``          Parasitics                      FF
+``regnitz_rrg_func.sdc``           Constraints                     function mode
+``regnitz_rrg_shift.sdc``          Constraints                     shift mode
+``regnitz_rrg_power_typical.csv``  Power measurements              TT, 0.70 V, 25 C
+=================================  ==============================  ==================
+
+Each timing model is written in a run of its own with only its corner's libraries
+loaded, from the function-mode constraints without their port driving cells, so
+that your own drivers take their place. The models therefore cover function mode
+only. The kit's extraction rules hold one model, so the three SPEF files carry the
+same wires and the corners differ in their cells only.
+
+The SDC files are the constraints as written for the built clock tree. Their
+clocks are propagated, and every port delay refers to the clock pin of the register
+whose arrival lies nearest the mean (``-reference_pin``). Use them to time the
+block's netlist and SPEF inside a flat timing run of the chip. Times in the models
+and the SDC files are in ps and capacitances in fF, as in the kit's libraries.
+
+
+Outline and pins
+----------------
+
+The outline that the chip sees is the die, which is also the abstract's size.
+
+=============  =================================================================
+Item           Value
+=============  =================================================================
+Die            214.272 x 133.92 um (28,695 um2), 1.6:1
+Core           205.632 x 125.28 um, 4.32 um inside the die on every side
+Origin         lower left corner of the die
+Orientation    R0, MX, MY or R180
+=============  =================================================================
+
+Rotations by 90 degrees are not allowed, because the fins and gates of the kit's
+cells run one way across the whole chip. In a flipped instance the pins, the supply
+straps and the feed points described under `Power`_ flip with the block.
+
+=====  =====  ====  ===========================================================
+Edge   Layer  Pins  Ports
+=====  =====  ====  ===========================================================
+west   M4     41    ``composite_*``, ``symbol_*``
+east   M4     30    ``residual_*``
+north  M5     120   ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB port,
+                    ``irq``, ``scan_mode``, ``scan_enable``, ``scan_in``,
+                    ``scan_out``
+top    M9           ``VDD`` and ``VSS``, as straps over the core
+=====  =====  ====  ===========================================================
+
+Each signal pin is a rectangle of 0.024 x 0.084 um at the die edge, centred on a
+track at 0.012 um plus a multiple of 0.048 um from the origin (in y on the west and
+east edges, in x on the north edge). The LEF gives every pin's coordinates. Place
+the origin so that these centres fall on the chip's M4 and M5 tracks.
+
+Inside the block, signals route on M1 to M7. The power grid has rails on M1 and M2
+and a mesh on M8 and M9, and M3 to M7 carry only the via stacks that join them. The
+abstract's obstruction covers the whole outline on every metal from M1 to M9 (and
+on the threshold-voltage implant layers), so your router must not cross the block
+on any of them. Route around it. Above M9, only the bump pads of the supply feed
+may lie over the block.
+
+
+Power
+-----
+
+The block has one supply, which the SRAMs share, and no power switch or retention.
+
+=====  ======  =====================================  ===========================
+Net    Use     Voltage                                Pins
+=====  ======  =====================================  ===========================
+VDD    power   0.63 V (SS), 0.70 V (TT), 0.77 V (FF)  M9 straps 1.6 um wide, one
+                                                      every 5.4 um, over the core
+                                                      height
+VSS    ground  0 V                                    the same, between the VDD
+                                                      straps
+=====  ======  =====================================  ===========================
+
+Feed points
+~~~~~~~~~~~
+
+The block is fed from the chip's flip-chip bumps straight above it, and its drop
+figure holds only for the feed it was analysed with. You must put a bump of the
+given net over each of these points, in the block's own coordinates, for every
+instance. The bumps stand 40 um apart in x and 42.5 um in y with VDD and VSS
+alternating like a chessboard, and each pad, about 16 um square, must land on the
+M9 straps of its net beneath it.
+
+=====  ==========================================================================
+Net    Bump centres from the origin (um)
+=====  ==========================================================================
+VDD    (25, 25), (25, 110), (65, 67.5), (105, 25), (105, 110), (145, 67.5),
+       (185, 25), (185, 110)
+VSS    (25, 67.5), (65, 25), (65, 110), (105, 67.5), (145, 25), (145, 110),
+       (185, 67.5)
+=====  ==========================================================================
+
+The analysis feeds each rail at points on those straps within each pad. They are
+the ``[power]`` sources of ``signoff/regnitz_rrg.toml``, which
+``scripts/feed_points.py`` writes from the final DEF. If the chip's bumps form one
+regular grid, a VDD bump must stand at (25, 25) from every instance's origin, so two
+origins differ by 40 i um in x and 42.5 j um in y with i + j even. Side by side,
+the closest spacing is 240 um (a gap of 25.7 um), and one above the other it is 170 um (a gap of 36.1 um), so four instances in two rows and
+two columns take their origins at (0, 0), (240, 0), (0, 170) and (240, 170) um from
+the first. In an MY instance the points lie at 214.272 um minus their x, and in an
+MX instance at 133.92 um minus their y. The track grid of 0.048 um does not divide
+the bump pitch, so an origin on the tracks can miss the bump grid by up to
+0.024 um, which is small against the pad.
+
+Static drop
+~~~~~~~~~~~
+
+Sign-off's static analysis (run ``full4``) takes the pads as ideal sources and
+sign-off's own workload power at TT. The 3% limit of each rail covers the whole path from the
+chip's supply to the cells, so your bumps, package and chip-level grid must fit into
+what the block leaves. The block's drop rests on the SRAM views and is an estimate
+(see `Estimates`_).
+
+=====  =================  ================  ===============  ===================
+Rail   Workload power     Block's own drop  Limit            Left for the chip
+=====  =================  ================  ===============  ===================
+VDD    74.1 mW            16.9 mV (2.41%)   21.0 mV (3%)     4.1 mV (0.59%)
+VSS    74.1 mW            18.6 mV (2.66%)   21.0 mV (3%)     2.4 mV (0.34%)
+=====  =================  ================  ===============  ===================
+
+The analysis takes each SRAM's power from its timing view under the workload
+activity and adds the figure of the specification to every instance.
+
+=====================  =====  ===========================  ===========
+SRAM                   Count  Kind                         Added (mW)
+=====================  =====  ===========================  ===========
+``fakeram_256x64``     5      single port (ring and taps)  2 each
+``fakeram7_64x28``     1      single port (constellation)  2
+``fakeregfile_64x64``  4      1R1W (accumulators)          4 each
+=====================  =====  ===========================  ===========
+
+Power at TT
+~~~~~~~~~~~
+
+``make own-checks`` measures the power of the final netlist with its extracted
+parasitics at TT (0.70 V, 25 C), over the steady window of three testbench runs,
+by one method for all three (``scripts/power_shares.py``). It writes the table
+below as ``power_table.csv`` in its work folder, and the hand-off carries it as
+``regnitz_rrg_power_typical.csv``. The idle and partial-load limits count standard
+cells only. The clock tree column is part of the standard cells. It holds the
+buffers and clock gates that drive clock nets, with the switching power of those
+nets, while the registers' own power at their clock pins stays outside it.
+The SRAM column rests on the SRAM views and is an estimate.
+
+============  ========  ==========  ==========  =======  =======  =========  =====
+Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Share of   Limit
+                                    (mW)        (mW)     (mW)     full load
+============  ========  ==========  ==========  =======  =======  =========  =====
+Full load     workload  41.95       10.82       45.52    87.47
+Idle          idle      4.22        1.82        17.43    21.65    10.1%      12%
+Partial load  partial   14.30       4.36        27.38    41.68    34.1%      40%
+============  ========  ==========  ==========  =======  =======  =========  =====
+
+Sign-off's workload power, used for the drop, differs from the full-load row
+because it averages the whole workload run with its set-up phase and includes the
+SRAM figures added above.
+
+In idle the SRAMs draw most of the block's power. The four ring SRAMs and the tap SRAM are clocked by the free clock, as are the scheduler and
+the ring logic that address them, and only their chip enables keep them quiet. The
+kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the chip
+enable, so each of these five draws 3.23 mW while ``clk`` runs at 1.2 GHz
+(3.36 mW with its leakage). The constellation SRAM and the four accumulator
+register files sit behind root clock gates that are off in idle, so they draw their
+leakage of 0.13 mW each and nothing more. The views do not model what a chip enable
+saves, so the SRAM figures are estimates of the views and not of a production
+memory. For the chip's standby budget, take the block column of the idle row.
+
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other. Every signal that crosses
+between them passes a synchronizer inside the block, so you can give them any
+phase.
+
+=========  =====  ================  ===========  =================  ================
+Clock      Pin    Function mode     Shift mode   Setup uncertainty  Hold uncertainty
+=========  =====  ================  ===========  =================  ================
+``clk``    north  833.3 ps          10 ns        25 ps              8 ps
+``pclk``   north  10 ns             10 ns        300 ps             8 ps
+=========  =====  ================  ===========  =================  ================
+
+The block was closed with these uncertainties and with derates of 5% early and
+late on every cell and net, and 10% on the SRAMs.
+
+The timing models give the insertion delay from each clock pin to the register
+clock pins as their shortest and longest clock tree paths, without the derates and
+for a rising edge with an ideal transition at the pin. Both rise by about 10 ps at a
+transition of 40 ps, and the models give the rest. Their difference is the skew that
+the models carry. The mean is the average arrival over the registers of the clock,
+midway between early and late, from which the port budgets count. The clock tree
+figures of the specification and of sign-off include the constraints'
+``BUFx2_ASAP7_75t_L`` driver at the clock pin, which the models leave out, and
+therefore read later.
+
+=========  =================  =========  =========  =========  =========
+Clock      Corner             Shortest   Mean       Longest    Skew
+                              (ps)       (ps)       (ps)       (ps)
+=========  =================  =========  =========  =========  =========
+``clk``    SS, 0.63 V, 100 C  245.4      271.2      294.3      48.9
+``clk``    TT, 0.70 V, 25 C   185.9      203.7      222.4      36.5
+``clk``    FF, 0.77 V, 0 C    147.5      165.6      182.2      34.7
+``pclk``   SS, 0.63 V, 100 C  183.4      190.8      196.9      13.5
+``pclk``   TT, 0.70 V, 25 C   138.3      143.7      148.4      10.1
+``pclk``   FF, 0.77 V, 0 C    112.1      116.4      120.9      8.8
+=========  =================  =========  =========  =========  =========
+
+Balance your clock tree so that each instance's ``clk`` and ``pclk`` pins are
+reached earlier than your registers that exchange data with the instance, by the
+mean of the table. Your registers and the block's then meet the port budgets as
+they are stated below.
+
+
+Port timing
+-----------
+
+Each input delay says when the data arrives at the pin, and each output delay says
+how much of the cycle the outside needs after the pin, both counted from the mean
+clock arrival at the block's registers. The maximum is for setup and the minimum
+for hold. The budgets hold in function mode at every corner, and in shift mode the
+functional ports keep them. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and
+every port is loaded with 5 fF. If your drivers are weaker or your loads larger,
+time the ports with the models and your own values.
+
+=======  ============  ============  ==========================================
+Clock    Input (ps)    Output (ps)   Ports
+=======  ============  ============  ==========================================
+clk      0 to 330                    ``composite_*``
+clk      0 to 375                    ``symbol_valid``, ``symbol_index``,
+                                     ``symbol_link``
+clk                    0 to 375      ``symbol_ready``
+clk                    0 to 330      ``residual_*``
+pclk     0 to 4,000                  ``paddr``, ``psel``, ``penable``,
+                                     ``pwrite``, ``pwdata``
+pclk                   0 to 4,000    ``prdata``, ``pready``, ``pslverr``,
+                                     ``irq``
+pclk     0 to 4,000    0 to 4,000    ``scan_in[0]``, ``scan_out[0]``
+clk      0 to 330      0 to 330      ``scan_in[1]`` to ``[15]``,
+                                     ``scan_out[1]`` to ``[15]``
+=======  ============  ============  ==========================================
+
+``rst_n`` and ``presetn`` are asynchronous. Inside the block, each reaches the
+first stages of its synchronizers within one ``clk`` period, and hold does not
+apply to them. ``scan_mode`` and ``scan_enable`` are static in each mode (see
+`Scan`_).
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain, so you can release ``rst_n`` and
+``presetn`` without regard to the clocks. At power-up you must assert
+``presetn`` before ``rst_n`` is released, because the core reads the bridge's
+request line, which is undefined until the bridge has been reset. After that first
+reset either reset can be applied alone.
+
+``rst_n`` alone clears the link table (every link is disabled), ``STATUS``,
+``IRQ_MASK``, the scheduler and the valid bits of the composite delay line. The
+correlator clears the accumulators in the 64 cycles after release, and the
+constellation SRAM keeps its contents. While ``rst_n`` is low, composite samples are
+discarded, ``residual_valid`` is 0 and ``symbol_ready`` is 0, and APB transfers that
+the bridge sees during the reset complete with ``pslverr``. Firmware must set up the
+block again after every core reset.
+
+``presetn`` alone clears the bridge and ``irq``. While it is low, ``pready``,
+``pslverr`` and ``irq`` are 0 and no transfer is accepted. A transfer in flight is
+abandoned, and its effect in the core is either done in full or not at all. The
+core runs on unchanged.
+
+Let E be the first ``clk`` edge at which the first flop of the core reset
+synchronizer samples ``rst_n`` high, Q the same ``pclk`` edge for the bridge's copy
+of the core reset, and P the same ``pclk`` edge for ``presetn``.
+
+=================  ============  ================================================
+Port               After         First accepting cycle
+=================  ============  ================================================
+composite          core reset    the sample at edge E + 2
+symbol             core reset    edge E + 3 (``symbol_ready`` is set at E + 2)
+APB                core reset    a transfer whose setup phase is sampled at
+                                 ``pclk`` edge Q + 4 or later
+APB                APB reset     a transfer whose setup phase is sampled at
+                                 ``pclk`` edge P + 2 or later
+composite, symbol  APB reset     not affected
+=================  ============  ================================================
+
+
+Scan
+----
+
+The block has 16 scan chains, each inside one clock domain. Chain 0 holds every
+``pclk`` flop, and chains 1 to 15 share the ``clk`` flops evenly. The synchronizer
+and reset-synchronizer flops are left off the chains. The chains are stitched in
+layout, so the RTL ties ``scan_out`` to 0 and only the netlist of the hand-off holds
+them.
+
+=========  =================  =================  ===================  ============
+Mode       ``scan_mode``      ``scan_enable``    ``rst_n``,           Clocks
+                                                 ``presetn``
+=========  =================  =================  ===================  ============
+Function   0                  0                  in use               833.3 ps and
+                                                                      10 ns
+Shift      1                  1                  held high            both 10 ns
+Capture    1                  0                  from the pins        not timed
+=========  =================  =================  ===================  ============
+
+``scan_enable`` at 1 selects the scan input of every flop and forces every clock
+gate open. ``scan_mode`` at 1 lets the resets bypass their synchronizers and come
+straight from the pins. The block's constraints cover function and shift modes
+only, so capture has no timing of its own.
+
+The scan flop has only an inverted output, so every stage inverts and a chain of an
+odd number of flops delivers its data inverted. A bit shifted in appears at
+``scan_out`` after as many shifts as the chain has flops.
+
+=========  =======  ======  ==============
+Chains     Clock    Flops   Inverts
+=========  =======  ======  ==============
+0          pclk     72      no
+1 to 4     clk      832     no
+5          clk      833     yes
+6 to 9     clk      832     no
+10         clk      833     yes
+11 to 14   clk      832     no
+15         clk      833     yes
+=========  =======  ======  ==============
+
+``make own-checks`` shifts random data through every chain of the final netlist
+(``scripts/scan_shift.py`` with ``tb/regnitz_rrg_scan_tb.sv``) with both clocks in
+phase at 10 ns, ``scan_mode`` and ``scan_enable`` at 1 and both resets high, and
+checks that each chain delivers it after its length. No test patterns come with the
+block, and no fault coverage has been measured.
+
+
+Estimates
+---------
+
+The kit's SRAM timing views exist at the typical corner only, and the block uses
+them at all three corners with a derate of 10% each way. These figures rest on them
+and are estimates:
+
+* every timing path inside the block that starts or ends at an SRAM pin, at SS and
+  FF
+* the SRAM column of the power table and the SRAMs' idle draw
+* the SRAMs' share of the static drop, which is the larger part of the drop at the
+  register files
+
+Every port meets a register next to its pin without passing through an SRAM, so
+the port arcs of the three timing models do not rest on the SRAM views. The views
+have not yet been used in a chip-level run, and the four instances have not been
+timed together in a flat run of the chip.
