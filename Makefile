@@ -184,8 +184,10 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	[ $$failed -eq 0 ]
 
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
+SIGNOFF_OPTIONS ?= --release
+
 signoff: route gds views final-picture
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -62,4 +62,25 @@ Layout check                a signal wire on M8                                 
 Clock tree                  a missing SPEF                                        ``FAIL missing SPEF``
 Power shares                no simulator on the path                              ``FAIL simulate.sh failed with exit 2``
 Feed points                 the DEF of the floorplan, before the grid             ``feed_points: no M9 straps on VDD``
+Feed points                 a configuration with one VDD point moved by 1 um      ``FAIL the sources in /tmp/bad_feed.toml differ
+                                                                                  from the DEF's at line 4 of the block``
+Floorplan check             the placement of the old 211.41 x 135.54 um die       ``FAIL die aspect 1.5598 is more than 0.5% off
+                                                                                  1.6``
+Abstract check              the abstract with its SIZE changed                    ``FAIL SIZE 211.41 by 135.378 um is not the die
+                                                                                  of the DEF``
+Abstract check              ``residual_valid`` moved to the north edge            ``FAIL pin residual_valid lies on the north edge
+                                                                                  on M5, not on the east edge on M4``
+Abstract check              ``VSS`` with USE SIGNAL                               ``FAIL supply pin VSS has USE SIGNAL and 37
+                                                                                  shapes``
+Power shares                a power report cut inside the partial-load table      ``FAIL the power report of partial is missing or
+                                                                                  cut short``
+Hand-off manifest           a package with one file missing, one empty, one       ``FAIL missing regnitz_rrg_shift.sdc``,
+                            extra                                                 ``FAIL stray.txt is not part of the package``
+Cell origins                a DEF cut inside its components                       ``FAIL ... has no complete COMPONENTS section``
+Layout check                the floorplan check's new outline line, before the    ``FAIL the floorplan check gave no outline
+                            layout check was taught to read it                    figures``
+Scan order (flow stage)     a placement with ``scan_in_buffered_5`` renamed       ``scan order: scan_in[5] has no net
+                                                                                  scan_in_buffered_5 from scan_in_buffer_5``
+Scan order (flow stage)     one flop's clock pin cut                              ``scan order: 1 of 12555 scan flops are reached
+                                                                                  from neither clock port``
 ==========================  ====================================================  ================================================
