@@ -136,6 +136,16 @@ testbench run or flow step that covers it.
      - The ``pclk`` copy of the core reset passes a two-flop synchronizer
        before any bridge logic uses it.
      - ``core_reset``
+   * - S4
+     - The floorplan sized the core at 1.6:1 and added the margin outside it,
+       so the die, which is the outline the chip sees, came out
+       211.41 x 135.54 um (1.56:1). The floorplan check compared the aspect
+       with the same setting and passed.
+     - medium
+     - The die is fixed at 214.272 x 133.92 um (1.600) with the same margin on
+       every side, derived once in the specification. The check holds the die
+       to 1.6 and the utilization to 54% as its own constants.
+     - floorplan check (fails on the old die), sign-off goal ``die_area_um2``
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated
