@@ -103,6 +103,17 @@ clocks are ideal and the wires estimated from placement.
      - 9,851
      - `closure.rst`_, `worst_paths.rst`_
 
+   * - release 1.0
+     - 42fbd16
+     - fresh clone, make signoff with --release, own checks
+     - +38.2
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 9,851
+     - `release.rst`_
+
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
 .. _signoff_pass.rst: signoff_pass.rst
@@ -111,3 +122,4 @@ clocks are ideal and the wires estimated from placement.
 .. _first_placement.rst: first_placement.rst
 .. _closure.rst: closure.rst
 .. _worst_paths.rst: worst_paths.rst
+.. _release.rst: release.rst

@@ -16,12 +16,13 @@ west to east, the APB port and clocks on the north edge.
 
 ## Status
 
-This is **release 1.0**, and the design is **signed off**. The release layout was built
-at commit 48efc1f; later commits change documents, views and checks only. On that layout
-the whole sign-off run `full4` ended in `SIGNOFF PASS regnitz_rrg: 29 passed` (not
-applicable: frozen, antenna, levels, faults, record). The release run of
-`make signoff` from a fresh clone of the release commit, with `--release` and the
-project's own checks, is recorded in [runs/release.rst](runs/release.rst).
+This is **release 1.0**, commit 42fbd16, and the design is **signed off**. The release
+layout was built at commit 48efc1f; later commits change documents, views and checks
+only. `make signoff THREADS=8` in a fresh clone of 42fbd16 rebuilt that layout exactly
+and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` with `--release` (not applicable:
+frozen, antenna, levels, faults) and `own checks: 9 passed, 0 failed`, as recorded in
+[runs/release.rst](runs/release.rst). Commits after 42fbd16 add that record and
+documents only.
 
 RTL freeze is declared at commit f441a58, the last commit that changed `rtl/`. The
 outline fixed at freeze is a die of 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core
@@ -115,7 +116,7 @@ minutes.
     make signoff THREADS=8
 
 rebuilds everything from a clean checkout to GDS and the hand-off views, runs the
-sign-off command with `--release`, then the project's own checks, in about 45 minutes.
+sign-off command with `--release`, then the project's own checks, in about 32 minutes.
 The layout stages repeat exactly only at a fixed thread count, and the committed views
 were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. Other targets:
 `make help`.
