@@ -10,8 +10,12 @@ links share the block. Each arrives as bursts of 32 complex samples at two
 samples per symbol, and the transmitted symbols of all links arrive on a port
 of their own, already delayed by the round trip.
 
-The block is one flat hard macro in ASAP7, closed at 1.2 GHz, with about 50,000
-placed cells and ten SRAMs. The top module and sign-off level is
+The block is one flat hard macro in ASAP7, closed at 1.2 GHz, with ten SRAMs.
+The plan asked for about 50,000 placed cells. The release layout holds 58,118
+(52,524 from synthesis, 490 for scan, 1,186 in the clock tree, 161 port buffers,
+81 tie cells, 1,432 for hold and 2,244 for setup and slew repair), because the
+registers are kept as written and scan, the tree and repair add their cells;
+eight MAC lanes are the fewest that meet 600 Msps. The top module and sign-off level is
 ``regnitz_rrg``. Its ports, registers, handshakes and reset behaviour are in the
 interface description (``doc/interface.rst``). The adaptive rule follows two
 published equalizers, with the known transmitted symbols in place of blind

@@ -54,8 +54,8 @@ buffer beside the launching flop (217 buffers). The synchronizers stay off the c
 The scan flush passes on all 16 chains of the final netlist.
 
 Of 12,539 links, 11,602 now join two flops of one leaf and 937 cross leaves. On the
-placement of the old outline the clock stage alone had padded 2,209 scan links; after
-reordering, 14 of its hold cells sat on scan links. The hold cells that remain pad
+placement of the old outline the clock stage alone had put 2,209 delay cells on 933
+scan links; after reordering, 14 of its hold cells sat on scan links. The hold cells that remain pad
 SRAM inputs (about 700 at the clock stage) and flop data pins, as before.
 
 Hold margin
