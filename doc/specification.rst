@@ -527,7 +527,9 @@ the site, row and track pitches, so that the macro edges fall on all of them.
 
 The pins are placed by edge: ``composite_*`` and ``symbol_*`` on the west edge,
 ``residual_*`` on the east edge, and the APB port, ``irq``, the clocks, the
-resets and the scan ports on the north edge. Signals route on M1 to M7. The
+resets and the scan ports on the north edge. The west and east pins are on M4,
+which is horizontal, and the north pins on M5, which is vertical, so each pin
+leads into the core in its layer's direction. Signals route on M1 to M7. The
 power grid has rails on M1 and M2 and a mesh on M8 and M9, and M3 to M7 carry
 only the via stacks that join them and reach the macros' M4 power pins. Static
 IR drop must stay within 3% of each rail, with 2 mW taken for each single-port
