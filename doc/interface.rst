@@ -160,8 +160,11 @@ A transfer completes with ``pslverr`` = 1 and changes nothing in these cases:
 
 * The address is not in the register map.
 * It writes ``ID``, ``LANES`` or ``ACC``.
-* It reads ``ACC`` and is not served within 4,096 ``clk`` cycles of reaching
-  the core. This also sets ``STATUS.acc_timeout``.
+* It reads ``ACC`` and the correlator has not taken the read when 4,096
+  ``clk`` cycles have passed since it reached the core. This also sets
+  ``STATUS.acc_timeout``. A read that the correlator has taken by then always
+  completes with the accumulator's value and ``pslverr`` = 0 (see `Where
+  requests meet`_).
 * The bridge sees the core reset asserted (see `Resets`_).
 
 With bursts of 32 samples, an accumulator read is served within a few cycles,
@@ -182,7 +185,8 @@ not change them.
 ==========  =============  =======  =============  ============================
 Address     Name           Access   Reset          Contents
 ==========  =============  =======  =============  ============================
-0x000       ``ID``         RO       0x5252_4701    Block identifier
+0x000       ``ID``         RO       0x5252_4702    Block identifier and
+                                                   revision, below
 0x004       ``STATUS``     W1C      0              Sticky event bits, below
 0x008       ``IRQ_MASK``   RW       0              [6:0] enable ``STATUS`` bit
                                                    n onto ``irq``
@@ -196,6 +200,12 @@ Address     Name           Access   Reset          Contents
 0x800 + 4i  ``ACC[i]``, i  RC       0              Correlation accumulator,
             = 0 to 511                             read clears, below
 ==========  =============  =======  =============  ============================
+
+``ID`` reads ``RRG`` in ASCII in [31:8] (0x525247) and the revision of the
+design in [7:0]. Revision 1 is release 1.0. Revision 2 is release 1.1, the
+functional ECO that closes the accumulator read timeout window (see `Where
+requests meet`_). Everything else in this document holds for both revisions
+unless it names one.
 
 ``STATUS`` bits are set by the events of the specification and cleared by
 writing 1. A bit that is set at the same edge as a write clears it stays set.
@@ -283,6 +293,22 @@ the outcomes rest on are in the specification.
        not read before, and no read includes a term of a sample accepted after
        the read completes. Without saturation, the sum of all reads and the
        final contents is therefore exact.
+   * - Accumulator read-and-clear and its 4,096-cycle timeout
+     - The correlator takes a read at one ``clk`` edge, when no datapath
+       read-modify-write needs the accumulator SRAMs, and answers it two edges
+       later. When 4,096 cycles have passed since the read reached the core,
+       the core withdraws the read from the correlator and waits two more
+       cycles for the answer of a read taken up to that edge. A read that the
+       correlator has taken completes with the accumulator's value and
+       ``pslverr`` = 0, clears that accumulator and does not set
+       ``STATUS.acc_timeout``, even if the count has expired. A read that the
+       correlator has not taken completes with ``pslverr`` = 1, sets
+       ``STATUS.acc_timeout`` and changes no accumulator. So every read either
+       returns and clears its accumulator or changes nothing. Revision 1
+       (release 1.0) gave up at the expiry itself, so a read taken in the
+       expiring cycle or the one before it cleared the accumulator and still
+       completed with ``pslverr`` = 1 and ``acc_timeout`` set, and its value
+       was lost.
    * - Accumulator read and the clear after core reset
      - The read waits until the clear has ended and returns 0 for every
        accumulator not updated since.
