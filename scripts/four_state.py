@@ -41,8 +41,8 @@ def existing(paths):
     return paths
 
 
-def rtl_files(lanes):
-    with open(os.path.join(ROOT, "design.json")) as handle:
+def rtl_files(lanes, design_file):
+    with open(design_file) as handle:
         design = json.load(handle)
     sources = [os.path.join(ROOT, path) for path in design["files"]]
     return [f"+define+RRG_LANES={lanes}"] + existing(sources)
@@ -107,6 +107,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="flat netlist to check beside the RTL")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose RTL runs beside the netlist")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE"),
                         help="simulation script (default: $SIMULATE)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "four_state"))
@@ -117,7 +119,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     # List the designs
-    designs = [("rtl", rtl_files(arguments.lanes))]
+    designs = [("rtl", rtl_files(arguments.lanes, arguments.design))]
     if arguments.netlist:
         if not os.path.isfile(arguments.netlist):
             raise CheckError(f"missing netlist {arguments.netlist}")

@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SOURCE = ROOT
 BENCH = "tb/regnitz_rrg_tb.sv"
 BENCH_TOP = "regnitz_rrg_tb"
 SIMULATOR_SCOPE = "regnitz_rrg_tb.dut"
@@ -49,10 +50,10 @@ def progress(text):
     print(f"power_shares: {text}", flush=True)
 
 
-def run(command, log, timeout, env=None):
+def run(command, log, timeout, env=None, cwd=None):
     try:
         result = subprocess.run(command, text=True, capture_output=True, timeout=timeout,
-                                env=dict(os.environ, **(env or {})))
+                                env=dict(os.environ, **(env or {})), cwd=cwd)
     except FileNotFoundError:
         raise PowerError(f"no command {command[0]}")
     except subprocess.TimeoutExpired:
@@ -78,10 +79,10 @@ def write_netlist(def_file, work, threads, timeout):
 
 def write_file_list(netlist, work):
     cells = os.path.join(work, "cells.v")
-    cell_models.write_models(cell_models.KIT_FOLDER, [os.path.join(ROOT, "tb", "cells")], cells)
-    files = [os.path.join(ROOT, BENCH), netlist, cells]
-    files += sorted(glob.glob(os.path.join(ROOT, "tb", "cells", "*.v")))
-    files += sorted(glob.glob(os.path.join(ROOT, "tb", "macros", "*.v")))
+    cell_models.write_models(cell_models.KIT_FOLDER, [os.path.join(SOURCE, "tb", "cells")], cells)
+    files = [os.path.join(SOURCE, BENCH), netlist, cells]
+    files += sorted(glob.glob(os.path.join(SOURCE, "tb", "cells", "*.v")))
+    files += sorted(glob.glob(os.path.join(SOURCE, "tb", "macros", "*.v")))
     for path in files:
         if not os.path.isfile(path):
             raise PowerError(f"missing file {path}")
@@ -98,8 +99,11 @@ def simulate(simulator, file_list, test, work, threads, timeout):
     # Run the test whole, which must pass and marks the window
     log = os.path.join(work, f"{test}.log")
     progress(f"{test}: running the testbench on the netlist")
-    command = shlex.split(simulator) + ["--top", BENCH_TOP, "--files", file_list]
-    run(command + ["--log", log] + plusargs, log + ".run", timeout, threads_env)
+    command = shlex.split(simulator)
+    if os.path.isfile(command[0]):
+        command[0] = os.path.abspath(command[0])
+    command += ["--top", BENCH_TOP, "--files", file_list]
+    run(command + ["--log", log] + plusargs, log + ".run", timeout, threads_env, SOURCE)
     window = {}
     passed = False
     with open(log) as handle:
@@ -121,7 +125,7 @@ def simulate(simulator, file_list, test, work, threads, timeout):
     progress(f"{test}: recording activity")
     run(command + ["--log", activity_log, "--activity", saif, "--scope", SIMULATOR_SCOPE,
                    "--from-ns", f"{window['start']:.1f}", "--to-ns", f"{window['end']:.1f}"] + plusargs,
-        activity_log + ".run", timeout, threads_env)
+        activity_log + ".run", timeout, threads_env, SOURCE)
     return readable_saif(saif), window
 
 
@@ -241,7 +245,11 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
     parser.add_argument("--threads", type=int, default=3, help="threads for each tool run")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
+    parser.add_argument("--source", default=ROOT, help="folder that holds the testbench and its cases")
     arguments = parser.parse_args()
+    global SOURCE
+    SOURCE = os.path.abspath(arguments.source)
+    arguments.work = os.path.abspath(arguments.work)
 
     # Remove the last table, so that a failed run leaves none
     table = os.path.join(arguments.work, TABLE)
