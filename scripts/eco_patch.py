@@ -632,16 +632,18 @@ def main():
     check = Netlist("patched netlist", library, held, (routed.ports, patched))
     check_sinks = check.sinks(arguments.skip_ports)
     wrong = []
+    compared = 0
     for (name, pin), net in new_sinks.items():
         if name != "port" and synth.kind(name) == "gate":
             if pin == "SE":
                 continue
             name = gate_map.get(name, name)
+        compared += 1
         if check.value[check_sinks[(name, pin)]] != synth.value[net]:
             wrong.append(f"{name}/{pin}")
     if wrong:
         fail(f"the patched netlist differs from the new one at {len(wrong)} inputs, first {wrong[:5]}")
-    print(f"eco_patch: the patched netlist simulates equal to the new one at all {len(new_sinks)} inputs")
+    print(f"eco_patch: the patched netlist simulates equal to the new one at all {compared} inputs")
 
     # Count the nets that the patch touches
     removed_nets = {net for name in removed for net in routed.outputs(name).values()}
