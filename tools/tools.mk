@@ -41,6 +41,18 @@ $(SYNTH_DIR)/regnitz_rrg.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tool
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^synth:|FLOW-04|SDC-|ERROR' $(SYNTH_DIR)/synth.log
 
+# Synthesis of a patched copy of the RTL
+# The command of the rule above, into folder $(1) from RTL files $(2), redone on $(3). The netlist
+# names no source path, so the same sources give the same bytes as the rule above.
+define synth_patched
+$(1)/regnitz_rrg.v: $(3)
+	mkdir -p $(1)
+	$$(SYNTH_ENV) SYNTH_DIR=$(1) SYNTH_GROUPED=0 \
+	  $$(SYNTH) $$(SYNTH_OPTIONS) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	grep -E '^synth:|FLOW-04|SDC-|ERROR' $(1)/synth.log
+endef
+
 # Counts by module, from a second build with the cells grouped
 $(SYNTH_DIR)/modules/summary.txt: $(SYNTH_DIR)/regnitz_rrg.v
 	mkdir -p $(SYNTH_DIR)/modules
