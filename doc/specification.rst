@@ -398,8 +398,13 @@ after its last residual leaves the block.
 A firmware read of ``ACC[i]`` is served at an edge at which no read-modify-write
 of that word is in flight. It returns the accumulator it names and clears that
 accumulator alone through the write mask. Terms still in the holding registers
-land after the clear and count toward the next read. An access not served
-within 4,096 cycles completes with an error and changes nothing. After a core
+land after the clear and count toward the next read. The correlator takes a
+read at an edge with no read-modify-write in flight and answers it two edges
+later. When 4,096 cycles have passed since the read reached the core, the core
+withdraws it and waits two more cycles for an answer, so a read that was taken
+always completes with its value, and one that was not completes with an error
+and changes nothing. Release 1.0 gave up at the expiry itself, which lost the
+value of a read taken in the expiring cycle or the one before. After a core
 reset the correlator clears all 256 words in its first 64 cycles, and firmware
 reads wait until it has finished.
 
@@ -637,7 +642,11 @@ Run                    Contents
 ``accumulator_races``  Read-and-clears around a burst's first and last beats,
                        on both halves of a word, reads under 8 links at
                        double rate, and a read that waits through 3,200
-                       cycles of two-sample bursts
+                       cycles of two-sample bursts. From release 1.1 it also
+                       sweeps a read's 4,096-cycle expiry across the cycles
+                       in which the correlator frees up, and checks each
+                       read's response, ``STATUS.acc_timeout`` and a second
+                       read of the accumulator against each other
 ``core_reset``         Core reset alone in mid-traffic, short pulses, accesses
                        right after
 ``apb_reset``          APB reset alone during a waiting read, accesses right
