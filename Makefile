@@ -28,8 +28,13 @@ help:
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command and the own checks"
+	@echo "make signoff          everything to GDS, the sign-off command and the own checks, for 1.0 and then 1.1"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
+	@echo "                      REVISION=1.1 packs the ECO's layout instead of 1.0's"
+	@echo "make eco-function     sign-off's function checks of 1.1 on the patched copy of the sources"
+	@echo "make eco-patch        the 1.1 patch of the routed 1.0 netlist and its estimate"
+	@echo "make eco              the 1.1 ECO on the routed 1.0 layout, through GDS and views"
+	@echo "make eco-signoff      sign-off of 1.1 and its own checks; update-views-1.1 adds its views to views/"
 
 all: bench place gate
 
@@ -189,6 +194,7 @@ SIGNOFF_OPTIONS ?= --release
 signoff: route gds views final-picture
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Sign-off's early check on the placed design
@@ -199,8 +205,13 @@ early: $(FLOW_DIR)/place.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# Release 1.1, the functional ECO
+include eco/eco.mk
+
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.
+# REVISION=1.1 packs the ECO's layout into a folder of its own.
+REVISION ?= 1.0
 HANDOFF_DIR := build/handoff
 VIEW_DIR = $(FLOW_DIR)/views
 POWER_REPORT := $(CHECKS_DIR)/power/power_table.csv
@@ -213,14 +224,25 @@ $(POWER_REPORT): $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scr
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
 	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) | tee $(CHECKS_DIR)/power_shares.log
 
-handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORT)
-	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
+ifeq ($(REVISION),1.0)
+PACKED_FLOW_DIR := $(FLOW_DIR)
+PACKED_POWER_REPORT := $(POWER_REPORT)
+else ifeq ($(REVISION),1.1)
+HANDOFF_DIR := $(ECO_DIR)/handoff
+PACKED_FLOW_DIR := $(ECO_FLOW_DIR)
+PACKED_POWER_REPORT := $(ECO_POWER_REPORT)
+else ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+$(error REVISION is $(REVISION), not 1.0 or 1.1)
+endif
+
+handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.lib $(PACKED_POWER_REPORT)
+	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(DESIGN).lef $(PACKED_FLOW_DIR)/final.def
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_VIEWS:%=$(VIEW_DIR)/%) $(HANDOFF_DIR)
-	cp $(POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN)
+	cp $(PACKED_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_VIEWS:%=$(PACKED_FLOW_DIR)/views/%) $(HANDOFF_DIR)
+	cp $(PACKED_POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --revision $(REVISION)
 
 # Copy the abstract and the timing models over the committed ones in views/
 update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
@@ -228,4 +250,4 @@ update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
 	cp $(VIEW_DIR)/$(DESIGN).lef $(MODEL_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) views/
 
 # Everything CI runs
-ci: signoff-function bench-lanes synth place gate equivalence early
+ci: signoff-function bench-lanes synth place gate equivalence early eco-function

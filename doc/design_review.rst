@@ -146,6 +146,19 @@ testbench run or flow step that covers it.
        every side, derived once in the specification. The check holds the die
        to 1.6 and the utilization to 54% as its own constants.
      - floorplan check (fails on the old die), sign-off goal ``die_area_um2``
+   * - S5
+     - An ``ACC`` read that the correlator took in the cycle in which the
+       4,096-cycle count expired, or in the cycle before, cleared the
+       accumulator and still completed with ``pslverr`` and
+       ``STATUS.acc_timeout``, so its value was lost. A 4,096-cycle stream
+       of framing-error bursts that keeps every accumulator SRAM busy reaches
+       it.
+     - medium
+     - Release 1.1, a functional ECO: at the expiry the core withdraws the
+       read and waits two cycles for the answer, so a read that was taken
+       completes with its value and one that was not changes nothing.
+     - ``accumulator_races`` of release 1.1, which sweeps the expiry across
+       the window (fails on the 1.0 RTL at accumulators 164 and 165)
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

@@ -56,6 +56,27 @@ block's netlist and SPEF inside a flat timing run of the chip. Times in the mode
 and the SDC files are in ps and capacitances in fF, as in the kit's libraries.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0, so you
+integrate it as you integrate 1.0. It changes the accumulator read timeout
+(``doc/interface.rst``) and the value of ``ID``, which reads 0x5252_4702 in
+1.1 and 0x5252_4701 in 1.0. Firmware can tell the revisions apart by ``ID``
+[7:0].
+
+Nothing at the edge of the block moved. The outline, the pins, their layers
+and order, the supply straps, the clock tree and the placement of every 1.0
+cell are those of 1.0, and sign-off's ``frozen`` check holds them so. The 1.1
+abstract is byte for byte the 1.0 abstract. The timing models keep every pin
+and arc, and their values shift slightly with the new wiring in the register
+file, so take the ``_1_1`` models in ``views/`` with the 1.1 GDS. The SDC files
+refer their port delays to another register near the mean clock arrival
+(``u_bank0.tap[4][22]`` in place of ``u_bank0.tap[12][29]``), with the same
+budgets. ``make handoff REVISION=1.1`` collects the 1.1 package in
+``build/eco11/handoff``, and its manifest gives the release of every file.
+
+
 Outline and pins
 ----------------
 

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -12,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"slow": "SS 0.63 V 100 C", "fast": "FF 0.77 V 0 C", "typical": "TT 0.70 V 25 C"}
 MODES = ("func", "shift")
 MANIFEST = "MANIFEST.csv"
-COLUMNS = ["file", "kind", "corner", "mode", "bytes", "md5", "commit"]
+COLUMNS = ["file", "kind", "corner", "mode", "bytes", "md5", "revision", "commit"]
 
 
 class ManifestError(Exception):
@@ -60,7 +61,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="hand-off folder")
     parser.add_argument("--design", default="regnitz_rrg")
+    parser.add_argument("--revision", required=True, help="release of the block in the package, such as 1.1")
     arguments = parser.parse_args()
+    if not re.fullmatch(r"\d+\.\d+", arguments.revision):
+        raise ManifestError(f"revision {arguments.revision} is not a release number such as 1.1")
     manifest = os.path.join(arguments.folder, MANIFEST)
     if os.path.exists(manifest):
         os.remove(manifest)
@@ -86,14 +90,14 @@ def main():
     rows = []
     for name, kind, corner, mode in files:
         path = os.path.join(arguments.folder, name)
-        rows.append([name, kind, corner, mode, os.path.getsize(path), md5(path), built_from])
+        rows.append([name, kind, corner, mode, os.path.getsize(path), md5(path), arguments.revision, built_from])
         progress(f"{name}: {kind}, {rows[-1][4]} bytes")
     with open(manifest + ".part", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(COLUMNS)
         writer.writerows(rows)
     os.replace(manifest + ".part", manifest)
-    progress(f"{manifest}: {len(rows)} files from commit {built_from}")
+    progress(f"{manifest}: {len(rows)} files of release {arguments.revision} from commit {built_from}")
     return 0
 
 

@@ -1,0 +1,181 @@
+# Release 1.1 functional ECO
+
+ECO_DIR := build/eco11
+ECO_BASE_DIR := build/flow/lanes8
+ECO_SOURCE_DIR := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CONFIG := signoff/$(DESIGN)_1_1.toml
+ECO_DESIGN := eco/design.json
+ECO_POWER_REPORT := $(ECO_CHECKS_DIR)/power/power_table.csv
+
+.PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff update-views-1.1
+
+# Stop at other sizes
+# The ECO starts from the released LANES 8 layout and has no other size.
+ifneq ($(LANES),8)
+ifneq ($(filter eco% update-views-1.1,$(MAKECMDGOALS))$(filter 1.1,$(REVISION)),)
+$(error the 1.1 ECO exists at LANES 8 only, not at LANES $(LANES))
+endif
+endif
+
+# Patched copy of the sources
+# rtl/ and tb/ stay as released. Every change of 1.1 is a patch in eco/, applied in this order
+# to a fresh copy, and a patch that does not apply exactly stops the build.
+ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch tb.patch cases.patch))
+ECO_COPIED := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SOURCE_DIR)/rtl/%)
+
+# List the copied files and patches, rewritten only when the list changes
+$(ECO_DIR)/inputs.txt: FORCE
+	@mkdir -p $(dir $@)
+	@list="$(ECO_COPIED) $(ECO_PATCHES)"; [ "$$(cat $@ 2>/dev/null)" = "$$list" ] || echo "$$list" > $@
+
+$(ECO_SOURCE_DIR)/patches.txt: $(ECO_DIR)/inputs.txt $(call stamps,$(ECO_COPIED) $(ECO_PATCHES))
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	@echo "eco: copying $(words $(ECO_COPIED)) files of rtl, tb, model and tests"
+	@cp --parents $(ECO_COPIED) $(ECO_SOURCE_DIR)
+	: > $@.part
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    -d $(ECO_SOURCE_DIR) -i $(CURDIR)/$$patch || { echo "eco: FAIL $$patch does not apply"; exit 1; }; \
+	  md5sum $$patch >> $@.part; \
+	done
+	mv $@.part $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE_DIR)"
+
+# Stamp the patched RTL only after the copy is made
+$(call stamps,$(ECO_RTL_FILES)): $(ECO_SOURCE_DIR)/patches.txt
+
+eco-source: $(ECO_SOURCE_DIR)/patches.txt
+
+# Synthesis of the patched RTL
+$(eval $(call synth_patched,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(call stamps,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)))
+
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# Netlist of the routed 1.0 layout
+$(ECO_PATCH_DIR)/routed.v: $(ECO_BASE_DIR)/final.odb $(call stamps,scripts/write_netlist.tcl $(FLOW_SETTINGS))
+	mkdir -p $(ECO_PATCH_DIR)
+	LAYOUT_DEF=$(ECO_BASE_DIR)/final.def NETLIST_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(ECO_PATCH_DIR)/routed.log 2>&1 \
+	  || { tail -n 20 $(ECO_PATCH_DIR)/routed.log; exit 1; }
+
+# Edits and their estimate, from the routed and the resynthesized netlist
+$(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/routed.v $(ECO_SYNTH_DIR)/$(DESIGN).v $(call stamps,scripts/eco_patch.py)
+	rm -f $(ECO_PATCH_DIR)/estimate.txt $(ECO_PATCH_DIR)/estimate.json
+	python3 scripts/eco_patch.py --routed $(ECO_PATCH_DIR)/routed.v --synth $(ECO_SYNTH_DIR)/$(DESIGN).v \
+	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 \
+	  || { tail -n 30 $(ECO_PATCH_DIR)/eco_patch.log; exit 1; }
+	test -s $(ECO_PATCH_DIR)/estimate.json
+
+eco-patch: $(ECO_PATCH_DIR)/edits.tcl
+	cat $(ECO_PATCH_DIR)/estimate.txt
+
+# ECO stage on the routed 1.0 database
+ECO_LAYOUT_ENV = RUN_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc \
+  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_BASE_DIR)/final.odb $(ECO_PATCH_DIR)/edits.tcl \
+  $(call stamps,flow/functional_eco.tcl $(FLOW_SETTINGS) flow/figures.tcl)
+	mkdir -p $(ECO_FLOW_DIR)/logs
+	$(ECO_LAYOUT_ENV) START_DB=$(ECO_BASE_DIR)/final.odb ECO_EDITS=$(ECO_PATCH_DIR)/edits.tcl \
+	  $(PNR) $(PNR_OPTIONS) flow/functional_eco.tcl > $(ECO_FLOW_DIR)/logs/functional_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/functional_eco.log; exit 1; }
+	@echo "flow: functional ECO done"
+
+# GDS, views and picture of a final layout
+# The release layout's recipes, for run folder $(1) synthesized into netlist $(2). Shell variables
+# carry four dollars, because the text is expanded once by call and again in the recipe.
+define final_outputs
+$(1)/final.gds: $(1)/final.odb $(call stamps,flow/stream_gds.py)
+	RUN_DIR=$(1) FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/stream_gds.py > $(1)/logs/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/stream_gds.log; exit 1; }
+	@echo "flow: GDS written"
+
+$(1)/views/$(DESIGN)_slow.lib: $(1)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
+	RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(1)/logs/views.log 2>&1 || { tail -n 20 $(1)/logs/views.log; exit 1; }
+	RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_shift.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
+	  > $(1)/logs/views_shift.log 2>&1 || { tail -n 20 $(1)/logs/views_shift.log; exit 1; }
+	for corner in $(MODEL_CORNERS); do \
+	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    MODEL_CORNER=$$$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(1)/logs/timing_model_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/timing_model_$$$$corner.log; exit 1; }; \
+	done
+	sed -i '0,/^VERSION /{/^#/d}' $(1)/views/$(DESIGN).lef
+	sed -i '0,/^library *(/{/^\/\*.*\*\/$$$$/d}' $(MODEL_CORNERS:%=$(1)/views/$(DESIGN)_%.lib)
+	for mode in func shift; do \
+	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_$$$$mode.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(1)/logs/final_timing_$$$$mode.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/final_timing_$$$$mode.log; exit 1; }; \
+	done
+	@echo "flow: views written"
+
+$(1)/final.png: $(1)/final.odb $(call stamps,flow/picture.tcl)
+	RUN_DIR=$(1) PICTURE_DEF=$(1)/final.def PICTURE_FILE=$(1)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(1)/logs/final_picture.log 2>&1
+endef
+
+$(eval $(call final_outputs,$(ECO_FLOW_DIR),$(ECO_SYNTH_DIR)/$(DESIGN).v))
+
+eco: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
+
+eco-picture: $(ECO_FLOW_DIR)/final.png
+
+# Sign-off's function checks of 1.1 on the patched copy
+eco-function: $(ECO_SOURCE_DIR)/patches.txt
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+
+# The project's own checks on the 1.1 layout
+# The same checks as own-checks. Placement is the release's, so the floorplan check reads its DEF,
+# and the simulations that need the testbench or the RTL take the patched copy.
+eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib $(ECO_SOURCE_DIR)/patches.txt
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; echo "own checks 1.1: $$name"; \
+	  if "$$@" > $(ECO_CHECKS_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -n 3 $(ECO_CHECKS_DIR)/$$name.log; \
+	  else failed=$$((failed + 1)); echo "own checks 1.1: $$name FAILED"; tail -n 12 $(ECO_CHECKS_DIR)/$$name.log; fi; }; \
+	run netlist env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def NETLIST_OUT=$(ECO_CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
+	run scan_shift python3 scripts/scan_shift.py $(ECO_CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/scan; \
+	run four_state python3 scripts/four_state.py --netlist $(ECO_CHECKS_DIR)/final.v --design $(ECO_DESIGN) \
+	  --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/four_state; \
+	run floorplan python3 scripts/check_floorplan.py $(ECO_BASE_DIR)/place.def; \
+	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(ECO_FLOW_DIR)/final.def --routed; \
+	run abstract python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def; \
+	run feed_points python3 scripts/feed_points.py $(ECO_FLOW_DIR)/final.def --check $(ECO_CONFIG); \
+	run clock_tree env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def SPEF_FILE=$(ECO_FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
+	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def \
+	  --spef $(ECO_FLOW_DIR)/final.spef --source $(ECO_SOURCE_DIR) \
+	  --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS); \
+	echo "own checks 1.1: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of 1.1 and its own checks
+eco-signoff: eco eco-picture
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# Power report for the 1.1 hand-off package
+$(ECO_POWER_REPORT): $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt $(call stamps,scripts/power_shares.py \
+  scripts/power.tcl scripts/cell_models.py scripts/write_netlist.tcl)
+	mkdir -p $(ECO_CHECKS_DIR)
+	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def --spef $(ECO_FLOW_DIR)/final.spef \
+	  --source $(ECO_SOURCE_DIR) --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS) \
+	  | tee $(ECO_CHECKS_DIR)/power_shares.log
+
+# Copy the 1.1 abstract and timing models beside the release's in views/
+update-views-1.1: $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
+	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def
+	cp $(ECO_FLOW_DIR)/views/$(DESIGN).lef views/$(DESIGN)_1_1.lef
+	for corner in $(MODEL_CORNERS); do \
+	  cp $(ECO_FLOW_DIR)/views/$(DESIGN)_$$corner.lib views/$(DESIGN)_1_1_$$corner.lib || exit 1; \
+	done
