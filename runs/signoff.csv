@@ -15,3 +15,19 @@ regnitz_rrg,setup_slack_ns,0.038213
 regnitz_rrg,synth_cells,53753
 regnitz_rrg,timed_endpoints,53614
 regnitz_rrg,wire_length_um,413509
+regnitz_rrg_1_1,bench_activity_end_ns,10036.4
+regnitz_rrg_1_1,bench_activity_start_ns,4912.3
+regnitz_rrg_1_1,bench_cycles_per_output,2
+regnitz_rrg_1_1,cell_area_um2,9862.55
+regnitz_rrg_1_1,core_area_um2,25761.6
+regnitz_rrg_1_1,die_area_um2,28695.3
+regnitz_rrg_1_1,excepted_endpoints,302
+regnitz_rrg_1_1,exceptions,12
+regnitz_rrg_1_1,hold_slack_ns,0.007343
+regnitz_rrg_1_1,max_delays_ns,0.8333
+regnitz_rrg_1_1,period_ns,0.8333
+regnitz_rrg_1_1,power_mw,74.0824
+regnitz_rrg_1_1,setup_slack_ns,0.038213
+regnitz_rrg_1_1,synth_cells,53351
+regnitz_rrg_1_1,timed_endpoints,53614
+regnitz_rrg_1_1,wire_length_um,417003
