@@ -126,7 +126,13 @@ $(eval $(call final_outputs,$(ECO_FLOW_DIR),$(ECO_SYNTH_DIR)/$(DESIGN).v))
 
 eco: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
 
-eco-picture: $(ECO_FLOW_DIR)/final.png
+# Draw the SRAMs and the cells that the ECO added
+$(ECO_FLOW_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/final.odb $(call stamps,flow/eco_picture.tcl)
+	RUN_DIR=$(ECO_FLOW_DIR) START_DEF=$(ECO_BASE_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/eco_picture.tcl > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1; }
+
+eco-picture: $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/eco_cells.png
 
 # Sign-off's function checks of 1.1 on the patched copy
 eco-function: $(ECO_SOURCE_DIR)/patches.txt

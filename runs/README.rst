@@ -113,6 +113,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 9,851
      - `release.rst`_
+   * - eco11
+     - 853da16
+     - 1.1 ECO on the 1.0 database, sign-off with --record, own checks
+     - +38.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 9,863
+     - `eco11.rst`_
 
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
@@ -123,3 +133,4 @@ clocks are ideal and the wires estimated from placement.
 .. _closure.rst: closure.rst
 .. _worst_paths.rst: worst_paths.rst
 .. _release.rst: release.rst
+.. _eco11.rst: eco11.rst

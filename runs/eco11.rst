@@ -129,8 +129,10 @@ restructured gates, 3 hold buffers and 2 repair buffers in front of the
 rewired registers.
 
 The new cells start at the mean of the placed cells they join, and the
-legalizer places them with all 57,796 1.0 cells locked, mostly into the sites
-that the removed cells and the fill leave in the register file's region. The
+legalizer places them with all 57,796 1.0 cells locked, into the sites that the
+removed cells and the fill leave in the register file's region, south-west of
+the die between the constellation SRAM and the tap SRAM
+(``doc/images/eco11_cells.png``, from ``make eco-picture``). The
 repair runs with every 1.0 cell and net that the patch does not touch marked
 dont_touch. Before it, with the new cells at synthesis sizes, the slack at the
 49 rewired pins was -128.3 ps on global-route estimates. The repair resized 122

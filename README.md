@@ -16,39 +16,52 @@ west to east, the APB port and clocks on the north edge.
 
 ## Status
 
-This is **release 1.0**, commit 42fbd16, and the design is **signed off**. The release
-layout was built at commit 48efc1f; later commits change documents, views and checks
-only. `make signoff THREADS=8` in a fresh clone of 42fbd16 rebuilt that layout exactly
-and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` with `--release` (not applicable:
-frozen, antenna, levels, faults) and `own checks: 9 passed, 0 failed`, as recorded in
-[runs/release.rst](runs/release.rst). Commits after 42fbd16 add that record and
-documents only.
+This is **release 1.1**, and both revisions are **signed off**.
+Release 1.1 is a functional ECO on the routed layout of release 1.0: an accumulator read
+that the correlator has taken now always completes with its value, a read that it has not
+taken when the 4,096-cycle count expires changes nothing, and `ID` reads 0x5252_4702
+(revision 2). `rtl/` and `tb/` stay at 1.0, every change of 1.1 is a patch in
+[eco/](eco/README.rst), and the ECO runs as scripted stages on the 1.0 database, so the
+floorplan, pins, clock tree and placement of 1.0 are kept. The ECO added 430 cells,
+removed 317 and moved none ([runs/eco11.rst](runs/eco11.rst)).
+
+![Cells added by the 1.1 ECO](doc/images/eco11_cells.png)
+
+The picture shows the SRAMs and the 430 cells that the ECO added, from `make eco-picture`
+on the 1.1 layout of run `eco11`: they sit in the register file's region in the
+south-west, between the constellation SRAM and the tap SRAM, where the 317 removed cells
+and the fill left room.
+
+Release 1.0 is commit 42fbd16, with its layout built at commit 48efc1f. `make` still
+rebuilds that layout exactly, and the 1.1 layout is made from it.
 
 RTL freeze is declared at commit f441a58, the last commit that changed `rtl/`. The
 outline fixed at freeze is a die of 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core
 of 205.632 x 125.28 um inside a 4.32 um margin, derived in the specification.
 
-Figures below come from sign-off run `full4` and the project's own checks on the layout
-of commit 48efc1f, recorded in [runs/](runs/README.rst).
+Figures below come from the sign-off runs and the project's own checks recorded in
+[runs/](runs/README.rst): `full4` for 1.0 and `eco11` for 1.1. Where 1.1 differs from 1.0,
+both are given.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps, setup uncertainty 25 ps | setup slack +38.2 ps, worst over modes and corners | sign-off `slack`, `full4` |
-| Hold, SS and FF | uncertainty 8 ps | hold slack +7.4 ps (FF) | sign-off `slack`, `full4` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps, setup uncertainty 25 ps | setup slack +38.2 ps, worst over modes and corners, in both releases | sign-off `slack`, `eco11`, `full4` |
+| Hold, SS and FF | uncertainty 8 ps | hold slack +7.3 ps (FF); 1.0: +7.4 ps | sign-off `slack`, `eco11`, `full4` |
 | APB clock | 10 ns, uncertainty 300 ps | met in both modes | sign-off `slack`, `full4` |
 | Scan shift | 100 MHz, 16 chains | met; every chain flushes (72 pclk flops, 832 or 833 clk flops) | sign-off `slack`, `scan_shift` |
-| Throughput | one output per 2 cycles (600 Msps) | 2.000 cycles per output | bench `workload`, `full4` |
+| Throughput | one output per 2 cycles (600 Msps) | 2.000 cycles per output | bench `workload`, `eco11`, `full4` |
 | Port budgets | composite 330 ps, symbol 375 ps, residual 330 ps, APB 4 ns | met from the mean clock arrival | sign-off `sdc`, `clocks`, `full4` |
 | Outline | 1.6:1 at 54% utilization | die 214.272 x 133.92 um (1.600), 54.0% at placement | floorplan check, sign-off goal `die_area_um2` |
 | Pin edges | inputs west, residual east, APB, clocks and scan north | 41 west (M4), 30 east (M4), 120 north (M5) | floorplan and abstract checks |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M1 to M7, grid M8 and M9; 0 router violations | sign-off `routing`, layout check |
-| Static IR drop | 3% per rail | VDD 2.41%, VSS 2.66% from the bump pads | sign-off `ir`, `full4` |
+| Static IR drop | 3% per rail | VDD 2.41%, VSS 2.66% from the bump pads, in both releases | sign-off `ir`, `eco11`, `full4` |
 | SLVT share | at most 32% of cells | 7.8% | layout check |
-| Full-load power | | 41.95 mW standard cells (10.82 mW clock tree), 45.52 mW SRAMs, TT | `power_shares` |
+| Full-load power | | 41.95 mW standard cells (10.82 mW clock tree), 45.52 mW SRAMs, TT, in both releases | `power_shares` |
 | Idle power | at most 12% of full load | 10.1% (4.22 of 41.95 mW, standard cells, TT) | `power_shares` |
 | Partial-load power | at most 40% of full load | 34.1% (14.30 of 41.95 mW) | `power_shares` |
-| Clock tree | | clk 312.5 to 345.7 ps (skew 33.2 ps), pclk 234.4 to 241.6 ps (skew 7.2 ps) at SS | `clock_tree` |
-| Size | about 50,000 cells plus ten SRAMs | 58,118 placed cells, 10 SRAMs | sign-off `placement`, `cell_origins` |
+| Clock tree | | clk 312.5 to 345.6 ps (skew 33.1 ps), pclk 234.4 to 242.1 ps (skew 7.6 ps) at SS; 1.0: clk skew 33.2 ps, pclk 234.4 to 241.6 ps (7.2 ps) | `clock_tree` |
+| Size | about 50,000 cells plus ten SRAMs | 58,231 placed cells, 10 SRAMs; 1.0: 58,118 | sign-off `placement`, `eco11`, `cell_origins` |
+| ECO bounds (1.1) | no 1.0 cell moved; added, removed and rerouted at most twice the estimate | 0 moved; 430 added (854), 317 removed (634), 1,309 nets rerouted (1,910) | sign-off `frozen`, `goals`, `eco11` |
 
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
 (its timing, its share of the drop, the SRAM power) is an estimate.
@@ -65,13 +78,22 @@ are also committed in [views/](views/README.rst), and sign-off's `rebuilt` check
 them equal to the ones built. [doc/integration.rst](doc/integration.rst) tells the chip
 team how to place, feed, clock, reset and test the four instances.
 
+    make handoff REVISION=1.1 THREADS=8
+
+collects the same package of release 1.1 in `build/eco11/handoff`, and the manifest
+gives the release of every file. The 1.1 abstract is the 1.0 abstract byte for byte,
+because the ECO moved no pin, and the 1.1 timing models are committed beside 1.0's
+with `_1_1` in their names.
+
 ## Closed and open
 
 Closed: specification, interface and review table; bit-exact reference model and the
 self-checking testbench (twelve runs, passing at `LANES` 6, 8 and 10); the flow from
 synthesis to a filled, routed GDS with its hand-off views; every check of the sign-off
-command that applies to this block, with `--release`; the project's own checks (scan
-flush, four-state, floorplan, layout, abstract, feed points, clock tree, power).
+command that applies to this block, with `--release`, for 1.0 and for 1.1; the
+project's own checks (scan flush, four-state, floorplan, layout, abstract, feed
+points, clock tree, power) on both layouts; the 1.1 ECO with its patches, its scripted
+stages on the 1.0 database and its own configuration with a `[frozen]` table and goals.
 
 Nothing of the sign-off is open, so `signoff/pending` has no rows. These weaknesses,
 found by probes or by reasoning, are known and left as they are:
@@ -79,8 +101,9 @@ found by probes or by reasoning, are known and left as they are:
 - The IR figure holds only for the bump feed that the integration notes give as a
   requirement on the chip. The block leaves 4.1 mV on VDD and 2.4 mV on VSS of the 3%
   for the chip's own grid and package.
-- Hold at the SRAM inputs is the smallest margin (+7.4 ps, write data of a ring SRAM
-  at FF), and it rests on the typical-only SRAM views.
+- Hold at the SRAM inputs is the smallest margin (+7.3 ps in 1.1, at an accumulator
+  SRAM's read address at FF; +7.4 ps in 1.0, at a ring SRAM's write data), and it rests
+  on the typical-only SRAM views.
 - About 1,400 hold cells remain, most of them at SRAM inputs, whose views ask 50 ps of
   hold. 937 scan links still cross clock leaves where a chain moves between subtrees,
   and a few of them need padding.
@@ -90,9 +113,10 @@ found by probes or by reasoning, are known and left as they are:
 - No capture-mode constraints, test patterns or fault coverage come with the block.
 - A write that races a short core reset can take effect and still end with `pslverr`.
   An accumulator read-and-clear cut short by an APB reset can clear the accumulator
-  without returning its value. The 4,096-cycle read timeout can fire in the two cycles
-  between the correlator taking a firmware access and answering it, which only a
-  4,096-cycle stream of framing errors reaches.
+  without returning its value. In 1.0 only, the 4,096-cycle read timeout can fire in
+  the two cycles between the correlator taking a read and answering it, which loses
+  the value; 1.1 closes this (review finding S5). No run covers an APB reset while a
+  1.1 read waits for that answer.
 - `presetn` must be applied before `rst_n` is released at power-up
   ([doc/interface.rst](doc/interface.rst)).
 - Three mutants of the main draw survive: a step bit that recovers by the last beat at
@@ -110,13 +134,16 @@ The test command, which CI runs through `.ci/run`:
 It runs sign-off's function checks (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the testbench at `LANES` 6 and 10, synthesis, the flow to stitched
 placement, the placement gate in both modes, the floorplan check, equivalence of the
-netlist with the RTL, and sign-off's early check on the placed design, in about six
-minutes.
+netlist with the RTL, sign-off's early check on the placed design, and the 1.1
+configuration's `lock`, `design`, `bench` and `mutants` on the patched copy of the
+sources (`make eco-function`), in about ten minutes.
 
     make signoff THREADS=8
 
 rebuilds everything from a clean checkout to GDS and the hand-off views, runs the
-sign-off command with `--release`, then the project's own checks, in about 32 minutes.
+sign-off command with `--release` and the project's own checks on 1.0, then makes the
+1.1 ECO on the 1.0 database (`make eco`) and runs the sign-off and the own checks of
+1.1, in about 80 minutes.
 The layout stages repeat exactly only at a fixed thread count, and the committed views
 were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. Other targets:
 `make help`.
@@ -135,6 +162,7 @@ runs each step.
 | [doc/interface.rst](doc/interface.rst) | ports, register map, collisions, resets |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, outline and pins, supply feed and drop, power, clocks, port timing, resets and scan for chip integration |
 | [views/README.rst](views/README.rst) | committed abstract and timing models |
+| [eco/README.rst](eco/README.rst) | release 1.1: its patches and how the ECO runs on the 1.0 database |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [model/README.rst](model/README.rst) | reference model and test cases |
 | [runs/README.rst](runs/README.rst) | table of runs and their records |
