@@ -123,6 +123,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 9,863
      - `eco11.rst`_
+   * - release 1.1
+     - db02be5
+     - fresh clone, make signoff with --release for 1.0 and 1.1, own checks of both
+     - +38.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 9,863
+     - `release11.rst`_
 
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
@@ -134,3 +144,4 @@ clocks are ideal and the wires estimated from placement.
 .. _worst_paths.rst: worst_paths.rst
 .. _release.rst: release.rst
 .. _eco11.rst: eco11.rst
+.. _release11.rst: release11.rst
