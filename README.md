@@ -117,10 +117,8 @@ found by probes or by reasoning, are known and left as they are:
 - No capture-mode constraints, test patterns or fault coverage come with the block.
 - A write that races a short core reset can take effect and still end with `pslverr`.
   An accumulator read-and-clear cut short by an APB reset can clear the accumulator
-  without returning its value. In 1.0 only, the 4,096-cycle read timeout can fire in
-  the two cycles between the correlator taking a read and answering it, which loses
-  the value; 1.1 closes this (review finding S5). No run covers an APB reset while a
-  1.1 read waits for that answer.
+  without returning its value. No run covers an APB reset while a read waits for the
+  correlator's answer after the 4,096-cycle expiry.
 - `presetn` must be applied before `rst_n` is released at power-up
   ([doc/interface.rst](doc/interface.rst)).
 - Three mutants of the main draw survive: a step bit that recovers by the last beat at
