@@ -183,7 +183,10 @@ the layout of ``make eco``, which wrote the 1.1 row of runs/signoff.csv:
     SIGNOFF PASS regnitz_rrg_1_1: 30 passed; not applicable: antenna, levels, faults, record
 
 The goals read 430 cells added (at most 854), 317 removed (at most 634), 1,309
-nets rerouted (at most 1,910) and none moved. Sign-off counts the 317 nets of the
+nets rerouted (at most 1,910) and none moved. The ECO's timing rules, hold of at
+least +5 ps and setup no more than 5 ps under 1.0's, became goals of the
+configuration after this run (``hold_slack_ns`` at least 0.005 ns,
+``setup_slack_ns`` at least 0.0332 ns); the release run judged them. Sign-off counts the 317 nets of the
 removed cells among the rerouted ones, which the estimate's 955 touched nets
 leave out. Mutants caught 27 of 30 and 20 of 20 in control logic, with the
 three survivors of 1.0 in ``rrg_fir``, ``rrg_scheduler`` and ``rrg_tap_update``.

@@ -196,6 +196,16 @@ max = 634
 figure = "nets_rerouted"
 max = 1910
 
+# Timing of the ECO
+# Hold at FF stays at 5 ps or more, and setup no more than 5 ps under 1.0's +38.2 ps.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0332
+
 # Committed views of 1.1
 # The abstract and the timing models in views/ with the suffix 1_1 are copies of the ones that
 # make eco writes from the 1.1 layout; make update-views-1.1 refreshes them.

@@ -65,7 +65,7 @@ both are given.
 | Partial-load power | at most 40% of full load | 34.1% (14.30 of 41.95 mW) | `power_shares` |
 | Clock tree | | clk 312.5 to 345.6 ps (skew 33.1 ps), pclk 234.4 to 242.1 ps (skew 7.6 ps) at SS; 1.0: clk skew 33.2 ps, pclk 234.4 to 241.6 ps (7.2 ps) | `clock_tree` |
 | Size | about 50,000 cells plus ten SRAMs | 58,231 placed cells, 10 SRAMs; 1.0: 58,118 | sign-off `placement`, `eco11`, `cell_origins` |
-| ECO bounds (1.1) | no 1.0 cell moved; added, removed and rerouted at most twice the estimate | 0 moved; 430 added (854), 317 removed (634), 1,309 nets rerouted (1,910) | sign-off `frozen`, `goals`, `eco11` |
+| ECO bounds (1.1) | no 1.0 cell moved; added, removed and rerouted at most twice the estimate; hold at least +5 ps, setup at most 5 ps under 1.0 | 0 moved; 430 added (854), 317 removed (634), 1,309 nets rerouted (1,910); hold +7.3 ps, setup +38.2 ps (at least +33.2) | sign-off `frozen`, `goals`, `eco11` |
 
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
 (its timing, its share of the drop, the SRAM power) is an estimate.
