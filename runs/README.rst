@@ -124,7 +124,7 @@ clocks are ideal and the wires estimated from placement.
      - 9,863
      - `eco11.rst`_
    * - release 1.1
-     - db02be5
+     - 989a783
      - fresh clone, make signoff with --release for 1.0 and 1.1, own checks of both
      - +38.2
      - 0

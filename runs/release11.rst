@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit db02be5. The release run cloned it into an empty folder,
+Release 1.1 is commit 989a783. The release run cloned it into an empty folder,
 linked ``build`` to an empty folder and ran::
 
     make signoff THREADS=8
@@ -66,14 +66,15 @@ Sign-off of 1.1
     PASS  mutants      2 of 2 items passed
     PASS  rtl          7 of 7 items passed
     N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        7 of 7 items passed
+    PASS  goals        9 of 9 items passed
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed
     SIGNOFF PASS regnitz_rrg_1_1: 31 passed; not applicable: antenna, levels, faults
 
 ``record`` held the run's figures to the 1.1 row that run ``eco11`` wrote, and
 ``goals`` held the ECO to its bounds (430 cells added, 317 removed, 1,309 nets
-rerouted, none moved). The three mutant survivors are those of 1.0.
+rerouted, none moved) and to its timing rules (hold +7.3 ps against at least
++5 ps, setup +38.2 ps against at least +33.2 ps). The three mutant survivors are those of 1.0.
 
 
 Own checks
@@ -97,21 +98,23 @@ Both sets passed 9 of 9. The tail lines of the 1.1 set::
 Continuous integration
 ----------------------
 
-``.ci/run`` in another fresh clone of db02be5, with an empty ``HOME``, passed
-all eight steps in 12 minutes, the 1.1 function checks (``eco-function``) in
-256 s of them::
+``.ci/run`` in another fresh clone of 989a783, with an empty ``HOME``, passed
+all eight steps in 11 minutes, the 1.1 function checks (``eco-function``) in
+213 s of them::
 
-    ci: eco-function passed in 256 s
+    ci: eco-function passed in 213 s
     ci: 8 passed, 0 failed
 
 
 Hand-off packages
 -----------------
 
-``make handoff THREADS=8`` and then ``make handoff REVISION=1.1 THREADS=8`` in
-the same clone collected both packages, each in about 11 minutes, most of it the
-power simulations, with the same twelve files as the 1.0 package of
-``release.rst``::
+``make handoff THREADS=8`` and then ``make handoff REVISION=1.1 THREADS=8``
+collected both packages in a fresh clone of db02be5, an earlier commit on the way to the
+release. It differs from the release only in the 1.1 configuration's timing
+goals and in documents, and it built the same two layouts and views to the
+byte. Each package took about 11 minutes, most of it the power simulations,
+and holds the same twelve files as the 1.0 package of ``release.rst``::
 
     handoff_manifest: build/handoff/MANIFEST.csv: 12 files of release 1.0 from commit db02be5
     handoff_manifest: build/eco11/handoff/MANIFEST.csv: 12 files of release 1.1 from commit db02be5

@@ -16,7 +16,7 @@ west to east, the APB port and clocks on the north edge.
 
 ## Status
 
-This is **release 1.1**, commit db02be5, and both revisions are **signed off**.
+This is **release 1.1**, commit 989a783, and both revisions are **signed off**.
 Release 1.1 is a functional ECO on the routed layout of release 1.0: an accumulator read
 that the correlator has taken now always completes with its value, a read that it has not
 taken when the 4,096-cycle count expires changes nothing, and `ID` reads 0x5252_4702
@@ -34,7 +34,7 @@ and the fill left room.
 
 Release 1.0 is commit 42fbd16, with its layout built at commit 48efc1f. `make` still
 rebuilds that layout exactly, and the 1.1 layout is made from it. `make signoff THREADS=8`
-in a fresh clone of db02be5 rebuilt both layouts exactly and ended in
+in a fresh clone of 989a783 rebuilt both layouts exactly and ended in
 `SIGNOFF PASS regnitz_rrg: 30 passed` and `SIGNOFF PASS regnitz_rrg_1_1: 31 passed`, both
 with `--release`, and in `9 passed, 0 failed` for the own checks of each, as recorded in
 [runs/release11.rst](runs/release11.rst). Later commits add that record and documents only.
@@ -138,7 +138,7 @@ It runs sign-off's function checks (`lock`, `design`, `bench`, `coverage`,
 placement, the placement gate in both modes, the floorplan check, equivalence of the
 netlist with the RTL, sign-off's early check on the placed design, and the 1.1
 configuration's `lock`, `design`, `bench` and `mutants` on the patched copy of the
-sources (`make eco-function`), in about twelve minutes.
+sources (`make eco-function`), in about eleven minutes.
 
     make signoff THREADS=8
 
