@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 DESIGN := regnitz_rrg
+RELEASE := 1.2
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 BENCH_TESTS := workload idle partial apb_races accumulator_races core_reset apb_reset errors back_to_back saturation ring_stall relink
 FLOW_DIR := build/flow/lanes$(LANES)
@@ -28,13 +29,10 @@ help:
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command and the own checks, for 1.0 and then 1.1"
+	@echo "make signoff          everything to GDS, the sign-off command and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
-	@echo "                      REVISION=1.1 packs the ECO's layout instead of 1.0's"
-	@echo "make eco-function     sign-off's function checks of 1.1 on the patched copy of the sources"
-	@echo "make eco-patch        the 1.1 patch of the routed 1.0 netlist and its estimate"
-	@echo "make eco              the 1.1 ECO on the routed 1.0 layout, through GDS and views"
-	@echo "make eco-signoff      sign-off of 1.1 and its own checks; update-views-1.1 adds its views to views/"
+	@echo "make eco-patch        the next ECO's patch of the routed netlist and its estimate (eco/README.rst)"
+	@echo "make eco              the next ECO on the routed layout, through GDS and views"
 
 all: bench place gate
 
@@ -97,7 +95,7 @@ $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
 	@echo "flow: $(1) done"
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc)))
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc) views/$(DESIGN)_1_1.lef))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/floorplan.odb,flow/power_grid.tcl))
 $(eval $(call layout_stage,scan_insert,scan_insert,$(FLOW_DIR)/pdn.odb,))
 $(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/scan_insert.odb,))
@@ -179,7 +177,8 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
 	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
-	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def; \
+	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def \
+	  --reference $(PIN_REFERENCE); \
 	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_CONFIG); \
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
@@ -194,7 +193,6 @@ SIGNOFF_OPTIONS ?= --release
 signoff: route gds views final-picture
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Sign-off's early check on the placed design
@@ -205,18 +203,19 @@ early: $(FLOW_DIR)/place.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-# Release 1.1, the functional ECO
+# The next functional ECO
 include eco/eco.mk
 
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.
-# REVISION=1.1 packs the ECO's layout into a folder of its own.
-REVISION ?= 1.0
 HANDOFF_DIR := build/handoff
 VIEW_DIR = $(FLOW_DIR)/views
 POWER_REPORT := $(CHECKS_DIR)/power/power_table.csv
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(MODEL_CORNERS:%=$(DESIGN)_%.lib) $(MODEL_CORNERS:%=$(DESIGN)_%.spef) \
   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+# The outline and the pins stay those of release 1.1, so the abstract check compares with its abstract
+PIN_REFERENCE := views/$(DESIGN)_1_1.lef
 
 $(POWER_REPORT): $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scripts/power.tcl scripts/cell_models.py \
   scripts/write_netlist.tcl $(BENCH_SOURCES))
@@ -224,30 +223,22 @@ $(POWER_REPORT): $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scr
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
 	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) | tee $(CHECKS_DIR)/power_shares.log
 
-ifeq ($(REVISION),1.0)
-PACKED_FLOW_DIR := $(FLOW_DIR)
-PACKED_POWER_REPORT := $(POWER_REPORT)
-else ifeq ($(REVISION),1.1)
-HANDOFF_DIR := $(ECO_DIR)/handoff
-PACKED_FLOW_DIR := $(ECO_FLOW_DIR)
-PACKED_POWER_REPORT := $(ECO_POWER_REPORT)
-else ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-$(error REVISION is $(REVISION), not 1.0 or 1.1)
-endif
-
-handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.lib $(PACKED_POWER_REPORT)
-	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(DESIGN).lef $(PACKED_FLOW_DIR)/final.def
+handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORT)
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(PACKED_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_VIEWS:%=$(PACKED_FLOW_DIR)/views/%) $(HANDOFF_DIR)
-	cp $(PACKED_POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --revision $(REVISION)
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_VIEWS:%=$(VIEW_DIR)/%) $(HANDOFF_DIR)
+	cp $(POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --revision $(RELEASE)
 
-# Copy the abstract and the timing models over the committed ones in views/
+# Copy the abstract and the timing models of this release over the committed ones in views/
+RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))
+
 update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
-	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def
-	cp $(VIEW_DIR)/$(DESIGN).lef $(MODEL_CORNERS:%=$(VIEW_DIR)/$(DESIGN)_%.lib) views/
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
+	cp $(VIEW_DIR)/$(DESIGN).lef $(RELEASE_VIEW).lef
+	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
 
 # Everything CI runs
-ci: signoff-function bench-lanes synth place gate equivalence early eco-function
+ci: signoff-function bench-lanes synth place gate equivalence early

@@ -1,50 +1,48 @@
-Release 1.1 ECO
-===============
+Functional ECO
+==============
 
-Release 1.1 is a functional ECO on the routed database of release 1.0. An
-accumulator read that the correlator has taken now always completes with its
-value, a read not taken when the 4,096-cycle count expires changes nothing, and
-``ID`` reads 0x5252_4702 (see doc/interface.rst). ``rtl/`` and ``tb/`` stay at
-1.0, so that ``make`` rebuilds the 1.0 layout exactly, and every change of the
-ECO is a patch in this folder.
-
-===============  ============================================================
-Patch            Changes
-===============  ============================================================
-``rtl.patch``    ``rrg_registers.sv``: the ``CLOSING`` state and the revision
-``model.patch``  the reference model, and the sweep of a read's expiry across
-                 the correlator's free cycles, added to ``accumulator_races``
-``tb.patch``     the testbench: a case folder that the bench can be given, and
-                 the instructions that align a read and count its outcomes
-``cases.patch``  the test cases that the patched model writes
-===============  ============================================================
-
-``make`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
-``build/eco11/src`` and applies the patches there in the order of the table.
-``eco/design.json`` describes the patched design and bench for the sign-off
-configuration ``signoff/regnitz_rrg_1_1.toml``.
+A functional ECO changes the logic of a routed layout and keeps its floorplan,
+pins, clock tree and placement. Release 1.1 was made this way on the routed
+layout of 1.0 (commit 989a783 holds its patches and its record in
+``runs/eco11.rst``). Release 1.2 folded those patches into ``rtl/``, ``model/``,
+``tb/`` and ``tests/``, so this folder holds no patch now, and the scripts
+below wait for the next ECO.
 
 
-Layout
-------
+Running the next ECO
+--------------------
 
-The ECO runs on the 1.0 ``final.odb`` in these steps:
+Write each change as a patch against the released sources in
+``eco/patches/`` (``git diff --relative`` from the repository's root gives the
+right form). ``make`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
+``build/eco/src`` and applies the patches there in name order. A patch that does
+not apply exactly stops the build.
 
-1. Synthesis of the patched RTL with the 1.0 synthesis script.
-2. ``scripts/eco_patch.py`` compares the netlist written from the 1.0 layout
-   with the new one, finds the register inputs whose next state changed,
-   copies their new cones back to nets that the layout already has, sweeps the
-   gates left dead and writes the edits as Tcl lists.
-3. ``flow/functional_eco.tcl`` applies the edits to the 1.0 database, places
-   the new cells with every 1.0 cell locked, repairs only the cells and nets of
+The ECO runs on the routed database of the release (``build/flow/lanes8``), or
+on another run folder that you name with ``ECO_BASE_DIR``:
+
+1. Synthesis of the patched RTL with the release's synthesis script
+   (``make eco-synth``).
+2. ``scripts/eco_patch.py`` compares the netlist written from the routed
+   layout with the new one, finds the register inputs whose next state
+   changed, copies their new cones back to nets that the layout already has,
+   sweeps the gates left dead and writes the edits as Tcl lists, with an
+   estimate of the cells added and removed (``make eco-patch``).
+3. ``flow/functional_eco.tcl`` applies the edits to the routed database, places
+   the new cells with every old cell locked, repairs only the cells and nets of
    the patch, routes the nets whose pins changed, checks antennas, fills and
-   writes ``final.odb``, ``final.def`` and ``final.spef`` of 1.1.
-4. The GDS, the abstract and the timing models come from the 1.0 scripts run
-   on the 1.1 folder.
+   writes ``final.odb``, ``final.def`` and ``final.spef`` into
+   ``build/eco/flow`` (``make eco``, which also writes the GDS and the views).
 
-Run it with::
+Before the sign-off targets run, write the ECO's configuration
+``signoff/regnitz_rrg_eco.toml`` (or name another with ``ECO_CONFIG``) and a
+design file for the patched sources (``ECO_DESIGN``, by default
+``eco/design.json``). Take the release configuration as the start, point it at
+``build/eco/src`` and ``build/eco/flow/final``, and add a ``[frozen]`` table
+against the base layout and goals set from the estimate, as 1.1 did. Then::
 
-    make eco THREADS=8           # layout, GDS and views of 1.1
-    make eco-signoff THREADS=8   # the 1.1 sign-off and the own checks
+    make eco-function THREADS=8    # sign-off's function checks on the patched sources
+    make eco-signoff THREADS=8     # the ECO's sign-off and the own checks on its layout
 
-The record of the ECO is runs/eco11.rst.
+With no patch in ``eco/patches`` the copy equals the release, and
+``make eco-patch`` must report no changed register.

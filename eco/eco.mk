@@ -1,30 +1,41 @@
-# Release 1.1 functional ECO
+# Functional ECO on a routed layout
 
-ECO_DIR := build/eco11
-ECO_BASE_DIR := build/flow/lanes8
+# The next ECO starts from the released layout unless ECO_BASE_DIR names another run folder. Its
+# changes are patches in eco/patches, applied in name order, and its sign-off configuration is
+# ECO_CONFIG, which describes the patched design in build/eco/src.
+ECO_DIR := build/eco
+ECO_BASE_DIR ?= build/flow/lanes8
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG := signoff/$(DESIGN)_1_1.toml
-ECO_DESIGN := eco/design.json
+ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_DESIGN ?= eco/design.json
 ECO_POWER_REPORT := $(ECO_CHECKS_DIR)/power/power_table.csv
 
-.PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff update-views-1.1
+.PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff
 
 # Stop at other sizes
-# The ECO starts from the released LANES 8 layout and has no other size.
+# An ECO starts from the released LANES 8 layout and has no other size.
 ifneq ($(LANES),8)
-ifneq ($(filter eco% update-views-1.1,$(MAKECMDGOALS))$(filter 1.1,$(REVISION)),)
-$(error the 1.1 ECO exists at LANES 8 only, not at LANES $(LANES))
+ifneq ($(filter eco%,$(MAKECMDGOALS)),)
+$(error an ECO exists at LANES 8 only, not at LANES $(LANES))
+endif
+endif
+
+# Stop the sign-off targets without a configuration
+ifneq ($(filter eco-function eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error the ECO has no sign-off configuration $(ECO_CONFIG))
 endif
 endif
 
 # Patched copy of the sources
-# rtl/ and tb/ stay as released. Every change of 1.1 is a patch in eco/, applied in this order
-# to a fresh copy, and a patch that does not apply exactly stops the build.
-ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch tb.patch cases.patch))
+# rtl/ and tb/ stay as released. Every change of the ECO is a patch in eco/patches, applied in
+# name order to a fresh copy, and a patch that does not apply exactly stops the build. With no
+# patch the copy equals the release, and the ECO must find nothing to change.
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_COPIED := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SOURCE_DIR)/rtl/%)
 
@@ -58,7 +69,7 @@ $(eval $(call synth_patched,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(call stamps,$(EC
 
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 
-# Netlist of the routed 1.0 layout
+# Netlist of the routed layout
 $(ECO_PATCH_DIR)/routed.v: $(ECO_BASE_DIR)/final.odb $(call stamps,scripts/write_netlist.tcl $(FLOW_SETTINGS))
 	mkdir -p $(ECO_PATCH_DIR)
 	LAYOUT_DEF=$(ECO_BASE_DIR)/final.def NETLIST_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -76,7 +87,7 @@ $(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/routed.v $(ECO_SYNTH_DIR)/$(DESIGN)
 eco-patch: $(ECO_PATCH_DIR)/edits.tcl
 	cat $(ECO_PATCH_DIR)/estimate.txt
 
-# ECO stage on the routed 1.0 database
+# ECO stage on the routed database
 ECO_LAYOUT_ENV = RUN_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc \
   THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
@@ -134,19 +145,19 @@ $(ECO_FLOW_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/final.odb $(call stamps,flow/eco_
 
 eco-picture: $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/eco_cells.png
 
-# Sign-off's function checks of 1.1 on the patched copy
+# Sign-off's function checks on the patched copy
 eco-function: $(ECO_SOURCE_DIR)/patches.txt
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
-# The project's own checks on the 1.1 layout
-# The same checks as own-checks. Placement is the release's, so the floorplan check reads its DEF,
-# and the simulations that need the testbench or the RTL take the patched copy.
+# The project's own checks on the ECO's layout
+# The same checks as own-checks. Placement is the base layout's, so the floorplan check reads its
+# DEF, and the simulations that need the testbench or the RTL take the patched copy.
 eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib $(ECO_SOURCE_DIR)/patches.txt
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@passed=0; failed=0; \
-	run() { name=$$1; shift; echo "own checks 1.1: $$name"; \
+	run() { name=$$1; shift; echo "own checks ECO: $$name"; \
 	  if "$$@" > $(ECO_CHECKS_DIR)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -n 3 $(ECO_CHECKS_DIR)/$$name.log; \
-	  else failed=$$((failed + 1)); echo "own checks 1.1: $$name FAILED"; tail -n 12 $(ECO_CHECKS_DIR)/$$name.log; fi; }; \
+	  else failed=$$((failed + 1)); echo "own checks ECO: $$name FAILED"; tail -n 12 $(ECO_CHECKS_DIR)/$$name.log; fi; }; \
 	run netlist env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def NETLIST_OUT=$(ECO_CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
 	run scan_shift python3 scripts/scan_shift.py $(ECO_CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/scan; \
@@ -161,27 +172,19 @@ eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.l
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def \
 	  --spef $(ECO_FLOW_DIR)/final.spef --source $(ECO_SOURCE_DIR) \
 	  --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS); \
-	echo "own checks 1.1: $$passed passed, $$failed failed"; \
+	echo "own checks ECO: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of 1.1 and its own checks
+# Sign-off of the ECO and its own checks
 eco-signoff: eco eco-picture
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Power report for the 1.1 hand-off package
+# Power report of the ECO's layout
 $(ECO_POWER_REPORT): $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt $(call stamps,scripts/power_shares.py \
   scripts/power.tcl scripts/cell_models.py scripts/write_netlist.tcl)
 	mkdir -p $(ECO_CHECKS_DIR)
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def --spef $(ECO_FLOW_DIR)/final.spef \
 	  --source $(ECO_SOURCE_DIR) --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS) \
 	  | tee $(ECO_CHECKS_DIR)/power_shares.log
-
-# Copy the 1.1 abstract and timing models beside the release's in views/
-update-views-1.1: $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
-	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def
-	cp $(ECO_FLOW_DIR)/views/$(DESIGN).lef views/$(DESIGN)_1_1.lef
-	for corner in $(MODEL_CORNERS); do \
-	  cp $(ECO_FLOW_DIR)/views/$(DESIGN)_$$corner.lib views/$(DESIGN)_1_1_$$corner.lib || exit 1; \
-	done

@@ -2,9 +2,13 @@
 
 from dataclasses import dataclass, field
 
-ID_VALUE = 0x52524701
+ID_VALUE = 0x52524702
 RING_CHECK = 224
 BURST_LENGTH = 32
+
+# accumulator read timeout, and the cycles that a term written alone holds all four SRAMs
+ACC_TIMEOUT = 4096
+LONE_WRITE = 2
 
 STATUS_DISABLED = 1 << 0
 STATUS_FRAMING = 1 << 1
@@ -150,8 +154,12 @@ class Model:
             return True
         return False
 
-    def apb_read(self, address):
-        """Return the read data, or None for pslverr."""
+    def apb_read(self, address, taken=True):
+        """Return the read data, or None for pslverr.
+
+        An accumulator read that the correlator has not taken when its count
+        expires (taken False) sets STATUS.acc_timeout and changes nothing.
+        """
         address &= 0xFFC
         if address == 0x000:
             return ID_VALUE
@@ -169,14 +177,44 @@ class Model:
                 raise Undecided("read of an unwritten constellation word")
             return word
         if 0x800 <= address < 0x1000:
+            if not taken:
+                self.status |= STATUS_ACC_TIMEOUT
+                return None
             index = (address - 0x800) >> 2
-            value = self.accumulators[index]
+            value = self.accumulator_word(index)
             self.accumulators[index] = [0, 0]
-            return (value[0] & 0xFFFF) | ((value[1] & 0xFFFF) << 16)
+            return value
         return None
+
+    def accumulator_word(self, index):
+        value = self.accumulators[index]
+        return (value[0] & 0xFFFF) | ((value[1] & 0xFFFF) << 16)
 
     def irq(self):
         return int(bool(self.status & self.irq_mask))
+
+    def read_taken(self, reach, busy, free):
+        """Whether an accumulator read is taken before its count expires.
+
+        Each argument is the (earliest, latest) cycle of an event whose timing
+        the specification leaves free: the read reaching the core, the first
+        cycle of a stretch in which the SRAMs are busy in every cycle, and the
+        first free cycle after it. Returns None when the outcome depends on
+        where in these ranges the events fall. The correlator takes the read
+        in the first free cycle, and a read taken up to the expiring cycle
+        completes with its value.
+        """
+        if busy[0] > reach[1] or free[1] <= reach[0]:
+            return True
+        if free[1] <= reach[0] + ACC_TIMEOUT:
+            return True
+        if busy[1] <= reach[0] and free[0] > reach[1] + ACC_TIMEOUT:
+            return False
+        return None
+
+    def stream_saturates(self, spacing):
+        """Whether samples that each leave a lone term keep the SRAMs busy in every cycle."""
+        return spacing <= LONE_WRITE
 
     # symbols
 

@@ -15,6 +15,8 @@ APB_RESET = 6
 IRQ = 7
 MARK = 8
 WAIT = 9
+ALIGN = 10
+TALLY = 11
 END = 15
 
 # APB kinds and expected responses
@@ -36,6 +38,9 @@ APB_WINDOW = 200
 
 # upper estimate of the core cycles that one access holds the APB port
 APB_ACCESS = 150
+
+# clk cycles in a pclk period of the testbench
+PCLK_CYCLES = 12
 
 # model cycles that stand for the unknown length of a synchronization
 SYNC_GAP = 5000
@@ -160,7 +165,15 @@ class Scenario:
         self.add(time, "apb", (READ, address, mask, expect, alternate, wait))
 
     def acc_sum(self, time, index, expect=OKAY, wait=0):
-        self.add(time, "apb", (ACC_SUM, 0x800 + 4 * index, wait, expect))
+        self.add(time, "apb", (ACC_SUM, 0x800 + 4 * index, wait, expect, False))
+
+    def acc_try(self, time, index, expect):
+        """Accumulator read that may time out, whose outcome the testbench records.
+
+        A read that completes without error must return the accumulator's value
+        and counts toward the sum of the final read, as an accumulator sum read.
+        """
+        self.add(time, "apb", (ACC_SUM, 0x800 + 4 * index, 0, expect, True))
 
     def mark(self, time, code):
         self.add(time, "mark", code)
@@ -185,8 +198,14 @@ class Scenario:
         self.program.append(words)
         self.cursor = time
 
-    def sync(self):
-        """Wait until the block is quiet, then start a new segment."""
+    def sync(self, align=0):
+        """Wait until the block is quiet, then start a new segment.
+
+        With align = n, the segment starts where the testbench has aligned it
+        to a pclk edge n periods ahead. An access queued at aligned_access(n)
+        has its setup phase sampled at that edge, so that its request reaches
+        the core at a fixed cycle of the segment.
+        """
         self.flush()
         self.emit(self.cursor, [SYNC << 60])
         self.cursor += SYNC_GAP
@@ -194,6 +213,12 @@ class Scenario:
         self.apb_free_at = 0
         self.link_windows = []
         self.select_windows = []
+        if align:
+            self.emit(self.cursor, [(ALIGN << 60) | align])
+
+    @staticmethod
+    def aligned_access(periods):
+        return PCLK_CYCLES * (periods - 1)
 
     def core_reset(self, time, length, traffic=False, probe=0):
         """Pulse rst_n for length edges, with dummy samples meanwhile if asked.
@@ -292,8 +317,14 @@ class Scenario:
             other = (wait << 48) | (0 if alternate is None else (1 << 32) | alternate)
             words = [(APB << 60) | (READ << 40) | (expect << 38) | address, (mask << 32) | (value & mask), other]
         else:
-            _, _, wait, expect = payload
-            words = [(APB << 60) | (ACC_SUM << 40) | (expect << 38) | address, 0, wait << 48]
+            _, _, wait, expect, record = payload
+            check = 0
+            if record:
+                check = (0xFFFFFFFF << 32) | self.model.accumulator_word((address - 0x800) >> 2)
+            if expect == ERROR and self.model.apb_read(address, taken=False) is not None:
+                raise Undecided(f"{self.name}: read of {address:#x} is accepted")
+            words = [(APB << 60) | (ACC_SUM << 40) | (expect << 38) | address, check,
+                     (wait << 48) | (int(record) << 33)]
         self.emit(time, words)
 
     def run_mark(self, time, code):
@@ -306,10 +337,18 @@ class Scenario:
         value = self.model.apb_read(0x800 + 4 * index)
         self.emit(self.cursor, [(APB << 60) | (ACC_FINAL << 40) | (0x800 + 4 * index), value, 0])
 
-    def register_check(self, address, mask=0xFFFFFFFF):
+    def register_check(self, address, mask=0xFFFFFFFF, recorded_timeout=False):
+        """Read a register after a synchronization. With recorded_timeout, the
+        testbench expects STATUS.acc_timeout as its record of timed-out reads."""
         self.flush()
         value = self.model.apb_read(address)
-        self.emit(self.cursor, [(APB << 60) | (READ << 40) | address, (mask << 32) | (value & mask), 0])
+        self.emit(self.cursor, [(APB << 60) | (READ << 40) | address, (mask << 32) | (value & mask),
+                                int(recorded_timeout) << 34])
+
+    def tally(self, served, timed_out):
+        """Ask for at least so many recorded reads of each outcome since the last tally."""
+        self.flush()
+        self.emit(self.cursor, [(TALLY << 60) | (served << 16) | timed_out])
 
     def register_write(self, address, data):
         self.flush()
