@@ -31,6 +31,7 @@ help:
 	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          everything to GDS, the sign-off command and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
+	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make eco-patch        the next ECO's patch of the routed netlist and its estimate (eco/README.rst)"
 	@echo "make eco              the next ECO on the routed layout, through GDS and views"
 
@@ -203,6 +204,9 @@ early: $(FLOW_DIR)/place.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# The own test of the SRAM clock gates
+include tb/own/own.mk
+
 # The next functional ECO
 include eco/eco.mk
 
@@ -241,4 +245,4 @@ update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
 	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
 
 # Everything CI runs
-ci: signoff-function bench-lanes synth place gate equivalence early
+ci: signoff-function bench-lanes sram-clocks synth place gate equivalence early

@@ -230,6 +230,7 @@ module regnitz_rrg
   rrg_symbol_ring u_symbol_ring (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_enable       (scan_enable),
     .ring_write        (ring_write),
     .ring_write_link   (ring_write_link),
     .ring_write_slot   (ring_write_slot),
@@ -309,13 +310,17 @@ module regnitz_rrg
 
   assign tap_sram_write_data = writeback_bank ? bank1_word : bank0_word;
 
+  // The scheduler registers the tap SRAM's enable, so its clock gate takes the same register. It is
+  // forced on during core reset, like the root clock gates.
   rrg_sram_256x64 u_tap_memory (
-    .clk        (clk),
-    .enable     (tap_sram_enable),
-    .write      (tap_sram_write),
-    .address    (tap_sram_address),
-    .write_data (tap_sram_write_data),
-    .read_data  (tap_sram_read_data)
+    .clk          (clk),
+    .clock_enable (tap_sram_enable || !core_rst_n),
+    .test_enable  (scan_enable),
+    .enable       (tap_sram_enable),
+    .write        (tap_sram_write),
+    .address      (tap_sram_address),
+    .write_data   (tap_sram_write_data),
+    .read_data    (tap_sram_read_data)
   );
 
   // Tap banks
@@ -455,6 +460,7 @@ module regnitz_rrg
   ) u_correlator (
     .clk                     (correlator_clk),
     .rst_n                   (core_rst_n),
+    .scan_enable             (scan_enable),
     .term_valid              (term_valid),
     .term_beat               (term_beat),
     .term_link               (term_link),

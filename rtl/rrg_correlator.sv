@@ -6,6 +6,7 @@ module rrg_correlator
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_enable,
 
   input  logic                term_valid,
   input  logic [1:0]          term_beat,
@@ -400,8 +401,11 @@ module rrg_correlator
     assign write_data = near_valid ? near_data : '0;
     assign write_mask = near_valid ? near_mask : '1;
 
+    // Each port's clock gate opens at that port's accesses, and throughout core reset
     rrg_sram_64x64_1r1w u_memory (
       .clk           (clk),
+      .clock_force   (!rst_n),
+      .test_enable   (scan_enable),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data),

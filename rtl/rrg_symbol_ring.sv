@@ -3,6 +3,7 @@
 module rrg_symbol_ring (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         ring_write,
   input  logic [3:0]   ring_write_link,
   input  logic [7:0]   ring_write_slot,
@@ -56,6 +57,9 @@ module rrg_symbol_ring (
   logic [3:0][7:0]           memory_address;
   logic [3:0][63:0]          memory_write_data;
   logic [3:0][63:0]          memory_read_data;
+  logic [3:0]                memory_clock_enable;
+  logic [3:0]                memory_clock_enable_next;
+  logic [ENTRIES-1:0][1:0]   entry_memory_next;
 
   // Write and drain selection
   logic [1:0]                write_position;
@@ -196,14 +200,46 @@ module rrg_symbol_ring (
     end
   end
 
+  // Clock enables of the SRAMs, a cycle ahead
+  // An SRAM is enabled at an edge for the first window read (all four), for the second window read
+  // (one), and otherwise for the drain of a word waiting for it. The drain is refused only while a
+  // window read holds the same SRAM, so the SRAM is enabled exactly when a read is due or a word for
+  // it waits. All three are known from the next state a cycle ahead, so each clock gate takes its
+  // enable straight from a register.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_memory_next[i] = (word_complete && free_select[i]) ? ring_write_slot[3:2] : entry_word[i][1:0];
+    end
+    for (int memory = 0; memory < 4; memory++) begin
+      memory_clock_enable_next[memory] = window_request
+        || (read_first && first_offset != 2'd0 && first_word[1:0] == 2'(memory));
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_valid_next[i] && entry_memory_next[i] == 2'(memory)) begin
+          memory_clock_enable_next[memory] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_clock_enable <= '0;
+    end else begin
+      memory_clock_enable <= memory_clock_enable_next;
+    end
+  end
+
   for (genvar memory = 0; memory < 4; memory++) begin : g_memory
+    // Forced on during core reset, like the root clock gates
     rrg_sram_256x64 u_sram (
-      .clk        (clk),
-      .enable     (memory_enable[memory]),
-      .write      (memory_write[memory]),
-      .address    (memory_address[memory]),
-      .write_data (memory_write_data[memory]),
-      .read_data  (memory_read_data[memory])
+      .clk          (clk),
+      .clock_enable (memory_clock_enable[memory] || !rst_n),
+      .test_enable  (scan_enable),
+      .enable       (memory_enable[memory]),
+      .write        (memory_write[memory]),
+      .address      (memory_address[memory]),
+      .write_data   (memory_write_data[memory]),
+      .read_data    (memory_read_data[memory])
     );
   end
 
