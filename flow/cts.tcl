@@ -55,6 +55,34 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
 
+# Take the SRAM clock gates off their nets too
+# A gate that clocks an SRAM stands beside it and is hung on a leaf of its root's tree after
+# the tree is built, like an ungated SRAM pin, so the SRAM's edge keeps its time.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]
+      || [lsearch -exact $root_gates [file rootname [$inst getName]]] >= 0} {
+    continue
+  }
+  set drives_sram 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_sram 1
+    }
+  }
+  if {!$drives_sram} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [lsearch -exact $root_nets $net] < 0} {
+    error "cts: SRAM clock gate [$inst getName] is not on a root clock net"
+  }
+  lappend sram_gates $inst [$net getName]
+  $clock_pin disconnect
+}
+puts "cts: [expr {[llength $sram_gates] / 2}] SRAM clock gates taken off the tree"
+
 # Build the trees
 # The root gates stand under the clock pin, so each gated subtree starts at the root
 # and is balanced against the free clock branch.
@@ -145,6 +173,25 @@ proc leaf_parent {root_name pin_x pin_y} {
   return $best
 }
 
+# Hang each SRAM clock gate on the nearest leaf of its root
+# The gate then drives its SRAM's pin through a buffer of its own, as the leaf does for an
+# ungated SRAM.
+foreach {gate root_name} $sram_gates {
+  lassign [[$gate findITerm CLK] getAvgXY] valid gate_x gate_y
+  set parent [leaf_parent $root_name $gate_x $gate_y]
+  if {$parent eq ""} {
+    error "cts: no leaf of $root_name for [$gate getName]"
+  }
+  [$gate findITerm CLK] connect $parent
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_clock_pins $iterm [$gated_net getName]
+    }
+  }
+  puts [format "cts: %s on %s" [$gate getName] [$parent getName]]
+}
+
 set sram_groups [dict create]
 foreach {iterm root_name} $sram_clock_pins {
   dict lappend sram_groups "[[$iterm getInst] getName] $root_name" $iterm
@@ -152,13 +199,19 @@ foreach {iterm root_name} $sram_clock_pins {
 dict for {key iterms} $sram_groups {
   lassign $key macro_name root_name
   lassign [[lindex $iterms 0] getAvgXY] valid pin_x pin_y
-  set parent [leaf_parent $root_name $pin_x $pin_y]
-  if {$parent eq ""} {
-    error "cts: no leaf of $root_name for $macro_name"
-  }
   set pins {}
+  if {[[lindex $iterms 0] getNet] eq "NULL"} {
+    set parent [leaf_parent $root_name $pin_x $pin_y]
+    if {$parent eq ""} {
+      error "cts: no leaf of $root_name for $macro_name"
+    }
+    foreach iterm $iterms {
+      $iterm connect $parent
+    }
+  } else {
+    set parent [[lindex $iterms 0] getNet]
+  }
   foreach iterm $iterms {
-    $iterm connect $parent
     lappend pins "$macro_name/[[$iterm getMTerm] getName]"
   }
   set macro_box [[[lindex $iterms 0] getInst] getBBox]
@@ -225,3 +278,14 @@ report_checks -path_delay max -group_path_count $report_path_count -endpoint_pat
   -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count $report_path_count -endpoint_path_count 1 \
   -sort_by_slack -digits 1 > $report_dir/cts_hold.rpt
+
+# Report the enable paths of the SRAM clock gates at SS
+# A gate closes at the edge at its own clock pin, ahead of its SRAM, so its enable has less
+# time than the SRAM's chip enable.
+set gate_enables {}
+foreach {gate root_name} $sram_gates {
+  lappend gate_enables "[$gate getName]/ENA"
+}
+report_checks -path_delay max -corner slow -to [get_pins $gate_enables] -group_path_count [llength $gate_enables] \
+  -endpoint_path_count 1 -format end > $report_dir/cts_sram_gates.rpt
+report_checks -path_delay max -corner slow -to [get_pins $gate_enables] -digits 1 >> $report_dir/cts_sram_gates.rpt

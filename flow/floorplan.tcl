@@ -176,13 +176,59 @@ proc port_names {patterns} {
   }
   return $names
 }
-set north_begin [expr {$die_width * (1.0 - $north_pin_span) / 2}]
-set north_end [expr {$die_width - $north_begin}]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-set_io_pin_constraint -pin_names [port_names $north_pins] \
-  -region [format "top:%.3f-%.3f" $north_begin $north_end]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The pins of release 1.1 are frozen, so the chip's floorplan stays as it is. Each signal pin
+# takes the layer and rectangle of the frozen abstract, and every port must have one.
+if {$pin_reference ne ""} {
+  set frozen_pins [dict create]
+  set channel [open $pin_reference]
+  set pin_name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin_name $name
+      set pin_layer ""
+      set pin_use SIGNAL
+    } elseif {$pin_name ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+      set pin_use $use
+    } elseif {$pin_name ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin_name ne "" && $pin_use eq "SIGNAL"
+              && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      if {![dict exists $frozen_pins $pin_name]} {
+        dict set frozen_pins $pin_name [list $pin_layer $x1 $y1 $x2 $y2]
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin_name} {
+      set pin_name ""
+    }
+  }
+  close $channel
+  set placed_pins 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $frozen_pins $name]} {
+      error "floorplan: port $name has no pin in $pin_reference"
+    }
+    lassign [dict get $frozen_pins $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    dict unset frozen_pins $name
+    incr placed_pins
+  }
+  if {[dict size $frozen_pins] > 0} {
+    error "floorplan: [dict size $frozen_pins] pins of $pin_reference have no port, such as [lindex [dict keys $frozen_pins] 0]"
+  }
+  puts "floorplan: $placed_pins pins placed as in $pin_reference"
+} else {
+  set north_begin [expr {$die_width * (1.0 - $north_pin_span) / 2}]
+  set north_end [expr {$die_width - $north_begin}]
+  set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
+  set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
+  set_io_pin_constraint -pin_names [port_names $north_pins] \
+    -region [format "top:%.3f-%.3f" $north_begin $north_end]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Report utilization
 puts [format "floorplan: utilization %.2f%% of cells at scan area, taps and macros" \

@@ -74,6 +74,67 @@ foreach gate $root_gates {
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($row_y) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Fix each SRAM clock gate beside its SRAM
+# A gate stands a few microns out from the SRAM's clock pin, in the nearest free site, so that
+# the gated net stays short and the tree reaches the gate where it reaches the SRAM.
+set units [$block getDbUnitsPerMicron]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]
+      || [lsearch -exact $root_gates [file rootname [$inst getName]]] >= 0} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_gates $inst $iterm
+    }
+  }
+}
+
+foreach {gate sram_pin} $sram_gates {
+  set macro_box [[$sram_pin getInst] getBBox]
+  lassign [$sram_pin getAvgXY] valid pin_x pin_y
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set edge_x [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+  set target_x [expr {$edge_x + $side * round($sram_gate_offset * $units)}]
+  set width [[$gate getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_site [[$row getSite] getWidth]
+    set distance_y [expr {abs([$row_box yMin] - $pin_y)}]
+    if {$distance_y > 10 * $units} {
+      continue
+    }
+    set start [expr {[$row_box xMin] + (($target_x - [$row_box xMin]) / $row_site) * $row_site}]
+    for {set step 0} {$step < 400} {incr step} {
+      set x [expr {$start + $side * $step * $row_site}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
+      }
+      if {![overlaps_any $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax] $obstacles]} {
+        set cost [expr {abs($x - $target_x) + $distance_y}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x [$row_box yMin] [$row getOrient] [$row_box yMax]]
+        }
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "place: no room for [$gate getName] beside its SRAM"
+  }
+  lassign $best cost x y orient top
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend obstacles [$gate getBBox]
+  puts [format "place: %s at (%.3f, %.3f) for %s" [$gate getName] [expr {double($x) / $units}] \
+    [expr {double($y) / $units}] [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
+}
+puts "place: [expr {[llength $sram_gates] / 2}] SRAM clock gates fixed"
+
 # Place the cells
 global_placement -timing_driven -density $place_density
 

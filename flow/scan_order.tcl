@@ -132,6 +132,8 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
 # Find the ends of each chain
 # Placement repair buffered every port, so the scan output is traced back through
 # buffers that serve it alone. The first buffer of that run takes the new last flop.
+# Repair may also have put an inverter pair on the old last flop's output, where it
+# fans out to logic, and the run of buffers then ends at the inverter.
 # The proc net_driver comes from cts.tcl, which sources this file.
 proc load_count {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - ([net_driver $net] ne "" ? 1 : 0)}]
@@ -158,7 +160,8 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
       break
     }
     set driver [net_driver $net]
-    if {($driver ne "" && [is_scan_flop $driver]) || [load_count $net] > 1} {
+    if {($driver ne "" && [is_scan_flop $driver]) || [load_count $net] > 1
+        || ($driver ne "" && [regexp {^INV} [[$driver getMaster] getName]])} {
       set out_iterm $input
       break
     }

@@ -100,6 +100,8 @@ set east_pins {residual_*}
 set north_pins {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
   scan_mode scan_enable scan_in* scan_out*}
 set north_pin_span 0.6
+# Release 1.2 keeps the pins of 1.1 where they are
+set pin_reference $flow_root/views/regnitz_rrg_1_1.lef
 
 # Routing layers
 set signal_layers M2-M7
@@ -155,6 +157,7 @@ set report_path_count 20
 set root_clock_port clk
 set root_gates {u_pipe_gate u_bank0_gate u_bank1_gate u_intake_gate u_correlator_gate}
 set root_gate_cell u_cell
+set sram_gate_offset 3.0
 
 # Placement repair
 set port_buffer BUFx2_ASAP7_75t_L
