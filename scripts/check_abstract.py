@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import os
 import sys
+from collections import Counter
 from decimal import Decimal, InvalidOperation
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -256,10 +257,90 @@ def check_edges(macro, design):
     return failures
 
 
+def sides(macro, shapes):
+    width, height = macro["size"]
+    x_offset, y_offset = macro["origin"]
+    touching = set()
+    for _, (left, bottom, right, top) in shapes:
+        touching.update(side for side, on_edge in (("west", left + x_offset == 0),
+                                                    ("east", right + x_offset == width),
+                                                    ("north", top + y_offset == height),
+                                                    ("south", bottom + y_offset == 0)) if on_edge)
+    if not touching:
+        return "no edge"
+    return f"the {' and '.join(sorted(touching))} edge{'s' if len(touching) > 1 else ''}"
+
+
+def shape_text(shape):
+    layer, corners = shape
+    return f"{layer} {' '.join(str(value) for value in corners)}"
+
+
+def shift(shapes, old_shapes):
+    if len(shapes) != len(old_shapes):
+        return None
+    shifts = set()
+    for (layer, new), (old_layer, old) in zip(shapes, old_shapes):
+        if layer != old_layer or (new[2] - new[0], new[3] - new[1]) != (old[2] - old[0], old[3] - old[1]):
+            return None
+        shifts.add((new[0] - old[0], new[1] - old[1]))
+    return shifts.pop() if len(shifts) == 1 else None
+
+
+def compare_pin(name, pin, macro, old_pin, reference):
+    failures = []
+    for key in ("direction", "use"):
+        if pin[key] != old_pin[key]:
+            failures.append(f"pin {name} has {key.upper()} {pin[key]}, the reference {old_pin[key]}")
+    shapes = sorted(pin["shapes"])
+    old_shapes = sorted(old_pin["shapes"])
+    layers = sorted({layer for layer, _ in shapes})
+    old_layers = sorted({layer for layer, _ in old_shapes})
+    if layers != old_layers:
+        failures.append(f"pin {name} is on {', '.join(layers) or 'no layer'}, the reference on "
+                        f"{', '.join(old_layers) or 'no layer'}")
+    elif shapes != old_shapes:
+        edge = sides(macro, shapes)
+        old_edge = sides(reference, old_shapes)
+        edges = f", now on {edge}, the reference on {old_edge}" if edge != old_edge else ""
+        moved = shift(shapes, old_shapes)
+
+        # Report a pin that moved whole by its step, any other by its first unlike shape
+        if moved:
+            failures.append(f"pin {name} is moved by {moved[0].normalize():f} {moved[1].normalize():f} um "
+                            f"from {shape_text(old_shapes[0])} to {shape_text(shapes[0])}"
+                            f"{edges or ', still on ' + edge}")
+        else:
+            new_only = sorted((Counter(shapes) - Counter(old_shapes)).elements())
+            old_only = sorted((Counter(old_shapes) - Counter(shapes)).elements())
+            failures.append(f"pin {name} has {len(new_only)} of its {len(shapes)} shapes unlike the reference and "
+                            f"lacks {len(old_only)} of the reference's {len(old_shapes)}, first "
+                            f"{shape_text(new_only[0]) if new_only else 'none'} against "
+                            f"{shape_text(old_only[0]) if old_only else 'none'}{edges}")
+    return failures
+
+
+def check_reference(macro, reference):
+    failures = []
+    for key, word in (("size", "SIZE"), ("origin", "ORIGIN")):
+        if macro[key] != reference[key]:
+            failures.append(f"{word} {macro[key][0]} by {macro[key][1]} um, the reference {reference[key][0]} by "
+                            f"{reference[key][1]} um")
+    pins = macro["pins"]
+    old_pins = reference["pins"]
+    failures += [f"pin {name} of the reference is missing" for name in sorted(set(old_pins) - set(pins))]
+    failures += [f"pin {name} is not in the reference" for name in sorted(set(pins) - set(old_pins))]
+    for name in sorted(set(pins) & set(old_pins)):
+        failures += compare_pin(name, pins[name], macro, old_pins[name], reference)
+    progress(f"{len(set(pins) & set(old_pins))} pins and the size compared with the reference")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("def_file", help="final DEF that the abstract was written from")
+    parser.add_argument("--reference", help="abstract of an earlier release that must have the same size and pins")
     arguments = parser.parse_args()
 
     progress(f"reading {arguments.lef}")
@@ -275,10 +356,25 @@ def main():
         for text in check(macro, design):
             progress(f"FAIL {text}")
             failures += 1
+
+    # Compare with the abstract of the earlier release
+    if arguments.reference:
+        progress(f"reading the reference {arguments.reference}")
+        references = read_abstract(arguments.reference)
+        if list(references) != [design["name"]]:
+            raise CheckError(f"the reference holds macros {', '.join(references) or 'none'}, "
+                             f"not {design['name']} alone")
+        for text in check_reference(macro, references[design["name"]]):
+            progress(f"FAIL {text}")
+            failures += 1
+
     if failures:
         progress(f"{failures} {'failure' if failures == 1 else 'failures'} in {arguments.lef}")
         return 1
-    progress(f"{len(macro['pins'])} pins, size and edges as specified")
+    if arguments.reference:
+        progress(f"{len(macro['pins'])} pins, size and edges as specified and as in {arguments.reference}")
+    else:
+        progress(f"{len(macro['pins'])} pins, size and edges as specified")
     return 0
 
 

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import math
 import os
 import re
 import shlex
@@ -24,8 +25,12 @@ CORNER = "TT, 0.7 V, 25 C"
 FULL_LOAD = "workload"
 MEASUREMENTS = (("full load", FULL_LOAD), ("idle", "idle"), ("partial load", "partial"))
 LIMITS_PCT = {"idle": 12.0, "partial": 40.0}
+BLOCK_LIMITS_MW = {FULL_LOAD: 84.0, "idle": 7.0, "partial": 32.0}
 LEAST_ANNOTATED_PCT = 95.0
 TABLE = "power_table.csv"
+MEASURED_COLUMNS = ["measurement", "bench_run", "window_ns", "corner", "parasitics", "standard_cells_mw",
+                    "clock_tree_mw", "srams_mw", "block_mw"]
+COLUMNS = MEASURED_COLUMNS + ["share_of_full_load_pct", "limit_pct", "result", "block_limit_mw", "block_result"]
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 
 # Lines of the timer's reports
@@ -218,35 +223,125 @@ def analyse(def_file, spef_file, activities, work, threads, timeout):
     return parse_report(output, list(activities), log)
 
 
+# Limits and the table
+
+def figure(row, column, source):
+    text = row[column]
+    try:
+        value = float(text)
+    except ValueError:
+        raise PowerError(f"{source}: {column} of {row['measurement']} is '{text}', not a number")
+    if not math.isfinite(value) or value < 0.0:
+        raise PowerError(f"{source}: {column} of {row['measurement']} is {text}, not a power")
+    return value
+
+
+def judge(rows, source):
+    """Fill in the verdict columns of each row and return a line for every limit missed"""
+    cell_mw = {}
+    block_mw = {}
+    for measurement, test in MEASUREMENTS:
+        row = rows[test]
+        cell_mw[test] = figure(row, "standard_cells_mw", source)
+        block_mw[test] = figure(row, "block_mw", source)
+        srams_mw = figure(row, "srams_mw", source)
+        clock_mw = figure(row, "clock_tree_mw", source)
+
+        # Check that the parts fit, allowing for the rounding of each figure to 1 uW
+        if abs(cell_mw[test] + srams_mw - block_mw[test]) > 0.002:
+            raise PowerError(f"{source}: {measurement} gives standard cells {row['standard_cells_mw']} mW and SRAMs "
+                             f"{row['srams_mw']} mW, which do not add up to the block's {row['block_mw']} mW")
+        if clock_mw > cell_mw[test] + 0.001:
+            raise PowerError(f"{source}: {measurement} gives a clock tree of {row['clock_tree_mw']} mW, more than "
+                             f"the {row['standard_cells_mw']} mW of all standard cells")
+    if cell_mw[FULL_LOAD] <= 0.0:
+        raise PowerError(f"{source}: full load gives no standard-cell power")
+
+    failures = []
+    for measurement, test in MEASUREMENTS:
+        row = rows[test]
+        share = 100.0 * cell_mw[test] / cell_mw[FULL_LOAD]
+        limit = LIMITS_PCT.get(test)
+        row["share_of_full_load_pct"] = f"{share:.1f}"
+        row["limit_pct"] = "" if limit is None else f"{limit:.0f}"
+        row["result"] = ""
+        if limit is not None:
+            row["result"] = "pass" if share <= limit else "FAIL"
+            if share > limit:
+                failures.append(f"{measurement}: standard cells at {share:.1f}% of full load, over the limit of "
+                                f"{limit:.0f}%")
+
+        block_limit = BLOCK_LIMITS_MW[test]
+        row["block_limit_mw"] = f"{block_limit:.1f}"
+        row["block_result"] = "pass" if block_mw[test] <= block_limit else "FAIL"
+        if block_mw[test] > block_limit:
+            failures.append(f"{measurement}: block at {row['block_mw']} mW, over the limit of {block_limit:.1f} mW")
+    return failures
+
+
 def write_table(rows, path):
-    columns = ["measurement", "bench_run", "window_ns", "corner", "parasitics", "standard_cells_mw", "clock_tree_mw",
-               "srams_mw", "block_mw", "share_of_full_load_pct", "limit_pct", "result"]
     with open(path, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=columns)
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS)
         writer.writeheader()
-        writer.writerows(rows)
+        writer.writerows(rows[test] for _, test in MEASUREMENTS)
 
-    # Print the same table
-    progress(f"power at {CORNER}, {rows[0]['parasitics']} parasitics, written to {path}")
+
+def read_table(path):
+    if not os.path.isfile(path):
+        raise PowerError(f"missing table {path}")
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        columns = reader.fieldnames or []
+        missing = [column for column in MEASURED_COLUMNS if column not in columns]
+        unknown = [column for column in columns if column not in COLUMNS]
+        if missing:
+            raise PowerError(f"{path} lacks the column{'s' * (len(missing) > 1)} {', '.join(missing)}")
+        if unknown:
+            raise PowerError(f"{path} has the unknown column{'s' * (len(unknown) > 1)} {', '.join(unknown)}")
+        if len(set(columns)) != len(columns):
+            raise PowerError(f"{path} names a column twice")
+        rows = {}
+        names = {measurement: test for measurement, test in MEASUREMENTS}
+        for row in reader:
+            if None in row or None in row.values():
+                raise PowerError(f"{path} line {reader.line_num} does not have the {len(columns)} fields of the header")
+            test = names.get(row["measurement"])
+            if test is None or row["bench_run"] != test:
+                raise PowerError(f"{path} line {reader.line_num} is no measurement of the check: "
+                                 f"{row['measurement']}, run {row['bench_run']}")
+            if test in rows:
+                raise PowerError(f"{path} holds {row['measurement']} twice")
+            if row["corner"] != CORNER:
+                raise PowerError(f"{path}: {row['measurement']} is at {row['corner']}, not at {CORNER}")
+            rows[test] = row
+    missing = [measurement for measurement, test in MEASUREMENTS if test not in rows]
+    if missing:
+        raise PowerError(f"{path} lacks the row of {', '.join(missing)}")
+    return rows
+
+
+def report(rows, failures):
     progress(f"{'measurement':<13} {'run':<9} {'cells mW':>9} {'clock tree mW':>14} {'SRAMs mW':>9} "
-             f"{'block mW':>9} {'share %':>8} {'limit %':>8}  result")
-    for row in rows:
+             f"{'share %':>8} {'limit %':>8} {'result':>6}  {'block mW':>9} {'limit mW':>9} {'result':>6}")
+    for _, test in MEASUREMENTS:
+        row = rows[test]
         progress(f"{row['measurement']:<13} {row['bench_run']:<9} {row['standard_cells_mw']:>9} "
-                 f"{row['clock_tree_mw']:>14} {row['srams_mw']:>9} {row['block_mw']:>9} "
-                 f"{row['share_of_full_load_pct']:>8} {row['limit_pct'] or '-':>8}  {row['result'] or '-'}")
+                 f"{row['clock_tree_mw']:>14} {row['srams_mw']:>9} {row['share_of_full_load_pct']:>8} "
+                 f"{row['limit_pct'] or '-':>8} {row['result'] or '-':>6}  {row['block_mw']:>9} "
+                 f"{row['block_limit_mw']:>9} {row['block_result']:>6}")
+
+    # List every limit missed last
+    for text in failures:
+        progress(f"FAIL {text}")
+    limits = len(LIMITS_PCT) + len(BLOCK_LIMITS_MW)
+    if failures:
+        progress(f"FAIL {len(failures)} of {limits} power limits missed")
+        return 1
+    progress(f"all {limits} power limits met: both shares and the three block totals")
+    return 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--spef", help="parasitics of a routed DEF; placement estimates otherwise")
-    parser.add_argument("--simulator", default=os.environ.get("SIMULATE"),
-                        help="simulation script (default: $SIMULATE)")
-    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
-    parser.add_argument("--threads", type=int, default=3, help="threads for each tool run")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
-    parser.add_argument("--source", default=ROOT, help="folder that holds the testbench and its cases")
-    arguments = parser.parse_args()
+def measure(arguments):
     global SOURCE
     SOURCE = os.path.abspath(arguments.source)
     arguments.work = os.path.abspath(arguments.work)
@@ -275,48 +370,59 @@ def main():
     results = analyse(def_file, spef_file, activities, arguments.work, arguments.threads, arguments.timeout)
 
     # Split each run into standard cells, their clock tree, and the SRAMs
-    cell_mw = {}
-    for _, test in MEASUREMENTS:
+    rows = {}
+    for measurement, test in MEASUREMENTS:
         groups = results[test]["groups"]
         annotated = 100.0 * results[test]["saif"] / (results[test]["saif"] + results[test]["unannotated"])
-        cell_mw[test] = 1000.0 * (groups["Total"][3] - groups["Macro"][3])
-        progress(f"{test}: standard cells {cell_mw[test]:.3f} mW, clock tree {1000.0 * groups['Clock'][3]:.3f} mW, "
+        cell_mw = 1000.0 * (groups["Total"][3] - groups["Macro"][3])
+        progress(f"{test}: standard cells {cell_mw:.3f} mW, clock tree {1000.0 * groups['Clock'][3]:.3f} mW, "
                  f"SRAMs {1000.0 * groups['Macro'][3]:.3f} mW, {annotated:.1f}% of pins annotated")
         if annotated < LEAST_ANNOTATED_PCT:
             raise PowerError(f"{test}: only {annotated:.1f}% of pins have activity, too few to decide")
-    if cell_mw[FULL_LOAD] <= 0.0:
-        raise PowerError("full load gives no standard-cell power")
+        rows[test] = {
+            "measurement": measurement, "bench_run": test,
+            "window_ns": f"{windows[test]['start']:.1f}-{windows[test]['end']:.1f}",
+            "corner": CORNER, "parasitics": "extracted" if spef_file else "placement estimate",
+            "standard_cells_mw": f"{cell_mw:.3f}", "clock_tree_mw": f"{1000.0 * groups['Clock'][3]:.3f}",
+            "srams_mw": f"{1000.0 * groups['Macro'][3]:.3f}", "block_mw": f"{1000.0 * groups['Total'][3]:.3f}"}
 
     # List what each SRAM draws in idle
     for name, values in sorted(results["idle"]["srams"].items()):
         plain_name = name.replace("\\", "")
         progress(f"idle: SRAM {plain_name} {1000.0 * values[3]:.3f} mW, of which leakage {1000.0 * values[2]:.3f} mW")
 
-    # Judge the shares and write the table
-    rows = []
-    failures = 0
-    for measurement, test in MEASUREMENTS:
-        groups = results[test]["groups"]
-        share = 100.0 * cell_mw[test] / cell_mw[FULL_LOAD]
-        limit = LIMITS_PCT.get(test)
-        result = ""
-        if limit is not None:
-            result = "pass" if share <= limit else "FAIL"
-            failures += share > limit
-        rows.append({
-            "measurement": measurement, "bench_run": test,
-            "window_ns": f"{windows[test]['start']:.1f}-{windows[test]['end']:.1f}",
-            "corner": CORNER, "parasitics": "extracted" if spef_file else "placement estimate",
-            "standard_cells_mw": f"{cell_mw[test]:.3f}", "clock_tree_mw": f"{1000.0 * groups['Clock'][3]:.3f}",
-            "srams_mw": f"{1000.0 * groups['Macro'][3]:.3f}", "block_mw": f"{1000.0 * groups['Total'][3]:.3f}",
-            "share_of_full_load_pct": f"{share:.1f}", "limit_pct": "" if limit is None else f"{limit:.0f}",
-            "result": result})
+    # Judge the rounded figures, as a later --table run reads them
+    failures = judge(rows, "the measurement")
     write_table(rows, table)
-    if failures:
-        progress(f"FAIL {failures} power shares over their limits")
-        return 1
-    progress("both power shares within their limits")
-    return 0
+    progress(f"power at {CORNER}, {rows[FULL_LOAD]['parasitics']} parasitics, written to {table}")
+    return report(rows, failures)
+
+
+def check_table(path):
+    progress(f"reading {path}")
+    rows = read_table(path)
+    failures = judge(rows, path)
+    progress(f"power at {CORNER}, {rows[FULL_LOAD]['parasitics']} parasitics, from {path}")
+    return report(rows, failures)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", nargs="?", help="placed or routed DEF")
+    parser.add_argument("--table", help="judge this power table instead of measuring")
+    parser.add_argument("--spef", help="parasitics of a routed DEF; placement estimates otherwise")
+    parser.add_argument("--simulator", default=os.environ.get("SIMULATE"),
+                        help="simulation script (default: $SIMULATE)")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
+    parser.add_argument("--threads", type=int, default=3, help="threads for each tool run")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
+    parser.add_argument("--source", default=ROOT, help="folder that holds the testbench and its cases")
+    arguments = parser.parse_args()
+    if (arguments.def_file is None) == (arguments.table is None):
+        parser.error("give either a DEF to measure or --table with a power table")
+    if arguments.table:
+        return check_table(arguments.table)
+    return measure(arguments)
 
 
 if __name__ == "__main__":
