@@ -173,14 +173,20 @@ proc leaf_parent {root_name pin_x pin_y} {
   return $best
 }
 
-# Hang each SRAM clock gate on the nearest leaf of its root
-# The gate then drives its SRAM's pin through a buffer of its own, as the leaf does for an
-# ungated SRAM.
+# Hang each SRAM clock gate one level above the nearest leaf of its root
+# The gate drives its SRAM's pin through a buffer of its own, so the SRAM's edge passes two
+# stages after the gate, as a register's passes the last tree buffer and its leaf buffer.
+# Hung on the leaf's own parent, like an ungated SRAM pin, the gated SRAMs came 20 ps after the
+# registers and took 190 more hold buffers at their inputs.
 foreach {gate root_name} $sram_gates {
   lassign [[$gate findITerm CLK] getAvgXY] valid gate_x gate_y
   set parent [leaf_parent $root_name $gate_x $gate_y]
   if {$parent eq ""} {
     error "cts: no leaf of $root_name for [$gate getName]"
+  }
+  set tree_buffer [net_driver $parent]
+  if {$tree_buffer ne "" && [regexp {^BUF} [[$tree_buffer getMaster] getName]]} {
+    set parent [[$tree_buffer findITerm A] getNet]
   }
   [$gate findITerm CLK] connect $parent
   set gated_net [[$gate findITerm GCLK] getNet]
