@@ -7,7 +7,8 @@ recomputed its budgets, and reported only faults that they could show with a
 failing case. The plan was corrected and then fixed, and no requirement was
 eased. A second review of the detailed scheduling and reset rules found three
 more cases. The fixes below are part of the specification, and each case has a
-testbench run or flow step that covers it.
+testbench run or flow step that covers it. Rows P1 to P3 are the cases that the
+SRAM clock gates of release 1.2 open.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,42 @@ testbench run or flow step that covers it.
        completes with its value and one that was not changes nothing.
      - ``accumulator_races`` of release 1.1, which sweeps the expiry across
        the window (fails on the 1.0 RTL at accumulators 164 and 165)
+   * - P1
+     - Release 1.2: an SRAM port is accessed at an edge that its own clock
+       gate does not pass, so a read returns stale data or a write is lost.
+       A ring drain, a second window read or a register-file access whose
+       gate enable differs from the chip enable reaches it.
+     - high
+     - Each gate enable equals its port's chip enable at every edge: the
+       ring's enable is loaded a cycle ahead from the same next state, the
+       tap SRAM's is the same register, and each register-file port takes
+       its own enable. Every gate is forced on in core reset.
+     - ``make sram-clocks`` (pulses against accesses at all 13 pins in
+       ``workload``, ``idle`` and ``partial``), the twelve bench runs,
+       sign-off ``equiv`` on the netlist
+   * - P2
+     - Release 1.2: a gate enable arrives late at SS. The gate's latch closes
+       at the edge at the gate, about 100 ps before the SRAM's, and the
+       register files' enables come through the correlator's job logic, so
+       an edge is lost or a glitch reaches the SRAM.
+     - medium
+     - The ring and tap enables come straight from registers. Each gate is
+       placed by its SRAM, and the layout reports every gate's enable path
+       at SS after the tree.
+     - sign-off ``slack`` (clock-gating setup at SS with OCV),
+       ``reports/cts_sram_gates.rpt``
+   * - P3
+     - Release 1.2: in shift the SRAM gates must pass every edge, like the
+       root gates, or the SRAM clock pins see a different clock in shift
+       than the constraints of the shift mode assume, and a gate left closed
+       by a leftover enable hides hold paths at the SRAM inputs.
+     - low
+     - Every SRAM gate's test input is ``scan_enable``, so the gates are
+       forced on while the chains shift. The SRAMs are not on a chain and
+       their contents are not kept across a shift, as in 1.1, where their
+       clocks ran free.
+     - floorplan check (every clock gate reaches ``scan_enable``), sign-off
+       ``slack`` in shift mode, ``scan_shift`` (all 16 chains flush)
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

@@ -430,19 +430,62 @@ logic on that path is wire. Every gate is forced on while the synchronized core
 reset is asserted, so that synchronous resets act, and while ``scan_enable`` is
 1 through the gate's test input. Synthesis adds leaf gates from register
 enables. The scheduler, input capture, delay line control, register file, core
-side of the handshake and the ring run on the free clock. The ring SRAMs and the
-tap SRAM are clocked by the free clock and kept quiet by their chip enables. The
-kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the chip
-enable, so in the power analysis each of these five draws 3.23 mW at 1.2 GHz
-whenever ``clk`` runs, idle included. The constellation SRAM and the four register
-files, whose clocks the root gates stop, draw only their leakage of 0.13 mW. The
-SRAM figures are therefore estimates of the views. The idle and partial-load limits
-count standard cells only.
+side of the handshake and the ring run on the free clock.
 
-With no bursts and no symbols every root gate is off, and only the free-clock
-logic toggles. Standard-cell power must then be at most 12% of full load, and
-at most 40% with 4 of 16 links at their full-load rate. Keep the free-clock
-logic small to meet the idle figure.
+The kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the
+chip enable, so a clock pin that runs costs 3.23 mW at 1.2 GHz, access or not.
+From release 1.2 every SRAM port that would otherwise be clocked in cycles
+without an access has a clock gate of its own in front of its clock pin, an
+``rrg_clock_gate`` inside the SRAM wrapper, which passes only the edges at
+which that port reads or writes:
+
+===================================================  ===========================  ==========  ======================================
+Gate                                                 Drives                       Clocked by  Enable
+===================================================  ===========================  ==========  ======================================
+``u_symbol_ring.g_memory[n].u_sram.u_clock_gate``    ``clk`` of ring SRAM n       ``clk``     ``memory_clock_enable[n]``, a register
+                                                                                              loaded a cycle ahead
+``u_tap_memory.u_clock_gate``                        ``clk`` of the tap SRAM      ``clk``     ``tap_sram_enable``, the scheduler's
+                                                                                              enable register
+``u_correlator.g_memory[n].u_memory.u_read_gate``    ``rclk`` of register file n  correlator  the port's ``read_enable``, from the
+                                                                                              correlator's job logic
+``u_correlator.g_memory[n].u_memory.u_write_gate``   ``wclk`` of register file n  correlator  the port's ``write_enable``, the write
+                                                                                              stage's valid or a sweep write
+===================================================  ===========================  ==========  ======================================
+
+The SRAM gates drive no register. The constellation SRAM keeps only the intake's
+root gate, since its lookups follow ``symbol_valid`` in the same cycle.
+
+A ring SRAM is enabled for the window's first read (all four), for its second
+read (one) and otherwise whenever a word for it waits, because a waiting word is
+refused only while a read holds the same SRAM. All three are known from the next
+state, so ``memory_clock_enable`` is loaded a cycle ahead and equals the chip
+enable at every edge. The tap SRAM's chip enable is already a register. The
+register files' enables are computed in the cycle of the access from the
+correlator's pair, flush, timeout and sweep logic, so those gates take the same
+signals as the ports.
+
+Each SRAM gate's latch closes at the rising edge at the gate's own clock pin.
+The gate drives the SRAM pin through a buffer, so it hangs one tree level above
+the leaf buffers, where a register's path also has two stages left. Its edge
+then comes about 100 ps before the SRAM's at SS and 120 ps before the
+registers', and its enable must also meet the gate's setup of about 50 ps. The
+register files' write enables are the latest, and the layout reports every
+gate's enable path at SS after the clock tree. Like the root gates, every SRAM
+gate is forced on while the synchronized core reset is asserted and while
+``scan_enable`` is 1. The SRAM models ignore an edge without an access, so the
+gates change no function.
+
+At idle every ring, tap and register-file clock pin is then stopped, and each
+SRAM draws only its leakage of 0.13 mW. The SRAM figures remain estimates of the
+views.
+
+With no bursts and no symbols every root gate and every SRAM gate is off, and
+only the free-clock logic toggles. Standard-cell power must then be at most 12%
+of full load, and at most 40% with 4 of 16 links at their full-load rate. The
+whole block, standard cells and SRAMs, must draw at most 7.0 mW at idle,
+32.0 mW at partial load and 84.0 mW at full load, at TT from testbench activity
+on the final netlist with extracted parasitics. Keep the free-clock logic small
+to meet the idle figures.
 
 ``pclk`` (10 ns) clocks the APB bridge and ``irq``. The two domains meet only in
 the handshake, the interrupt level and the reset copies, each through
@@ -458,7 +501,7 @@ What each reset does alone, and when each port accepts again, is given in the
 interface description.
 
 In test, ``scan_mode`` bypasses the reset synchronizers and ``scan_enable``
-forces the clock gates on. There are 16 chains, each inside one clock domain.
+forces every clock gate on, the SRAM gates included. There are 16 chains, each inside one clock domain.
 Chain 0 holds every ``pclk`` flop, and chains 1 to 15 share the ``clk`` flops
 evenly. Synchronizer and reset-synchronizer flops stay off the chains. The
 chains are stitched in layout, so the RTL ties ``scan_out`` to 0. Shift runs at
@@ -552,6 +595,12 @@ with ``BUFx4`` to ``BUFx12f`` cells under a ``BUFx16f`` root, at most 24 sinks a
 cluster and a 25 ps skew aim. The SRAM clock pins are taken off before the tree
 and hung on it afterwards, each through a buffer of its own fed from the net of
 the nearest leaf buffer, because a 25 fF pin on a leaf skewed the tree by 171 ps.
+The 13 SRAM clock gates are fixed before global placement in the nearest free
+site 3 um out from their SRAM's clock pin. They are taken off their root's net
+before the tree like the SRAM pins. After it each is hung on the input of the
+tree buffer that feeds the nearest leaf buffers, and the gated net gets the SRAM
+pin's buffer, so that the gated SRAMs see their edge slightly before the
+registers and need few hold buffers at their inputs.
 At SS the insertion delay of ``clk`` is about 330 ps with about 35 ps of skew, and
 ``pclk`` is about 210 ps with 10 ps.
 
