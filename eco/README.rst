@@ -13,8 +13,8 @@ Running the next ECO
 --------------------
 
 Write each change as a patch against the released sources in
-``eco/patches/`` (``git diff --relative`` from the repository's root gives the
-right form). ``make`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
+``eco/patches/`` (``git diff`` from the repository's root gives the right
+form), or name another folder with ``ECO_PATCH_FOLDER``. ``make`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
 ``build/eco/src`` and applies the patches there in name order. A patch that does
 not apply exactly stops the build.
 
@@ -45,4 +45,20 @@ against the base layout and goals set from the estimate, as 1.1 did. Then::
     make eco-signoff THREADS=8     # the ECO's sign-off and the own checks on its layout
 
 With no patch in ``eco/patches`` the copy equals the release, and
-``make eco-patch`` must report no changed register.
+``make eco-patch`` stops with ``nothing changed, so there is no patch``.
+
+
+Trial on release 1.2
+--------------------
+
+``eco/trial/id_revision.patch`` changes the revision field of ``ID`` from 2
+to 3. It is no release. It shows that the scripts still run on the layout of
+the release::
+
+    make eco ECO_PATCH_FOLDER=eco/trial ECO_DIR=build/eco_trial THREADS=8
+
+On the 1.2 layout of commit aa3ab42 the patch changed one register input and
+added 37 cells, removed 4, moved none and rerouted 108 nets, and the stage kept
+the setup slack of +32.6 ps and the hold slack of +10.1 ps of the flow's own
+timing. The trial has no sign-off configuration, so the ECO's own sign-off
+was not run on it.

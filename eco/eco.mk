@@ -1,9 +1,10 @@
 # Functional ECO on a routed layout
 
 # The next ECO starts from the released layout unless ECO_BASE_DIR names another run folder. Its
-# changes are patches in eco/patches, applied in name order, and its sign-off configuration is
-# ECO_CONFIG, which describes the patched design in build/eco/src.
-ECO_DIR := build/eco
+# changes are patches in ECO_PATCH_FOLDER, applied in name order, and its sign-off configuration
+# is ECO_CONFIG, which describes the patched design in $(ECO_DIR)/src.
+ECO_DIR ?= build/eco
+ECO_PATCH_FOLDER ?= eco/patches
 ECO_BASE_DIR ?= build/flow/lanes8
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -32,10 +33,10 @@ endif
 endif
 
 # Patched copy of the sources
-# rtl/ and tb/ stay as released. Every change of the ECO is a patch in eco/patches, applied in
-# name order to a fresh copy, and a patch that does not apply exactly stops the build. With no
-# patch the copy equals the release, and the ECO must find nothing to change.
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+# rtl/ and tb/ stay as released. Every change of the ECO is a patch in ECO_PATCH_FOLDER, applied
+# in name order to a fresh copy, and a patch that does not apply exactly stops the build. With no
+# patch the copy equals the release, and eco-patch stops because nothing changed.
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_FOLDER)/*.patch))
 ECO_COPIED := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SOURCE_DIR)/rtl/%)
 

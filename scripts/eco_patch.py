@@ -692,7 +692,7 @@ def main():
         f"cells removed          {len(removed)}",
         f"nets added             {len(new_nets)}",
         f"nets removed           {len(removed_nets)}",
-        f"nets touched           {len(touched)} (new nets and 1.0 nets that gain or lose a pin)",
+        f"nets touched           {len(touched)} (new nets and old nets that gain or lose a pin)",
     ]
     with open(os.path.join(arguments.out, "estimate.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
