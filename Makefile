@@ -15,7 +15,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture own-checks signoff handoff update-views
+.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -28,6 +28,7 @@ help:
 	@echo "make equivalence      netlist against RTL"
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
+	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
 	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          everything to GDS, the sign-off command and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
@@ -143,6 +144,11 @@ views: $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 final-picture: $(FLOW_DIR)/final.odb
 	RUN_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_FILE=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
+
+gate-picture: $(FLOW_DIR)/final.odb
+	RUN_DIR=$(FLOW_DIR) PICTURE_FILE=$(FLOW_DIR)/sram_gates.png QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit flow/gate_picture.tcl > $(FLOW_DIR)/logs/gate_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/gate_picture.log; exit 1; }
 
 flow place: $(FLOW_DIR)/place.odb
 	@grep -h -E '^(tns|wns|worst slack)|Design area' $(FLOW_DIR)/logs/detail_place.log || true
