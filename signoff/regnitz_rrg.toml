@@ -124,22 +124,22 @@ stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan, stitched into 16 chains after global placement and stitched again by clock leaf after the clock tree; scan_in is unread and scan_out tied low in the RTL"
 
 # Committed views
-# The abstract and the timing models in views/ are copies of the ones that make views writes from
-# the final layout; make update-views refreshes them.
+# The abstract and the timing models of this release in views/ are copies of the ones that make
+# views writes from the final layout; make update-views refreshes them.
 [[rebuilt]]
-committed = "views/regnitz_rrg.lef"
+committed = "views/regnitz_rrg_1_2.lef"
 built = "build/flow/lanes8/views/regnitz_rrg.lef"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_slow.lib"
+committed = "views/regnitz_rrg_1_2_slow.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_slow.lib"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_fast.lib"
+committed = "views/regnitz_rrg_1_2_fast.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_fast.lib"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_typical.lib"
+committed = "views/regnitz_rrg_1_2_typical.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_typical.lib"
 
 # Supply feed points
