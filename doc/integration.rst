@@ -8,10 +8,10 @@ and supply pins, so you place, feed and time every one of them in the same way. 
 specification (``doc/specification.rst``), and the ports and registers in the
 interface description (``doc/interface.rst``).
 
-Every figure below that comes from the layout (clock insertion, drop, chain lengths
-and power) is taken from the final layout from which the views in ``views/`` were
-built (commit 48efc1f, sign-off run ``full4``), and it changes with every new
-layout.
+This is release 1.2. Every figure below that comes from the layout (clock
+insertion, drop, chain lengths and power) is taken from the final layout from which
+the 1.2 views in ``views/`` were built (the flow of commit aa3ab42, sign-off run
+``record12``), and it changes with every new layout.
 
 
 Views
@@ -56,25 +56,37 @@ block's netlist and SPEF inside a flat timing run of the chip. Times in the mode
 and the SDC files are in ps and capacitances in fF, as in the kit's libraries.
 
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0, so you
-integrate it as you integrate 1.0. It changes the accumulator read timeout
-(``doc/interface.rst``) and the value of ``ID``, which reads 0x5252_4702 in
-1.1 and 0x5252_4701 in 1.0. Firmware can tell the revisions apart by ``ID``
-[7:0].
+=======  ========  ===========================================================
+Release  Commit    Change
+=======  ========  ===========================================================
+1.0      42fbd16   first release, ``ID`` 0x5252_4701
+1.1      989a783   functional ECO on the 1.0 layout: accumulator read timeout
+                   (``doc/interface.rst``), ``ID`` 0x5252_4702
+1.2      this one  power revision on a new layout: each ring, tap and
+                   accumulator SRAM clock gated by its accesses
+=======  ========  ===========================================================
 
-Nothing at the edge of the block moved. The outline, the pins, their layers
-and order, the supply straps, the clock tree and the placement of every 1.0
-cell are those of 1.0, and sign-off's ``frozen`` check holds them so. The 1.1
-abstract is byte for byte the 1.0 abstract. The timing models keep every pin
-and arc, and their values shift slightly with the new wiring in the register
-file, so take the ``_1_1`` models in ``views/`` with the 1.1 GDS. The SDC files
-refer their port delays to another register near the mean clock arrival
-(``u_bank0.tap[4][22]`` in place of ``u_bank0.tap[12][29]``), with the same
-budgets. ``make handoff REVISION=1.1`` collects the 1.1 package in
-``build/eco11/handoff``, and its manifest gives the release of every file.
+Release 1.2 has the function, the registers and the pins of 1.1, so you integrate
+it as you integrate 1.1. Only the power and the timing models change. The outline,
+every pin with its name, layer, edge and position, and the supply straps on M9
+are those of 1.1, and the abstract check holds the 1.2 abstract to the 1.1
+abstract, so your floorplan and routing stay as they are. The obstructions inside
+the outline and all three timing models come from the new layout, so take the
+``_1_2`` views with the 1.2 GDS. The power table below is the new one, and the
+idle power falls from 21.7 to 5.3 mW.
+
+``ID`` reads 0x5252_4702 in 1.1 and in 1.2, so software cannot tell the two
+apart, and it needs no change. The chip team can, by the package: the manifest
+gives the release in each row, and the checksums of the GDS, the abstract and the
+timing models differ from those of 1.1. Keep the manifest with the chip's own
+records of which views were integrated.
+
+The views of 1.0 and 1.1 stay in ``views/`` with ``_1_0`` and ``_1_1`` in their
+names. Their packages are built from their release commits, as the top-level
+README describes.
 
 
 Outline and pins
@@ -168,7 +180,7 @@ the bump pitch, so an origin on the tracks can miss the bump grid by up to
 Static drop
 ~~~~~~~~~~~
 
-Sign-off's static analysis (run ``full4``) takes the pads as ideal sources and
+Sign-off's static analysis (run ``record12``) takes the pads as ideal sources and
 sign-off's own workload power at TT. The 3% limit of each rail covers the whole path from the
 chip's supply to the cells, so your bumps, package and chip-level grid must fit into
 what the block leaves. The block's drop rests on the SRAM views and is an estimate
@@ -177,8 +189,8 @@ what the block leaves. The block's drop rests on the SRAM views and is an estima
 =====  =================  ================  ===============  ===================
 Rail   Workload power     Block's own drop  Limit            Left for the chip
 =====  =================  ================  ===============  ===================
-VDD    74.1 mW            16.9 mV (2.41%)   21.0 mV (3%)     4.1 mV (0.59%)
-VSS    74.1 mW            18.6 mV (2.66%)   21.0 mV (3%)     2.4 mV (0.34%)
+VDD    56.0 mW            13.7 mV (1.96%)   21.0 mV (3%)     7.3 mV (1.04%)
+VSS    56.0 mW            15.0 mV (2.14%)   21.0 mV (3%)     6.0 mV (0.86%)
 =====  =================  ================  ===============  ===================
 
 The analysis takes each SRAM's power from its timing view under the workload
@@ -199,34 +211,35 @@ Power at TT
 parasitics at TT (0.70 V, 25 C), over the steady window of three testbench runs,
 by one method for all three (``scripts/power_shares.py``). It writes the table
 below as ``power_table.csv`` in its work folder, and the hand-off carries it as
-``regnitz_rrg_power_typical.csv``. The idle and partial-load limits count standard
-cells only. The clock tree column is part of the standard cells. It holds the
+``regnitz_rrg_power_typical.csv``. The shares of full load count standard cells
+only, and the block limits count standard cells and SRAMs. The clock tree column is part of the standard cells. It holds the
 buffers and clock gates that drive clock nets, with the switching power of those
 nets, while the registers' own power at their clock pins stays outside it.
 The SRAM column rests on the SRAM views and is an estimate.
 
-============  ========  ==========  ==========  =======  =======  =========  =====
-Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Share of   Limit
-                                    (mW)        (mW)     (mW)     full load
-============  ========  ==========  ==========  =======  =======  =========  =====
-Full load     workload  41.95       10.82       45.52    87.47
-Idle          idle      4.22        1.82        17.43    21.65    10.1%      12%
-Partial load  partial   14.30       4.36        27.38    41.68    34.1%      40%
-============  ========  ==========  ==========  =======  =======  =========  =====
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
+                                    (mW)        (mW)     (mW)     (mW)         full load  limit
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+Full load     workload  41.39       10.29       25.74    67.13    84.0
+Idle          idle      4.02        1.61        1.29     5.31     7.0          9.7%       12%
+Partial load  partial   13.97       4.02        7.42     21.39    32.0         33.7%      40%
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 Sign-off's workload power, used for the drop, differs from the full-load row
 because it averages the whole workload run with its set-up phase and includes the
 SRAM figures added above.
 
-In idle the SRAMs draw most of the block's power. The four ring SRAMs and the tap SRAM are clocked by the free clock, as are the scheduler and
-the ring logic that address them, and only their chip enables keep them quiet. The
-kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the chip
-enable, so each of these five draws 3.23 mW while ``clk`` runs at 1.2 GHz
-(3.36 mW with its leakage). The constellation SRAM and the four accumulator
-register files sit behind root clock gates that are off in idle, so they draw their
-leakage of 0.13 mW each and nothing more. The views do not model what a chip enable
-saves, so the SRAM figures are estimates of the views and not of a production
-memory. For the chip's standby budget, take the block column of the idle row.
+The kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the chip
+enable, so an SRAM whose clock runs draws 3.23 mW at 1.2 GHz whether it is accessed
+or not. From release 1.2 each ring SRAM, the tap SRAM and each read and write port
+of the accumulator register files has a clock gate of its own that passes only the
+edges at which the port is accessed. In idle every SRAM then draws its leakage of
+0.13 mW and nothing more, against 3.36 mW for each ring and tap SRAM in 1.1, and the
+block's idle power falls from 21.65 to 5.31 mW. At full load the ten SRAMs draw
+25.74 mW against 45.52 mW in 1.1. The views do not model what a chip enable saves,
+so the SRAM figures are estimates of the views and not of a production memory.
+For the chip's standby budget, take the block column of the idle row.
 
 
 Clocks
@@ -254,18 +267,20 @@ the models carry. The mean is the average arrival over the registers of the cloc
 midway between early and late, from which the port budgets count. The clock tree
 figures of the specification and of sign-off include the constraints'
 ``BUFx2_ASAP7_75t_L`` driver at the clock pin, which the models leave out, and
-therefore read later.
+therefore read later. The shortest ``clk`` path of 1.2 ends at an accumulator
+register file, whose clock gate hangs one level above the leaf buffers, so the
+register files are clocked up to 18 ps before the earliest register.
 
 =========  =================  =========  =========  =========  =========
 Clock      Corner             Shortest   Mean       Longest    Skew
                               (ps)       (ps)       (ps)       (ps)
 =========  =================  =========  =========  =========  =========
-``clk``    SS, 0.63 V, 100 C  245.4      271.2      294.3      48.9
-``clk``    TT, 0.70 V, 25 C   185.9      203.7      222.4      36.5
-``clk``    FF, 0.77 V, 0 C    147.5      165.6      182.2      34.7
-``pclk``   SS, 0.63 V, 100 C  183.4      190.8      196.9      13.5
-``pclk``   TT, 0.70 V, 25 C   138.3      143.7      148.4      10.1
-``pclk``   FF, 0.77 V, 0 C    112.1      116.4      120.9      8.8
+``clk``    SS, 0.63 V, 100 C  226.5      261.1      284.8      58.2
+``clk``    TT, 0.70 V, 25 C   169.7      195.6      212.6      42.9
+``clk``    FF, 0.77 V, 0 C    135.6      158.5      174.1      38.5
+``pclk``   SS, 0.63 V, 100 C  123.5      129.3      137.4      13.9
+``pclk``   TT, 0.70 V, 25 C   92.9       98.3       102.7      9.8
+``pclk``   FF, 0.77 V, 0 C    74.8       80.5       84.2       9.4
 =========  =================  =========  =========  =========  =========
 
 Balance your clock tree so that each instance's ``clk`` and ``pclk`` pins are
