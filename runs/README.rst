@@ -133,6 +133,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 9,863
      - `release11.rst`_
+   * - record12
+     - fd56281
+     - 1.2 layout with SRAM clock gates (flow of aa3ab42), sign-off with --record, own checks
+     - +37.6
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 9,819
+     - `power12.rst`_
 
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
@@ -145,3 +155,4 @@ clocks are ideal and the wires estimated from placement.
 .. _release.rst: release.rst
 .. _eco11.rst: eco11.rst
 .. _release11.rst: release11.rst
+.. _power12.rst: power12.rst

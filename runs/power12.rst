@@ -92,3 +92,127 @@ The estimate keeps the standard cells at their 1.1 figures. The new layout,
 the 13 gates, their buffers and the four enable registers of the ring will
 move them, by less than the margins above if the tree and the repair come out
 as in 1.1.
+
+A first layout with the gates ran before this record was written, to try the
+flow's new steps; no power was measured on it, and its pins were found moved
+(below).
+
+
+Layout
+------
+
+The layout is new, from the same floorplan script, grid and settings as 1.1.
+Three things changed in the flow:
+
+- The pin placer moved 162 of the 193 pins of the 1.1 abstract in the first
+  1.2 floorplan, which the abstract check's comparison with
+  ``views/regnitz_rrg_1_1.lef`` caught. The floorplan now places every
+  signal pin on the layer and rectangle of the 1.1 abstract, so the outline
+  and the pins equal 1.1's.
+- The 13 gates are fixed before global placement in the nearest free site
+  3 um out from their SRAM's clock pin (``make gate-picture``).
+- The clock-tree stage takes the gates off their root nets with the SRAM
+  pins and hangs them after the tree. Hung first on the leaf buffers' own
+  net, the gated SRAMs were clocked about 20 ps after the registers, and the
+  routed layout held 1,747 hold cells, 1,097 of them at SRAM inputs. Each
+  gate drives its SRAM through a buffer, so it was moved one tree level up,
+  where a register's path also has two stages left. The same netlist then
+  routed with 1,150 hold cells, 472 at SRAM inputs, and the flow's final
+  setup slack rose from +27.6 to +32.6 ps (commit aa3ab42).
+
+The enable paths of the gates at SS, from sign-off's timing of run
+``record12``:
+
+====================================  ===================  ==============
+Gates                                 Worst setup (ps)     Start point
+====================================  ===================  ==============
+Register files' write gates           +68.4 to +113.1      ``sweep_word``
+Register files' read gates            +120.5 to +190.3     ``shift_beat``
+Ring gates                            +259.4 to +358.2     core reset
+Tap gate                              +403.9               core reset
+====================================  ===================  ==============
+
+The ring and tap gates' worst paths start at the core reset, which forces them
+on. Their own enables come straight from registers (hold +159 to +207 ps at
+SS).
+
+.. image:: ../doc/images/sram_gates.png
+
+The picture is ``make gate-picture`` on the 1.2 layout: the ten SRAMs, the 13
+gates and the 14 buffers at the SRAM clock pins, each beside its SRAM's pin
+corner.
+
+
+Results
+-------
+
+Power from the project's power check (``make own-checks``) on the final
+netlist with extracted parasitics, TT, 0.7 V, 25 C. 1.1 is run ``eco11``, 1.2
+is run ``record12`` on the same layout as the sign-off below.
+
+======================  ===============  ===============  ===============
+SRAM (mW), 1.1 / 1.2    Full load        Idle             Partial load
+======================  ===============  ===============  ===============
+Ring SRAM 0             3.370 / 2.093    3.357 / 0.129    3.361 / 0.623
+Ring SRAM 1             3.370 / 2.098    3.357 / 0.129    3.360 / 0.622
+Ring SRAM 2             3.370 / 2.101    3.357 / 0.129    3.360 / 0.623
+Ring SRAM 3             3.370 / 2.098    3.357 / 0.129    3.360 / 0.622
+Tap SRAM                3.358 / 1.609    3.357 / 0.129    3.357 / 0.495
+Register file 0 to 3,   6.581 / 3.345    0.129 / 0.129    2.475 / 0.937
+each
+Constellation SRAM      2.358 / 2.358    0.129 / 0.129    0.686 / 0.686
+All ten                 45.52 / 25.74    17.43 / 1.29     27.38 / 7.42
+======================  ===============  ===============  ===============
+
+The measured SRAM figures are within 0.3% of the estimate.
+
+=======================  ==================  ==================  ========
+Figure                   1.1 (``eco11``)     1.2 (``record12``)  Limit
+=======================  ==================  ==================  ========
+Block power, full load   87.47 mW            67.13 mW            84.0
+Block power, idle        21.66 mW            5.31 mW             7.0
+Block power, partial     41.69 mW            21.39 mW            32.0
+Standard cells, full     41.95 mW            41.39 mW
+Standard cells, idle     4.23 mW (10.1%)     4.02 mW (9.7%)      12%
+Standard cells, partial  14.30 mW (34.1%)    13.97 mW (33.7%)    40%
+Clock tree, full load    10.82 mW            10.29 mW
+Setup slack, SS          +38.2 ps            +37.6 ps            0
+Hold slack, FF           +7.3 ps             +7.5 ps             0
+IR drop VDD / VSS        2.41% / 2.66%       1.96% / 2.14%       3%
+Placed cells             58,231              57,814
+Hold cells               1,429               1,150
+SLVT share               7.9%                3.4%                32%
+clk insertion, SS        312.5 to 345.6 ps   287.6 to 336.6 ps
+clk skew, SRAMs among    33.1 ps             49.0 ps
+the sinks
+=======================  ==================  ==================  ========
+
+The smallest hold margin stays at an SRAM input: +7.5 ps at the write data of
+register file 1 at FF (1.1: +7.3 ps at a register file's read address). The
+clock figures are the own clock-tree check's, from the ``clk`` pin with its
+constraint driver, over every register and SRAM clock pin. The earliest pins of
+1.2 are the register files' read clocks (287.6 to 297.7 ps), clocked before the
+registers because their gates hang one level above the leaf buffers; over the
+registers alone sign-off reads 31.4 ps of skew. Sign-off's workload power, used
+for the drop, fell from 74.1 to 56.0 mW.
+
+Sign-off (``signoff run signoff/regnitz_rrg.toml --record``, run
+``record12``)::
+
+    PASS  ir           2 of 2 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS regnitz_rrg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Own checks (``make own-checks``)::
+
+    power_shares: all 5 power limits met: both shares and the three block totals
+    check_abstract: 193 pins, size and edges as specified and as in views/regnitz_rrg_1_1.lef
+    own checks: 9 passed, 0 failed
+
+The mutants of the main draw leave the same three survivors as in 1.1, with
+their reasons in the README. One mutant of the draw hit a gate (the write gate
+of register file 2 with its output stuck at 0), and the bench caught it in
+``relink``. A gate stuck on costs only power, which no bench run can see, so the
+own test ``make sram-clocks`` covers it and fails on the tap gate forced on
+(``make sram-clocks-mutant``) while the bench passes.
