@@ -715,21 +715,22 @@ The same testbench also runs at ``LANES`` 6 and 10 outside sign-off. Full-load,
 idle and partial-load power are measured by ``scripts/power_shares.py`` on the
 final netlist with its extracted parasitics at TT (0.7 V, 25 C), each over the
 steady window of the ``workload``, ``idle`` and ``partial`` runs, by the same
-method for all three. The limits judge standard-cell power. Sign-off's own power
-figure averages the whole workload run and feeds the IR analysis.
+method for all three. The shares judge standard-cell power and the block limits
+standard cells and SRAMs together. Sign-off's own power figure averages the whole
+workload run and feeds the IR analysis.
 
-The three measurements of the release layout (commit 48efc1f) are as follows. The
-clock tree is part of the standard cells, and the SRAM column rests on the
-typical-only SRAM views, so it is an estimate.
+The three measurements of the release 1.2 layout (run ``record12``) are as
+follows. The clock tree is part of the standard cells, and the SRAM column rests
+on the typical-only SRAM views, so it is an estimate.
 
-============  ==========  ==========  =======  =======  =========  =====
-Measurement   Cells (mW)  Clock tree  SRAMs    Block    Share of   Limit
-                          (mW)        (mW)     (mW)     full load
-============  ==========  ==========  =======  =======  =========  =====
-Full load     41.95       10.82       45.52    87.47
-Idle          4.22        1.82        17.43    21.65    10.1%      12%
-Partial load  14.30       4.36        27.38    41.68    34.1%      40%
-============  ==========  ==========  =======  =======  =========  =====
+============  ==========  ==========  =======  =======  ===========  =========  =====
+Measurement   Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
+                          (mW)        (mW)     (mW)     (mW)         full load  limit
+============  ==========  ==========  =======  =======  ===========  =========  =====
+Full load     41.39       10.29       25.74    67.13    84.0
+Idle          4.02        1.61        1.29     5.31     7.0          9.7%       12%
+Partial load  13.97       4.02        7.42     21.39    32.0         33.7%      40%
+============  ==========  ==========  =======  =======  ===========  =========  =====
 
 
 References
