@@ -7,6 +7,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Every layout script finds the platform through FLOW_HOME, also where the caller's
+# environment lacks it
+export FLOW_HOME
+
 DESIGN := regnitz_rrg
 RELEASE := 1.2
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
