@@ -73,14 +73,14 @@ Release 1.2 has the function, the registers and the pins of 1.1, so you integrat
 it as you integrate 1.1. Only the power and the timing models change. The outline,
 every pin with its name, layer, edge and position, and the supply straps on M9
 are those of 1.1, and the abstract check holds the 1.2 abstract to the 1.1
-abstract, so your floorplan and routing stay as they are. The obstructions inside
-the outline and all three timing models come from the new layout, so take the
-``_1_2`` views with the 1.2 GDS. The power table below is the new one, and the
+abstract, so your floorplan and routing stay as they are. The 1.2 abstract is in
+fact byte for byte the 1.1 abstract. The three timing models come from the new
+layout, so take the ``_1_2`` models with the 1.2 GDS. The power table below is the new one, and the
 idle power falls from 21.7 to 5.3 mW.
 
 ``ID`` reads 0x5252_4702 in 1.1 and in 1.2, so software cannot tell the two
 apart, and it needs no change. The chip team can, by the package: the manifest
-gives the release in each row, and the checksums of the GDS, the abstract and the
+gives the release in each row, and the checksums of the GDS, the netlist and the
 timing models differ from those of 1.1. Keep the manifest with the chip's own
 records of which views were integrated.
 

@@ -143,6 +143,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 9,819
      - `power12.rst`_
+   * - release 1.2
+     - 2224a45
+     - fresh clone, make signoff with --release, own checks, hand-off package
+     - +37.6
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 9,819
+     - `release12.rst`_
 
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
@@ -156,3 +166,4 @@ clocks are ideal and the wires estimated from placement.
 .. _eco11.rst: eco11.rst
 .. _release11.rst: release11.rst
 .. _power12.rst: power12.rst
+.. _release12.rst: release12.rst

@@ -6,69 +6,108 @@ symbols and a set of adaptive taps, subtracts it from the composite that the
 channelizer delivers, and outputs the residual. The taps adapt by an LMS rule with a
 shift step, and per-tap correlation accumulators can be read and cleared over APB. The
 block is one flat ASAP7 hard macro closed at 1.2 GHz, with eight complex MAC lanes
-(`LANES` = 8), about 60,000 placed cells and ten SRAMs.
+(`LANES` = 8), about 58,000 placed cells and ten SRAMs.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the routed layout of `make route` at commit 48efc1f: ring and
-constellation SRAMs in the west, tap and accumulator SRAMs in the south row, logic from
-west to east, the APB port and clocks on the north edge.
+The picture is the routed layout of release 1.2 from `make final-picture` (the flow of
+commit aa3ab42, run `record12`): ring and constellation SRAMs in the west, tap and
+accumulator SRAMs in the south row, logic from west to east, the APB port and clocks
+on the north edge.
 
 ## Status
 
-This is **release 1.1**, commit 989a783, and both revisions are **signed off**.
-Release 1.1 is a functional ECO on the routed layout of release 1.0: an accumulator read
-that the correlator has taken now always completes with its value, a read that it has not
-taken when the 4,096-cycle count expires changes nothing, and `ID` reads 0x5252_4702
-(revision 2). `rtl/` and `tb/` stay at 1.0, every change of 1.1 is a patch in
-[eco/](eco/README.rst), and the ECO runs as scripted stages on the 1.0 database, so the
-floorplan, pins, clock tree and placement of 1.0 are kept. The ECO added 430 cells,
-removed 317 and moved none ([runs/eco11.rst](runs/eco11.rst)).
+This is **release 1.2**, commit 2224a45, and it is **signed off**. Release 1.2 is a
+power revision of 1.1 on a new layout. Each of the four ring SRAMs, the tap SRAM and
+the read and write ports of the four accumulator register files now has a clock gate
+of its own that passes only the edges at which that port is accessed, forced on in
+core reset and by `scan_enable`. The function, the registers (`ID` still reads
+0x5252_4702), the outline and every pin are those of 1.1. The block draws 5.3 mW at
+idle instead of 21.7 mW, and 67.1 mW at full load instead of 87.5 mW.
 
-![Cells added by the 1.1 ECO](doc/images/eco11_cells.png)
+![SRAM clock gates](doc/images/sram_gates.png)
 
-The picture shows the SRAMs and the 430 cells that the ECO added, from `make eco-picture`
-on the 1.1 layout of run `eco11`: they sit in the register file's region in the
-south-west, between the constellation SRAM and the tap SRAM, where the 317 removed cells
-and the fill left room.
+The picture is `make gate-picture` on the same layout: the ten SRAMs, the 13 gates and
+the buffers at the SRAM clock pins, each gate in the nearest free site beside its
+SRAM's clock pin.
 
-Release 1.0 is commit 42fbd16, with its layout built at commit 48efc1f. `make` still
-rebuilds that layout exactly, and the 1.1 layout is made from it. `make signoff THREADS=8`
-in a fresh clone of 989a783 rebuilt both layouts exactly and ended in
-`SIGNOFF PASS regnitz_rrg: 30 passed` and `SIGNOFF PASS regnitz_rrg_1_1: 31 passed`, both
-with `--release`, and in `9 passed, 0 failed` for the own checks of each, as recorded in
-[runs/release11.rst](runs/release11.rst). Later commits add that record and documents only.
+What changed since 1.1:
 
-RTL freeze is declared at commit f441a58, the last commit that changed `rtl/`. The
-outline fixed at freeze is a die of 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core
-of 205.632 x 125.28 um inside a 4.32 um margin, derived in the specification.
+- The four 1.1 patches are folded into `rtl/`, `model/`, `tb/` and `tests/`, which now
+  equal the locked 1.1 testbench, cases and model. `make` builds 1.2 from them and
+  applies no patch.
+- `rtl/rrg_sram_256x64.sv` and `rtl/rrg_sram_64x64_1r1w.sv` hold the SRAM clock gates.
+  The ring's gate enables are registered a cycle ahead, the tap SRAM's is the
+  scheduler's enable register, and the register-file ports take their own enables.
+  The specification's clock table gives each gate ([doc/specification.rst](doc/specification.rst)),
+  and review rows P1 to P3 the cases they open ([doc/design_review.rst](doc/design_review.rst)).
+- The layout places every pin as in the 1.1 abstract, fixes each gate by its SRAM
+  before global placement and hangs it one tree level above the leaf buffers.
+- The power check holds the whole-block totals, and the abstract check compares the
+  pins and the size with the 1.1 abstract. `make sram-clocks` is the project's own test
+  of the gates.
 
-Figures below come from the sign-off runs and the project's own checks recorded in
-[runs/](runs/README.rst): `full4` for 1.0 and `eco11` for 1.1. Where 1.1 differs from 1.0,
-both are given.
+The estimate, the layout and the figures of 1.1 and 1.2 side by side are in
+[runs/power12.rst](runs/power12.rst). The figures below come from run `record12`
+(sign-off with `--record` and the own checks on the 1.2 layout), and where 1.1
+differs its figure from run `eco11` is given.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps, setup uncertainty 25 ps | setup slack +38.2 ps, worst over modes and corners, in both releases | sign-off `slack`, `eco11`, `full4` |
-| Hold, SS and FF | uncertainty 8 ps | hold slack +7.3 ps (FF); 1.0: +7.4 ps | sign-off `slack`, `eco11`, `full4` |
-| APB clock | 10 ns, uncertainty 300 ps | met in both modes | sign-off `slack`, `full4` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps, setup uncertainty 25 ps | setup slack +37.6 ps, worst over modes and corners; 1.1: +38.2 ps | sign-off `slack` |
+| Hold, SS and FF | uncertainty 8 ps | hold slack +7.5 ps (FF); 1.1: +7.3 ps | sign-off `slack` |
+| SRAM clock gate enables | met at SS | +68.4 ps worst (register file write gates), ring and tap gates +259 ps and more | sign-off `slack`, [runs/power12.rst](runs/power12.rst) |
+| APB clock | 10 ns, uncertainty 300 ps | met in both modes | sign-off `slack` |
 | Scan shift | 100 MHz, 16 chains | met; every chain flushes (72 pclk flops, 832 or 833 clk flops) | sign-off `slack`, `scan_shift` |
-| Throughput | one output per 2 cycles (600 Msps) | 2.000 cycles per output | bench `workload`, `eco11`, `full4` |
-| Port budgets | composite 330 ps, symbol 375 ps, residual 330 ps, APB 4 ns | met from the mean clock arrival | sign-off `sdc`, `clocks`, `full4` |
-| Outline | 1.6:1 at 54% utilization | die 214.272 x 133.92 um (1.600), 54.0% at placement | floorplan check, sign-off goal `die_area_um2` |
-| Pin edges | inputs west, residual east, APB, clocks and scan north | 41 west (M4), 30 east (M4), 120 north (M5) | floorplan and abstract checks |
+| Throughput | one output per 2 cycles (600 Msps) | 2.000 cycles per output | bench `workload` |
+| Port budgets | composite 330 ps, symbol 375 ps, residual 330 ps, APB 4 ns | met from the mean clock arrival | sign-off `sdc`, `clocks` |
+| Outline | 1.6:1 at 54% utilization | die 214.272 x 133.92 um (1.600), 54.0% at placement, equal to 1.1 | floorplan and abstract checks |
+| Pins | those of 1.1 | all 193 pins equal to `views/regnitz_rrg_1_1.lef` in name, layer, edge and position | abstract check |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals M1 to M7, grid M8 and M9; 0 router violations | sign-off `routing`, layout check |
-| Static IR drop | 3% per rail | VDD 2.41%, VSS 2.66% from the bump pads, in both releases | sign-off `ir`, `eco11`, `full4` |
-| SLVT share | at most 32% of cells | 7.8% | layout check |
-| Full-load power | | 41.95 mW standard cells (10.82 mW clock tree), 45.52 mW SRAMs, TT, in both releases | `power_shares` |
-| Idle power | at most 12% of full load | 10.1% (4.22 of 41.95 mW, standard cells, TT) | `power_shares` |
-| Partial-load power | at most 40% of full load | 34.1% (14.30 of 41.95 mW) | `power_shares` |
-| Clock tree | | clk 312.5 to 345.6 ps (skew 33.1 ps), pclk 234.4 to 242.1 ps (skew 7.6 ps) at SS; 1.0: clk skew 33.2 ps, pclk 234.4 to 241.6 ps (7.2 ps) | `clock_tree` |
-| Size | about 50,000 cells plus ten SRAMs | 58,231 placed cells, 10 SRAMs; 1.0: 58,118 | sign-off `placement`, `eco11`, `cell_origins` |
-| ECO bounds (1.1) | no 1.0 cell moved; added, removed and rerouted at most twice the estimate; hold at least +5 ps, setup at most 5 ps under 1.0 | 0 moved; 430 added (854), 317 removed (634), 1,309 nets rerouted (1,910); hold +7.3 ps, setup +38.2 ps (at least +33.2) | sign-off `frozen`, `goals`, `eco11` |
+| Static IR drop | 3% per rail | VDD 1.96%, VSS 2.14% from the bump pads; 1.1: 2.41%, 2.66% | sign-off `ir` |
+| SLVT share | at most 32% of cells | 3.4%; 1.1: 7.9% | layout check |
+| Block power, idle | at most 7.0 mW | 5.31 mW (4.02 standard cells, 1.29 SRAMs); 1.1: 21.66 mW | `power_shares` |
+| Block power, partial load | at most 32.0 mW | 21.39 mW; 1.1: 41.69 mW | `power_shares` |
+| Block power, full load | at most 84.0 mW | 67.13 mW (41.39 standard cells with 10.29 clock tree, 25.74 SRAMs); 1.1: 87.47 mW | `power_shares` |
+| Standard-cell idle power | at most 12% of full load | 9.7% (4.02 of 41.39 mW); 1.1: 10.1% | `power_shares` |
+| Standard-cell partial-load power | at most 40% of full load | 33.7% (13.97 of 41.39 mW); 1.1: 34.1% | `power_shares` |
+| Clock tree | | clk 287.6 to 336.6 ps (skew 49.0 ps with the SRAM pins, 31.4 ps over the registers), pclk 192.0 to 202.1 ps at SS; 1.1: clk 312.5 to 345.6 ps (33.1 ps) | `clock_tree`, sign-off `clocks` |
+| Size | about 50,000 cells plus ten SRAMs | 57,814 placed cells with 1,150 hold cells, 10 SRAMs; 1.1: 58,231 with 1,429 | sign-off `placement` |
 
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
 (its timing, its share of the drop, the SRAM power) is an estimate.
+
+`make signoff THREADS=8` in a fresh clone of 2224a45 took 34 minutes, rebuilt the 1.2
+layout and views exactly and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` with
+`--release` and in `9 passed, 0 failed` for the own checks, and `make handoff` there
+packed release 1.2 ([runs/release12.rst](runs/release12.rst)). `.ci/run` passed 8 of 8
+in 7 minutes in a fresh clone of 3041c56, which exports FLOW_HOME from the Makefile for
+callers without it. The other later commits add records and documents only.
+
+RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a die of
+214.272 x 133.92 um (28,695 um2, 1.6:1) with a core of 205.632 x 125.28 um inside a
+4.32 um margin, derived in the specification, and every release since keeps it.
+
+## Earlier releases
+
+| Release | Commit | Layout | Views in `views/` |
+|---|---|---|---|
+| 1.0 | 42fbd16 | built at 48efc1f | `regnitz_rrg_1_0.*` |
+| 1.1 | 989a783 | functional ECO on the 1.0 layout | `regnitz_rrg_1_1.*` |
+| 1.2 | 2224a45 | new layout with the SRAM clock gates | `regnitz_rrg_1_2.*` |
+
+To rebuild an earlier release, check out its commit in a clone of its own and run its
+own targets there:
+
+    git worktree add ../regnitz-rrg-1.1 989a783
+    cd ../regnitz-rrg-1.1
+    make signoff THREADS=8          # 1.0, then the 1.1 ECO on it, both signed off
+    make handoff REVISION=1.1 THREADS=8
+
+At 42fbd16, `make signoff THREADS=8` and `make handoff THREADS=8` rebuild 1.0 alone.
+Both commits rebuild their layouts exactly at eight threads. Their sign-off `lock`
+check compares `tb/` with the locked testbench of today, which is 1.1's, so at the
+1.0 sources it fails; everything else rebuilds as it was recorded.
 
 ## Hand-off package
 
@@ -77,43 +116,49 @@ The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM 
 builds the layout if needed and collects into `build/handoff` the GDS, the abstract
 LEF, Liberty at SS, FF and TT, the netlist, SPEF at each corner, the SDC of the
 function and shift modes, the power table at TT and `MANIFEST.csv` (each file with its
-kind, corner or mode, checksum and commit). The abstract and the three timing models
-are also committed in [views/](views/README.rst), and sign-off's `rebuilt` check holds
-them equal to the ones built. [doc/integration.rst](doc/integration.rst) tells the chip
-team how to place, feed, clock, reset and test the four instances.
-
-    make handoff REVISION=1.1 THREADS=8
-
-collects the same package of release 1.1 in `build/eco11/handoff`, and the manifest
-gives the release of every file. The 1.1 abstract is the 1.0 abstract byte for byte,
-because the ECO moved no pin, and the 1.1 timing models are committed beside 1.0's
-with `_1_1` in their names.
+kind, corner or mode, checksum, release and commit). The abstract and the three
+timing models are also committed in [views/](views/README.rst), and sign-off's
+`rebuilt` check holds them equal to the ones built.
+[doc/integration.rst](doc/integration.rst) tells the chip team how to place, feed,
+clock, reset and test the four instances and what 1.2 changes for them. Software
+cannot tell 1.1 from 1.2, since `ID` is the same. The manifest can, by its release
+column and the checksums of the GDS, the netlist and the timing models. The 1.2
+abstract is byte for byte the 1.1 abstract.
 
 ## Closed and open
 
 Closed: specification, interface and review table; bit-exact reference model and the
-self-checking testbench (twelve runs, passing at `LANES` 6, 8 and 10); the flow from
-synthesis to a filled, routed GDS with its hand-off views; every check of the sign-off
-command that applies to this block, with `--release`, for 1.0 and for 1.1; the
-project's own checks (scan flush, four-state, floorplan, layout, abstract, feed
-points, clock tree, power) on both layouts; the 1.1 ECO with its patches, its scripted
-stages on the 1.0 database and its own configuration with a `[frozen]` table and goals.
+self-checking testbench (twelve runs, passing at `LANES` 6, 8 and 10 on the 1.2 RTL);
+the flow from synthesis to a filled, routed GDS with its hand-off views; every check
+of the sign-off command that applies to this block, with `--release`; the project's
+own checks (scan flush, four-state, floorplan, layout, abstract with the 1.1 pins,
+feed points, clock tree, power with the 1.2 totals) on the 1.2 layout; the own test
+of the SRAM clock gates; the three power targets of 1.2.
 
 Nothing of the sign-off is open, so `signoff/pending` has no rows. These weaknesses,
 found by probes or by reasoning, are known and left as they are:
 
+- What is left of the free-running SRAM clocks: the constellation SRAM has no gate of
+  its own and runs whenever the intake's root gate is on (2.36 mW at full load, where a
+  gate would save about 1.0 mW), because its lookups follow `symbol_valid` in the same
+  cycle. Every other SRAM port is gated.
+- The own test of the gates judges the RTL with its cell models. It does not look at
+  glitches or at the enable's timing against the gate's latch (sign-off's clock-gating
+  checks cover the timing), and the locked bench never shifts, so the gates' scan
+  behaviour is covered only by the shift-mode timing, the floorplan check and the
+  scan flush.
+- The gated SRAMs are clocked before the registers (the register files up to 18 ps
+  before the earliest register), which trades setup at their inputs for hold. The
+  smallest hold margin, +7.5 ps at a register file's write data at FF, rests on the
+  typical-only SRAM views.
+- The estimate of 1.2 was written into its record after a first trial layout had run
+  to try the flow's new steps (no power was measured on it), not before any layout.
 - The IR figure holds only for the bump feed that the integration notes give as a
-  requirement on the chip. The block leaves 4.1 mV on VDD and 2.4 mV on VSS of the 3%
+  requirement on the chip. The block leaves 7.3 mV on VDD and 6.0 mV on VSS of the 3%
   for the chip's own grid and package.
-- Hold at the SRAM inputs is the smallest margin (+7.3 ps in 1.1, at an accumulator
-  SRAM's read address at FF; +7.4 ps in 1.0, at a ring SRAM's write data), and it rests
-  on the typical-only SRAM views.
-- About 1,400 hold cells remain, most of them at SRAM inputs, whose views ask 50 ps of
-  hold. 937 scan links still cross clock leaves where a chain moves between subtrees,
-  and a few of them need padding.
-- The four ring SRAMs and the tap SRAM run on the free clock, and the kit's views charge
-  their clock energy whatever the chip enable, so the block draws 21.7 mW in idle at TT:
-  4.2 mW in the standard cells and 16.8 mW in these five SRAMs (estimates of the views).
+- About 1,150 hold cells remain: 472 at SRAM inputs, whose views ask 50 ps of hold,
+  169 on scan links where a chain moves between clock subtrees, and the rest on
+  functional paths.
 - No capture-mode constraints, test patterns or fault coverage come with the block.
 - A write that races a short core reset can take effect and still end with `pslverr`.
   An accumulator read-and-clear cut short by an APB reset can clear the accumulator
@@ -126,6 +171,9 @@ found by probes or by reasoning, are known and left as they are:
   only moves term timing that the specification leaves free.
 - The views have not been used in a chip-level run, and the four instances have not
   been timed together in a flat run of the chip.
+- The block is about 58,000 placed cells against the plan's 50,000, because register
+  policy keep, scan, the clock tree and repair add cells; `LANES` stays 8 for
+  throughput.
 
 ## Using the repository
 
@@ -134,21 +182,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the testbench at `LANES` 6 and 10, synthesis, the flow to stitched
-placement, the placement gate in both modes, the floorplan check, equivalence of the
-netlist with the RTL, sign-off's early check on the placed design, and the 1.1
-configuration's `lock`, `design`, `bench` and `mutants` on the patched copy of the
-sources (`make eco-function`), in about eleven minutes.
+`mutants`), the testbench at `LANES` 6 and 10, the own test of the SRAM clock gates
+(`make sram-clocks`), synthesis, the flow to stitched placement, the placement gate in
+both modes, the floorplan check, equivalence of the netlist with the RTL and sign-off's
+early check on the placed design, in about 7 minutes.
 
     make signoff THREADS=8
 
-rebuilds everything from a clean checkout to GDS and the hand-off views, runs the
-sign-off command with `--release` and the project's own checks on 1.0, then makes the
-1.1 ECO on the 1.0 database (`make eco`) and runs the sign-off and the own checks of
-1.1, in about 80 minutes.
+rebuilds everything from a clean checkout to GDS and the hand-off views, and runs the
+sign-off command with `--release` and the project's own checks, in about 35 minutes.
 The layout stages repeat exactly only at a fixed thread count, and the committed views
-were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. Other targets:
-`make help`.
+were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. The scripts of a
+functional ECO on the routed layout are kept for the next ECO
+([eco/README.rst](eco/README.rst)). Other targets: `make help`.
 
 The project needs these tools on the machine: the sign-off command `signoff`, which
 judges the design and whose verdict alone counts; Verilator; OpenROAD; KLayout; and
@@ -160,11 +206,12 @@ runs each step.
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, arithmetic, pipeline, scheduling, clocks, floorplan, grid |
+| [doc/specification.rst](doc/specification.rst) | function, arithmetic, pipeline, scheduling, clocks and clock gates, floorplan, grid |
 | [doc/interface.rst](doc/interface.rst) | ports, register map, collisions, resets |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, outline and pins, supply feed and drop, power, clocks, port timing, resets and scan for chip integration |
-| [views/README.rst](views/README.rst) | committed abstract and timing models |
-| [eco/README.rst](eco/README.rst) | release 1.1: its patches and how the ECO runs on the 1.0 database |
+| [doc/integration.rst](doc/integration.rst) | releases, hand-off views, outline and pins, supply feed and drop, power, clocks, port timing, resets and scan for chip integration |
+| [views/README.rst](views/README.rst) | committed abstracts and timing models of each release |
+| [eco/README.rst](eco/README.rst) | how a functional ECO runs on the routed layout |
+| [tb/own/README.rst](tb/own/README.rst) | the own test of the SRAM clock gates |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [model/README.rst](model/README.rst) | reference model and test cases |
 | [runs/README.rst](runs/README.rst) | table of runs and their records |
