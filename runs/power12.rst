@@ -216,3 +216,29 @@ of register file 2 with its output stuck at 0), and the bench caught it in
 ``relink``. A gate stuck on costs only power, which no bench run can see, so the
 own test ``make sram-clocks`` covers it and fails on the tap gate forced on
 (``make sram-clocks-mutant``) while the bench passes.
+
+.. image:: ../doc/images/routed.png
+
+The routed layout of 1.2 (``make final-picture``, run ``record12``).
+
+
+Checks seen to fail
+-------------------
+
+Each check that this job added or changed was run once on a bad input:
+
+- ``scripts/check_power_table.sh`` judges the 1.1 power table
+  (``runs/power_table_1_1.csv``, a copy of the table of run ``eco11``) with
+  ``power_shares.py --table``, which ends in
+  ``power_shares: FAIL idle: block at 21.656 mW, over the limit of 7.0 mW`` and
+  the same for partial and full load, and five other tables with a missing
+  row or column, an unparsed value, an unbalanced sum or figures within the
+  limits.
+- The abstract check with ``--reference`` failed on a copy of the 1.1 abstract
+  with one pin moved by a track (``FAIL pin composite_link[0] is moved by 0
+  0.048 um ... still on the west edge``), and on the first 1.2 floorplan with
+  162 moved pins.
+- ``make sram-clocks-mutant`` forces the tap SRAM's gate on in a copy of the
+  RTL: the locked bench passes, and the monitor fails with
+  ``u_tap_memory.u_macro.clk differs from its accesses: 14687 pulses without
+  access``.
