@@ -79,8 +79,9 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 # Clock domain crossings
 # clk and pclk are asynchronous. Every word that crosses is held until a two-flop synchronizer
 # on the far side qualifies it, two or more core periods later, so one core period bounds it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 833.3
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 833.3
+# One layout serves both speed grades, so the bound is the faster grade's period, 769.2 ps.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 769.2
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 769.2
 # Hold between the domains has no meaning, since the synchronizer decides the capturing edge.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

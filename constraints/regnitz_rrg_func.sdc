@@ -1,23 +1,6 @@
-# Regnitz-RRG functional mode
+# Regnitz-RRG functional mode, 1.2 GHz grade
+# The specification's grade. A speed grade changes only the core period, which is set here and
+# nowhere else; the clocks, modes and port budgets are in the files this one sources.
+set core_period 833.3
 
-# Core clock, 1.2 GHz
-create_clock -name clk -period 833.3 [get_ports clk]
-
-# APB clock
-create_clock -name pclk -period 10000 [get_ports pclk]
-
-# scan_mode only bypasses the reset synchronizers for test, so it is tied low here.
-set_case_analysis 0 [get_ports scan_mode]
-# scan_enable is low in functional operation, which selects functional data at every flop and
-# leaves the root clock gates to their enables.
-set_case_analysis 0 [get_ports scan_enable]
-
-source [file join [file dirname [info script]] regnitz_rrg_common.sdc]
-
-# Asynchronous resets
-# rst_n and presetn are asserted asynchronously and reach only the reset synchronizers. A bound
-# of one core period keeps every first stage within one edge of the others, and hold has no
-# meaning for them.
-set reset_inputs [get_ports {rst_n presetn}]
-set_max_delay -ignore_clock_latency -from $reset_inputs 833.3
-set_false_path -hold -from $reset_inputs
+source [file join [file dirname [info script]] regnitz_rrg_func_mode.sdc]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-set mode [lindex [split [file rootname [file tail $sdc_file]] _] end]
+set mode [string map [list ${design}_ ""] [file rootname [file tail $sdc_file]]]
 
 # Read both corners and the final wires
 define_corners slow fast
@@ -25,7 +25,7 @@ set channel [open $report_file w]
 foreach corner {slow fast} {
   set setup [worst_slack -max -scene $corner]
   set hold [worst_slack -min -scene $corner]
-  set line [format "%-6s %-5s setup WNS %7.1f ps  TNS %8.1f ps  hold WNS %6.1f ps  TNS %8.1f ps" $mode $corner \
+  set line [format "%-9s %-5s setup WNS %7.1f ps  TNS %8.1f ps  hold WNS %6.1f ps  TNS %8.1f ps" $mode $corner \
     $setup [total_negative_slack -max -scene $corner] $hold [total_negative_slack -min -scene $corner]]
   puts "timing: $line"
   puts $channel $line

@@ -176,7 +176,7 @@ proc port_names {patterns} {
   }
   return $names
 }
-# The pins of release 1.1 are frozen, so the chip's floorplan stays as it is. Each signal pin
+# The pins of release 1.2 are frozen, so the chip's floorplan stays as it is. Each signal pin
 # takes the layer and rectangle of the frozen abstract, and every port must have one.
 if {$pin_reference ne ""} {
   set frozen_pins [dict create]

@@ -13,7 +13,8 @@ proc setting_from_env {name default} {
 }
 
 set netlist [setting_from_env NETLIST $flow_root/build/synth/regnitz_rrg.v]
-set sdc_file [setting_from_env SDC_FILE $flow_root/constraints/regnitz_rrg_func.sdc]
+# The layout is built against the 1.3 GHz grade and signed off in both
+set sdc_file [setting_from_env SDC_FILE $flow_root/constraints/regnitz_rrg_1300_func.sdc]
 set run_dir [setting_from_env RUN_DIR $flow_root/build/layout]
 set thread_count [setting_from_env THREADS 4]
 
@@ -100,8 +101,8 @@ set east_pins {residual_*}
 set north_pins {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
   scan_mode scan_enable scan_in* scan_out*}
 set north_pin_span 0.6
-# Release 1.2 keeps the pins of 1.1 where they are
-set pin_reference $flow_root/views/regnitz_rrg_1_1.lef
+# Release 1.3 keeps the pins of 1.2 (and 1.1) where they are
+set pin_reference $flow_root/views/regnitz_rrg_1_2.lef
 
 # Routing layers
 set signal_layers M2-M7

@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
-set mode [lindex [split [file rootname [file tail $sdc_file]] _] end]
 set constraints_only [setting_from_env CONSTRAINTS_ONLY 0]
 
 define_corners slow fast
@@ -16,7 +15,7 @@ read_db $run_dir/final.odb
 set view_dir $run_dir/views
 file mkdir $view_dir
 
-# A run for a further mode writes only that mode's constraints.
+# A run for a further mode or grade writes only its constraints.
 if {!$constraints_only} {
   # Write the netlist without taps and fill
   write_verilog -remove_cells [concat $tap_master $fill_cells] $view_dir/$design.v
@@ -42,5 +41,6 @@ if {!$constraints_only} {
 read_spef $view_dir/${design}_slow.spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
-write_sdc $view_dir/${design}_$mode.sdc
-puts "views: $view_dir/${design}_$mode.sdc"
+set view_sdc $view_dir/[file tail $sdc_file]
+write_sdc $view_sdc
+puts "views: $view_sdc"
