@@ -49,9 +49,9 @@ if {$grouped} {
 # the crossing checks find the raw resets only at the synchronizer chains.
 set_keep_hierarchy -ports rrg_reset_sync rrg_sync
 
-# Read the RTL and the functional constraints
+# Read the RTL and the functional constraints of the faster grade
 read_rtl -top regnitz_rrg -define RRG_LANES=$lanes -ignore_assertions {*}$argv
-read_sdc -read_dir /opt/signoff [file join $project constraints regnitz_rrg_func.sdc]
+read_sdc -read_dir /opt/signoff [file join $project constraints regnitz_rrg_1300_func.sdc]
 
 # Keep the root clock gates
 # A gate whose enable synthesis finds constant would otherwise become a wire.
