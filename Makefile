@@ -194,7 +194,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
-	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS); \
+	  --grade 1.2 --grade 1.3 --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS); \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -224,27 +224,32 @@ include eco/eco.mk
 # The layout and its views, the power report of the own check and a manifest, all from one build.
 HANDOFF_DIR := build/handoff
 VIEW_DIR = $(FLOW_DIR)/views
-POWER_REPORT := $(CHECKS_DIR)/power/power_table.csv
+POWER_GRADES := 1200 1300
+POWER_REPORTS := $(POWER_GRADES:%=$(CHECKS_DIR)/power/power_table_%.csv)
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(MODEL_CORNERS:%=$(DESIGN)_%.lib) $(MODEL_CORNERS:%=$(DESIGN)_%.spef) \
-  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+  $(DESIGN)_func.sdc $(DESIGN)_1300_func.sdc $(DESIGN)_shift.sdc
 
-# The outline and the pins stay those of release 1.1, so the abstract check compares with its abstract
-PIN_REFERENCE := views/$(DESIGN)_1_1.lef
+# The outline and the pins stay those of release 1.2, so the abstract check compares with its abstract
+PIN_REFERENCE := views/$(DESIGN)_1_2.lef
 
-$(POWER_REPORT): $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scripts/power.tcl scripts/cell_models.py \
-  scripts/write_netlist.tcl $(BENCH_SOURCES))
+# One run measures both grades, side by side on the same netlist.
+$(POWER_REPORTS) &: $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scripts/power.tcl scripts/cell_models.py \
+  scripts/write_netlist.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc) $(BENCH_SOURCES))
 	mkdir -p $(CHECKS_DIR)
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
-	  --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) | tee $(CHECKS_DIR)/power_shares.log
+	  --grade 1.2 --grade 1.3 --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) \
+	  | tee $(CHECKS_DIR)/power_shares.log
 
-handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORT)
+handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORTS)
 	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(HANDOFF_VIEWS:%=$(VIEW_DIR)/%) $(HANDOFF_DIR)
-	cp $(POWER_REPORT) $(HANDOFF_DIR)/$(DESIGN)_power_typical.csv
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --revision $(RELEASE)
+	for grade in $(POWER_GRADES); do \
+	  cp $(CHECKS_DIR)/power/power_table_$$grade.csv $(HANDOFF_DIR)/$(DESIGN)_power_typical_$$grade.csv || exit 1; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --release $(RELEASE)
 
 # Copy the abstract and the timing models of this release over the committed ones in views/
 RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))

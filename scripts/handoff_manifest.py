@@ -9,11 +9,16 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import power_shares  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"slow": "SS 0.63 V 100 C", "fast": "FF 0.77 V 0 C", "typical": "TT 0.70 V 25 C"}
-MODES = ("func", "shift")
+BOTH_GRADES = "both"
+SHIFT_PERIOD_PS = 10000.0
 MANIFEST = "MANIFEST.csv"
-COLUMNS = ["file", "kind", "corner", "mode", "bytes", "md5", "revision", "commit"]
+COLUMNS = ["file", "kind", "grade", "corner", "mode", "bytes", "md5", "release", "commit"]
+CLOCK = re.compile(r"^create_clock -name clk -period ([\d.]+) ", re.MULTILINE)
 
 
 class ManifestError(Exception):
@@ -25,17 +30,43 @@ def progress(text):
 
 
 def package(design):
+    """List each file with its kind, grade, corner and mode"""
     files = [
-        (f"{design}.gds", "layout", "", ""),
-        (f"{design}.lef", "abstract", "", ""),
-        (f"{design}.v", "netlist", "", ""),
+        (f"{design}.gds", "layout", BOTH_GRADES, "", ""),
+        (f"{design}.lef", "abstract", BOTH_GRADES, "", ""),
+        (f"{design}.v", "netlist", BOTH_GRADES, "", ""),
     ]
     for corner, conditions in CORNERS.items():
-        files.append((f"{design}_{corner}.lib", "timing model", conditions, "func"))
-        files.append((f"{design}_{corner}.spef", "parasitics", conditions, ""))
-    files += [(f"{design}_{mode}.sdc", "constraints", "", mode) for mode in MODES]
-    files.append((f"{design}_power_typical.csv", "power report", CORNERS["typical"], "func"))
+        files.append((f"{design}_{corner}.lib", "timing model", BOTH_GRADES, conditions, "func"))
+        files.append((f"{design}_{corner}.spef", "parasitics", BOTH_GRADES, conditions, ""))
+    files.append((f"{design}_func.sdc", "constraints", power_shares.GRADES["1.2"].name, "", "func"))
+    files.append((f"{design}_1300_func.sdc", "constraints", power_shares.GRADES["1.3"].name, "", "func"))
+    files.append((f"{design}_shift.sdc", "constraints", BOTH_GRADES, "", "shift"))
+    for grade in power_shares.GRADES.values():
+        files.append((f"{design}_power_typical_{grade.label}.csv", "power report", grade.name, CORNERS["typical"],
+                      "func"))
     return files
+
+
+def grade_faults(folder, name, kind, grade, mode):
+    """Check that a constraint file or power report is of the grade that the list gives it"""
+    path = os.path.join(folder, name)
+    grades = {known.name: known for known in power_shares.GRADES.values()}
+    if kind == "constraints":
+        expected_ps = SHIFT_PERIOD_PS if mode == "shift" else 1000.0 * grades[grade].period_ns
+        with open(path) as handle:
+            periods = CLOCK.findall(handle.read())
+        if len(periods) != 1 or abs(float(periods[0]) - expected_ps) > 0.05:
+            return [f"{name} clocks clk at {' and '.join(periods) or 'no'} ps, not at the {expected_ps:.1f} ps "
+                    f"of {grade if mode == 'func' else 'shift'}"]
+    if kind == "power report":
+        try:
+            _, table_grade = power_shares.read_table(path)
+        except power_shares.PowerError as error:
+            return [str(error)]
+        if table_grade.name != grade:
+            return [f"{name} holds the power of {table_grade.name}, not of {grade}"]
+    return []
 
 
 def commit():
@@ -61,10 +92,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="hand-off folder")
     parser.add_argument("--design", default="regnitz_rrg")
-    parser.add_argument("--revision", required=True, help="release of the block in the package, such as 1.1")
+    parser.add_argument("--release", required=True, help="release of the block in the package, such as 1.3")
     arguments = parser.parse_args()
-    if not re.fullmatch(r"\d+\.\d+", arguments.revision):
-        raise ManifestError(f"revision {arguments.revision} is not a release number such as 1.1")
+    if not re.fullmatch(r"\d+\.\d+", arguments.release):
+        raise ManifestError(f"release {arguments.release} is not a release number such as 1.3")
     manifest = os.path.join(arguments.folder, MANIFEST)
     if os.path.exists(manifest):
         os.remove(manifest)
@@ -79,6 +110,11 @@ def main():
     failures += [f"{name} is not part of the package" for name in sorted(present - expected)]
     failures += [f"{name} is empty" for name in sorted(expected & present)
                  if os.path.getsize(os.path.join(arguments.folder, name)) == 0]
+
+    # Check the grade of each constraint file and power report
+    for name, kind, grade, _, mode in files:
+        if name in present and os.path.getsize(os.path.join(arguments.folder, name)) > 0:
+            failures += grade_faults(arguments.folder, name, kind, grade, mode)
     for text in failures:
         progress(f"FAIL {text}")
     if failures:
@@ -88,22 +124,22 @@ def main():
     # Write one row a file
     built_from = commit()
     rows = []
-    for name, kind, corner, mode in files:
+    for name, kind, grade, corner, mode in files:
         path = os.path.join(arguments.folder, name)
-        rows.append([name, kind, corner, mode, os.path.getsize(path), md5(path), arguments.revision, built_from])
-        progress(f"{name}: {kind}, {rows[-1][4]} bytes")
+        rows.append([name, kind, grade, corner, mode, os.path.getsize(path), md5(path), arguments.release, built_from])
+        progress(f"{name}: {kind}, {grade}, {rows[-1][5]} bytes")
     with open(manifest + ".part", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(COLUMNS)
         writer.writerows(rows)
     os.replace(manifest + ".part", manifest)
-    progress(f"{manifest}: {len(rows)} files of release {arguments.revision} from commit {built_from}")
+    progress(f"{manifest}: {len(rows)} files of release {arguments.release} from commit {built_from}")
     return 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (ManifestError, OSError) as error:
+    except (ManifestError, power_shares.PowerError, OSError) as error:
         progress(f"FAIL {error}")
         sys.exit(1)

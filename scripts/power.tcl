@@ -9,9 +9,10 @@ proc fail {text} {
 }
 
 # Check the inputs
-foreach name {LAYOUT_DEF ACTIVITY_FILES ACTIVITY_SCOPE} {
+# SDC_FILE must name the grade's constraints, because the settings' default is only one of the grades.
+foreach name {LAYOUT_DEF SDC_FILE ACTIVITY_FILES ACTIVITY_SCOPE} {
   if {![info exists ::env($name)]} {
-    fail "set LAYOUT_DEF, ACTIVITY_FILES (name and SAIF, in pairs) and ACTIVITY_SCOPE, and SPEF_FILE where the layout is routed"
+    fail "set LAYOUT_DEF, SDC_FILE, ACTIVITY_FILES (name and SAIF, in pairs) and ACTIVITY_SCOPE, and SPEF_FILE where the layout is routed"
   }
 }
 set activities $::env(ACTIVITY_FILES)
@@ -44,7 +45,9 @@ foreach liberty $typical_liberty_files {
 puts "power: reading $::env(LAYOUT_DEF)"
 read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built [expr {$spef_file ne ""}]
+puts "power: reading $sdc_file"
 read_sdc $sdc_file
+puts "power: clk period [format %.1f [get_property [get_clocks clk] period]]"
 
 # Read the parasitics, or estimate them from placement
 if {$spef_file ne ""} {
