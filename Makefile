@@ -14,6 +14,8 @@ export FLOW_HOME
 DESIGN := regnitz_rrg
 RELEASE := 1.2
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_1300.toml
+SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml
 BENCH_TESTS := workload idle partial apb_races accumulator_races core_reset apb_reset errors back_to_back saturation ring_stall relink
 FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
@@ -23,7 +25,8 @@ STAMPS := build/stamps
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
-	@echo "make bench            the testbench, twelve runs at LANES $(LANES)"
+	@echo "make bench            the testbench, twelve runs at LANES $(LANES) at both grades' periods"
+	@echo "make bench-1300       the twelve runs at 0.7692 ns on cases written for that period"
 	@echo "make bench-lanes      the testbench at LANES 6 and 10"
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make synth            synthesis at LANES $(LANES)"
@@ -34,7 +37,7 @@ help:
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
 	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command and the own checks of release $(RELEASE)"
+	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make eco-patch        the next ECO's patch of the routed netlist and its estimate (eco/README.rst)"
@@ -72,26 +75,66 @@ $(BENCH_DIR)/obj/V$(DESIGN)_tb: $(call stamps,rtl/rrg_pkg.sv $(RTL_SOURCES) $(BE
 	  --top-module $(DESIGN)_tb --Mdir $(BENCH_DIR)/obj rtl/rrg_pkg.sv $(RTL_SOURCES) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
+# Both grades' core periods, in ns
+BENCH_PERIODS := 0.8333 0.7692
+
+# Runs that are known to fail, as test@period
+# The committed cases were written for 12 clk cycles a pclk period. At 0.7692 ns a pclk period
+# holds 13, so the accumulator race's reads meet the core at other cycles than its expected tally
+# assumes. make bench-1300 runs every test at 0.7692 ns on cases written for 13 cycles.
+BENCH_MISSES := accumulator_races@0.7692
+
 bench: $(BENCH_DIR)/obj/V$(DESIGN)_tb
-	@passed=0; failed=0; \
-	for test in $(BENCH_TESTS); do \
-	  $(BENCH_DIR)/obj/V$(DESIGN)_tb +test=$$test +period_ns=0.8333 > $(BENCH_DIR)/$$test.log 2>&1; \
-	  if grep -qx 'BENCH PASS' $(BENCH_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
-	    passed=$$((passed + 1)); echo "bench: LANES $(LANES) $$test passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "bench: LANES $(LANES) $$test FAILED"; tail -n 5 $(BENCH_DIR)/$$test.log; \
-	  fi; \
+	@passed=0; failed=0; missed=0; \
+	for period in $(BENCH_PERIODS); do \
+	  for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_DIR)/$${test}_$$period.log; \
+	    $(BENCH_DIR)/obj/V$(DESIGN)_tb +test=$$test +period_ns=$$period > $$log 2>&1; \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=passed; else result=failed; fi; \
+	    case " $(BENCH_MISSES) " in *" $$test@$$period "*) listed=1;; *) listed=0;; esac; \
+	    if [ $$result = passed ] && [ $$listed = 0 ]; then \
+	      passed=$$((passed + 1)); echo "bench: LANES $(LANES) $$test at $$period ns passed"; \
+	    elif [ $$result = failed ] && [ $$listed = 1 ]; then \
+	      missed=$$((missed + 1)); echo "bench: LANES $(LANES) $$test at $$period ns failed, a listed miss"; \
+	    else \
+	      failed=$$((failed + 1)); echo "bench: LANES $(LANES) $$test at $$period ns FAILED ($$result, listed $$listed)"; tail -n 5 $$log; \
+	    fi; \
+	  done; \
 	done; \
-	echo "bench: $$passed passed, $$failed failed"; \
+	echo "bench: $$passed passed, $$missed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Every test at 0.7692 ns on cases that the model writes for 13 clk cycles a pclk period
+GRADE_CASES_DIR := build/bench_1300/lanes$(LANES)
+
+bench-1300: $(BENCH_DIR)/obj/V$(DESIGN)_tb $(call stamps,$(MODEL_SOURCES) scripts/grade_cases.py)
+	@rm -rf $(GRADE_CASES_DIR) && mkdir -p $(GRADE_CASES_DIR)
+	@python3 scripts/grade_cases.py --period-ns 0.7692 --lanes $(LANES) --output $(GRADE_CASES_DIR)/tests/cases \
+	  > $(GRADE_CASES_DIR).log 2>&1 || { tail -n 5 $(GRADE_CASES_DIR).log; exit 1; }
+	@passed=0; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(GRADE_CASES_DIR)/$$test.log; \
+	  (cd $(GRADE_CASES_DIR) && $(abspath $(BENCH_DIR))/obj/V$(DESIGN)_tb +test=$$test +period_ns=0.7692) > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "bench-1300: LANES $(LANES) $$test passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench-1300: LANES $(LANES) $$test FAILED"; tail -n 5 $$log; \
+	  fi; \
+	done; \
+	echo "bench-1300: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(BENCH_TESTS)) ]
+
 bench-lanes:
-	$(MAKE) --no-print-directory LANES=6 bench
-	$(MAKE) --no-print-directory LANES=10 bench
+	$(MAKE) --no-print-directory LANES=6 bench bench-1300
+	$(MAKE) --no-print-directory LANES=10 bench bench-1300
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own with a DEF beside it.
-LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+# One layout serves both speed grades. It is built against the faster one, and the final timing
+# and the views cover the functional SDC of each grade and the shift SDC.
+LAYOUT_SDC := constraints/$(DESIGN)_1300_func.sdc
+GRADE_SDCS := $(DESIGN)_1300_func $(DESIGN)_func $(DESIGN)_shift
+LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 define layout_stage
 $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
@@ -101,7 +144,7 @@ $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
 	@echo "flow: $(1) done"
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc) views/$(DESIGN)_1_1.lef))
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc) views/$(DESIGN)_1_2.lef))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/floorplan.odb,flow/power_grid.tcl))
 $(eval $(call layout_stage,scan_insert,scan_insert,$(FLOW_DIR)/pdn.odb,))
 $(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/scan_insert.odb,))
@@ -122,8 +165,10 @@ MODEL_CORNERS := slow fast typical
 
 $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
 	$(LAYOUT_ENV) $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views.log; exit 1; }
-	$(LAYOUT_ENV) SDC_FILE=constraints/$(DESIGN)_shift.sdc CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
-	  > $(FLOW_DIR)/logs/views_shift.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	for sdc in $(DESIGN)_func $(DESIGN)_shift; do \
+	  $(LAYOUT_ENV) SDC_FILE=constraints/$$sdc.sdc CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
+	    > $(FLOW_DIR)/logs/views_$$sdc.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views_$$sdc.log; exit 1; }; \
+	done
 	for corner in $(MODEL_CORNERS); do \
 	  $(LAYOUT_ENV) MODEL_CORNER=$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$$corner.log; exit 1; }; \
@@ -132,10 +177,9 @@ $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/v
 # the writer and its version, and the copies committed in views/ are compared with these files.
 	sed -i '0,/^VERSION /{/^#/d}' $(FLOW_DIR)/views/$(DESIGN).lef
 	sed -i '0,/^library *(/{/^\/\*.*\*\/$$/d}' $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(DESIGN)_%.lib)
-	for mode in func shift; do \
-	  RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_$$mode.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$mode.log 2>&1 \
-	    || { tail -n 20 $(FLOW_DIR)/logs/final_timing_$$mode.log; exit 1; }; \
+	for sdc in $(GRADE_SDCS); do \
+	  $(LAYOUT_ENV) SDC_FILE=constraints/$$sdc.sdc $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$sdc.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/final_timing_$$sdc.log; exit 1; }; \
 	done
 	@echo "flow: views written"
 
@@ -159,10 +203,10 @@ flow place: $(FLOW_DIR)/place.odb
 
 # Placement gate in both modes, and the floorplan check
 gate: $(FLOW_DIR)/place.odb $(call stamps,flow/check_place.tcl)
-	for mode in func shift; do \
-	  RUN_DIR=$(FLOW_DIR) SDC_FILE=constraints/$(DESIGN)_$$mode.sdc $(PNR) $(PNR_OPTIONS) flow/check_place.tcl \
-	    > $(FLOW_DIR)/logs/gate_$$mode.log 2>&1 || { grep -E 'gate|rror' $(FLOW_DIR)/logs/gate_$$mode.log; exit 1; }; \
-	  grep -E '^gate: .* passes' $(FLOW_DIR)/logs/gate_$$mode.log; \
+	for sdc in $(DESIGN)_1300_func $(DESIGN)_shift; do \
+	  RUN_DIR=$(FLOW_DIR) SDC_FILE=constraints/$$sdc.sdc $(PNR) $(PNR_OPTIONS) flow/check_place.tcl \
+	    > $(FLOW_DIR)/logs/gate_$$sdc.log 2>&1 || { grep -E 'gate|rror' $(FLOW_DIR)/logs/gate_$$sdc.log; exit 1; }; \
+	  grep -E '^gate: .* passes' $(FLOW_DIR)/logs/gate_$$sdc.log; \
 	done
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
@@ -190,7 +234,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
 	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def \
 	  --reference $(PIN_REFERENCE); \
-	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_CONFIG); \
+	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_COMMON); \
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
@@ -202,17 +246,23 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 SIGNOFF_OPTIONS ?= --release
 
 signoff: route gds views final-picture
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # Sign-off's early check on the placed design
 early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG_1300) --early $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
 # Sign-off's function checks
+# Both grades run the same RTL and testbench at the same bench period, so the 1.3 GHz grade
+# repeats only the checks that read its own configuration.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_1300_function
 
 # The own test of the SRAM clock gates
 include tb/own/own.mk

@@ -13,7 +13,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
 ECO_DESIGN ?= eco/design.json
-ECO_POWER_REPORT := $(ECO_CHECKS_DIR)/power/power_table.csv
+ECO_POWER_REPORTS = $(POWER_GRADES:%=$(ECO_CHECKS_DIR)/power/power_table_%.csv)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff
 
@@ -89,7 +89,7 @@ eco-patch: $(ECO_PATCH_DIR)/edits.tcl
 	cat $(ECO_PATCH_DIR)/estimate.txt
 
 # ECO stage on the routed database
-ECO_LAYOUT_ENV = RUN_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SDC_FILE=constraints/$(DESIGN)_func.sdc \
+ECO_LAYOUT_ENV = RUN_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(LAYOUT_SDC) \
   THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 
 $(ECO_FLOW_DIR)/final.odb: $(ECO_BASE_DIR)/final.odb $(ECO_PATCH_DIR)/edits.tcl \
@@ -110,22 +110,24 @@ $(1)/final.gds: $(1)/final.odb $(call stamps,flow/stream_gds.py)
 	@echo "flow: GDS written"
 
 $(1)/views/$(DESIGN)_slow.lib: $(1)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
-	RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(1)/logs/views.log 2>&1 || { tail -n 20 $(1)/logs/views.log; exit 1; }
-	RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_shift.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
-	  > $(1)/logs/views_shift.log 2>&1 || { tail -n 20 $(1)/logs/views_shift.log; exit 1; }
+	for sdc in $(DESIGN)_func $(DESIGN)_shift; do \
+	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$$$$sdc.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
+	    > $(1)/logs/views_$$$$sdc.log 2>&1 || { tail -n 20 $(1)/logs/views_$$$$sdc.log; exit 1; }; \
+	done
 	for corner in $(MODEL_CORNERS); do \
-	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	    MODEL_CORNER=$$$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(1)/logs/timing_model_$$$$corner.log 2>&1 \
 	    || { tail -n 20 $(1)/logs/timing_model_$$$$corner.log; exit 1; }; \
 	done
 	sed -i '0,/^VERSION /{/^#/d}' $(1)/views/$(DESIGN).lef
 	sed -i '0,/^library *(/{/^\/\*.*\*\/$$$$/d}' $(MODEL_CORNERS:%=$(1)/views/$(DESIGN)_%.lib)
-	for mode in func shift; do \
-	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$(DESIGN)_$$$$mode.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
-	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(1)/logs/final_timing_$$$$mode.log 2>&1 \
-	    || { tail -n 20 $(1)/logs/final_timing_$$$$mode.log; exit 1; }; \
+	for sdc in $(GRADE_SDCS); do \
+	  RUN_DIR=$(1) NETLIST=$(2) SDC_FILE=constraints/$$$$sdc.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(1)/logs/final_timing_$$$$sdc.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/final_timing_$$$$sdc.log; exit 1; }; \
 	done
 	@echo "flow: views written"
 
@@ -183,7 +185,7 @@ eco-signoff: eco eco-picture
 	exit $$status
 
 # Power report of the ECO's layout
-$(ECO_POWER_REPORT): $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt $(call stamps,scripts/power_shares.py \
+$(ECO_POWER_REPORTS) &: $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt $(call stamps,scripts/power_shares.py \
   scripts/power.tcl scripts/cell_models.py scripts/write_netlist.tcl)
 	mkdir -p $(ECO_CHECKS_DIR)
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def --spef $(ECO_FLOW_DIR)/final.spef \

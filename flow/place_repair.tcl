@@ -35,7 +35,15 @@ estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair setup at the slow corner
+# The scan-in buffers and their nets are held, since the clock tree stage finds each chain's head
+# by their names when it orders the chains again, and setup repair may remove a buffer.
+set scan_in_buffers [get_cells scan_in_buffer_*]
+set scan_in_nets [get_nets scan_in_buffered_*]
+set_dont_touch $scan_in_buffers
+set_dont_touch $scan_in_nets
 repair_timing -setup -setup_margin $place_setup_margin
+unset_dont_touch $scan_in_buffers
+unset_dont_touch $scan_in_nets
 
 # Legalize the new and resized cells
 detailed_placement

@@ -3,12 +3,14 @@
 # and supply feed are the same for each. Each grade's configuration includes this file with its
 # own limits and sets its own functional SDC.
 
-# The layout defaults to the final one; -D layout=... points a partial run at an earlier stage.
+# The layout defaults to the final one; -D layout=... points a partial run at an earlier stage,
+# and -D synth=... at the netlist of a trial build.
 [vars]
 layout = "build/flow/lanes8/final"
+synth = "build/synth/lanes8"
 
 [files]
-synth = "build/synth/lanes8/regnitz_rrg.v"
+synth = "$synth/regnitz_rrg.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
