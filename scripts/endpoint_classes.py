@@ -1,34 +1,40 @@
 #!/usr/bin/env python3
-"""Failing setup endpoints by class"""
+"""Setup endpoints by class"""
 
 import argparse
 import csv
 import re
 import sys
 
-# Classes in the order they are tried; the first whose pattern matches the endpoint takes it
+# Classes in the order they are tried; the first whose pattern matches takes the endpoint
 CLASSES = [
-    ("register-file read data", r"^u_correlator\.g_memory\[\d+\]\.near_data"),
-    ("SRAM inputs", r"^u_.*\.u_macro/"),
-    ("SRAM clock-gate enables", r"\.u_(clock|read|write)_gate\..*/ENA$"),
-    ("update lanes' products", r"^u_tap_update\.product_"),
-    ("FIR products", r"^u_fir\.product_"),
-    ("FIR adder tree", r"^u_fir\.(sum|partial|group)"),
-    ("residual", r"^u_residual\."),
-    ("tap loop (update to tap banks)", r"^u_bank\d\.tap"),
-    ("rest of the tap loop", r"^u_(tap_update|tap_bank|bank\d)\."),
-    ("scheduler", r"^u_scheduler\."),
-    ("symbol intake and ring", r"^u_symbol_(intake|ring)\."),
-    ("output ports", r"^[a-z_]+(\[\d+\])?$"),
+    ("SRAM read data", "startpoint", r"\.u_macro/"),
+    ("SRAM inputs", "endpoint", r"\.u_macro/"),
+    ("SRAM clock-gate enables", "endpoint", r"\.u_(clock|read|write)_gate\..*/ENA$"),
+    ("correlator read-modify-write", "endpoint", r"^u_correlator\.g_memory\[\d+\]\.near_data"),
+    ("update lanes' products", "endpoint", r"^u_tap_update\.product_"),
+    ("FIR products", "endpoint", r"^u_fir\.product_"),
+    ("FIR adder tree", "endpoint", r"^u_fir\.(sum|partial|group)"),
+    ("residual", "endpoint", r"^u_residual\."),
+    ("tap loop (update to tap banks)", "endpoint", r"^u_bank\d\.tap"),
+    ("rest of the tap loop", "endpoint", r"^u_(tap_update|tap_bank|bank\d)\."),
+    ("scheduler", "endpoint", r"^u_scheduler\."),
+    ("symbol intake and ring", "endpoint", r"^u_symbol_(intake|ring)\."),
+    ("correlator, other", "endpoint", r"^u_correlator\."),
+    ("output ports", "endpoint", r"^[a-z_]+(\[\d+\])?$"),
 ]
 
 
+def negative_sum(slacks):
+    return sum(min(slack, 0.0) for slack in slacks)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Sum failing setup endpoints by class.")
+    parser = argparse.ArgumentParser(description="Sum setup endpoints by class.")
     parser.add_argument("endpoints", help="CSV of slack_ps, startpoint, endpoint from scripts/endpoint_classes.tcl")
     args = parser.parse_args()
-    patterns = [(name, re.compile(pattern)) for name, pattern in CLASSES]
-    figures = {name: [] for name, _ in CLASSES}
+    patterns = [(name, field, re.compile(pattern)) for name, field, pattern in CLASSES]
+    figures = {name: [] for name, _, _ in CLASSES}
     unclassed = []
     with open(args.endpoints) as handle:
         reader = csv.DictReader(handle)
@@ -36,8 +42,8 @@ def main():
             sys.exit(f"endpoint_classes: FAIL unexpected header {reader.fieldnames} in {args.endpoints}")
         for row in reader:
             slack = float(row["slack_ps"])
-            for name, pattern in patterns:
-                if pattern.search(row["endpoint"]):
+            for name, field, pattern in patterns:
+                if pattern.search(row[field]):
                     figures[name].append(slack)
                     break
             else:
@@ -47,11 +53,11 @@ def main():
     for name, slacks in figures.items():
         total += slacks
         if slacks:
-            print(f"{name:34} {min(slacks):8.1f} {sum(slacks):9.1f} {len(slacks):6d}")
+            print(f"{name:34} {min(slacks):8.1f} {negative_sum(slacks):9.1f} {len(slacks):6d}")
     if total:
-        print(f"{'all':34} {min(total):8.1f} {sum(total):9.1f} {len(total):6d}")
+        print(f"{'all':34} {min(total):8.1f} {negative_sum(total):9.1f} {len(total):6d}")
     else:
-        print("endpoint_classes: no failing endpoint")
+        print("endpoint_classes: no endpoint listed")
     if unclassed:
         for endpoint in unclassed[:10]:
             print(f"endpoint_classes: FAIL no class for {endpoint}")

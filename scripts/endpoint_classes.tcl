@@ -1,4 +1,4 @@
-# Failing setup endpoints by class
+# Setup endpoints by class
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $thread_count
@@ -38,8 +38,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
-# Write each failing endpoint with its worst path's startpoint
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+# Write each endpoint under the slack limit with its worst path's startpoint
+set slack_limit [setting_from_env SLACK_MAX_PS 0]
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_limit]
 set channel [open $::env(ENDPOINTS_OUT) w]
 puts $channel "slack_ps,startpoint,endpoint"
 foreach path $paths {
@@ -48,5 +49,5 @@ foreach path $paths {
   puts $channel [format "%.1f,%s,%s" [get_property $path slack] $start $end]
 }
 close $channel
-puts "endpoint_classes: [llength $paths] failing endpoints in $::env(ENDPOINTS_OUT)"
+puts "endpoint_classes: [llength $paths] endpoints under $slack_limit ps in $::env(ENDPOINTS_OUT)"
 puts "endpoint_classes: worst slack [format %.1f [worst_slack -max]] ps"
