@@ -36,7 +36,7 @@ help:
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
-	@echo "make own-checks       scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
+	@echo "make own-checks       spare cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
@@ -147,7 +147,8 @@ endef
 $(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc) views/$(DESIGN)_1_2.lef))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/floorplan.odb,flow/power_grid.tcl))
 $(eval $(call layout_stage,scan_insert,scan_insert,$(FLOW_DIR)/pdn.odb,))
-$(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/scan_insert.odb,))
+$(eval $(call layout_stage,spare_cells,spare_cells,$(FLOW_DIR)/scan_insert.odb,))
+$(eval $(call layout_stage,place,global_place,$(FLOW_DIR)/spare_cells.odb,))
 $(eval $(call layout_stage,scan_stitch,scan_stitch,$(FLOW_DIR)/global_place.odb,))
 $(eval $(call layout_stage,detail_place,place,$(FLOW_DIR)/scan_stitch.odb,))
 $(eval $(call layout_stage,place_repair,place_repair,$(FLOW_DIR)/place.odb,flow/figures.tcl))
@@ -228,6 +229,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	  else failed=$$((failed + 1)); echo "own checks: $$name FAILED"; tail -n 12 $(CHECKS_DIR)/$$name.log; fi; }; \
 	run netlist env LAYOUT_DEF=$(FLOW_DIR)/final.def NETLIST_OUT=$(CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
+	run spares python3 scripts/check_spares.py $(CHECKS_DIR)/final.v $(FLOW_DIR)/final.def; \
 	run scan_shift python3 scripts/scan_shift.py $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/scan; \
 	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
 	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def; \

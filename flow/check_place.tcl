@@ -27,6 +27,15 @@ with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 set setup_lines [lsearch -all -inline -not -exact [split $setup_report "\n"] ""]
+
+# Leave out the spare flops, whose clock pins are tied low on purpose
+set spare_pins [lsearch -all -inline -regexp $setup_lines "^\\s*$spare_prefix"]
+if {[llength $spare_pins] > 0} {
+  set setup_lines [lsearch -all -inline -not -regexp $setup_lines "^\\s*$spare_prefix"]
+  set setup_lines [lsearch -all -inline -not -exact $setup_lines \
+    "Warning: There are [llength $spare_pins] unclocked register/latch pins."]
+  puts "gate: [llength $spare_pins] clock pins of spare flops left unclocked"
+}
 foreach line [lrange $setup_lines 0 9] {
   lappend failures "timing: [string trim $line]"
 }

@@ -663,11 +663,16 @@ check_power_grid -net $ground_net -error_file $report_dir/final_${ground_net}.rp
 step_done fill
 
 # Lift the dont_touch marks and write the result
+# The spare cells and their tie nets keep theirs, so that later repair leaves the ties whole.
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {[string first $spare_prefix [$inst getName]] != 0} {
+    $inst setDoNotTouch 0
+  }
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  if {[string first $spare_prefix [$net getName]] != 0} {
+    $net setDoNotTouch 0
+  }
 }
 write_db $run_dir/final.odb
 write_def $run_dir/final.def

@@ -14,11 +14,23 @@ set picture_def [setting_from_env PICTURE_DEF $run_dir/place.def]
 set picture_file [setting_from_env PICTURE_FILE $run_dir/place.png]
 read_def $picture_def
 
+# Highlight the spare cells in yellow
+set highlights {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    lappend highlights [list gui::highlight_inst [$inst getName] 1]
+  }
+}
+puts "picture: [llength $highlights] spare cells highlighted"
+
 # Draw the cells and macros without the grid
-save_image -resolution 0.15 \
+# Highlights exist only in the graphical view, so the picture is saved from a short session
+# of it that closes again.
+set drawing [list save_image -resolution 0.15 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Instances/Names} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
-  $picture_file
+  $picture_file]
+gui::show [join [concat $highlights [list gui::fit $drawing gui::hide]] "\n"] false
 puts "picture: $picture_file"

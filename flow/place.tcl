@@ -6,7 +6,7 @@ set_thread_count $thread_count
 foreach liberty $liberty_files {
   read_liberty $liberty
 }
-read_db $run_dir/scan_insert.odb
+read_db $run_dir/spare_cells.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -151,6 +151,34 @@ set buffer_patterns {BUF* HB*}
 set clock_gate_pattern ICG*
 set tie_low_pattern TIELO*
 
+# Spare cells
+# A cluster stands at each point of a grid over the core whose nearest free site lies within
+# spare_reach um of it. The points on the SRAMs drop out, which leaves spare_cluster_count.
+# Spares keep spare_clearance um from the clock gate spots that placement fixes later.
+set spare_prefix spare_
+set spare_grid {8 5}
+set spare_cluster_count 33
+set spare_reach 3.0
+set spare_clearance 6.0
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_mix {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx4_ASAP7_75t_L 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nand3 NAND3x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  nor3 NOR3x1_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 1
+  or2 OR2x2_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  xnor2 XNOR2x1_ASAP7_75t_L 1
+  flop DFFHQNx1_ASAP7_75t_L 2
+}
+
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density 0.62
