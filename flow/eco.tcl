@@ -32,64 +32,82 @@ write_spef $run_dir/route.spef
 read_spef $run_dir/route.spef
 report_stage_figures routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# Note every cell before the repair
 set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
-# Repair what the extraction shows
-global_route -start_incremental
-repair_design
-if {[worst_slack -max] < $eco_setup_margin} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-}
-if {[worst_slack -min] < $eco_hold_margin} {
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-  set_dont_use $hold_cells
-}
-
-# Legalize the new and resized cells alone
-set unchanged {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  } else {
-    lappend changed $inst
+# Repair, legalize and route the changed nets again, in rounds
+# A repair judges the nets it changes by estimate, and their new routes can take back part of
+# what it won, so another round follows while the extracted wires still miss a margin.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin} {
+    break
   }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $changed] cells new, resized or moved"
+  puts [format "eco: round %d from setup %.1f ps and hold %.1f ps" $round $setup_slack $hold_slack]
 
-# Route the nets of the changed cells again
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # Note every cell before the repair
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Repair what the extraction shows
+  global_route -start_incremental
+  repair_design
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[worst_slack -min] < $eco_hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    set_dont_use $hold_cells
+  }
+
+  # Legalize the new and resized cells alone
+  set unchanged {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $changed] cells new, resized or moved"
+
+  # Route the nets of the changed cells again
+  set rerouted [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
+  puts "eco: [dict size $rerouted] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  report_router_violations eco $report_dir/eco_drc.rpt
+
+  # Extract the new wires
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $run_dir/route.spef
+  read_spef $run_dir/route.spef
+  report_stage_figures eco_round_$round
 }
-puts "eco: [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-report_router_violations eco $report_dir/eco_drc.rpt
 
 # Fill the rows and join the supplies
 filler_placement $fill_cells

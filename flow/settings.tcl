@@ -220,7 +220,11 @@ set route_hold_margin 8
 # Routed repair and fill
 set extraction_rules $platform_dir/rcx_patterns.rules
 # Sign-off reads hold about 4 ps worse than the flow's own extraction, and a top's flat timing
-# reads a block's hold a few ps worse again, so the routed repair aims at 10 ps.
+# reads a block's hold a few ps worse again, so the routed repair aims at 10 ps. Rerouting the
+# repaired nets moved an APB input's hold from +10.1 to +2.6 ps, so the repair runs again on the
+# new wires while they miss a margin. Aiming at 15 ps in one round took 1,008 hold cells and
+# 11 ps of setup instead.
 set eco_setup_margin 0
 set eco_hold_margin 10
+set eco_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
