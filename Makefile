@@ -78,11 +78,12 @@ $(BENCH_DIR)/obj/V$(DESIGN)_tb: $(call stamps,rtl/rrg_pkg.sv $(RTL_SOURCES) $(BE
 # Both grades' core periods, in ns
 BENCH_PERIODS := 0.8333 0.7692
 
-# Runs that are known to fail, as test@period
+# Runs that are known to fail, as test@period@lanes
 # The committed cases were written for 12 clk cycles a pclk period. At 0.7692 ns a pclk period
 # holds 13, so the accumulator race's reads meet the core at other cycles than its expected tally
-# assumes. make bench-1300 runs every test at 0.7692 ns on cases written for 13 cycles.
-BENCH_MISSES := accumulator_races@0.7692
+# assumes; at LANES 6 the tally still holds. make bench-1300 runs every test at 0.7692 ns on cases
+# written for 13 cycles. A listed run that passes fails the target, so the list stays true.
+BENCH_MISSES := accumulator_races@0.7692@8 accumulator_races@0.7692@10
 
 bench: $(BENCH_DIR)/obj/V$(DESIGN)_tb
 	@passed=0; failed=0; missed=0; \
@@ -91,7 +92,7 @@ bench: $(BENCH_DIR)/obj/V$(DESIGN)_tb
 	    log=$(BENCH_DIR)/$${test}_$$period.log; \
 	    $(BENCH_DIR)/obj/V$(DESIGN)_tb +test=$$test +period_ns=$$period > $$log 2>&1; \
 	    if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=passed; else result=failed; fi; \
-	    case " $(BENCH_MISSES) " in *" $$test@$$period "*) listed=1;; *) listed=0;; esac; \
+	    case " $(BENCH_MISSES) " in *" $$test@$$period@$(LANES) "*) listed=1;; *) listed=0;; esac; \
 	    if [ $$result = passed ] && [ $$listed = 0 ]; then \
 	      passed=$$((passed + 1)); echo "bench: LANES $(LANES) $$test at $$period ns passed"; \
 	    elif [ $$result = failed ] && [ $$listed = 1 ]; then \
