@@ -196,6 +196,30 @@ SRAM clock gates of release 1.2 open.
        clocks ran free.
      - floorplan check (every clock gate reaches ``scan_enable``), sign-off
        ``slack`` in shift mode, ``scan_shift`` (all 16 chains flush)
+   * - G1
+     - Release 1.3: at 769.2 ps a 10 ns ``pclk`` period holds 13 ``clk``
+       cycles instead of 12, so every APB access reaches the core at another
+       cycle than at 833.3 ps. A race that depends on where an access lands
+       (an accumulator read against its 4,096-cycle expiry or the
+       correlator's freeing, a write against a burst) can end otherwise.
+     - medium
+     - The RTL counts the expiry in ``clk`` cycles and synchronizes every
+       crossing, so only the cycle of arrival moves. The reference model
+       counts the cycles of a ``pclk`` period in one constant, which
+       ``scripts/grade_cases.py`` sets to 13 to write the cases for 769.2 ps.
+     - ``make bench-1300`` (all twelve runs at 769.2 ps on cases for 13
+       cycles, ``LANES`` 6, 8 and 10); ``make bench`` (the committed cases at
+       both periods, ``accumulator_races`` a listed miss at 769.2 ps)
+   * - G2
+     - Release 1.3: spare cells tie every input low and leave every output
+       open. A spare that is joined by mistake to a function net, left
+       loose, or stitched into a scan chain would change the function or the
+       test.
+     - low
+     - Each cluster has its own tie cell and net, the spares and ties are
+       dont_touch, and the spare flops have no scan pins.
+     - ``check_spares`` (own check), sign-off ``equiv``, ``rtl`` and
+       ``structure``, ``scan_shift``
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

@@ -412,8 +412,20 @@ reads wait until it has finished.
 Clocks, resets and test
 -----------------------
 
-``clk`` (833.3 ps) enters on the north edge, and the clock root with its five
-root clock gates sits at the north centre. Each gate is an ``rrg_clock_gate`` in
+``clk`` enters on the north edge, and the clock root with its five root clock
+gates sits at the north centre. The block comes in two speed grades on one
+layout:
+
+=========  ===========  =========================  ==============================
+Grade      ``clk``      Output rate at full load   Functional SDC
+=========  ===========  =========================  ==============================
+1.2 GHz    833.3 ps     600 Msps                   ``regnitz_rrg_func.sdc``
+1.3 GHz    769.2 ps     650 Msps                   ``regnitz_rrg_1300_func.sdc``
+=========  ===========  =========================  ==============================
+
+The layout is built against the 1.3 GHz grade and signed off in both. The two
+SDC files differ only in the core period. Crossing and reset bounds take the
+faster grade's period in both, and shift and APB timing are the same. Each gate is an ``rrg_clock_gate`` in
 the top, placed next to the root, so a stopped gate stops its whole subtree.
 
 ============  =================================================================
@@ -624,6 +636,144 @@ The block is one flat level, so its own timing is the flat timing: no partition
 lies inside it and no budget is split between levels.
 
 
+Spare cells
+-----------
+
+The layout of release 1.3 carries 33 clusters of spare cells, so that a logic
+fix found after tape-out can be made in the metal layers alone. A cluster holds
+18 spare gates and flops and the tie cell that holds their inputs low, so the
+block carries 594 spares and 33 tie cells (627 cells, about 1% of the
+placed cells). They have no function, and the cell counts of this specification
+and of the README give them apart from the function's cells.
+
+Placement
+~~~~~~~~~
+
+A grid of 8 columns by 5 rows divides the core into cells of 25.7 by 25.1 um.
+A cluster is placed at the centre of a grid cell when a free site lies within
+3 um of it. The seven centres that fall on the SRAMs and their halos (four on
+the eastern column of ring SRAMs, two on the tap SRAM and one on register
+file 0) have no cluster. The clusters are numbered row by row from the south
+west, ``c00`` to ``c32``.
+
+=========================================  ===========================================
+Grid row (centre y)                        Clusters at centre x (um)
+=========================================  ===========================================
+1 (16.8 um)                                17.2, 42.9, 120.0, 145.7, 171.4, 197.1
+2 (41.9 um)                                17.2, 94.3, 120.0, 145.7, 171.4, 197.1
+3 (67.0 um)                                17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
+4 (92.0 um)                                17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
+5 (117.1 um)                               17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
+=========================================  ===========================================
+
+The clusters on x = 17.2 um stand in the west channel beside the ring SRAMs.
+The tie cell takes the free site nearest the grid point and the spares pack
+around it, so every cell of a cluster lies within 1.6 um of its tie cell. No
+spare comes within 6 um of the spots where placement later fixes the root clock
+gates (under the ``clk`` pin) and the 13 SRAM clock gates, and every gate still
+lands in the site it takes without spares.
+
+The layout stage ``flow/spare_cells.tcl`` runs between the scan swap and
+global placement. It finds free sites from the rows, the placed macros with
+their halos and the cells already placed, and fixes every spare, so that
+placement, repair and the clock tree build around them. The layout picture
+(``make final-picture``) highlights the spares in yellow.
+
+Cell types
+~~~~~~~~~~
+
+The mix follows the fixes that this design is most likely to need: a control
+term in the scheduler or the register file that is wrong or missing, an enable
+of the wrong sense, or a control signal that must wait one more cycle to meet
+its data in the pipeline. Every spare is an LVT cell of a size that synthesis
+and repair may use.
+
+======  ========================  ===========  =====  ===================================================
+Kind    Cell                      Per cluster  Total  Typical use
+======  ========================  ===========  =====  ===================================================
+inv     ``INVx2_ASAP7_75t_L``     2            66     invert an enable or a flag, select of a multiplexer
+buf     ``BUFx4_ASAP7_75t_L``     1            33     drive a rerouted long net
+nand2   ``NAND2x1_ASAP7_75t_L``   2            66     gate a term into a condition
+nand3   ``NAND3x1_ASAP7_75t_L``   1            33     gate two terms at once
+nor2    ``NOR2x1_ASAP7_75t_L``    1            33     combine two active-low conditions
+nor3    ``NOR3x1_ASAP7_75t_L``    1            33     combine three conditions
+and2    ``AND2x2_ASAP7_75t_L``    1            33     qualify an enable without an inversion
+or2     ``OR2x2_ASAP7_75t_L``     1            33     add a case to an enable
+aoi21   ``AOI21x1_ASAP7_75t_L``   1            33     add a gated term to a condition in one stage
+oai21   ``OAI21x1_ASAP7_75t_L``   1            33     the same for active-low conditions
+ao22    ``AO22x1_ASAP7_75t_L``    1            33     2:1 multiplexer with an inverter
+aoi22   ``AOI22x1_ASAP7_75t_L``   1            33     inverting 2:1 multiplexer with an inverter
+xor2    ``XOR2x1_ASAP7_75t_L``    1            33     selectable inversion, a compare or counter bit
+xnor2   ``XNOR2x1_ASAP7_75t_L``   1            33     equality of two bits
+flop    ``DFFHQNx1_ASAP7_75t_L``  2            66     one more cycle of delay on a control signal
+tie     ``TIELOx1_ASAP7_75t_L``   1            33     holds every spare input of the cluster low
+======  ========================  ===========  =====  ===================================================
+
+The library has no 2:1 multiplexer cell, so an ``AO22`` stands in for one: the
+select drives ``A2``, a spare inverter gives its inverse to ``B2``, and the two
+data inputs go to ``A1`` and ``B1``. The spare flop has no reset and drives only
+``QN``. Use a spare inverter for the true sense, and gate ``D`` with a spare
+``AND2`` when the flop must clear in reset. The flop has no scan input, so
+scan stitching leaves it out and a flop used in an ECO stays off the chains.
+Note that such a flop is then covered only by the ECO's own test.
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cell is named ``spare_c<cluster>_<kind>_<index>``, for example
+``spare_c07_nand2_1``, and the tie cell of a cluster is ``spare_c07_tie``.
+Every input of the cluster, the flops' ``D`` and ``CLK`` included, is on the
+net ``spare_c07_tie_lo``, which the tie cell drives, and no output has a net.
+Every cell is fixed (``FIXED`` in the DEF). The gates, the tie cells and the
+tie nets are marked dont_touch, because placement repair would otherwise give
+every tied input a tie cell of its own. The flops are left unmarked, because
+the clock tree stops at a dont_touch flop.
+
+Static timing reports the 66 clock pins of the spare flops as unclocked. The
+placement gate (``flow/check_place.tcl``) leaves the pins of spares out of its
+check of unclocked registers, and sign-off's ``constrained`` check accepts
+them as they are.
+
+``flow/settings.tcl`` holds the grid, the mix, the prefix and the tie cell
+under "Spare cells". ``scripts/check_spares.py`` reads that block and finds
+every expected cluster in the final netlist and DEF: each cell with its cell
+type, fixed, inside the core and clear of the macros, with its inputs on its
+cluster's tie net alone and its outputs open. ``scripts/check_spares_test.sh``
+shows that the check fails when one cluster is removed.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO reconnects spares and leaves every cell where it is, so the
+base layers stay as they are and only the wiring layers change. The flow's
+functional ECO (``eco/README.rst`` and ``flow/functional_eco.tcl``) adds and
+places new cells, so it changes the base layers. For a metal-only fix you map
+the new logic onto spares by hand (``scripts/eco_patch.py`` lists the changed
+register inputs and their new cones) and apply it to the routed database as
+follows:
+
+1. Choose the cluster nearest the logic to change and the spares that build
+   the new cones.
+2. Read the routed database and the signoff parasitics, and start incremental
+   global routing (``global_route -start_incremental``).
+3. Clear the dont_touch mark of each chosen spare and of its cluster's tie
+   net. Disconnect the spare's inputs from the tie net and connect them to the
+   function nets. Connect its output to a new net, or move the loads of the
+   net that it replaces onto it. A spare flop takes its ``CLK`` from the
+   nearest leaf net of the ``clk`` tree.
+4. Destroy the wire (``odb::dbWire_destroy``) of every net whose pins changed,
+   the tie net included, then end incremental global routing and run detailed
+   routing. Run no placement and no repair that adds or resizes a cell.
+5. Keep the dont_touch marks of the spares that are left (the functional ECO
+   script lifts every other mark at its end and leaves those of ``spare_*``).
+   Then write the database, the DEF and the SPEF.
+
+Before sign-off, compare the components of the new DEF with those of the
+release. Every cell must keep its name, master, orientation and location,
+and only nets and their wires may differ. The tie cell of a cluster stays in
+place even when none of its spares is left on it.
+
+
 Timing budgets
 --------------
 
@@ -662,6 +812,10 @@ Root clock-gate enable           390          371        Estimate, with 270 ps
 APB in and out                                5,322      At 10 ns with 300 ps
                                                          uncertainty
 ===============================  ===========  =========  ====================
+
+In the 1.3 GHz grade the period is 64.1 ps shorter, which takes 61 ps off every
+flop-to-flop, SRAM and port figure above (the port budgets stay in ns), and
+leaves the APB figures as they are. The update-loop stage then has 573 ps.
 
 With the uncertainty and the skew reserve taken off, the accumulator read path
 leaves 509 ps, which does not hold a 16-bit adder after the SRAM. The RTL
@@ -711,7 +865,16 @@ Run                    Contents
 ``relink``             Disable, another link's burst, re-enable and restart
 =====================  ========================================================
 
-The same testbench also runs at ``LANES`` 6 and 10 outside sign-off. Full-load,
+The same testbench also runs at ``LANES`` 6 and 10 outside sign-off, and at
+both grades' periods (``make bench``). The committed cases were written for 12
+``clk`` cycles in each 10 ns ``pclk`` period, as at 833.3 ps. At 769.2 ps a
+``pclk`` period holds 13 cycles, so the APB accesses of ``accumulator_races``
+reach the core at other cycles than its expected tally assumes, and that run
+fails there at ``LANES`` 8 and 10 as a listed miss. ``make bench-1300`` runs all twelve at 769.2 ps on
+cases that the reference model writes for 13 cycles a ``pclk`` period
+(``scripts/grade_cases.py``, which writes the committed cases exactly at 12).
+Both grades' sign-off configurations therefore run the bench itself at 833.3
+ps, and the 1.3 GHz grade's power check runs the ``workload`` at 769.2 ps. Full-load,
 idle and partial-load power are measured by ``scripts/power_shares.py`` on the
 final netlist with its extracted parasitics at TT (0.7 V, 25 C), each over the
 steady window of the ``workload``, ``idle`` and ``partial`` runs, by the same
