@@ -12,7 +12,7 @@ include tools/tools.mk
 export FLOW_HOME
 
 DESIGN := regnitz_rrg
-RELEASE := 1.2
+RELEASE := 1.3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_1300.toml
 SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml

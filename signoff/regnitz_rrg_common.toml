@@ -123,19 +123,19 @@ reason = "the flops are swapped to scan flops after the floorplan, stitched into
 # The abstract and the timing models of this release in views/ are copies of the ones that make
 # views writes from the final layout; make update-views refreshes them.
 [[rebuilt]]
-committed = "views/regnitz_rrg_1_2.lef"
+committed = "views/regnitz_rrg_1_3.lef"
 built = "build/flow/lanes8/views/regnitz_rrg.lef"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_1_2_slow.lib"
+committed = "views/regnitz_rrg_1_3_slow.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_slow.lib"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_1_2_fast.lib"
+committed = "views/regnitz_rrg_1_3_fast.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_fast.lib"
 
 [[rebuilt]]
-committed = "views/regnitz_rrg_1_2_typical.lib"
+committed = "views/regnitz_rrg_1_3_typical.lib"
 built = "build/flow/lanes8/views/regnitz_rrg_typical.lib"
 
 # Supply feed points
