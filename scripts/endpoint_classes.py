@@ -21,6 +21,7 @@ CLASSES = [
     ("scheduler", "endpoint", r"^u_scheduler\."),
     ("symbol intake and ring", "endpoint", r"^u_symbol_(intake|ring)\."),
     ("correlator, other", "endpoint", r"^u_correlator\."),
+    ("registers and APB bridge", "endpoint", r"^u_(registers|apb_bridge)\."),
     ("output ports", "endpoint", r"^[a-z_]+(\[\d+\])?$"),
 ]
 
