@@ -21,7 +21,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff handoff update-views
+.PHONY: help all ci power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -40,6 +40,7 @@ help:
 	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
+	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
 	@echo "make eco-patch        the next ECO's patch of the routed netlist and its estimate (eco/README.rst)"
 	@echo "make eco              the next ECO on the routed layout, through GDS and views"
 
@@ -312,5 +313,9 @@ update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
 	cp $(VIEW_DIR)/$(DESIGN).lef $(RELEASE_VIEW).lef
 	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
 
+# The power check's judgement of committed tables, both grades and bad ones
+power-table-test:
+	bash scripts/check_power_table.sh
+
 # Everything CI runs
-ci: signoff-function bench-lanes sram-clocks synth place gate equivalence early
+ci: signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
