@@ -21,7 +21,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff handoff update-views
+.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -317,5 +317,10 @@ update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
 power-table-test:
 	bash scripts/check_power_table.sh
 
-# Everything CI runs
-ci: signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
+# Everything CI runs, step by step
+CI_STEPS := signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
