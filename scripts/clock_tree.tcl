@@ -14,7 +14,14 @@ if {![info exists ::env(LAYOUT_DEF)]} {
 }
 set layout_def $::env(LAYOUT_DEF)
 set spef_file [setting_from_env SPEF_FILE ""]
-foreach path [list $layout_def $sdc_file {*}$liberty_files] {
+set corner [setting_from_env CLOCK_CORNER slow]
+switch $corner {
+  slow {set corner_libraries $liberty_files}
+  fast {set corner_libraries $fast_liberty_files}
+  typical {set corner_libraries $typical_liberty_files}
+  default {fail "CLOCK_CORNER is $corner, not slow, fast or typical"}
+}
+foreach path [list $layout_def $sdc_file {*}$corner_libraries] {
   if {![file isfile $path]} {
     fail "missing file $path"
   }
@@ -23,7 +30,7 @@ if {$spef_file ne "" && ![file isfile $spef_file]} {
   fail "missing SPEF $spef_file"
 }
 
-# Read the slow corner and the layout
+# Read the corner's libraries and the layout
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -31,10 +38,10 @@ foreach lef $cell_lefs {
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
-foreach liberty $liberty_files {
+foreach liberty $corner_libraries {
   read_liberty $liberty
 }
-puts "clock_tree: reading $layout_def"
+puts "clock_tree: reading $layout_def at the $corner corner"
 read_def $layout_def
 
 # Read the constraints with the tree in place, so that clocks propagate
