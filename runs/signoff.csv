@@ -2,19 +2,35 @@ name,figure,value
 regnitz_rrg,bench_activity_end_ns,10036.4
 regnitz_rrg,bench_activity_start_ns,4912.3
 regnitz_rrg,bench_cycles_per_output,2
-regnitz_rrg,cell_area_um2,9818.94
+regnitz_rrg,cell_area_um2,10033
 regnitz_rrg,core_area_um2,25761.6
 regnitz_rrg,die_area_um2,28695.3
 regnitz_rrg,excepted_endpoints,302
 regnitz_rrg,exceptions,12
-regnitz_rrg,hold_slack_ns,0.007494
-regnitz_rrg,max_delays_ns,0.8333
+regnitz_rrg,hold_slack_ns,0.006462
+regnitz_rrg,max_delays_ns,0.7692
 regnitz_rrg,period_ns,0.8333
-regnitz_rrg,power_mw,55.992
-regnitz_rrg,setup_slack_ns,0.037561
-regnitz_rrg,synth_cells,53285
+regnitz_rrg,power_mw,56.0043
+regnitz_rrg,setup_slack_ns,0.091107
+regnitz_rrg,synth_cells,54105
 regnitz_rrg,timed_endpoints,53656
-regnitz_rrg,wire_length_um,440995
+regnitz_rrg,wire_length_um,450882
+regnitz_rrg_1300,bench_activity_end_ns,10036.4
+regnitz_rrg_1300,bench_activity_start_ns,4912.3
+regnitz_rrg_1300,bench_cycles_per_output,2
+regnitz_rrg_1300,cell_area_um2,10033
+regnitz_rrg_1300,core_area_um2,25761.6
+regnitz_rrg_1300,die_area_um2,28695.3
+regnitz_rrg_1300,excepted_endpoints,302
+regnitz_rrg_1300,exceptions,12
+regnitz_rrg_1300,hold_slack_ns,0.006462
+regnitz_rrg_1300,max_delays_ns,0.7692
+regnitz_rrg_1300,period_ns,0.7692
+regnitz_rrg_1300,power_mw,57.336
+regnitz_rrg_1300,setup_slack_ns,0.027007
+regnitz_rrg_1300,synth_cells,54105
+regnitz_rrg_1300,timed_endpoints,53656
+regnitz_rrg_1300,wire_length_um,450882
 regnitz_rrg_1_1,bench_activity_end_ns,10036.4
 regnitz_rrg_1_1,bench_activity_start_ns,4912.3
 regnitz_rrg_1_1,bench_cycles_per_output,2
