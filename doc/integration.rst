@@ -8,10 +8,11 @@ and supply pins, so you place, feed and time every one of them in the same way. 
 specification (``doc/specification.rst``), and the ports and registers in the
 interface description (``doc/interface.rst``).
 
-This is release 1.2. Every figure below that comes from the layout (clock
-insertion, drop, chain lengths and power) is taken from the final layout from which
-the 1.2 views in ``views/`` were built (the flow of commit aa3ab42, sign-off run
-``record12``), and it changes with every new layout.
+This is release 1.3. It comes in two speed grades on one layout, 1.2 GHz and 1.3
+GHz, which differ only in the period of ``clk`` (`Clocks`_). Every figure below that
+comes from the layout (clock insertion, drop, chain lengths and power) is taken from
+the final layout from which the 1.3 views in ``views/`` were built (the flow of
+commit 72ad506, sign-off run ``record13``), and it changes with every new layout.
 
 
 Views
@@ -21,27 +22,36 @@ Views
 ``build/flow/lanes8/views``, and ``make gds`` writes the GDS beside the layout.
 ``make handoff`` builds what is missing and collects the files below into
 ``build/handoff``, together with ``MANIFEST.csv``, which lists each file with its
-kind, its corner or mode, its size, its checksum and the commit it was built from.
+kind, its grade (``1.2 GHz``, ``1.3 GHz`` or ``both``), its corner or mode, its
+size, its checksum, the release and the commit it was built from.
 The abstract and the three timing models are also committed in ``views/``, and
 ``views/README.rst`` says how they are refreshed.
 
-=================================  ==============================  ==================
-File in ``build/handoff``          View                            Corner or mode
-=================================  ==============================  ==================
-``regnitz_rrg.gds``                Layout, filled
-``regnitz_rrg.lef``                Abstract
-``regnitz_rrg_slow.lib``           Timing model                    SS, 0.63 V, 100 C
-``regnitz_rrg_typical.lib``        Timing model                    TT, 0.70 V, 25 C
-``regnitz_rrg_fast.lib``           Timing model                    FF, 0.77 V, 0 C
-``regnitz_rrg.v``                  Netlist, without tap and fill
-                                   cells
-``regnitz_rrg_slow.spef``          Parasitics                      SS
-``regnitz_rrg_typical.spef``       Parasitics                      TT
-``regnitz_rrg_fast.spef``          Parasitics                      FF
-``regnitz_rrg_func.sdc``           Constraints                     function mode
-``regnitz_rrg_shift.sdc``          Constraints                     shift mode
-``regnitz_rrg_power_typical.csv``  Power measurements              TT, 0.70 V, 25 C
-=================================  ==============================  ==================
+======================================  ==============================  =========  ==================
+File in ``build/handoff``               View                            Grade      Corner or mode
+======================================  ==============================  =========  ==================
+``regnitz_rrg.gds``                     Layout, filled                  both
+``regnitz_rrg.lef``                     Abstract                        both
+``regnitz_rrg_slow.lib``                Timing model                    both       SS, 0.63 V, 100 C
+``regnitz_rrg_typical.lib``             Timing model                    both       TT, 0.70 V, 25 C
+``regnitz_rrg_fast.lib``                Timing model                    both       FF, 0.77 V, 0 C
+``regnitz_rrg.v``                       Netlist, without tap and fill   both
+                                        cells
+``regnitz_rrg_slow.spef``               Parasitics                      both       SS
+``regnitz_rrg_typical.spef``            Parasitics                      both       TT
+``regnitz_rrg_fast.spef``               Parasitics                      both       FF
+``regnitz_rrg_func.sdc``                Constraints, ``clk`` 833.3 ps   1.2 GHz    function mode
+``regnitz_rrg_1300_func.sdc``           Constraints, ``clk`` 769.2 ps   1.3 GHz    function mode
+``regnitz_rrg_shift.sdc``               Constraints                     both       shift mode
+``regnitz_rrg_power_typical_1200.csv``  Power measurements at 1.2 GHz   1.2 GHz    TT, 0.70 V, 25 C
+``regnitz_rrg_power_typical_1300.csv``  Power measurements at 1.3 GHz   1.3 GHz    TT, 0.70 V, 25 C
+======================================  ==============================  =========  ==================
+
+Take the functional SDC of the grade that your chip runs the block at. The two
+files differ only in the period of ``clk``; the port budgets, the uncertainties and
+the APB and shift timing are the same, and the bounds on the clock-domain crossings
+and the reset inputs are 769.2 ps in both. The netlist, the SPEF, the timing models
+and the abstract serve both grades.
 
 Each timing model is written in a run of its own with only its corner's libraries
 loaded, from the function-mode constraints without their port driving cells, so
@@ -65,28 +75,39 @@ Release  Commit    Change
 1.0      42fbd16   first release, ``ID`` 0x5252_4701
 1.1      989a783   functional ECO on the 1.0 layout: accumulator read timeout
                    (``doc/interface.rst``), ``ID`` 0x5252_4702
-1.2      this one  power revision on a new layout: each ring, tap and
+1.2      2224a45   power revision on a new layout: each ring, tap and
                    accumulator SRAM clock gated by its accesses
+1.3      this one  speed grade on a new layout: closed at 1.3 GHz and signed
+                   off at 1.3 and 1.2 GHz, with spare cells for metal-only
+                   ECOs
 =======  ========  ===========================================================
 
-Release 1.2 has the function, the registers and the pins of 1.1, so you integrate
-it as you integrate 1.1. Only the power and the timing models change. The outline,
-every pin with its name, layer, edge and position, and the supply straps on M9
-are those of 1.1, and the abstract check holds the 1.2 abstract to the 1.1
-abstract, so your floorplan and routing stay as they are. The 1.2 abstract is in
-fact byte for byte the 1.1 abstract. The three timing models come from the new
-layout, so take the ``_1_2`` models with the 1.2 GDS. The power table below is the new one, and the
-idle power falls from 21.7 to 5.3 mW.
+Release 1.3 has the function, the RTL, the registers and the pins of 1.2, so you
+integrate it as you integrate 1.2. The outline, every pin with its name, layer,
+edge and position, and the supply straps on M9 are those of 1.2, and the abstract
+check holds the 1.3 abstract to the 1.2 abstract, so your floorplan and routing stay
+as they are. The 1.3 abstract is in fact byte for byte the 1.2 (and 1.1) abstract.
+The three timing models come from the new layout, so take the ``_1_3`` models with
+the 1.3 GDS, in either grade. Choose the grade by the functional SDC (`Views`_) and
+the power table of that grade (`Power at TT`_).
 
-``ID`` reads 0x5252_4702 in 1.1 and in 1.2, so software cannot tell the two
-apart, and it needs no change. The chip team can, by the package: the manifest
-gives the release in each row, and the checksums of the GDS, the netlist and the
-timing models differ from those of 1.1. Keep the manifest with the chip's own
+``ID`` reads 0x5252_4702 in 1.1, 1.2 and 1.3, so software cannot tell them apart,
+and it needs no change. The chip team can, by the package: the manifest gives the
+release and the grade in each row, and the checksums of the GDS, the netlist and
+the timing models differ from those of 1.2. Keep the manifest with the chip's own
 records of which views were integrated.
 
-The views of 1.0 and 1.1 stay in ``views/`` with ``_1_0`` and ``_1_1`` in their
-names. Their packages are built from their release commits, as the top-level
-README describes.
+The layout carries 33 clusters of spare cells (594 spare gates and flops and 33
+tie cells), named ``spare_c00_*`` to ``spare_c32_*``, with their inputs tied low
+and their outputs open. They have no function and need nothing from you: they
+appear in the netlist and the GDS, not in the timing models, and the 66 spare
+flops' clock pins are tied low, so a flat timing run of the chip reports them as
+unclocked registers. A later metal-only ECO of the block reconnects them inside
+its outline and leaves the abstract unchanged; the specification says how.
+
+The views of 1.0, 1.1 and 1.2 stay in ``views/`` with ``_1_0``, ``_1_1`` and
+``_1_2`` in their names. Their packages are built from their release commits, as
+the top-level README describes.
 
 
 Outline and pins
@@ -180,8 +201,10 @@ the bump pitch, so an origin on the tracks can miss the bump grid by up to
 Static drop
 ~~~~~~~~~~~
 
-Sign-off's static analysis (run ``record12``) takes the pads as ideal sources and
-sign-off's own workload power at TT. The 3% limit of each rail covers the whole path from the
+Sign-off's static analysis (run ``record13``) takes the pads as ideal sources and
+sign-off's own workload power at TT, in each grade. The table gives the 1.3 GHz
+grade, whose power is higher; at 1.2 GHz (56.0 mW) the drop is 1.96% and 2.14%.
+The 3% limit of each rail covers the whole path from the
 chip's supply to the cells, so your bumps, package and chip-level grid must fit into
 what the block leaves. The block's drop rests on the SRAM views and is an estimate
 (see `Estimates`_).
@@ -189,8 +212,8 @@ what the block leaves. The block's drop rests on the SRAM views and is an estima
 =====  =================  ================  ===============  ===================
 Rail   Workload power     Block's own drop  Limit            Left for the chip
 =====  =================  ================  ===============  ===================
-VDD    56.0 mW            13.7 mV (1.96%)   21.0 mV (3%)     7.3 mV (1.04%)
-VSS    56.0 mW            15.0 mV (2.14%)   21.0 mV (3%)     6.0 mV (0.86%)
+VDD    57.3 mW            13.9 mV (1.98%)   21.0 mV (3%)     7.1 mV (1.02%)
+VSS    57.3 mW            15.1 mV (2.16%)   21.0 mV (3%)     5.9 mV (0.84%)
 =====  =================  ================  ===============  ===================
 
 The analysis takes each SRAM's power from its timing view under the workload
@@ -209,22 +232,42 @@ Power at TT
 
 ``make own-checks`` measures the power of the final netlist with its extracted
 parasitics at TT (0.70 V, 25 C), over the steady window of three testbench runs,
-by one method for all three (``scripts/power_shares.py``). It writes the table
-below as ``power_table.csv`` in its work folder, and the hand-off carries it as
-``regnitz_rrg_power_typical.csv``. The shares of full load count standard cells
-only, and the block limits count standard cells and SRAMs. The clock tree column is part of the standard cells. It holds the
+by one method for all three (``scripts/power_shares.py``), once for each grade with
+the testbench clocked at that grade's period. It writes the tables below as
+``power_table_1200.csv`` and ``power_table_1300.csv`` in its work folder, and the
+hand-off carries them as ``regnitz_rrg_power_typical_1200.csv`` and
+``regnitz_rrg_power_typical_1300.csv``. The limits are the same in both grades. The
+shares of full load count standard cells only, and the block limits count standard
+cells and SRAMs. The clock tree column is part of the standard cells. It holds the
 buffers and clock gates that drive clock nets, with the switching power of those
-nets, while the registers' own power at their clock pins stays outside it.
-The SRAM column rests on the SRAM views and is an estimate.
+nets, while the registers' own power at their clock pins stays outside it. The SRAM
+column rests on the SRAM views and is an estimate.
+
+1.3 GHz grade (``clk`` at 769.2 ps):
 
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  41.39       10.29       25.74    67.13    84.0
-Idle          idle      4.02        1.61        1.29     5.31     7.0          9.7%       12%
-Partial load  partial   13.97       4.02        7.42     21.39    32.0         33.7%      40%
+Full load     workload  45.22       11.13       27.80    73.02    84.0
+Idle          idle      4.18        1.58        1.29     5.47     7.0          9.2%       12%
+Partial load  partial   15.08       4.22        7.94     23.02    32.0         33.4%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+
+1.2 GHz grade (``clk`` at 833.3 ps):
+
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
+                                    (mW)        (mW)     (mW)     (mW)         full load  limit
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+Full load     workload  41.75       10.28       25.76    67.51    84.0
+Idle          idle      3.87        1.46        1.29     5.16     7.0          9.3%       12%
+Partial load  partial   13.93       3.90        7.43     21.36    32.0         33.4%      40%
+============  ========  ==========  ==========  =======  =======  ===========  =========  =========
+
+The testbench drives the same core traffic, cycle for cycle, at either period.
+Its ``pclk`` stays at 10 ns, so at 769.2 ps the APB accesses come every 13 ``clk``
+cycles instead of 12, as they would in a chip with a 100 MHz APB.
 
 Sign-off's workload power, used for the drop, differs from the full-load row
 because it averages the whole workload run with its set-up phase and includes the
@@ -236,8 +279,9 @@ or not. From release 1.2 each ring SRAM, the tap SRAM and each read and write po
 of the accumulator register files has a clock gate of its own that passes only the
 edges at which the port is accessed. In idle every SRAM then draws its leakage of
 0.13 mW and nothing more, against 3.36 mW for each ring and tap SRAM in 1.1, and the
-block's idle power falls from 21.65 to 5.31 mW. At full load the ten SRAMs draw
-25.74 mW against 45.52 mW in 1.1. The views do not model what a chip enable saves,
+block's idle power at 1.2 GHz fell from 21.65 mW in 1.1 to 5.31 mW in 1.2 (5.16 mW
+in 1.3). At full load and 1.2 GHz the ten SRAMs draw 25.76 mW against 45.52 mW in
+1.1. The views do not model what a chip enable saves,
 so the SRAM figures are estimates of the views and not of a production memory.
 For the chip's standby budget, take the block column of the idle row.
 
@@ -252,9 +296,13 @@ phase.
 =========  =====  ================  ===========  =================  ================
 Clock      Pin    Function mode     Shift mode   Setup uncertainty  Hold uncertainty
 =========  =====  ================  ===========  =================  ================
-``clk``    north  833.3 ps          10 ns        25 ps              8 ps
+``clk``    north  833.3 ps or       10 ns        25 ps              8 ps
+                  769.2 ps
 ``pclk``   north  10 ns             10 ns        300 ps             8 ps
 =========  =====  ================  ===========  =================  ================
+
+``clk`` runs at 833.3 ps in the 1.2 GHz grade and at 769.2 ps in the 1.3 GHz
+grade. The layout was closed at 769.2 ps and is signed off at both periods.
 
 The block was closed with these uncertainties and with derates of 5% early and
 late on every cell and net, and 10% on the SRAMs.
@@ -264,23 +312,24 @@ clock pins as their shortest and longest clock tree paths, without the derates a
 for a rising edge with an ideal transition at the pin. Both rise by about 10 ps at a
 transition of 40 ps, and the models give the rest. Their difference is the skew that
 the models carry. The mean is the average arrival over the registers of the clock,
-midway between early and late, from which the port budgets count. The clock tree
+midway between early and late, from which the port budgets count; it comes from
+``scripts/clock_tree.tcl`` on the final layout with each corner's libraries and
+parasitics and the models' constraints (``CLOCK_CORNER``). The clock tree
 figures of the specification and of sign-off include the constraints'
 ``BUFx2_ASAP7_75t_L`` driver at the clock pin, which the models leave out, and
-therefore read later. The shortest ``clk`` path of 1.2 ends at an accumulator
-register file, whose clock gate hangs one level above the leaf buffers, so the
-register files are clocked up to 18 ps before the earliest register.
+therefore read later. The SRAMs' clock gates hang one level above the leaf
+buffers, so the gated SRAMs are clocked before most registers.
 
 =========  =================  =========  =========  =========  =========
 Clock      Corner             Shortest   Mean       Longest    Skew
                               (ps)       (ps)       (ps)       (ps)
 =========  =================  =========  =========  =========  =========
-``clk``    SS, 0.63 V, 100 C  226.5      261.1      284.8      58.2
-``clk``    TT, 0.70 V, 25 C   169.7      195.6      212.6      42.9
-``clk``    FF, 0.77 V, 0 C    135.6      158.5      174.1      38.5
-``pclk``   SS, 0.63 V, 100 C  123.5      129.3      137.4      13.9
-``pclk``   TT, 0.70 V, 25 C   92.9       98.3       102.7      9.8
-``pclk``   FF, 0.77 V, 0 C    74.8       80.5       84.2       9.4
+``clk``    SS, 0.63 V, 100 C  231.7      274.7      295.7      64.0
+``clk``    TT, 0.70 V, 25 C   176.5      204.3      218.9      42.4
+``clk``    FF, 0.77 V, 0 C    139.9      164.8      179.0      39.1
+``pclk``   SS, 0.63 V, 100 C  110.1      121.4      123.2      13.1
+``pclk``   TT, 0.70 V, 25 C   82.4       90.5       91.3       8.9
+``pclk``   FF, 0.77 V, 0 C    66.8       72.7       73.2       6.4
 =========  =================  =========  =========  =========  =========
 
 Balance your clock tree so that each instance's ``clk`` and ``pclk`` pins are
@@ -376,8 +425,8 @@ them.
 Mode       ``scan_mode``      ``scan_enable``    ``rst_n``,           Clocks
                                                  ``presetn``
 =========  =================  =================  ===================  ============
-Function   0                  0                  in use               833.3 ps and
-                                                                      10 ns
+Function   0                  0                  in use               833.3 or 769.2
+                                                                      ps and 10 ns
 Shift      1                  1                  held high            both 10 ns
 Capture    1                  0                  from the pins        not timed
 =========  =================  =================  ===================  ============
@@ -395,12 +444,11 @@ odd number of flops delivers its data inverted. A bit shifted in appears at
 Chains     Clock    Flops   Inverts
 =========  =======  ======  ==============
 0          pclk     72      no
-1 to 4     clk      832     no
-5          clk      833     yes
-6 to 9     clk      832     no
-10         clk      833     yes
-11 to 14   clk      832     no
-15         clk      833     yes
+1, 2       clk      832     no
+3 to 15,   clk      833     yes
+odd
+4 to 14,   clk      832     no
+even
 =========  =======  ======  ==============
 
 ``make own-checks`` shifts random data through every chain of the final netlist

@@ -153,7 +153,38 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 9,819
      - `release12.rst`_
+   * - baseline1300
+     - 752dcc2
+     - 1.2 layout timed at 769.2 ps by sign-off
+     - -26.5
+     - -1,667.4
+     - n/a
+     - 0
+     - 0
+     - 9,819
+     - `speed13.rst`_
+   * - a1 to a4
+     - f4547bf to 72ad506
+     - 1.3 trials: synthesis and layout at 769.2 ps, spare cells, routed repair in rounds
+     - +19.7 to +22.1 (flow)
+     - 0
+     - +4.2 to +12.7 (flow)
+     - 0
+     - 0
+     - 9,995 to 10,083
+     - `speed13.rst`_
+   * - record13
+     - a9eb9a5
+     - 1.3 layout (flow of 72ad506), sign-off with --record in both grades, own checks
+     - +27.0 at 769.2, +91.1 at 833.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 10,033
+     - `speed13.rst`_
 
+.. _speed13.rst: speed13.rst
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
 .. _signoff_pass.rst: signoff_pass.rst
