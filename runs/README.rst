@@ -183,8 +183,19 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,033
      - `speed13.rst`_
+   * - release 1.3
+     - 85be00c
+     - fresh clone, make signoff with --release for both grades, own checks, hand-off package
+     - +27.0 at 769.2, +91.1 at 833.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 10,033
+     - `release13.rst`_
 
 .. _speed13.rst: speed13.rst
+.. _release13.rst: release13.rst
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst
 .. _signoff_pass.rst: signoff_pass.rst

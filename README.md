@@ -18,7 +18,7 @@ on the north edge, and the 33 clusters of spare cells in yellow.
 
 ## Status
 
-This is **release 1.3**, and it is **signed off in both grades**.
+This is **release 1.3**, commit 85be00c, and it is **signed off in both grades**.
 Release 1.3 is a speed grade of 1.2 on a new layout. The layout is closed at 769.2 ps
 (1.3 GHz, one output per two cycles at 650 Msps) and signed off there with
 `signoff/regnitz_rrg_1300.toml`, and at the specification's 833.3 ps with
@@ -74,11 +74,13 @@ on the 1.3 layout), and where 1.2 differs its figure from run `record12` is give
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
 (its timing, its share of the drop, the SRAM power) is an estimate.
 
-Sign-off with `--record` in both grades passed on the release layout, rebuilt exactly
-by `make` at eight threads (run `record13`, commit a9eb9a5 holds its figures).
-`.ci/run` passed 9 of 9 in 11 minutes in a fresh clone of 6060dc8 with an empty
-environment; the later commits add the clock-tree check's corner option, records,
-documents and tools/README.rst.
+`make signoff THREADS=8` in a fresh clone of 85be00c took 66 minutes, rebuilt the 1.3
+layout and views exactly and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` and
+`SIGNOFF PASS regnitz_rrg_1300: 30 passed` with `--release`, and in `10 passed, 0
+failed` for the own checks; `make handoff` there packed release 1.3 in both grades
+([runs/release13.rst](runs/release13.rst)). `.ci/run` passed 9 of 9 in 11 minutes in a fresh clone of 6060dc8 with an empty
+environment. The later commits
+add records and documents only.
 
 RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a die of
 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core of 205.632 x 125.28 um inside a
@@ -91,7 +93,7 @@ RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a d
 | 1.0 | 42fbd16 | built at 48efc1f | `regnitz_rrg_1_0.*` |
 | 1.1 | 989a783 | functional ECO on the 1.0 layout | `regnitz_rrg_1_1.*` |
 | 1.2 | 2224a45 | new layout with the SRAM clock gates | `regnitz_rrg_1_2.*` |
-| 1.3 | this release | new layout at 769.2 ps with spare cells, signed off at 1.3 and 1.2 GHz | `regnitz_rrg_1_3.*` |
+| 1.3 | 85be00c | new layout at 769.2 ps with spare cells, signed off at 1.3 and 1.2 GHz | `regnitz_rrg_1_3.*` |
 
 To rebuild an earlier release, check out its commit in a clone of its own and run its
 own targets there:
@@ -207,7 +209,7 @@ the placed design in both grades, in about 11 minutes.
 
 rebuilds everything from a clean checkout to GDS and the hand-off views, and runs the
 sign-off command with `--release` for both grades and the project's own checks, in
-about 60 minutes.
+about 66 minutes.
 The layout stages repeat exactly only at a fixed thread count, and the committed views
 were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. The scripts of a
 functional ECO on the routed layout are kept for the next ECO
