@@ -78,9 +78,9 @@ The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM 
 layout and views exactly and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` and
 `SIGNOFF PASS regnitz_rrg_1300: 30 passed` with `--release`, and in `10 passed, 0
 failed` for the own checks; `make handoff` there packed release 1.3 in both grades
-([runs/release13.rst](runs/release13.rst)). `.ci/run` passed 9 of 9 in 11 minutes in a fresh clone of 6060dc8 with an empty
-environment. The later commits
-add records and documents only.
+([runs/release13.rst](runs/release13.rst)). `.ci/run` passed 9 of 9 in 9 minutes in a
+fresh clone of dce4bfe with an empty environment; the commits after 85be00c add the
+release record, the README's figures and this line.
 
 RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a die of
 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core of 205.632 x 125.28 um inside a
@@ -203,7 +203,7 @@ It runs sign-off's function checks (`lock`, `design`, `bench`, `coverage`,
 gates (`make sram-clocks`), the power table check's own test, synthesis, the flow to
 stitched placement with the spare cells, the placement gate in both modes, the
 floorplan check, equivalence of the netlist with the RTL and sign-off's early check on
-the placed design in both grades, in about 11 minutes.
+the placed design in both grades, in about 9 minutes.
 
     make signoff THREADS=8
 
