@@ -15,7 +15,7 @@ DESIGN := regnitz_rrg
 RELEASE := 1.3
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_1300.toml
-SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml
+SIGNOFF_LAYOUT := signoff/$(DESIGN)_layout_1_3.toml
 BENCH_TESTS := workload idle partial apb_races accumulator_races core_reset apb_reset errors back_to_back saturation ring_stall relink
 FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
@@ -238,7 +238,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
 	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def \
 	  --reference $(PIN_REFERENCE); \
-	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_COMMON); \
+	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_LAYOUT); \
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(FLOW_DIR)/final.def --spef $(FLOW_DIR)/final.spef \
@@ -273,6 +273,7 @@ include tb/own/own.mk
 
 # The next functional ECO
 include eco/eco.mk
+-include eco/bench.mk
 
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.

@@ -1,4 +1,4 @@
-# Functional ECO on a routed layout
+# Metal-only ECO on a routed layout
 
 # The next ECO starts from the released layout unless ECO_BASE_DIR names another run folder. Its
 # changes are patches in ECO_PATCH_FOLDER, applied in name order, and its sign-off configuration
@@ -11,17 +11,20 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_CONFIG ?= signoff/$(DESIGN)_1_3_1.toml
+ECO_PREFIX ?= eco131_
 ECO_DESIGN ?= eco/design.json
 ECO_POWER_REPORTS = $(POWER_GRADES:%=$(ECO_CHECKS_DIR)/power/power_table_%.csv)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff
 
-# Stop at other sizes
-# An ECO starts from the released LANES 8 layout and has no other size.
+# Stop the layout targets at other sizes
+# An ECO starts from the released LANES 8 layout and has no other size. The patched bench runs
+# at every size (eco/bench.mk).
+ECO_LAYOUT_GOALS := eco eco-synth eco-patch eco-picture eco-own-checks eco-signoff eco-metal eco-handoff
 ifneq ($(LANES),8)
-ifneq ($(filter eco%,$(MAKECMDGOALS)),)
-$(error an ECO exists at LANES 8 only, not at LANES $(LANES))
+ifneq ($(filter $(ECO_LAYOUT_GOALS),$(MAKECMDGOALS)),)
+$(error an ECO layout exists at LANES 8 only, not at LANES $(LANES))
 endif
 endif
 
@@ -77,28 +80,84 @@ $(ECO_PATCH_DIR)/routed.v: $(ECO_BASE_DIR)/final.odb $(call stamps,scripts/write
 	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(ECO_PATCH_DIR)/routed.log 2>&1 \
 	  || { tail -n 20 $(ECO_PATCH_DIR)/routed.log; exit 1; }
 
-# Edits and their estimate, from the routed and the resynthesized netlist
-$(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/routed.v $(ECO_SYNTH_DIR)/$(DESIGN).v $(call stamps,scripts/eco_patch.py)
-	rm -f $(ECO_PATCH_DIR)/estimate.txt $(ECO_PATCH_DIR)/estimate.json
+# Spare flops for the registers that the patch adds
+# Each new register takes the free spare flop nearest the placed registers around it.
+ECO_LIBERTY = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+$(ECO_PATCH_DIR)/pairs.txt: $(ECO_PATCH_DIR)/routed.v $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_BASE_DIR)/final.def \
+  $(call stamps,scripts/spare_map.py scripts/eco_patch.py)
+	python3 scripts/spare_map.py pair --synth $(ECO_SYNTH_DIR)/$(DESIGN).v --routed $(ECO_PATCH_DIR)/routed.v \
+	  --def $(ECO_BASE_DIR)/final.def --liberty $(ECO_LIBERTY) --out $@.part > $(ECO_PATCH_DIR)/pair.log 2>&1 \
+	  || { tail -n 20 $(ECO_PATCH_DIR)/pair.log; exit 1; }
+	mv $@.part $@
+	grep 'takes spare' $(ECO_PATCH_DIR)/pair.log
+
+# Cones of the changed register inputs, from the routed and the resynthesized netlist
+$(ECO_PATCH_DIR)/cones.json: $(ECO_PATCH_DIR)/pairs.txt $(call stamps,scripts/eco_patch.py)
+	rm -f $@ $(ECO_PATCH_DIR)/estimate.txt $(ECO_PATCH_DIR)/estimate.json
 	python3 scripts/eco_patch.py --routed $(ECO_PATCH_DIR)/routed.v --synth $(ECO_SYNTH_DIR)/$(DESIGN).v \
-	  --liberty $(SLOW_CELL_LIBS) $(MACRO_LIBS) --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 \
+	  --liberty $(ECO_LIBERTY) --pairs $(ECO_PATCH_DIR)/pairs.txt --match-values --rectify --prefix $(ECO_PREFIX) \
+	  --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/eco_patch.log 2>&1 \
 	  || { tail -n 30 $(ECO_PATCH_DIR)/eco_patch.log; exit 1; }
-	test -s $(ECO_PATCH_DIR)/estimate.json
+	test -s $@
 
-eco-patch: $(ECO_PATCH_DIR)/edits.tcl
-	cat $(ECO_PATCH_DIR)/estimate.txt
+# Setup slack of the routed nets that the cones read
+$(ECO_PATCH_DIR)/slack.txt: $(ECO_PATCH_DIR)/cones.json $(ECO_BASE_DIR)/final.odb \
+  $(call stamps,scripts/net_slack.tcl scripts/spare_map.py $(FLOW_SETTINGS))
+	python3 scripts/spare_map.py leaves --cones $< --out $(ECO_PATCH_DIR)/leaves.txt
+	LAYOUT_DB=$(ECO_BASE_DIR)/final.odb SPEF_FILE=$(ECO_BASE_DIR)/final.spef NETS_FILE=$(ECO_PATCH_DIR)/leaves.txt \
+	  SLACK_FILE=$@.part RUN_DIR=$(ECO_PATCH_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) scripts/net_slack.tcl > $(ECO_PATCH_DIR)/net_slack.log 2>&1 \
+	  || { tail -n 20 $(ECO_PATCH_DIR)/net_slack.log; exit 1; }
+	mv $@.part $@
 
-# ECO stage on the routed database
-ECO_LAYOUT_ENV = RUN_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(LAYOUT_SDC) \
-  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+# Spares for the cones, their clocks, the edits and the estimate
+$(ECO_PATCH_DIR)/metal_edits.tcl: $(ECO_PATCH_DIR)/cones.json $(ECO_PATCH_DIR)/slack.txt \
+  $(call stamps,scripts/spare_map.py tools/map_spares.sh)
+	rm -f $@
+	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" python3 scripts/spare_map.py map --cones $(ECO_PATCH_DIR)/cones.json \
+	  --routed $(ECO_PATCH_DIR)/routed.v --def $(ECO_BASE_DIR)/final.def --liberty $(ECO_LIBERTY) \
+	  --mapper tools/map_spares.sh --slack $(ECO_PATCH_DIR)/slack.txt --prefix $(ECO_PREFIX) \
+	  --work $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/spare_map.log 2>&1 \
+	  || { tail -n 30 $(ECO_PATCH_DIR)/spare_map.log; exit 1; }
+	test -s $@
 
-$(ECO_FLOW_DIR)/final.odb: $(ECO_BASE_DIR)/final.odb $(ECO_PATCH_DIR)/edits.tcl \
-  $(call stamps,flow/functional_eco.tcl $(FLOW_SETTINGS) flow/figures.tcl)
+eco-patch: $(ECO_PATCH_DIR)/metal_edits.tcl
+	cat $(ECO_PATCH_DIR)/estimate.txt $(ECO_PATCH_DIR)/metal_estimate.txt
+
+# Metal-only stage on the routed database
+# The edits reconnect spares and register inputs and destroy the wires of the nets whose pins
+# changed. A routing session of its own routes those nets with every other net held as special
+# wiring, and their wires are spliced into the edited DEF. No cell is added, moved or resized.
+ECO_ROUTE_LAYERS ?= M2-M7
+
+$(ECO_FLOW_DIR)/patched.def: $(ECO_BASE_DIR)/final.odb $(ECO_PATCH_DIR)/metal_edits.tcl \
+  $(call stamps,flow/metal_eco.tcl $(FLOW_SETTINGS))
 	mkdir -p $(ECO_FLOW_DIR)/logs
-	$(ECO_LAYOUT_ENV) START_DB=$(ECO_BASE_DIR)/final.odb ECO_EDITS=$(ECO_PATCH_DIR)/edits.tcl \
-	  $(PNR) $(PNR_OPTIONS) flow/functional_eco.tcl > $(ECO_FLOW_DIR)/logs/functional_eco.log 2>&1 \
-	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/functional_eco.log; exit 1; }
-	@echo "flow: functional ECO done"
+	RUN_DIR=$(ECO_FLOW_DIR) START_DB=$(ECO_BASE_DIR)/final.odb METAL_EDITS=$(ECO_PATCH_DIR)/metal_edits.tcl \
+	  SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/metal_eco.tcl > $(ECO_FLOW_DIR)/logs/metal_eco.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/metal_eco.log; exit 1; }
+	grep '^metal:' $(ECO_FLOW_DIR)/logs/metal_eco.log | tail -n 3
+
+$(ECO_FLOW_DIR)/route_session.def: $(ECO_FLOW_DIR)/patched.def $(call stamps,flow/metal_route.tcl $(FLOW_SETTINGS))
+	RUN_DIR=$(ECO_FLOW_DIR) PATCHED_DEF=$(ECO_FLOW_DIR)/patched.def ROUTE_NETS=$(ECO_FLOW_DIR)/route_nets.txt \
+	  ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) SESSION_DEF=$@ SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(ECO_FLOW_DIR)/logs/metal_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/metal_route.log; exit 1; }
+
+$(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/route_session.def $(call stamps,scripts/def_splice.py)
+	python3 scripts/def_splice.py --patched $(ECO_FLOW_DIR)/patched.def --session $< \
+	  --nets $(ECO_FLOW_DIR)/route_nets.txt --layers $(ECO_ROUTE_LAYERS) --out $@.part \
+	  > $(ECO_FLOW_DIR)/logs/def_splice.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/logs/def_splice.log; exit 1; }
+	mv $@.part $@
+	tail -n 12 $(ECO_FLOW_DIR)/logs/def_splice.log
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.def $(call stamps,flow/metal_final.tcl flow/figures.tcl)
+	RUN_DIR=$(ECO_FLOW_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/metal_final.tcl > $(ECO_FLOW_DIR)/logs/metal_final.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/metal_final.log; exit 1; }
+	@echo "flow: metal-only ECO done"
 
 # GDS, views and picture of a final layout
 # The release layout's recipes, for run folder $(1) synthesized into netlist $(2). Shell variables

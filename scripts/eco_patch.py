@@ -11,7 +11,7 @@ import sys
 from collections import defaultdict
 from fnmatch import fnmatch
 
-WIDTH = 2048
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco11_"
 
@@ -220,8 +220,11 @@ LANE = WIDTH // 8
 LANE_MASKS = [((1 << LANE) - 1) << (LANE * lane) for lane in range(8)]
 
 
+SALT = ""
+
+
 def source_value(key):
-    generator = random.Random(key)
+    generator = random.Random(SALT + key)
     words = [generator.getrandbits(WIDTH) for _ in range(5)]
     any_two = words[0] | words[1]
     all_two = words[0] & words[1]
@@ -233,6 +236,14 @@ def source_value(key):
     for lane_value, lane_mask in zip(lanes, LANE_MASKS):
         value |= lane_value & lane_mask
     return value
+
+
+BALANCE = 48
+
+
+def balanced(value):
+    ones = bin(value).count("1")
+    return BALANCE <= ones <= WIDTH - BALANCE
 
 
 CONSTANTS = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
@@ -454,6 +465,7 @@ def classify(netlist, index=None):
 
 
 def main():
+    global PREFIX, SALT
     parser = argparse.ArgumentParser(description="functional patch of a routed netlist")
     parser.add_argument("--routed", required=True, help="netlist written from the routed layout")
     parser.add_argument("--synth", required=True, help="netlist synthesized from the changed RTL")
@@ -461,7 +473,17 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--hold", nargs="*", default=["scan_enable=0"], help="inputs held at a constant, PORT=0|1")
     parser.add_argument("--skip-ports", nargs="*", default=["scan_out*"], help="outputs that scan rewired")
+    parser.add_argument("--pairs", help="file of lines 'NEW_REGISTER SPARE_FLOP' for registers that the patch adds")
+    parser.add_argument("--match-values", action="store_true",
+                        help="also take a routed net of equal simulated value, or its inverse, as a twin")
+    parser.add_argument("--prefix", default="eco11_", help="prefix of the names of new cells and nets")
+    parser.add_argument("--inverter", default="INVx2_ASAP7_75t_L", help="cell that inverts a twin of inverse value")
+    parser.add_argument("--rectify", action="store_true",
+                        help="patch a changed input at its old net where a term added or taken away is smaller")
+    parser.add_argument("--or-cell", default="OR2x2_ASAP7_75t_L")
+    parser.add_argument("--and-cell", default="AND2x2_ASAP7_75t_L")
     arguments = parser.parse_args()
+    PREFIX = arguments.prefix
 
     held = {}
     for item in arguments.hold:
@@ -473,8 +495,44 @@ def main():
     print(f"eco_patch: {len(library)} cells read")
     print(f"eco_patch: simulating {arguments.routed}")
     routed = Netlist(arguments.routed, library, held)
+    # Pair each new register with the spare flop that takes its place
+    # The new register takes the spare's name, so that both netlists share its state. The spare's
+    # D moves from its tie net to the new cone, and its QN drives what the register's QN drove.
+    synth_ports, synth_instances = read_netlist(arguments.synth)
+    pairs = {}
+    if arguments.pairs:
+        with open(arguments.pairs) as handle:
+            for line in handle:
+                fields = line.split("#")[0].split()
+                if not fields:
+                    continue
+                if len(fields) != 2:
+                    fail(f"{arguments.pairs}: line '{line.strip()}' is not 'NEW_REGISTER SPARE_FLOP'")
+                pairs[database_name(fields[0])] = database_name(fields[1])
+    new_registers = sorted(name for name, (master, _) in synth_instances.items()
+                           if library.get(master, {}).get("kind") == "state" and name not in routed.instances)
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "new_registers.txt"), "w") as handle:
+        handle.write("".join(f"{name}\n" for name in new_registers))
+    unpaired = [name for name in new_registers if name not in pairs]
+    if unpaired:
+        fail(f"{len(unpaired)} registers of the new netlist are not in the routed one and have no spare flop: "
+             f"{unpaired[:8]} (listed in {arguments.out}/new_registers.txt)")
+    for name, spare in pairs.items():
+        if name not in synth_instances:
+            fail(f"paired register {name} is not in the new netlist")
+        if spare not in routed.instances or routed.kind(spare) != "state":
+            fail(f"spare flop {spare} for {name} is not a register of the routed netlist")
+        if spare in synth_instances:
+            fail(f"spare flop {spare} is paired twice or named in the new netlist")
+        if family(synth_instances[name][0]) != family(routed.instances[spare][0]):
+            fail(f"{name} is a {synth_instances[name][0]}, and spare {spare} a {routed.instances[spare][0]}")
+        synth_instances[spare] = synth_instances.pop(name)
+        print(f"eco_patch: new register {name} takes spare flop {spare}")
+    spare_flops = set(pairs.values())
+
     print(f"eco_patch: simulating {arguments.synth}")
-    synth = Netlist(arguments.synth, library, held)
+    synth = Netlist(arguments.synth, library, held, (synth_ports, synth_instances))
     print(f"eco_patch: {len(routed.instances)} routed and {len(synth.instances)} synthesized cells")
 
     # Pair the clock gates by the registers that they clock
@@ -495,9 +553,7 @@ def main():
 
     votes = defaultdict(lambda: defaultdict(int))
     for name in synth.instances:
-        if synth.kind(name) == "state":
-            if name not in routed.instances:
-                fail(f"register {name} of the new netlist is not in the routed one")
+        if synth.kind(name) == "state" and name not in spare_flops:
             votes[gate_of(synth, name)][gate_of(routed, name)] += 1
     gate_map = {}
     for new_gate, old_gates in votes.items():
@@ -510,12 +566,43 @@ def main():
             gate_map[new_gate[1]] = old_gate[1]
     print(f"eco_patch: {len(gate_map)} clock gates paired by their registers")
 
+    # Name the clock gating that each spare flop must take
+    # The chain runs from the register toward the clock port and lists each clock gate on the way,
+    # in the routed netlist's names.
+    def gating_chain(netlist, net, names=None):
+        chain = []
+        for _ in range(256):
+            if net not in netlist.driver:
+                return chain + [("port", net)]
+            driver, _ = netlist.driver[net]
+            kind = netlist.kind(driver)
+            if kind == "gate":
+                chain.append(("gate", names.get(driver, driver) if names is not None else driver))
+                net = netlist.instances[driver][1].get("CLK")
+                continue
+            inputs = netlist.inputs(driver)
+            if kind != "logic" or len(inputs) != 1:
+                return chain + [("cell", driver)]
+            net = next(iter(inputs.values()))
+        fail(f"a clock chain from {net} runs through more than 256 cells")
+
+    spare_clocks = {}
+    for name in sorted(spare_flops):
+        chain = gating_chain(synth, synth.instances[name][1].get("CLK"), gate_map)
+        for kind, gate in chain:
+            if kind == "gate" and gate not in routed.instances:
+                fail(f"clock gate {gate} of spare flop {name} has no partner in the routed netlist")
+        spare_clocks[name] = chain
+        print(f"eco_patch: spare flop {name} takes a clock gated by {[gate for _, gate in chain]}")
+
     # Classify both netlists by structure
     routed_class, index = classify(routed)
     synth_class, _ = classify(synth, index)
     class_net = {}
+    class_nets = defaultdict(list)
     for net in sorted(routed_class, key=lambda net: (net not in routed.driver or is_buffer(routed.instances[routed.driver[net][0]][0]), net)):
         class_net.setdefault(routed_class[net], net)
+        class_nets[routed_class[net]].append(net)
     matched = sum(1 for name in synth.order if all(net in synth_class for net in synth.outputs(name).values()))
     print(f"eco_patch: {matched} of {len(synth.order)} new logic cells have a structural twin in the routed netlist")
 
@@ -552,11 +639,26 @@ def main():
         if name == "port":
             fail(f"output port {pin} changed, which this script does not patch")
 
+    # Index the routed nets by value
+    # A net that is 1 or 0 in only a few patterns could share its value with another function
+    # by chance, so only nets with at least BALANCE ones and zeros count. The patched netlist is
+    # simulated again on other patterns below, and equivalence proves the result.
+    value_net = {}
+    value_nets = defaultdict(list)
+    if arguments.match_values:
+        for net in sorted(routed.driver, key=lambda net: (is_buffer(routed.instances[routed.driver[net][0]][0]), net)):
+            if routed.kind(routed.driver[net][0]) == "logic" and balanced(routed.value[net]):
+                value_net.setdefault(routed.value[net], net)
+                value_nets[routed.value[net]].append(net)
+        print(f"eco_patch: {len(value_net)} routed nets indexed by value")
+    by_value = {"equal": 0, "inverse": 0}
+
     # Copy the new logic from each changed input back to nets with a twin
     new_cells = []
     new_nets = []
     connections = []
     resolved = {}
+    equivalents = {}
 
     def cell_name(name):
         return PREFIX + re.sub(r"[^A-Za-z0-9_]", "_", name.replace("\\", ""))
@@ -567,11 +669,41 @@ def main():
         found = synth_class.get(net)
         if found is not None and found in class_net:
             resolved[net] = class_net[found]
+            equivalents[resolved[net]] = class_nets[found]
             return resolved[net]
+        value = synth.value.get(net)
+        if value_net and value is not None and balanced(value):
+            if value in value_net:
+                by_value["equal"] += 1
+                resolved[net] = value_net[value]
+                equivalents[resolved[net]] = value_nets[value]
+                return resolved[net]
+            if value ^ MASK in value_net:
+                by_value["inverse"] += 1
+                new_name = f"{PREFIX}inverse{by_value['inverse']}"
+                net_name = f"{PREFIX}net{len(new_nets)}"
+                new_nets.append(net_name)
+                new_cells.append((new_name, arguments.inverter))
+                connections.append((new_name, "Y", net_name))
+                connections.append((new_name, "A", value_net[value ^ MASK]))
+                equivalents[value_net[value ^ MASK]] = value_nets[value ^ MASK]
+                resolved[net] = net_name
+                return net_name
+        if arguments.rectify and net in synth.driver and synth.kind(synth.driver[net][0]) == "logic":
+            patched = rectify_net(net)
+            if patched is not None:
+                resolved[net] = patched
+                return patched
         if net not in synth.driver:
             fail(f"net {net} of the new netlist has no driver and no twin")
-        name, _ = synth.driver[net]
+        name, pin = synth.driver[net]
         master, _ = synth.instances[name]
+        if name in spare_flops:
+            net_name = f"{PREFIX}net{len(new_nets)}"
+            new_nets.append(net_name)
+            resolved[net] = net_name
+            connections.append((name, pin, net_name))
+            return net_name
         if synth.kind(name) != "logic":
             fail(f"output {name} of the new netlist has no twin in the routed one")
         new_name = cell_name(name)
@@ -585,8 +717,158 @@ def main():
             connections.append((new_name, pin, resolve(input_net)))
         return resolved[net]
 
+    # Count the cells that resolve would copy for a net
+    def cone_cost(net, memo):
+        if net in memo:
+            return memo[net]
+        cells = frozenset()
+        found = synth_class.get(net)
+        value = synth.value.get(net)
+        if net in resolved or (found is not None and found in class_net):
+            pass
+        elif value_net and value is not None and balanced(value) and value in value_net:
+            pass
+        elif value_net and value is not None and balanced(value) and value ^ MASK in value_net:
+            cells = frozenset([("inverse", net)])
+        elif net in synth.driver and synth.driver[net][0] not in spare_flops:
+            name = synth.driver[net][0]
+            if synth.kind(name) != "logic":
+                cells = None
+            else:
+                parts = [cone_cost(input_net, memo) for input_net in synth.inputs(name).values()]
+                cells = None if any(part is None for part in parts) else frozenset([name]).union(*parts)
+        memo[net] = cells
+        return cells
+
+    # Rectify a changed input at its old net where that is smaller
+    # The new value may be the old one with a term added (OR) or taken away (AND). The term is then
+    # a net of the new cone or a routed net, and only its cone and one gate are copied. Each
+    # candidate is judged by simulation here, and equivalence proves the result.
+    rectified = {}
+    if arguments.rectify:
+        memo = {}
+        candidates_routed = [(net, routed.value[net]) for net in value_net.values()]
+        for (name, pin), net in changed:
+            old_net = routed.instances[name][1][pin]
+            if name in spare_flops or old_net in CONSTANTS or old_net not in routed.value:
+                continue
+            old_value = routed.value[old_net]
+            new_value = synth.value[net]
+            whole = cone_cost(net, memo)
+            if whole is None:
+                continue
+            best = (len(whole), None, None, None)
+            seen = set()
+            queue = [net]
+            while queue and len(seen) < 5000:
+                current = queue.pop()
+                if current in seen or current not in synth.value:
+                    continue
+                seen.add(current)
+                if current in synth.driver and synth.kind(synth.driver[current][0]) == "logic":
+                    queue.extend(synth.inputs(synth.driver[current][0]).values())
+                cost = cone_cost(current, memo)
+                if cost is None:
+                    continue
+                value = synth.value[current]
+                for operation, inverted in (("or", False), ("and", False), ("or", True), ("and", True)):
+                    term = value ^ MASK if inverted else value
+                    result = old_value | term if operation == "or" else old_value & term
+                    extra = len(cost) + 1 + (1 if inverted else 0)
+                    if result == new_value and extra < best[0]:
+                        best = (extra, operation, inverted, ("synth", current))
+            for routed_net, value in candidates_routed:
+                for operation, inverted in (("or", False), ("and", False), ("or", True), ("and", True)):
+                    term = value ^ MASK if inverted else value
+                    result = old_value | term if operation == "or" else old_value & term
+                    extra = 1 + (1 if inverted else 0)
+                    if result == new_value and extra < best[0]:
+                        best = (extra, operation, inverted, ("routed", routed_net))
+            if best[1] is not None:
+                rectified[(name, pin)] = best
+                print(f"eco_patch: {name}/{pin} is its old net {best[1]} {'inverse of ' if best[2] else ''}"
+                      f"{best[3][0]} net {best[3][1]}: {best[0]} cells for {len(whole)}")
+
+    # Rectify a net of the new cone at the nearest routed net
+    # The routed net closest in value from below (for an added term) or above (for a term taken
+    # away) is the base, and the term is a routed net or a net of the new cone.
+    routed_values = [(net, routed.value[net]) for net in value_net.values()] if arguments.rectify else []
+    cone_memo = {}
+
+    def rectify_net(net):
+        value = synth.value[net]
+        whole = cone_cost(net, cone_memo)
+        if whole is None or len(whole) <= 1:
+            return None
+        below = max(((bin(other).count("1"), base) for base, other in routed_values
+                     if other & ~value & MASK == 0 and other != value), default=None)
+        above = min(((bin(other).count("1"), base) for base, other in routed_values
+                     if value & ~other & MASK == 0 and other != value), default=None)
+        best = (len(whole), None)
+        for operation, found in (("or", below), ("and", above)):
+            if found is None:
+                continue
+            base = found[1]
+            base_value = routed.value[base]
+            terms = [(1, ("routed", other)) for other, _ in routed_values]
+            seen = set()
+            queue = list(synth.inputs(synth.driver[net][0]).values())
+            while queue and len(seen) < 3000:
+                current = queue.pop()
+                if current in seen or current not in synth.value:
+                    continue
+                seen.add(current)
+                if current in synth.driver and synth.kind(synth.driver[current][0]) == "logic":
+                    queue.extend(synth.inputs(synth.driver[current][0]).values())
+                cost = cone_cost(current, cone_memo)
+                if cost is not None:
+                    terms.append((len(cost) + 1, ("synth", current)))
+            for cost, term in terms:
+                if cost >= best[0]:
+                    continue
+                term_value = routed.value[term[1]] if term[0] == "routed" else synth.value[term[1]]
+                for inverted in (False, True):
+                    candidate = term_value ^ MASK if inverted else term_value
+                    result = base_value | candidate if operation == "or" else base_value & candidate
+                    if result == value and cost + inverted < best[0]:
+                        best = (cost + inverted, (operation, base, term, inverted))
+        if best[1] is None:
+            return None
+        operation, base, (kind, term_net), inverted = best[1]
+        print(f"eco_patch: net {net} is routed net {base} {operation} {'inverse of ' if inverted else ''}"
+              f"{kind} net {term_net}: {best[0]} cells for {len(whole)}")
+        term = resolve(term_net) if kind == "synth" else term_net
+        return gate_term(operation, base, term, inverted)
+
+    def gate_term(operation, base, term, inverted):
+        if inverted:
+            new_name = f"{PREFIX}rectify_inverse{len(new_cells)}"
+            net_name = f"{PREFIX}net{len(new_nets)}"
+            new_nets.append(net_name)
+            new_cells.append((new_name, arguments.inverter))
+            connections.append((new_name, "Y", net_name))
+            connections.append((new_name, "A", term))
+            term = net_name
+        new_name = f"{PREFIX}rectify{len(new_cells)}"
+        net_name = f"{PREFIX}net{len(new_nets)}"
+        new_nets.append(net_name)
+        new_cells.append((new_name, arguments.or_cell if operation == "or" else arguments.and_cell))
+        connections.append((new_name, "Y", net_name))
+        connections.append((new_name, "A", base))
+        connections.append((new_name, "B", term))
+        return net_name
+
+    def rectify(name, pin, net):
+        extra, operation, inverted, (kind, term_net) = rectified[(name, pin)]
+        term = resolve(term_net) if kind == "synth" else term_net
+        return gate_term(operation, routed.instances[name][1][pin], term, inverted)
+
     sys.setrecursionlimit(200000)
-    rewired = [(name, pin, resolve(net)) for (name, pin), net in changed]
+    rewired = [(name, pin, rectify(name, pin, net) if (name, pin) in rectified else resolve(net))
+               for (name, pin), net in changed]
+    if arguments.match_values:
+        print(f"eco_patch: {by_value['equal']} nets take a routed twin of equal value, "
+              f"{by_value['inverse']} one of inverse value")
 
     # Sweep the routed logic that the rewiring leaves without loads
     loads = defaultdict(int)
@@ -595,9 +877,10 @@ def main():
     for port, direction in routed.ports.items():
         if direction == "output":
             loads[port] += 1
+    new_masters = dict(new_cells)
     for cell, pin, net in connections:
-        if pin not in synth.library[dict(new_cells)[cell]]["pins"] or \
-                synth.library[dict(new_cells)[cell]]["pins"][pin]["direction"] != "output":
+        master = new_masters.get(cell) or routed.instances[cell][0]
+        if pin not in synth.library[master]["pins"] or synth.library[master]["pins"][pin]["direction"] != "output":
             loads[net] += 1
     queue = []
     for name, pin, net in rewired:
@@ -645,6 +928,25 @@ def main():
         fail(f"the patched netlist differs from the new one at {len(wrong)} inputs, first {wrong[:5]}")
     print(f"eco_patch: the patched netlist simulates equal to the new one at all {compared} inputs")
 
+    # Simulate both again on other patterns
+    # Twins of equal value and rectified terms were chosen on the first patterns, so a match by
+    # chance shows here.
+    if arguments.match_values or arguments.rectify:
+        SALT = "second patterns "
+        synth_again = Netlist("new netlist", library, held, (synth_ports, synth_instances))
+        check_again = Netlist("patched netlist", library, held, (routed.ports, patched))
+        wrong = []
+        for (name, pin), net in new_sinks.items():
+            if name != "port" and synth.kind(name) == "gate":
+                if pin == "SE":
+                    continue
+                name = gate_map.get(name, name)
+            if check_again.value[check_sinks[(name, pin)]] != synth_again.value[net]:
+                wrong.append(f"{name}/{pin}")
+        if wrong:
+            fail(f"on the second patterns the patched netlist differs at {len(wrong)} inputs, first {wrong[:5]}")
+        print(f"eco_patch: on second patterns too the patched netlist simulates equal at all {compared} inputs")
+
     # Count the nets that the patch touches
     removed_nets = {net for name in removed for net in routed.outputs(name).values()}
     touched = set(new_nets)
@@ -684,6 +986,23 @@ def main():
     }
     with open(os.path.join(arguments.out, "estimate.json"), "w") as handle:
         json.dump(estimate, handle, indent=1)
+        handle.write("\n")
+
+    # Write the cones for a mapping onto spares
+    cones = {
+        "routed": arguments.routed,
+        "synth": arguments.synth,
+        "new_cells": [[name, master] for name, master in new_cells],
+        "new_nets": new_nets,
+        "connections": [[name, pin, net] for name, pin, net in connections],
+        "rewired": [[name, pin, net, routed.instances[name][1][pin]] for name, pin, net in rewired],
+        "dead_cells": sorted(removed),
+        "pairs": pairs,
+        "spare_clocks": {name: [list(item) for item in chain] for name, chain in spare_clocks.items()},
+        "equivalents": {net: nets for net, nets in sorted(equivalents.items()) if len(nets) > 1},
+    }
+    with open(os.path.join(arguments.out, "cones.json"), "w") as handle:
+        json.dump(cones, handle, indent=1)
         handle.write("\n")
     lines = [
         f"inputs changed         {len(changed)}",

@@ -1,5 +1,5 @@
 # Regnitz-RRG sign-off, 1.2 GHz grade (the specification's)
-include = ["signoff/regnitz_rrg.limits.toml", "signoff/regnitz_rrg_common.toml"]
+include = ["signoff/regnitz_rrg.limits.toml", "signoff/regnitz_rrg_common.toml", "signoff/regnitz_rrg_layout_1_3.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # Regnitz-RRG sign-off, 1.3 GHz grade
-include = ["signoff/regnitz_rrg_1300.limits.toml", "signoff/regnitz_rrg_common.toml"]
+include = ["signoff/regnitz_rrg_1300.limits.toml", "signoff/regnitz_rrg_common.toml", "signoff/regnitz_rrg_layout_1_3.toml"]
 design = "design_1300.json"
 
 [[mode]]
