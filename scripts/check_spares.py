@@ -2,6 +2,7 @@
 """Spare cell clusters"""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -27,6 +28,9 @@ SETTING_FORMS = {
 }
 MIX_LINE = re.compile(r"^  ([a-z]\w*) (\w+) (\d+)$")
 HALO = re.compile(r"^set (macro_halo_[xy]) (\d+(?:\.\d+)?)$")
+CLOCK_SETTINGS = ("scan_core_clock", "scan_apb_clock", "clock_gate_pattern")
+CLOCK_SETTING = re.compile(rf"^set ({'|'.join(CLOCK_SETTINGS)}) (\S+)$")
+SUPPLY = ("POWER", "GROUND")
 
 
 class SpareError(Exception):
@@ -49,6 +53,9 @@ def read_settings(path):
         match = HALO.match(line)
         if match:
             settings[match.group(1)] = float(match.group(2))
+        match = CLOCK_SETTING.match(line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     starts = [index for index, line in enumerate(lines) if BLOCK_START.match(line)]
     if len(starts) != 1:
         raise SpareError(f"{path} holds {len(starts)} '# Spare cells' blocks, not one")
@@ -109,7 +116,7 @@ def expected_cells(settings):
 def read_def(path, prefix):
     if not os.path.isfile(path):
         raise SpareError(f"missing DEF {path}")
-    design = {"components": {}, "rows": [], "pins": {}}
+    design = {"components": {}, "rows": [], "pins": {}, "nets": {}}
     section = None
     for statement in check_floorplan.statements(path):
         words = statement.split()
@@ -124,9 +131,11 @@ def read_def(path, prefix):
                 if name.startswith(prefix) or master.startswith("fake"):
                     design["components"][name] = (master, status, int(x or 0), int(y or 0))
             elif section == "NETS":
-                for inst, pin in check_floorplan.CONNECTION.findall(statement.split(" + ")[0]):
+                connections = check_floorplan.CONNECTION.findall(statement.split(" + ")[0])
+                for inst, pin in connections:
                     if inst.startswith(prefix):
                         design["pins"][(inst, pin)] = words[1]
+                        design["nets"][words[1]] = connections
             continue
         if words[0] == "UNITS":
             design["units"] = int(words[3])
@@ -139,11 +148,140 @@ def read_def(path, prefix):
     return design
 
 
+# Spares that a metal-only ECO used
+
+def read_used(path, spares):
+    if not os.path.isfile(path):
+        raise SpareError(f"missing used list {path}")
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1 or words[0] not in spares:
+                raise SpareError(f"{path} line {number}: '{line.strip()}' is not the name of a spare")
+            if words[0] in used:
+                raise SpareError(f"{path} line {number}: {words[0]} is listed again, first on line {used[words[0]]}")
+            used[words[0]] = number
+    return set(used)
+
+
+def signal_pins(masters, master):
+    return {pin: data for pin, data in masters[master]["pins"].items() if data["use"] not in SUPPLY}
+
+
+def index_nets(design, masters):
+    drivers = {}
+    loads = {}
+    for name, (master, pins) in design["instances"].items():
+        known = masters.get(master, {"pins": {}})["pins"]
+        for pin, net in pins.items():
+            direction = known.get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                drivers.setdefault(net, []).append((name, pin))
+            elif direction == "INPUT":
+                loads.setdefault(net, []).append((name, pin))
+    for port, direction in design["ports"].items():
+        if direction == "input":
+            drivers.setdefault(port, []).append(("port", port))
+        elif direction == "output":
+            loads.setdefault(port, []).append(("port", port))
+    for target, source in design["assigns"].items():
+        drivers.setdefault(target, []).append(("assign", source))
+        loads.setdefault(source, []).append(("assign", target))
+    return drivers, loads
+
+
+# Walk back through buffers, inverters and clock gates to a port
+
+def clock_source(net, cells, masters, drivers, gate_pattern):
+    tree = []
+    for _ in range(100):
+        found = drivers.get(net, [])
+        if len(found) != 1:
+            return None, tree
+        inst, pin = found[0]
+        if inst == "port":
+            return net, tree
+        if inst == "assign":
+            net = pin
+            continue
+        master, pins = cells[inst]
+        inputs = {p: d for p, d in signal_pins(masters, master).items() if d["direction"] == "INPUT"}
+        if fnmatch.fnmatchcase(master, gate_pattern):
+            through = [p for p, d in inputs.items() if d["use"] == "CLOCK"]
+        else:
+            through = list(inputs)
+        tree.append(inst)
+        if len(through) != 1 or through[0] not in pins:
+            return None, tree
+        net = pins[through[0]]
+    return None, tree
+
+
+def still_tied(pins, signals, tie_net):
+    return all(pins.get(pin) == tie_net if data["direction"] == "INPUT" else not pins.get(pin)
+               for pin, data in signals.items())
+
+
+def check_used(name, cells, layout, masters, nets, tie_net, settings):
+    problems = []
+    notes = []
+    drivers, loads = nets
+    pins = cells[name][1]
+    for pin, data in signal_pins(masters, cells[name][0]).items():
+        net = pins.get(pin)
+        if data["direction"] == "INPUT":
+            if not net:
+                problems.append(f"{name}/{pin} is open")
+            elif net == tie_net:
+                problems.append(f"{name}/{pin} is on its tie net {tie_net}, though {name} is listed as used")
+            elif net not in drivers:
+                problems.append(f"{name}/{pin} is on {net}, which has no driver")
+        elif not net:
+            problems.append(f"{name}/{pin} drives no net, though {name} is listed as used")
+        elif net not in loads:
+            problems.append(f"{name}/{pin} drives {net}, which has no load")
+
+        # Compare with the DEF
+        net_def = layout["pins"].get((name, pin))
+        if (net_def or "").replace("\\", "") != (net or ""):
+            problems.append(f"{name}/{pin} is on '{net or ''}' in the netlist and '{net_def or ''}' in the DEF")
+        elif net_def and data["direction"] == "OUTPUT":
+            def_loads = [(inst, other) for inst, other in layout["nets"][net_def] if inst == "PIN" or
+                         masters.get(cells.get(inst.replace("\\", ""), ("",))[0], {"pins": {}})["pins"]
+                         .get(other, {}).get("direction") == "INPUT"]
+            if not def_loads:
+                problems.append(f"{name}/{pin} drives {net_def}, which has no load in the DEF")
+
+        # Trace the clock back to its port
+        if data["use"] == "CLOCK" and net and net != tie_net:
+            root, tree = clock_source(net, cells, masters, drivers, settings["clock_gate_pattern"])
+            clocks = (settings["scan_core_clock"], settings["scan_apb_clock"])
+            if root not in clocks:
+                last = f", stopping at {tree[-1]} ({cells[tree[-1]][0]})" if tree else ""
+                problems.append(f"{name}/{pin} is on {net}, which no clock tree drives from "
+                                f"{' or '.join(clocks)}{last}")
+            elif not tree:
+                problems.append(f"{name}/{pin} is on the port {root}, not on a net of its clock tree")
+            else:
+                gates = [inst for inst in tree if fnmatch.fnmatchcase(cells[inst][0], settings["clock_gate_pattern"])]
+                notes.append(f"{name}/{pin} on {net}, {len(tree)} tree cells from {root}, "
+                             f"gated by {', '.join(gates) if gates else 'none'}")
+    return problems, notes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="netlist written from the final layout")
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that a metal-only ECO connected: a text file with one instance name a "
+                             "line (spare_c07_nand2_1), where '#' starts a comment. Each listed spare must "
+                             "have no input on its tie net and a load on every output, and every other "
+                             "spare must still be tied and open")
     arguments = parser.parse_args()
     for path in (arguments.netlist, arguments.def_file):
         if not os.path.isfile(path):
@@ -162,10 +300,23 @@ def main():
     unknown = sorted({m for cells_of in clusters.values() for m in cells_of.values() if m not in masters})
     if unknown:
         raise SpareError(f"the settings name cells that the LEFs lack: {', '.join(unknown)}")
+
+    # Read the used list
+    used = set()
+    if arguments.used:
+        lacking = [name for name in CLOCK_SETTINGS if name not in settings]
+        if lacking:
+            raise SpareError(f"the settings lack {', '.join(lacking)}, which the check of used spares needs")
+        spares = {name for cluster, cells_of in clusters.items() for name in cells_of if name != f"{cluster}_tie"}
+        used = read_used(arguments.used, spares)
+        progress(f"{len(used)} spares listed as used in {arguments.used}")
+
     progress(f"reading {arguments.netlist}")
-    cells = netlist.read_netlist(arguments.netlist)["instances"]
+    design = netlist.read_netlist(arguments.netlist)
+    cells = design["instances"]
     progress(f"reading {arguments.def_file}")
     layout = read_def(arguments.def_file, prefix)
+    nets = index_nets(design, masters) if used else None
 
     # Core and macro keep-outs in DEF units
     units = layout["units"]
@@ -196,14 +347,24 @@ def main():
 
     failures = []
     found = 0
+    used_kinds = {}
+    for cluster, expected in clusters.items():
+        for name in expected:
+            if name in used:
+                kind = name[len(cluster) + 1:].rsplit("_", 1)[0]
+                used_kinds.setdefault(cluster, {}).setdefault(kind, 0)
+                used_kinds[cluster][kind] += 1
+
     for cluster, expected in clusters.items():
         problems = []
+        notes = []
         tie = f"{cluster}_tie"
+        spent = all(name in used for name in expected if name != tie)
         tie_net = cells.get(tie, (None, {}))[1].get("L")
-        if tie_net is None:
+        if tie_net is None and not spent:
             problems.append(f"{tie} drives no net in the netlist")
         tie_net_def = layout["pins"].get((tie, "L"))
-        if tie_net_def is None:
+        if tie_net_def is None and not spent:
             problems.append(f"{tie} drives no net in the DEF")
         loads = set()
         for name, master in expected.items():
@@ -217,7 +378,17 @@ def main():
                 problems.append(f"{name} is missing from the netlist")
             elif cells[name][0] != master:
                 problems.append(f"{name} is {cells[name][0]} in the netlist, not {master}")
+            elif name in used:
+                loads.update((name, pin) for pin, direction in signals.items() if direction == "INPUT")
+                if still_tied(cells[name][1], signal_pins(masters, master), tie_net):
+                    problems.append(f"{name} is listed as used but is still tied and open")
+                else:
+                    found_problems, found_notes = check_used(name, cells, layout, masters, nets, tie_net, settings)
+                    problems.extend(found_problems)
+                    notes.extend(found_notes)
             elif name != tie:
+                if arguments.used and not still_tied(cells[name][1], signal_pins(masters, master), tie_net):
+                    problems.append(f"{name} is used but not listed in {arguments.used}")
                 for pin, direction in signals.items():
                     net = cells[name][1].get(pin, "")
                     if direction == "INPUT":
@@ -243,7 +414,7 @@ def main():
             for macro, keep_out in keep_outs:
                 if check_floorplan.overlaps(box, keep_out):
                     problems.append(f"{name} lies on {macro} or its halo")
-            if name != tie:
+            if name != tie and name not in used:
                 for pin, direction in signals.items():
                     net = layout["pins"].get((name, pin))
                     if direction == "INPUT" and (net is None or net != tie_net_def):
@@ -263,10 +434,21 @@ def main():
             failures.extend(problems)
             more = f" and {len(problems) - 1} more" if len(problems) > 1 else ""
             progress(f"FAIL {cluster}: {problems[0]}{more}")
-        else:
-            found += 1
-            x, y = layout["components"][tie][2:]
-            progress(f"{cluster}: {len(expected)} cells, tied, fixed at ({x / units:.1f}, {y / units:.1f})")
+            if arguments.used:
+                for problem in problems[1:]:
+                    progress(f"  {problem}")
+            continue
+        found += 1
+        x, y = layout["components"][tie][2:]
+        place = f"({x / units:.1f}, {y / units:.1f})"
+        if cluster not in used_kinds:
+            progress(f"{cluster}: {len(expected)} cells, tied, fixed at {place}")
+            continue
+        connected = sorted(name[len(cluster) + 1:] for name in expected if name in used)
+        progress(f"{cluster}: {len(expected)} cells, fixed at {place}, {len(connected)} used "
+                 f"({', '.join(connected)}), {len(expected) - 1 - len(connected)} tied")
+        for note in notes:
+            progress(f"  {note}")
 
     # Look for spares that the settings do not name
     named = {name for cells_of in clusters.values() for name in cells_of}
@@ -281,9 +463,25 @@ def main():
         for name, master in cells_of.items():
             counts[master] = counts.get(master, 0) + 1
     progress(", ".join(f"{counts[m]} {m}" for m in sorted(counts)))
+
+    # Count the used and the left spares by kind
+    if arguments.used:
+        kinds = [kind for kind, master, count in settings["mix"]]
+        for cluster, by_kind in used_kinds.items():
+            progress(f"used in {cluster}: " + ", ".join(f"{by_kind[k]} {k}" for k in kinds if k in by_kind))
+        total = {kind: sum(by_kind.get(kind, 0) for by_kind in used_kinds.values()) for kind in kinds}
+        left = {kind: count * len(clusters) - total[kind] for kind, master, count in settings["mix"]}
+        progress(f"used: {len(used)} spares in {len(used_kinds)} clusters"
+                 + (" (" + ", ".join(f"{total[k]} {k}" for k in kinds if total[k]) + ")" if used else ""))
+        progress(f"left: {sum(left.values())} spares (" + ", ".join(f"{left[k]} {k}" for k in kinds) + ")")
+
     if failures:
         progress(f"FAIL {found} of {len(clusters)} clusters complete, {len(failures)} problems")
         return 1
+    if arguments.used:
+        progress(f"PASS all {len(clusters)} clusters complete: {sum(counts.values())} cells fixed and off the "
+                 f"scan chains, {len(used)} spares used as listed, {sum(left.values())} spares still tied and open")
+        return 0
     progress(f"PASS all {len(clusters)} clusters complete: {sum(counts.values())} cells tied, "
              f"fixed and off the scan chains")
     return 0
