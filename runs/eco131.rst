@@ -4,24 +4,27 @@ Release 1.3.1, metal-only ECO
 Release 1.3.1 adds ``STATUS.clipped`` (bit 7), its mask bit ``IRQ_MASK[7]`` and ID
 revision 3 to the routed layout of release 1.3 (commit 85be00c) by reconnecting
 spare cells. Every cell keeps its master, orientation and place, fill included,
-so only wiring and via masks change. The RTL change is ``eco/patches/10_rtl.patch``.
+so only wiring and via masks change. The RTL change is ``eco/patches/10_rtl.patch``
+and the bench's record is ``runs/eco131_bench.rst``.
+
+Timing figures marked *flow* come from the flow's own timing of the final
+database (slow corner, one SPEF, 769.2 ps, ``scripts/net_slack.tcl`` and
+``report_checks``); those marked *sign-off* come from ``signoff run``. The flow's
+figure for the 1.3 layout is 19.7 ps where sign-off reads +27.0 ps.
 
 
-Estimate
---------
+Estimate before the first run
+-----------------------------
 
-The estimate below was written from ``make eco-patch`` (``build/eco/patch/estimate.txt``,
+This estimate was written from ``make eco-patch`` (``build/eco/patch/estimate.txt``,
 ``metal_estimate.txt`` and ``metal_estimate.json``) before the first run of the
 metal-only stage, and the goals of ``signoff/regnitz_rrg_layout_1_3_1.toml`` were
-set from it.
+set from it. It is the patch of attempt 1 below.
 
 Seven register inputs change: ``D`` of the four spare flops that take the new
 registers, and ``D`` of ``acknowledge_data[0]`` (the ID bit), ``acknowledge_data[7]``
-(the read of the two new bits) and ``irq_level``. The cones that
-``scripts/eco_patch.py`` copies hold 30 gates of the patched synthesis, 12 nets of
-which reuse a routed net of equal value and 5 the inverse of one, and three of
-which are patched at a routed net with one term added or taken away. Mapped onto
-the spare types, the patch needs 28 gates and 4 flops.
+(the read of the two new bits) and ``irq_level``. Mapped onto the spare types, the
+patch needs 28 gates and 4 flops.
 
 ============================  =====  ==============================================
 Spare type                    Gates  Clusters
@@ -38,46 +41,81 @@ Spare type                    Gates  Clusters
 ``DFFHQNx1``                  4      c13 (2), c24 (2)
 ============================  =====  ==============================================
 
-Eleven clusters give spares. No type ran short, but the clusters hold one
-``AND2``, ``OR2``, ``NOR2``, ``AOI21`` and ``OAI21`` each, so the register file's
-gates spread from c13 over c14, c20, c21, c07, c27 and c28, 25 um apart, and the
-``AND2`` gates of the three synchronous resets run out nearest first.
+Eleven clusters give spares. No type ran short, but each cluster holds one
+``AND2``, ``OR2``, ``NOR2``, ``AOI21`` and ``OAI21``, so the register file's gates
+spread from c13 over six clusters 25 um apart. The flops take their clocks from
+``clknet_leaf_47_clk`` (ungated ``clk``, 4.6 and 6.8 um away) and
+``clknet_leaf_23__013178_`` (behind ``u_pipe_gate``, 10.1 and 7.9 um away).
 
-Flops and clocks:
-
-======================================  ====================  ===========================  ==========
-Register                                Spare flop            Clock leaf (gating)          Distance
-======================================  ====================  ===========================  ==========
-``u_registers.irq_mask[7]``             ``spare_c13_flop_0``  ``clknet_leaf_47_clk``       4.6 um
-                                                              (ungated ``clk``)
-``u_registers.status[7]``               ``spare_c13_flop_1``  ``clknet_leaf_47_clk``       6.8 um
-``u_residual.clip_i``                   ``spare_c24_flop_0``  ``clknet_leaf_23__013178_``  10.1 um
-                                                              (``u_pipe_gate``)
-``u_residual.clip_q``                   ``spare_c24_flop_1``  ``clknet_leaf_23__013178_``  7.9 um
-======================================  ====================  ===========================  ==========
-
-Nets to reroute: 77. They are 32 new nets, 11 tie nets of the clusters used, the
-two clock leaves, the routed nets that the patch reads (among them two copies of
-the core reset and the four out-of-range nets of the residual) and the three old
-register-input nets that lose their load. Every other net is held as special
-wiring while these are routed, so no neighbour is expected to move. The longest
-is ``net2091``, a core-reset copy of 108.5 um half perimeter, which gains one
-pin; 45 nets span more than 20 um.
-
-Layers: the changed nets are routed on M2 to M7 with their pin access on M1 and
-V1, so the change needs the masks of M1 to M7 and V1 to V6 at most. M8, M9, V7
-and V8, and the power grid on them, stay as they are, and ``[frozen] layers``
-holds them.
+Nets to reroute: 77, of them 32 new nets, 11 tie nets, the two clock leaves, the
+routed nets that the patch reads and the three old register-input nets that lose
+their load. Every other net is held while these are routed, so no neighbour is
+expected to move. The longest is ``net2091``, a core-reset copy of 108.5 um half
+perimeter. The changed nets are routed on M2 to M7 with pin access on M1 and V1,
+so the change needs the masks of M1 to M7 and V1 to V6 at most. M8, M9, V7 and V8
+stay as they are.
 
 Goals set from this: ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` 0, ``nets_rerouted`` at most 154, hold at FF at least +5 ps, and
 setup at least +22.0 ps at 769.2 ps and +86.1 ps at 833.3 ps (1.3: +27.0 and
-+91.1 ps, run ``record13``).
++91.1 ps, run ``record13``). No goal was changed after it.
 
-The out-of-range terms of the residual are taken from the nets that select the
-saturated value (``_035070_`` and ``_035074_`` for I, ``_049669_`` and
-``_049666_`` for Q), which had 19.7 to 58.0 ps of setup slack at 769.2 ps in the
-1.3 layout. The mapping places these gates first and takes the ``OR2`` and
-``INV`` of c31 and c24, about 22 um from the selecting logic, the nearest
-clusters there are. The new branches load the residual's critical path, so
-setup at 769.2 ps is the figure most at risk.
+
+Attempts
+--------
+
+Attempt 1 mapped the cones of the patched synthesis onto the nearest spares as
+estimated above. The stage routed 74 nets with no violation, but the flow's
+timing fell to -50.3 ps at 769.2 ps (``acknowledge_data[7]``), and
+``acknowledge_data[8]``, which the patch does not touch, fell from +28.0 to
+-39.6 ps. The new read bits tap the register file's address decode, the read
+path that sets the 1.3 figure of that path. Two taps lie in series on it, each
+a wire of about 15 um to the nearest cluster:
+
+=================================  ==================  ==================
+Driver                             Load (fF), 1.3      Load, attempt 1
+=================================  ==================  ==================
+``_059540_`` (``AND4x1``)          2.6                 5.2 (+14.8 ps)
+``_075226_`` (``INVx1``)           1.3                 4.6 (+14.4 ps)
+=================================  ==================  ==================
+
+Attempt 2 kept the read path free of loads. The patched RTL decodes the three
+addresses from the request as the access is latched, in three new registers, and
+ORs ID bit 0 and bit 7 of ``STATUS`` and ``IRQ_MASK`` in after the answer
+register from two more, so no read-decode net gains a load. The answer, an
+``acknowledge_data`` register of 1.3, is unchanged. Synthesis cut the access
+registers over two clock gates of equal enable where 1.3 had them otherwise, so
+``scripts/eco_patch.py`` now takes the gate of most registers when the others
+share its enable. The patch grew to 51 gates and 9 flops over 22 clusters,
+because the mapper chose 19 ``AND2`` gates and a cluster has one. The flow's
+worst path was +4.8 ps, again into ``acknowledge_data``: the new selects took
+``!access_write`` from the weak ``QN`` of ``access_write`` (6.7 to 10.3 fF), and
+three of the new flops hang on ``clkbuf_leaf_1__013197_``, which clocks it, and
+made it 10.4 ps later. The residual fell from +19.7 to +13.2 ps.
+
+Attempt 3 decodes read and write apart from the request (five selects), so
+nothing reads ``access_write``, lets a gate take its complement and an inverter
+or a ``NAND2`` with joined inputs where that keeps it nearer its aim, and takes
+a copy of a routed net with little slack only when no other serves. The patch
+needs 69 spare gates for 53 mapped gates (20 of them built from other types), 11
+flops, 13 clusters and 141 rerouted nets (goal at most 154). The answer paths are
+back at their 1.3 slack. What is left is the out-of-range tap of the residual:
+the saturation select ``_035070_`` of I, an ``AND2x4`` on the residual's
+critical path, lies 21.7 um from the nearest cluster (c31), and its new branch
+raises its load from 4.4 to 8.5 fF, 4.8 ps there and 6.2 ps at
+``residual_sample[4]`` in the flow's timing (+19.7 to +13.5 ps).
+
+=========  ======  =======  ========  =====  ===================  ===================
+Attempt    Gates   Flops    Clusters  Nets   Flow WNS at 769.2    Worst path
+=========  ======  =======  ========  =====  ===================  ===================
+1.3        n/a     n/a      n/a       n/a    +19.7                residual
+1          28      4        11        77     -50.3                ``acknowledge_data``
+2          51      9        22        130    +4.8                 ``acknowledge_data``
+3          69      11       13        141    +13.5                residual
+=========  ======  =======  ========  =====  ===================  ===================
+
+Attempt 3 is the release. Sign-off reads setup +20.8 ps at 769.2 ps against the
+goal of +22.0 ps (hold +5.6 ps). The miss of 1.2 ps is the clip tap of the
+residual: the nearest spares are too far from the saturation select, and no
+other net holds the out-of-range term. After three attempts it stands in the
+pending list of both 1.3.1 configurations with this figure and cause.

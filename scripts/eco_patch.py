@@ -557,9 +557,19 @@ def main():
             votes[gate_of(synth, name)][gate_of(routed, name)] += 1
     gate_map = {}
     for new_gate, old_gates in votes.items():
+        # A group of registers that synthesis gates once may be split over several gates of equal
+        # enable in the routed netlist, where the inference cut it at other bits. The gate of most
+        # registers then stands for them all.
         if len(old_gates) != 1:
-            fail(f"the registers of {new_gate} have several clocks in the routed netlist: {dict(old_gates)}")
-        old_gate = next(iter(old_gates))
+            enables = set()
+            for kind, name in old_gates:
+                enable = routed.instances[name][1].get("ENA") if kind == "gate" else None
+                enables.add(routed.value.get(enable) if enable is not None else None)
+            if len(enables) != 1 or None in enables:
+                fail(f"the registers of {new_gate} have several clocks in the routed netlist: {dict(old_gates)}")
+            print(f"eco_patch: the registers of {new_gate[1]} sit behind {len(old_gates)} gates of equal enable "
+                  f"in the routed netlist: {sorted(name for _, name in old_gates)}")
+        old_gate = max(old_gates, key=lambda gate: (old_gates[gate], gate))
         if new_gate[0] != old_gate[0]:
             fail(f"the clock gating of the registers of {new_gate} changed")
         if new_gate[0] == "gate":

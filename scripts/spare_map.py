@@ -426,11 +426,30 @@ def map_patch(arguments):
         worst = min((slack.get(net, math.inf) for net in nets), default=math.inf)
         return (worst, name)
 
-    free_by_master = defaultdict(list)
+    # Ways to build each spare type from others
+    # A cluster holds one AND2, OR2, NOR2, AO22 and AOI22 but two NAND2 and two INV, so a gate may
+    # take its complement and an inverter, or an inverter a NAND2 with its inputs joined, where
+    # that keeps it nearer its aim. "*" is the net between the two cells.
+    kind_of = {spare["master"]: spare["kind"] for spare in spares.values()}
+    master_of = {spare["kind"]: spare["master"] for spare in spares.values()}
+    recipes = {
+        "and2": [[("nand2", {"A": "A", "B": "B", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "or2": [[("nor2", {"A": "A", "B": "B", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "nand2": [[("and2", {"A": "A", "B": "B", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "nor2": [[("or2", {"A": "A", "B": "B", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "ao22": [[("aoi22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "aoi22": [[("ao22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": "*"}), ("inv", {"A": "*", "Y": "Y"})]],
+        "inv": [[("nand2", {"A": "A", "B": "A", "Y": "Y"})], [("nor2", {"A": "A", "B": "A", "Y": "Y"})]],
+    }
+    free = defaultdict(lambda: defaultdict(list))
+    cluster_place = {}
     for name, spare in spares.items():
+        cluster_place.setdefault(spare["cluster"], spare["place"])
         if spare["free"] and spare["kind"] != "flop":
-            free_by_master[spare["master"]].append(name)
+            free[spare["cluster"]][spare["kind"]].append(name)
+
     assignment = {}
+    realized = {}
     waiting = sorted(mapped, key=gate_key)
     for _ in range(len(mapped) + 1):
         progress = False
@@ -451,25 +470,50 @@ def map_patch(arguments):
             total = sum(weight for _, weight in points)
             aim = (sum(point[0] * weight for point, weight in points) / total,
                    sum(point[1] * weight for point, weight in points) / total)
-            candidates = sorted((distance(spares[spare]["place"], aim), spare) for spare in free_by_master[master]
-                                if spare not in assignment.values())
-            if not candidates:
-                fail(f"no free {master} spare is left for gate {name}: the spares run short")
-            spare = candidates[0][1]
-            assignment[name] = spare
+            kind = kind_of[master]
+            options = [[(kind, {pin: pin for pin in pins})]] + recipes.get(kind, [])
+            best = None
+            for option in options:
+                needed = defaultdict(int)
+                for part_kind, _ in option:
+                    needed[part_kind] += 1
+                for cluster, kinds in free.items():
+                    if any(len(kinds[part_kind]) < count for part_kind, count in needed.items()):
+                        continue
+                    cost = distance(cluster_place[cluster], aim) + arguments.extra_cell_um * (len(option) - 1)
+                    if best is None or cost < best[0]:
+                        best = (cost, cluster, option)
+            if best is None:
+                fail(f"no cluster has a free {master} or a way to build one for gate {name}: the spares run short")
+            _, cluster, option = best
+            parts = []
+            inner = f"{arguments.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', name)}_inner"
+            for part_kind, pin_map in option:
+                choices = sorted(free[cluster][part_kind], key=lambda spare: (distance(spares[spare]["place"], aim), spare))
+                spare = choices[0]
+                free[cluster][part_kind].remove(spare)
+                part_pins = {}
+                for part_pin, source in pin_map.items():
+                    part_pins[part_pin] = inner if source == "*" else ("pin", source)
+                parts.append((spare, part_pins))
+            assignment[name] = parts[0][0]
+            realized[name] = parts
             for pin in pins:
-                known[mapped_nets[(name, pin)]].append(spares[spare]["place"])
+                known[mapped_nets[(name, pin)]].append(spares[parts[0][0]]["place"])
             waiting.remove(name)
             progress = True
         if not waiting:
             break
         if not progress:
             fail(f"{len(waiting)} gates join no net with a known place: {waiting[:5]}")
+    built = sum(1 for name, parts in realized.items()
+                if len(parts) > 1 or spares[parts[0][0]]["kind"] != kind_of[mapped[name][0]])
+    print(f"spare_map: {built} gates built from other spare types to stay near their aim")
 
-    # Take the nearest copy of each routed net
+    # Take the best copy of each routed net
     # Buffered copies of a signal, and nets of equal function, serve alike. Each spare pin takes
     # the copy with a pin nearest to it, so that a new branch stays short and a large net such as
-    # a reset tree keeps its wires.
+    # a reset tree keeps its wires, and a copy with little setup slack only when no other serves.
     equivalents = cones.get("equivalents", {})
     copies = 0
     for name, (master, pins) in mapped.items():
@@ -478,7 +522,8 @@ def map_patch(arguments):
             net = mapped_nets[(name, pin)]
             if net not in equivalents:
                 continue
-            options = [(min(distance(point, place) for point in net_points[other]) + 0.1 * len(net_points[other]),
+            options = [((slack.get(other, math.inf) < arguments.critical_ps,
+                         min(distance(point, place) for point in net_points[other]) + 0.1 * len(net_points[other])),
                         other) for other in equivalents[net] if net_points.get(other)]
             if options:
                 best = min(options)[1]
@@ -492,10 +537,14 @@ def map_patch(arguments):
 
     # Write the edits
     connect = []
-    for name, (master, pins) in sorted(mapped.items()):
-        spare = assignment[name]
-        for pin in sorted(pins):
-            connect.append((spare, pin, mapped_nets[(name, pin)]))
+    used_gates = []
+    for name in sorted(mapped):
+        for spare, part_pins in realized[name]:
+            used_gates.append(spare)
+            for pin in sorted(part_pins):
+                target = part_pins[pin]
+                net = mapped_nets[(name, target[1])] if isinstance(target, tuple) else target
+                connect.append((spare, pin, net))
     for net, (flop, pin) in sorted(spare_outputs.items()):
         connect.append((flop, pin, net))
         if net not in new_nets:
@@ -507,7 +556,7 @@ def map_patch(arguments):
     for _, _, net in connect:
         if net not in routed_nets and net not in new_nets:
             new_nets.append(net)
-    used = sorted(set(assignment.values()) | spare_flops)
+    used = sorted(set(used_gates) | spare_flops)
     pins_before = {}
     for name, pin, net in connect:
         pins_before[(name, pin)] = routed[name][1].get(pin) if name in routed else None
@@ -529,10 +578,14 @@ def map_patch(arguments):
                                                      for name, pin, net in connect) + "}\n")
         handle.write("set metal_nets {\n" + "".join(f"  {{{net}}}\n" for net in sorted(changed_nets)) + "}\n")
 
+    with open(os.path.join(arguments.work, "used_spares.txt"), "w") as handle:
+        handle.write("# Generated by scripts/spare_map.py, do not edit by hand\n")
+        handle.write("".join(f"{name}\n" for name in used))
+
     # Estimate
     by_type = defaultdict(int)
-    for name, (master, _) in mapped.items():
-        by_type[master] += 1
+    for spare in used_gates:
+        by_type[spares[spare]["master"]] += 1
     by_cluster = defaultdict(lambda: defaultdict(int))
     for spare in used:
         by_cluster[f"c{spares[spare]['cluster']:02d}"][spares[spare]["kind"]] += 1
@@ -554,7 +607,9 @@ def map_patch(arguments):
     ties = sorted(net for net in changed_nets if net.endswith("_tie_lo"))
     estimate = {
         "gates_by_type": dict(sorted(by_type.items())),
-        "gates": len(mapped),
+        "gates": len(used_gates),
+        "mapped_gates": len(mapped),
+        "built_from_other_types": built,
         "flops": len(spare_flops),
         "spares_by_cluster": {cluster: dict(kinds) for cluster, kinds in sorted(by_cluster.items())},
         "pairs": pairs,
@@ -564,13 +619,14 @@ def map_patch(arguments):
         "tie_nets": ties,
         "longest_net": {"net": longest[0], "span_um": round(longest[1], 1)},
         "nets_over_20um": sorted(net for net, span in spans.items() if span > 20.0),
-        "assignment": {name: assignment[name] for name in sorted(assignment)},
+        "assignment": {name: [spare for spare, _ in realized[name]] for name in sorted(realized)},
     }
     with open(os.path.join(arguments.work, "metal_estimate.json"), "w") as handle:
         json.dump(estimate, handle, indent=1)
         handle.write("\n")
     lines = [
-        f"gates                  {len(mapped)} ({', '.join(f'{count} {master}' for master, count in sorted(by_type.items()))})",
+        f"gates                  {len(used_gates)} spares for {len(mapped)} mapped gates, {built} of them built from other types "
+        f"({', '.join(f'{count} {master}' for master, count in sorted(by_type.items()))})",
         f"flops                  {len(spare_flops)}",
         f"clusters used          {len(by_cluster)} ({', '.join(f'{cluster}: ' + ' '.join(f'{kind} {count}' for kind, count in sorted(kinds.items())) for cluster, kinds in sorted(by_cluster.items()))})",
         f"nets to reroute        {len(changed_nets)} ({len(new_nets)} new, {len(ties)} tie nets)",
@@ -682,6 +738,8 @@ def main():
     mapping.add_argument("--mapper", nargs="+", required=True, help="command that maps PATCH_V MAPPED_V ALLOWED")
     mapping.add_argument("--slack", help="file of 'NET SLACK_PS' lines for the routed nets")
     mapping.add_argument("--critical-ps", type=float, default=60.0)
+    mapping.add_argument("--extra-cell-um", type=float, default=4.0,
+                         help="distance that one more cell of a built gate is worth")
     mapping.add_argument("--aim-fanout", type=int, default=8,
                          help="a routed net of more pins counts toward a gate's place only if no other does")
     mapping.add_argument("--prefix", default="eco131_")

@@ -1,5 +1,5 @@
 diff --git a/rtl/regnitz_rrg.sv b/rtl/regnitz_rrg.sv
-index 20cb92b..ba6b515 100644
+index 20cb92b..7baa172 100644
 --- a/rtl/regnitz_rrg.sv
 +++ b/rtl/regnitz_rrg.sv
 @@ -144,6 +144,7 @@ module regnitz_rrg
@@ -10,6 +10,15 @@ index 20cb92b..ba6b515 100644
    logic         accumulator_request;
    logic [8:0]   accumulator_index;
    logic         accumulator_acknowledge;
+@@ -165,7 +166,7 @@ module regnitz_rrg
+     .request_address           (request_address),
+     .request_data              (request_data),
+     .acknowledge               (acknowledge),
+-    .acknowledge_data          (acknowledge_data),
++    .answer_data               (acknowledge_data),
+     .acknowledge_error         (acknowledge_error),
+     .irq_level                 (irq_level),
+     .link_enable               (link_enable),
 @@ -175,6 +176,7 @@ module regnitz_rrg
      .link_toggle               (link_toggle),
      .link_toggle_id            (link_toggle_id),
@@ -27,9 +36,18 @@ index 20cb92b..ba6b515 100644
      .residual_link    (residual_link),
      .residual_sample  (residual_sample)
 diff --git a/rtl/rrg_registers.sv b/rtl/rrg_registers.sv
-index 85bc966..622cc23 100644
+index 85bc966..4395d20 100644
 --- a/rtl/rrg_registers.sv
 +++ b/rtl/rrg_registers.sv
+@@ -13,7 +13,7 @@ module rrg_registers #(
+   input  logic [31:0]  request_data,
+   /* verilator lint_on UNUSEDSIGNAL */
+   output logic         acknowledge,
+-  output logic [31:0]  acknowledge_data,
++  output logic [31:0]  answer_data,
+   output logic         acknowledge_error,
+   output logic         irq_level,
+   output logic [15:0]  link_enable,
 @@ -23,6 +23,7 @@ module rrg_registers #(
    output logic         link_toggle,
    output logic [3:0]   link_toggle_id,
@@ -38,16 +56,15 @@ index 85bc966..622cc23 100644
    output logic         accumulator_request,
    output logic [8:0]   accumulator_index,
    input  logic         accumulator_acknowledge,
-@@ -36,7 +37,7 @@ module rrg_registers #(
+@@ -36,6 +37,7 @@ module rrg_registers #(
  );
  
    localparam int BEATS = (16 + LANES - 1) / LANES;
--  localparam logic [31:0] IDENTIFIER = 32'h5252_4702;
-+  localparam logic [31:0] IDENTIFIER = 32'h5252_4703;
++  // Release 1.3.1 reads revision 3: its bit 0 is added after the answer register, below
+   localparam logic [31:0] IDENTIFIER = 32'h5252_4702;
    localparam logic [31:0] LANES_WORD = {24'h0, 4'(BEATS), 4'(LANES)};
    localparam logic [11:0] TIMEOUT = 12'd4095;
-   // A read taken in the cycle that the count expires is answered two cycles later
-@@ -57,8 +58,8 @@ module rrg_registers #(
+@@ -57,8 +59,8 @@ module rrg_registers #(
    logic [11:0] access_low;
    logic [11:0] access_high;
    logic [11:0] wait_count;
@@ -58,43 +75,72 @@ index 85bc966..622cc23 100644
    logic [5:0]  status_pending;
    logic        timeout_set;
  
-@@ -74,7 +75,7 @@ module rrg_registers #(
+@@ -74,7 +76,16 @@ module rrg_registers #(
    logic [31:0] link_value;
    logic [31:0] read_value;
    logic        execute;
 -  logic [6:0]  status_clear;
 +  logic [7:0]  status_clear;
++  logic [31:0] acknowledge_data;
++  logic        read_id_held;
++  logic        read_status_held;
++  logic        read_mask_held;
++  logic        write_status_held;
++  logic        write_mask_held;
++  logic        access_read_write;
++  logic        answer_revision;
++  logic        answer_bit7;
  
    // Synchronize the request
    rrg_sync #(
-@@ -121,10 +122,10 @@ module rrg_registers #(
+@@ -121,10 +132,10 @@ module rrg_registers #(
        read_value = IDENTIFIER;
      end
      if (select_status) begin
 -      read_value = {25'h0, status};
-+      read_value = {24'h0, status};
++      read_value = {25'h0, status[6:0]};
      end
      if (select_mask) begin
 -      read_value = {25'h0, irq_mask};
-+      read_value = {24'h0, irq_mask};
++      read_value = {25'h0, irq_mask[6:0]};
      end
      if (select_lanes) begin
        read_value = LANES_WORD;
-@@ -305,7 +306,7 @@ module rrg_registers #(
-     if (!rst_n) begin
-       irq_mask <= '0;
-     end else if (execute && select_mask && access_write) begin
--      irq_mask <= access_low[6:0];
-+      irq_mask <= access_low[7:0];
+@@ -155,6 +166,11 @@ module rrg_registers #(
+       access_address <= request_address;
+       access_low <= request_data[11:0];
+       access_high <= request_data[27:16];
++      read_id_held <= request_address == 10'h000 && !request_write;
++      read_status_held <= request_address == 10'h001 && !request_write;
++      read_mask_held <= request_address == 10'h002 && !request_write;
++      write_status_held <= request_address == 10'h001 && request_write;
++      write_mask_held <= request_address == 10'h002 && request_write;
      end
    end
  
-@@ -318,13 +319,13 @@ module rrg_registers #(
+@@ -304,8 +320,13 @@ module rrg_registers #(
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       irq_mask <= '0;
+-    end else if (execute && select_mask && access_write) begin
+-      irq_mask <= access_low[6:0];
++    end else begin
++      if (execute && select_mask && access_write) begin
++        irq_mask[6:0] <= access_low[6:0];
++      end
++      if (access_read_write && write_mask_held) begin
++        irq_mask[7] <= access_low[7];
++      end
+     end
+   end
+ 
+@@ -318,16 +339,40 @@ module rrg_registers #(
      end
    end
  
 -  assign status_clear = (execute && select_status && access_write) ? access_low[6:0] : 7'h00;
-+  assign status_clear = (execute && select_status && access_write) ? access_low[7:0] : 8'h00;
++  assign status_clear[6:0] = (execute && select_status && access_write) ? access_low[6:0] : 7'h00;
++  assign status_clear[7] = access_read_write && write_status_held && access_low[7];
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -102,9 +148,35 @@ index 85bc966..622cc23 100644
      end else begin
 -      status <= (status & ~status_clear) | {timeout_set, status_pending};
 +      status <= (status & ~status_clear) | {clipped_set, timeout_set, status_pending};
++    end
++  end
++
++  // Answer the revision and the new bits beside the answer register
++  // Release 1.3.1 adds ID revision bit 0 and bit 7 of STATUS and IRQ_MASK in metal only. The
++  // accesses to them are decoded from the request as it is latched, and the bits are ORed in
++  // after the answer register, so that the read path of the register file keeps its timing. A
++  // read of ID, STATUS or IRQ_MASK and a write of STATUS or IRQ_MASK never raise access_error,
++  // so the EXECUTE state alone qualifies them.
++  assign access_read_write = state == EXECUTE && !armed;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      answer_revision <= 1'b0;
++      answer_bit7 <= 1'b0;
++    end else if (access_read_write) begin
++      answer_revision <= read_id_held;
++      answer_bit7 <= read_status_held && status[7] || read_mask_held && irq_mask[7];
++    end else if (state != ANSWER) begin
++      answer_revision <= 1'b0;
++      answer_bit7 <= 1'b0;
      end
    end
  
++  assign answer_data = acknowledge_data | {24'h0, answer_bit7, 6'h0, answer_revision};
++
+   // Register the interrupt level
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff --git a/rtl/rrg_residual.sv b/rtl/rrg_residual.sv
 index 68bd5ac..8ea22ae 100644
 --- a/rtl/rrg_residual.sv
