@@ -37,12 +37,14 @@ help:
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
 	@echo "make own-checks       spare cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
-	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
+	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of releases $(RELEASE) and $(ECO_RELEASE)"
+	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); REVISION=$(ECO_RELEASE) packs the ECO; update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
-	@echo "make eco-patch        the next ECO's patch of the routed netlist and its estimate (eco/README.rst)"
-	@echo "make eco              the next ECO on the routed layout, through GDS and views"
+	@echo "make eco-patch        the patch of release $(ECO_RELEASE) on spares and its estimate (eco/README.rst)"
+	@echo "make eco              the metal-only ECO of release $(ECO_RELEASE) on the routed layout, through GDS and views"
+	@echo "make eco-bench-lanes  the patched testbench at LANES 6, 8 and 10 at both periods"
+	@echo "make eco-signoff      the sign-off command for both grades of $(ECO_RELEASE) and its own checks"
 
 all: bench place gate
 
@@ -249,11 +251,13 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 SIGNOFF_OPTIONS ?= --release
 
+# Release 1.3 first, then its metal-only ECO 1.3.1 on the routed 1.3 database
 signoff: route gds views final-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Sign-off's early check on the placed design
@@ -271,7 +275,7 @@ signoff-function:
 # The own test of the SRAM clock gates
 include tb/own/own.mk
 
-# The next functional ECO
+# Release 1.3.1, the metal-only ECO
 include eco/eco.mk
 -include eco/bench.mk
 
@@ -295,16 +299,32 @@ $(POWER_REPORTS) &: $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py 
 	  --grade 1.2 --grade 1.3 --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) \
 	  | tee $(CHECKS_DIR)/power_shares.log
 
-handoff: $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN)_slow.lib $(POWER_REPORTS)
-	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
+# REVISION=1.3.1 packs the metal-only ECO's layout into a folder of its own.
+REVISION ?= $(RELEASE)
+ifeq ($(REVISION),$(RELEASE))
+PACKED_FLOW_DIR = $(FLOW_DIR)
+PACKED_CHECKS_DIR = $(CHECKS_DIR)
+PACKED_POWER_REPORTS = $(POWER_REPORTS)
+else ifeq ($(REVISION),$(ECO_RELEASE))
+HANDOFF_DIR := $(ECO_DIR)/handoff
+PACKED_FLOW_DIR = $(ECO_FLOW_DIR)
+PACKED_CHECKS_DIR = $(ECO_CHECKS_DIR)
+PACKED_POWER_REPORTS = $(ECO_POWER_REPORTS)
+else ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+$(error REVISION is $(REVISION), not $(RELEASE) or $(ECO_RELEASE))
+endif
+
+handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.lib $(PACKED_POWER_REPORTS)
+	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(DESIGN).lef $(PACKED_FLOW_DIR)/final.def \
+	  --reference $(PIN_REFERENCE)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HANDOFF_VIEWS:%=$(VIEW_DIR)/%) $(HANDOFF_DIR)
+	cp $(PACKED_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_VIEWS:%=$(PACKED_FLOW_DIR)/views/%) $(HANDOFF_DIR)
 	for grade in $(POWER_GRADES); do \
-	  cp $(CHECKS_DIR)/power/power_table_$$grade.csv $(HANDOFF_DIR)/$(DESIGN)_power_typical_$$grade.csv || exit 1; \
+	  cp $(PACKED_CHECKS_DIR)/power/power_table_$$grade.csv $(HANDOFF_DIR)/$(DESIGN)_power_typical_$$grade.csv || exit 1; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --release $(RELEASE)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --release $(REVISION)
 
 # Copy the abstract and the timing models of this release over the committed ones in views/
 RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))
@@ -319,7 +339,7 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
+CI_STEPS := signoff-function bench-lanes eco-function eco-bench-lanes sram-clocks power-table-test synth place gate equivalence early
 
 ci: $(CI_STEPS)
 

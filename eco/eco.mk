@@ -12,16 +12,19 @@ ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CONFIG ?= signoff/$(DESIGN)_1_3_1.toml
+ECO_CONFIG_1300 ?= signoff/$(DESIGN)_1300_1_3_1.toml
+ECO_LAYOUT_CONFIG ?= signoff/$(DESIGN)_layout_1_3_1.toml
 ECO_PREFIX ?= eco131_
 ECO_DESIGN ?= eco/design.json
+ECO_RELEASE := 1.3.1
 ECO_POWER_REPORTS = $(POWER_GRADES:%=$(ECO_CHECKS_DIR)/power/power_table_%.csv)
 
-.PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff
+.PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff update-views-eco
 
 # Stop the layout targets at other sizes
 # An ECO starts from the released LANES 8 layout and has no other size. The patched bench runs
 # at every size (eco/bench.mk).
-ECO_LAYOUT_GOALS := eco eco-synth eco-patch eco-picture eco-own-checks eco-signoff eco-metal eco-handoff
+ECO_LAYOUT_GOALS := eco eco-synth eco-patch eco-picture eco-own-checks eco-signoff update-views-eco
 ifneq ($(LANES),8)
 ifneq ($(filter $(ECO_LAYOUT_GOALS),$(MAKECMDGOALS)),)
 $(error an ECO layout exists at LANES 8 only, not at LANES $(LANES))
@@ -30,7 +33,7 @@ endif
 
 # Stop the sign-off targets without a configuration
 ifneq ($(filter eco-function eco-signoff,$(MAKECMDGOALS)),)
-ifeq ($(wildcard $(ECO_CONFIG)),)
+ifeq ($(wildcard $(ECO_CONFIG) $(ECO_CONFIG_1300)),)
 $(error the ECO has no sign-off configuration $(ECO_CONFIG))
 endif
 endif
@@ -140,18 +143,19 @@ $(ECO_FLOW_DIR)/patched.def: $(ECO_BASE_DIR)/final.odb $(ECO_PATCH_DIR)/metal_ed
 	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/metal_eco.log; exit 1; }
 	grep '^metal:' $(ECO_FLOW_DIR)/logs/metal_eco.log | tail -n 3
 
-$(ECO_FLOW_DIR)/route_session.def: $(ECO_FLOW_DIR)/patched.def $(call stamps,flow/metal_route.tcl $(FLOW_SETTINGS))
+$(ECO_FLOW_DIR)/metal_route_scratch.def: $(ECO_FLOW_DIR)/patched.def $(call stamps,flow/metal_route.tcl $(FLOW_SETTINGS))
 	RUN_DIR=$(ECO_FLOW_DIR) PATCHED_DEF=$(ECO_FLOW_DIR)/patched.def ROUTE_NETS=$(ECO_FLOW_DIR)/route_nets.txt \
-	  ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) SESSION_DEF=$@ SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(ECO_FLOW_DIR)/logs/metal_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/metal_route.log; exit 1; }
+	test -s $@
 
-$(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/route_session.def $(call stamps,scripts/def_splice.py)
-	python3 scripts/def_splice.py --patched $(ECO_FLOW_DIR)/patched.def --session $< \
-	  --nets $(ECO_FLOW_DIR)/route_nets.txt --layers $(ECO_ROUTE_LAYERS) --out $@.part \
-	  > $(ECO_FLOW_DIR)/logs/def_splice.log 2>&1 || { tail -n 30 $(ECO_FLOW_DIR)/logs/def_splice.log; exit 1; }
+$(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/metal_route_scratch.def $(call stamps,scripts/def_splice.py)
+	python3 scripts/def_splice.py $(ECO_FLOW_DIR)/patched.def $< $(ECO_FLOW_DIR)/route_nets.txt \
+	  -o $@.part --layers $(ECO_ROUTE_LAYERS) > $(ECO_FLOW_DIR)/logs/def_splice.log 2>&1 \
+	  || { tail -n 30 $(ECO_FLOW_DIR)/logs/def_splice.log; exit 1; }
 	mv $@.part $@
-	tail -n 12 $(ECO_FLOW_DIR)/logs/def_splice.log
+	tail -n 16 $(ECO_FLOW_DIR)/logs/def_splice.log
 
 $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.def $(call stamps,flow/metal_final.tcl flow/figures.tcl)
 	RUN_DIR=$(ECO_FLOW_DIR) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -199,21 +203,26 @@ $(eval $(call final_outputs,$(ECO_FLOW_DIR),$(ECO_SYNTH_DIR)/$(DESIGN).v))
 
 eco: $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
 
-# Draw the SRAMs and the cells that the ECO added
-$(ECO_FLOW_DIR)/eco_cells.png: $(ECO_FLOW_DIR)/final.odb $(call stamps,flow/eco_picture.tcl)
-	RUN_DIR=$(ECO_FLOW_DIR) START_DEF=$(ECO_BASE_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/eco_picture.tcl > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1; }
+# Draw the used spares and the new wires
+$(ECO_FLOW_DIR)/metal_eco.png: $(ECO_FLOW_DIR)/final.odb $(call stamps,flow/metal_picture.tcl)
+	RUN_DIR=$(ECO_FLOW_DIR) USED_SPARES=$(ECO_PATCH_DIR)/used_spares.txt ROUTE_NETS=$(ECO_FLOW_DIR)/route_nets.txt \
+	  PICTURE_FILE=$@ THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit flow/metal_picture.tcl > $(ECO_FLOW_DIR)/logs/metal_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW_DIR)/logs/metal_picture.log; exit 1; }
 
-eco-picture: $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/eco_cells.png
+eco-picture: $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/metal_eco.png
 
 # Sign-off's function checks on the patched copy
+# Both grades run the same patched RTL and testbench at the same bench period, so the 1.3 GHz
+# grade repeats only the checks that read its own configuration.
 eco-function: $(ECO_SOURCE_DIR)/patches.txt
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(DESIGN)_1_3_1_function
+	signoff run $(ECO_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_1300_1_3_1_function
 
 # The project's own checks on the ECO's layout
 # The same checks as own-checks. Placement is the base layout's, so the floorplan check reads its
-# DEF, and the simulations that need the testbench or the RTL take the patched copy.
+# DEF, and the simulations that need the testbench or the RTL take the patched copy. The spare
+# check knows which spares the ECO used.
 eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib $(ECO_SOURCE_DIR)/patches.txt
 	@mkdir -p $(ECO_CHECKS_DIR)
 	@passed=0; failed=0; \
@@ -222,31 +231,44 @@ eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.l
 	  else failed=$$((failed + 1)); echo "own checks ECO: $$name FAILED"; tail -n 12 $(ECO_CHECKS_DIR)/$$name.log; fi; }; \
 	run netlist env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def NETLIST_OUT=$(ECO_CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
+	run spares python3 scripts/check_spares.py $(ECO_CHECKS_DIR)/final.v $(ECO_FLOW_DIR)/final.def \
+	  --used $(ECO_PATCH_DIR)/used_spares.txt; \
 	run scan_shift python3 scripts/scan_shift.py $(ECO_CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/scan; \
 	run four_state python3 scripts/four_state.py --netlist $(ECO_CHECKS_DIR)/final.v --design $(ECO_DESIGN) \
 	  --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/four_state; \
 	run floorplan python3 scripts/check_floorplan.py $(ECO_BASE_DIR)/place.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(ECO_FLOW_DIR)/final.def --routed; \
-	run abstract python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def; \
-	run feed_points python3 scripts/feed_points.py $(ECO_FLOW_DIR)/final.def --check $(ECO_CONFIG); \
+	run abstract python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def \
+	  --reference $(PIN_REFERENCE); \
+	run feed_points python3 scripts/feed_points.py $(ECO_FLOW_DIR)/final.def --check $(ECO_LAYOUT_CONFIG); \
 	run clock_tree env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def SPEF_FILE=$(ECO_FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
 	run power_shares env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def \
-	  --spef $(ECO_FLOW_DIR)/final.spef --source $(ECO_SOURCE_DIR) \
+	  --spef $(ECO_FLOW_DIR)/final.spef --source $(ECO_SOURCE_DIR) --grade 1.2 --grade 1.3 \
 	  --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS); \
 	echo "own checks ECO: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of the ECO and its own checks
+# Sign-off of the ECO in both grades and its own checks
 eco-signoff: eco eco-picture
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS); status=$$?; \
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(ECO_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
-# Power report of the ECO's layout
+# Power report of the ECO's layout, both grades on one netlist
 $(ECO_POWER_REPORTS) &: $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt $(call stamps,scripts/power_shares.py \
   scripts/power.tcl scripts/cell_models.py scripts/write_netlist.tcl)
 	mkdir -p $(ECO_CHECKS_DIR)
 	env FLOW_HOME=$(FLOW_HOME) python3 scripts/power_shares.py $(ECO_FLOW_DIR)/final.def --spef $(ECO_FLOW_DIR)/final.spef \
-	  --source $(ECO_SOURCE_DIR) --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power --threads $(THREADS) \
-	  | tee $(ECO_CHECKS_DIR)/power_shares.log
+	  --source $(ECO_SOURCE_DIR) --grade 1.2 --grade 1.3 --simulator $(SIMULATE) --work $(ECO_CHECKS_DIR)/power \
+	  --threads $(THREADS) | tee $(ECO_CHECKS_DIR)/power_shares.log
+
+# Copy the ECO's abstract and timing models over the committed ones of its release
+ECO_RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(ECO_RELEASE))
+
+update-views-eco: $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
+	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
+	cp $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_RELEASE_VIEW).lef
+	for corner in $(MODEL_CORNERS); do cp $(ECO_FLOW_DIR)/views/$(DESIGN)_$$corner.lib $(ECO_RELEASE_VIEW)_$$corner.lib || exit 1; done
