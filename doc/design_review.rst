@@ -220,6 +220,77 @@ SRAM clock gates of release 1.2 open.
        dont_touch, and the spare flops have no scan pins.
      - ``check_spares`` (own check), sign-off ``equiv``, ``rtl`` and
        ``structure``, ``scan_shift``
+   * - E1
+     - Release 1.3.1: firmware writes 1 to ``STATUS.clipped`` at the edge at
+       which a saturated residual sets it.
+     - low
+     - The bit's next state is the clear ORed with the event, as for the
+       other bits, so the event wins and the bit stays set.
+     - ``saturation`` run of the patched bench (``make eco-bench-lanes``,
+       sign-off ``bench`` of both 1.3.1 configurations)
+   * - E2
+     - Release 1.3.1: a core reset in mid-burst while residuals saturate.
+     - low
+     - ``STATUS[7]`` and ``IRQ_MASK[7]`` clear in reset through a spare gate on
+       their ``D``. The two out-of-range flops have no reset, but
+       ``residual_valid`` clears in reset and qualifies them.
+     - ``core_reset`` run of the patched bench; ``four_state`` on the 1.3.1
+       netlist
+   * - E3
+     - Release 1.3.1: the eleven spare flops that the ECO uses have no scan
+       input, so scan no longer reaches them, and faults on their ``D`` cones
+       are not covered by scan tests.
+     - medium
+     - They are tested by the functional bench only, which reaches each of
+       them (the clip terms, ``STATUS[7]``, ``IRQ_MASK[7]``, the five access
+       selects and the two answer bits). The 16 chains and their flops are
+       unchanged.
+     - ``scan_shift`` (all 16 chains flush on the 1.3.1 netlist); patched
+       bench and coverage
+   * - E4
+     - Release 1.3.1: the cone comparison pairs registers by name, and the
+       registers that the patch adds are unknown to the routed netlist.
+     - medium
+     - Each new register takes the name of the spare flop chosen for it, so
+       both netlists share its state, and the patched netlist is simulated
+       against the new one on two sets of patterns.
+     - ``scripts/eco_patch.py`` log; sign-off ``equiv`` (final netlist
+       against the patched synthesis) and ``rtl`` (against the patched RTL)
+   * - E5
+     - Release 1.3.1: a spare flop clocked from a leaf that another
+       register's enable gates would load at the wrong cycles.
+     - high
+     - Each spare flop takes the nearest leaf net whose chain of clock gates
+       toward the root equals its register's in the patched synthesis.
+     - sign-off ``equiv`` (clocks are compared), ``four_state``,
+       ``check_spares`` (each used flop's clock traced to a tree cell), the
+       clear and reset runs of the bench
+   * - E6
+     - Release 1.3.1: rerouting the changed nets moves held wiring, clock
+       trunks or the upper layers.
+     - medium
+     - The changed nets are routed in a session of their own with every
+       other net held as special wiring, and the splice checks every other
+       net's text.
+     - sign-off ``frozen`` (base layers, clock tree, M8, M9, V7, V8 held),
+       ``goals`` (``nets_rerouted``), ``scripts/def_splice.py``
+   * - E7
+     - Release 1.3.1: the new flag loads the residual's critical path, and the
+       new read bits the register file's read path.
+     - high
+     - The out-of-range terms are registered in spare flops and combined a
+       cycle later, off the residual path. The new read bits are decoded from
+       the request as it is latched and ORed in after the answer register, so
+       no read-path net gains a load.
+     - sign-off ``slack`` and ``goals`` in both grades; the worst residual
+       and answer endpoints before and after in ``runs/eco131.rst``
+   * - E8
+     - Release 1.3.1: the patched bench must keep passing at every
+       ``LANES``, not only at the layout's 8.
+     - low
+     - The layout targets stay at ``LANES`` 8, and the bench targets run at 6,
+       8 and 10 at both periods.
+     - ``make eco-bench-lanes`` in CI
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

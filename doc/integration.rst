@@ -8,8 +8,9 @@ and supply pins, so you place, feed and time every one of them in the same way. 
 specification (``doc/specification.rst``), and the ports and registers in the
 interface description (``doc/interface.rst``).
 
-This is release 1.3. It comes in two speed grades on one layout, 1.2 GHz and 1.3
-GHz, which differ only in the period of ``clk`` (`Clocks`_). Every figure below that
+This is release 1.3.1, a metal-only ECO of release 1.3 that adds ``STATUS.clipped``
+and revision 3 of ``ID`` (`Releases`_). It comes in two speed grades on one layout,
+1.2 GHz and 1.3 GHz, which differ only in the period of ``clk`` (`Clocks`_). Every figure below that
 comes from the layout (clock insertion, drop, chain lengths and power) is taken from
 the final layout from which the 1.3 views in ``views/`` were built (the flow of
 commit 72ad506, sign-off run ``record13``), and it changes with every new layout.
@@ -77,10 +78,27 @@ Release  Commit    Change
                    (``doc/interface.rst``), ``ID`` 0x5252_4702
 1.2      2224a45   power revision on a new layout: each ring, tap and
                    accumulator SRAM clock gated by its accesses
-1.3      this one  speed grade on a new layout: closed at 1.3 GHz and signed
+1.3      85be00c   speed grade on a new layout: closed at 1.3 GHz and signed
                    off at 1.3 and 1.2 GHz, with spare cells for metal-only
                    ECOs
+1.3.1    this one  metal-only ECO on the 1.3 layout: ``STATUS.clipped``,
+                   ``IRQ_MASK[7]``, ``ID`` 0x5252_4703
 =======  ========  ===========================================================
+
+Release 1.3.1 changes only wiring and via masks of 1.3: every cell keeps its
+master, orientation and place, fill included, and M8, M9, V7 and V8 are those of
+1.3. The masks of M1 to M7 and V1 to V6 change (``runs/eco131.rst``), so a
+chip that has taped out 1.3 needs new masks for those layers only. The outline,
+every pin and the supply straps are those of 1.3. The 1.3.1 abstract holds the
+same pins, shapes and obstructions as the 1.3 abstract, line for line, and only
+lists the two supply pins first. Take the ``_1_3_1`` timing models and SPEF with
+the 1.3.1 GDS in either grade.
+
+Software sees three changes. ``STATUS`` bit 7, ``clipped``, is set by every
+residual whose I or Q saturated and is cleared by writing 1, ``IRQ_MASK`` bit 7
+puts it on ``irq``, and ``ID`` reads 0x5252_4703 (``doc/interface.rst``). Bit 7
+reads 0 and ignores writes in earlier releases, so firmware that reads ``ID``
+can use the bit where the revision is 3 or more and leave it alone otherwise.
 
 Release 1.3 has the function, the RTL, the registers and the pins of 1.2, so you
 integrate it as you integrate 1.2. The outline, every pin with its name, layer,
@@ -92,7 +110,7 @@ the 1.3 GDS, in either grade. Choose the grade by the functional SDC (`Views`_) 
 the power table of that grade (`Power at TT`_).
 
 ``ID`` reads 0x5252_4702 in 1.1, 1.2 and 1.3, so software cannot tell them apart,
-and it needs no change. The chip team can, by the package: the manifest gives the
+and it needs no change for them. The chip team can, by the package: the manifest gives the
 release and the grade in each row, and the checksums of the GDS, the netlist and
 the timing models differ from those of 1.2. Keep the manifest with the chip's own
 records of which views were integrated.

@@ -185,10 +185,10 @@ not change them.
 ==========  =============  =======  =============  ============================
 Address     Name           Access   Reset          Contents
 ==========  =============  =======  =============  ============================
-0x000       ``ID``         RO       0x5252_4702    Block identifier and
+0x000       ``ID``         RO       0x5252_4703    Block identifier and
                                                    revision, below
 0x004       ``STATUS``     W1C      0              Sticky event bits, below
-0x008       ``IRQ_MASK``   RW       0              [6:0] enable ``STATUS`` bit
+0x008       ``IRQ_MASK``   RW       0              [7:0] enable ``STATUS`` bit
                                                    n onto ``irq``
 0x00C       ``LANES``      RO       ``LANES`` and  [3:0] ``LANES``, [7:4]
                                     ``BEATS``      ``BEATS`` (0x28 at ``LANES``
@@ -204,7 +204,9 @@ Address     Name           Access   Reset          Contents
 ``ID`` reads ``RRG`` in ASCII in [31:8] (0x525247) and the revision of the
 design in [7:0]. Revision 1 is release 1.0. Revision 2 is release 1.1, the
 functional ECO that closes the accumulator read timeout window (see `Where
-requests meet`_). Everything else in this document holds for both revisions
+requests meet`_), and releases 1.2 and 1.3, which keep its function. Revision 3
+is release 1.3.1, the metal-only ECO that adds ``STATUS.clipped`` and
+``IRQ_MASK[7]``. Everything else in this document holds for every revision
 unless it names one.
 
 ``STATUS`` bits are set by the events of the specification and cleared by
@@ -224,7 +226,17 @@ Bit  Name              Set when
 5    ``overrun``       a sample's window holds a symbol that the ring no longer
                        keeps
 6    ``acc_timeout``   an accumulator read timed out
+7    ``clipped``       a residual's I or Q saturated (revision 3)
 ===  ================  ========================================================
+
+A residual saturates when the rounded difference of its I or Q lies outside
+-2048 to 2047, so that the port carries 0x7FF or 0x800 in its place. A residual
+that is on ``residual_*`` in the cycle after edge ``r`` sets ``clipped`` at edge
+``r + 1``, so a read whose service edge comes after ``r + 1`` returns it. A
+sample that passes through uncancelled has a reference of 0, never saturates
+and never sets the bit. A residual whose value is 0x7FF or 0x800 without
+saturation sets nothing. Revisions 1 and 2 read bit 7 as 0 and ignore writes to
+it.
 
 ``LINK[L]`` holds the settings of link L.
 
@@ -348,7 +360,9 @@ the outcomes rest on are in the specification.
        every sample whose window is read from edge s + 8 on, which every sample
        accepted at or after s is.
    * - ``STATUS`` write-one-to-clear and a new event on the same bit
-     - The bit stays set.
+     - The bit stays set. For ``clipped`` the event's edge is ``r + 1`` of the
+       saturated residual, so a write whose service edge is ``r + 1`` leaves it
+       set and a later one clears it.
    * - Several pass-through causes for one sample
      - The sample sets the bit of its first cause in the order ``rate``,
        ``framing``, ``disabled``, ``no_bank``, then ``underrun`` or
@@ -393,9 +407,11 @@ While ``rst_n`` is low:
 * ``residual_valid`` is 0 from the first edge after ``rst_n`` falls.
 * ``symbol_ready`` is 0 from the moment ``rst_n`` falls.
 * A sample whose residual was due at an edge after ``rst_n`` fell is lost.
+* ``STATUS.clipped`` stays 0, even for a residual that saturated in the cycle
+  before ``rst_n`` fell.
 
-The core reset clears the link table (so every link is disabled), ``STATUS``,
-``IRQ_MASK``, the scheduler with its burst, bank and symbol-count state, and the
+The core reset clears the link table (so every link is disabled), ``STATUS``
+(``clipped`` included), ``IRQ_MASK``, the scheduler with its burst, bank and symbol-count state, and the
 valid bits of the composite delay line. The correlator then clears all
 accumulators in the 64 cycles after release. The constellation SRAM keeps its
 contents. The tap SRAM and the ring keep theirs too, but they are never read

@@ -145,6 +145,14 @@ up before it saturates:
 A pass-through sample has S = 0, so its residual equals its composite. A tap of
 one therefore maps a full-scale symbol to half of the composite's full scale.
 
+From release 1.3.1 a residual whose I or Q saturates sets ``STATUS.clipped``.
+The out-of-range term of each component is taken from the nets that select the
+saturated value, where one more load costs the residual's path least, and is
+registered at the residual's own edge in a flop beside the residual that has no
+reset. A cycle later ``residual_valid`` qualifies the two terms, their OR sets
+the status bit, and ``irq_level`` follows a cycle after that. The residual
+register itself is unchanged.
+
 Each cancellable sample then updates the 16 taps of its phase with the residual
 times the conjugate of the tap's symbol, shifted right by the link's step:
 
@@ -738,40 +746,50 @@ them as they are.
 under "Spare cells". ``scripts/check_spares.py`` reads that block and finds
 every expected cluster in the final netlist and DEF: each cell with its cell
 type, fixed, inside the core and clear of the macros, with its inputs on its
-cluster's tie net alone and its outputs open. ``scripts/check_spares_test.sh``
-shows that the check fails when one cluster is removed.
+cluster's tie net alone and its outputs open. After a metal-only ECO it takes
+the list of the spares that the ECO used (``--used``, written by
+``scripts/spare_map.py``): each of those must be off its tie net with its outputs
+loaded and a flop's clock on the tree, and the rest of each cluster must still be
+tied and open. ``scripts/check_spares_test.sh`` shows that the check fails when one
+cluster is removed, when a used spare is back on its tie net, and when the list
+leaves out a used spare or names an unused one.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 A metal-only ECO reconnects spares and leaves every cell where it is, so the
-base layers stay as they are and only the wiring layers change. The flow's
-functional ECO (``eco/README.rst`` and ``flow/functional_eco.tcl``) adds and
-places new cells, so it changes the base layers. For a metal-only fix you map
-the new logic onto spares by hand (``scripts/eco_patch.py`` lists the changed
-register inputs and their new cones) and apply it to the routed database as
-follows:
+base layers stay as they are and only the wiring and via layers change. Release
+1.3.1 was made so, and ``make eco`` repeats it from a clean checkout on the
+routed 1.3 database (``eco/README.rst``):
 
-1. Choose the cluster nearest the logic to change and the spares that build
-   the new cones.
-2. Read the routed database and the signoff parasitics, and start incremental
-   global routing (``global_route -start_incremental``).
-3. Clear the dont_touch mark of each chosen spare and of its cluster's tie
-   net. Disconnect the spare's inputs from the tie net and connect them to the
-   function nets. Connect its output to a new net, or move the loads of the
-   net that it replaces onto it. A spare flop takes its ``CLK`` from the
-   nearest leaf net of the ``clk`` tree.
-4. Destroy the wire (``odb::dbWire_destroy``) of every net whose pins changed,
-   the tie net included, then end incremental global routing and run detailed
-   routing. Run no placement and no repair that adds or resizes a cell.
-5. Keep the dont_touch marks of the spares that are left (the functional ECO
-   script lifts every other mark at its end and leaves those of ``spare_*``).
-   Then write the database, the DEF and the SPEF.
+#. Synthesis of the patched RTL with the release's script.
+#. ``scripts/spare_map.py pair`` gives each register that the patch adds the
+   free spare flop nearest the placed registers around it. The register takes
+   the flop's name, and the flop's ``QN`` is its twin.
+#. ``scripts/eco_patch.py`` finds the register inputs whose next state changed
+   and copies their new cones back to routed nets of the same structure or
+   value, or patches an input at its old net where a term added or taken away
+   is smaller.
+#. ``scripts/spare_map.py map`` maps the cones onto the spare types of the
+   table above and gives each gate the nearest free spare of its type, the end
+   with the least setup slack first. Each spare flop takes its ``CLK`` from the
+   nearest leaf net whose clock gating toward the root equals its register's
+   in the patched synthesis, and its ``D`` passes through a spare gate that
+   clears it in reset.
+#. ``flow/metal_eco.tcl`` makes the connections on the routed database and
+   destroys the wires of every net whose pins changed, tie nets included.
+   ``flow/metal_route.tcl`` routes those nets in a session of their own, with
+   every other net held as special wiring, because the router otherwise moves
+   neighbours and clock trunks, and ``scripts/def_splice.py`` splices their
+   wires into the edited DEF.
+#. ``flow/metal_final.tcl`` reads the result back, gives the spares that are
+   left their dont_touch marks again and extracts the parasitics.
 
-Before sign-off, compare the components of the new DEF with those of the
-release. Every cell must keep its name, master, orientation and location,
-and only nets and their wires may differ. The tie cell of a cluster stays in
-place even when none of its spares is left on it.
+No cell is added, removed, moved or resized, and old logic that the patch
+replaces stays in place without loads. The spare flops used have no scan
+input, so they stay off the chains and are tested only by the functional
+tests. The tie cell of a cluster stays in place even when none of its spares is
+left on it.
 
 
 Timing budgets
