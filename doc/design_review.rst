@@ -281,7 +281,9 @@ SRAM clock gates of release 1.2 open.
      - The out-of-range terms are registered in spare flops and combined a
        cycle later, off the residual path. The new read bits are decoded from
        the request as it is latched and ORed in after the answer register, so
-       no read-path net gains a load.
+       no read-path net gains a load. The selects' flops load the access
+       registers' clock leaf, which costs the worst answer path 2 ps. The clip
+       tap still costs the residual 6 ps, 1.2 ps more than the goal allows.
      - sign-off ``slack`` and ``goals`` in both grades; the worst residual
        and answer endpoints before and after in ``runs/eco131.rst``
    * - E8

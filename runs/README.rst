@@ -193,8 +193,50 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,033
      - `release13.rst`_
+   * - eco131 a1
+     - dfbb966
+     - 1.3.1 metal-only stage, cones mapped onto the nearest spares (28 gates, 4 flops, 77 nets)
+     - -50.3 at 769.2 (flow)
+     - -355.2 (flow)
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 10,033
+     - `eco131.rst`_
+   * - eco131 a2
+     - dfbb966 with an uncommitted RTL patch
+     - selects latched from the request, new read bits after the answer register (51 gates, 9 flops, 130 nets)
+     - +4.8 at 769.2 (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 10,033
+     - `eco131.rst`_
+   * - eco131 a3
+     - b87b1b3
+     - read and write selects apart, gates built near their aim, copies by slack (69 gates, 11 flops, 141 nets)
+     - +13.5 at 769.2 (flow); sign-off +20.8 at 769.2, +84.9 at 833.3
+     - 0
+     - +5.6 (FF, sign-off)
+     - 0
+     - 0
+     - 10,033
+     - `eco131.rst`_
+   * - record131
+     - (this commit)
+     - 1.3.1 layout (flow of b87b1b3), sign-off with --record in both grades, own checks
+     - +20.8 at 769.2, +84.9 at 833.3 (goals +22.0 and +86.1 missed, pending)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 10,033
+     - `eco131.rst`_
 
 .. _speed13.rst: speed13.rst
+.. _eco131.rst: eco131.rst
+.. _release131.rst: release131.rst
 .. _release13.rst: release13.rst
 .. _r11_macro_trial.rst: r11_macro_trial.rst
 .. _ir_drop.rst: ir_drop.rst

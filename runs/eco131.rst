@@ -119,3 +119,100 @@ goal of +22.0 ps (hold +5.6 ps). The miss of 1.2 ps is the clip tap of the
 residual: the nearest spares are too far from the saturation select, and no
 other net holds the out-of-range term. After three attempts it stands in the
 pending list of both 1.3.1 configurations with this figure and cause.
+
+
+What the stage did
+------------------
+
+The released stage (attempt 3, ``make eco`` at commit b87b1b3 and after) found 14
+changed register inputs: ``D`` of the 11 spare flops, of ``prdata[0]`` and
+``prdata[7]`` in the bridge, which take the answer bits, and of ``irq_level``. It
+used 80 spares in 13 clusters:
+
+=========  ==========================================================================
+Cluster    Spares used
+=========  ==========================================================================
+c06        ``AND2``, ``INV``, ``NAND2``
+c13        ``AND2``, ``AO22``, ``AOI21``, 2 ``INV``, 2 ``NAND2``, ``NOR2``,
+           ``OAI21``, ``OR2``, 2 flops (the answer bits)
+c14        ``AND2``, ``AO22``, 2 ``INV``, 2 ``NAND2``, ``NOR2``, flop (``STATUS[7]``)
+c20        ``AND2``, ``AO22``, ``AOI21``, 2 ``INV``, 2 ``NAND2``, ``NOR2``,
+           ``OAI21``, ``OR2``, 2 flops (``IRQ_MASK[7]``, read of ``ID``)
+c21        ``AND2``, ``AOI21``, 2 ``INV``, 2 ``NAND2``, ``NOR2``, ``OAI21``, 2 flops
+           (writes of ``STATUS`` and ``IRQ_MASK``)
+c22        ``AND2``, 2 ``INV``, 2 ``NAND2``, ``OR2``
+c24        ``INV``, ``OR2``, 2 flops (out-of-range terms of I and Q)
+c25        ``AOI21``
+c26        ``AND2``, ``INV``, ``NAND2``
+c27        ``AND2``, 2 ``INV``, 2 ``NAND2``, ``NOR2``, ``OAI21``, 2 flops (reads of
+           ``STATUS`` and ``IRQ_MASK``)
+c28, c29   ``AND2``, 2 ``INV``, 2 ``NAND2`` each
+c31        ``INV``, ``OR2``
+=========  ==========================================================================
+
+514 spares are left, tied and open: 46 ``INV``, 33 ``BUF``, 48 ``NAND2``, 33
+``NAND3``, 28 ``NOR2``, 33 ``NOR3``, 23 ``AND2``, 28 ``OR2``, 29 ``AOI21``, 29
+``OAI21``, 30 ``AO22``, 33 ``AOI22``, 33 ``XOR2``, 33 ``XNOR2`` and 55 flops
+(``check_spares --used``).
+
+The edits destroyed the wires of 141 nets. Three of them, the old inputs of
+``prdata[0]``, ``prdata[7]`` and ``irq_level``, keep only their driver and are not
+routed again; the other 138 were routed in 15 s with every other net held, with 0
+router violations. ``scripts/def_splice.py`` found the other 61,390 routed nets and
+the grid unchanged and spliced 4,630 um of wire (M2 396, M3 902, M4 1,562, M5 1,102,
+M6 593, M7 75 um) and 3,304 vias (V1 977, V2 1,042, V3 506, V4 451, V5 248, V6 80);
+the router reached the pins on M1. The change therefore needs new masks of M1 to M7
+and V1 to V6, 13 of the 9 metal and 8 via layers; M8, M9, V7, V8 and the base layers
+stay. Sign-off's ``frozen`` check confirms it (``base_layers``, ``clock_tree`` with
+the 11 spare flops excepted, ``layers`` M8, M9, V7 and V8), with ``nets_rerouted``
+141 against the goal of at most 154 and no cell added, removed, moved or resized.
+
+The worst endpoints of the two paths that the flag and the new read bits could
+load, in the flow's timing at 769.2 ps:
+
+=========================================  ===========  ===========
+Endpoint                                   1.3 (ps)     1.3.1 (ps)
+=========================================  ===========  ===========
+``u_residual.residual_sample[4]``          +19.7        +13.5
+``u_registers.acknowledge_data[8]``        +28.0        +26.0
+``u_registers.acknowledge_data[7]``        +128.3       +127.7
+=========================================  ===========  ===========
+
+The picture ``doc/images/eco131_metal.png`` (``make eco-picture``) keeps only the
+SRAMs, the used spares (yellow) and the wires of the 138 routed nets in their
+layers' colours.
+
+
+Both releases side by side
+--------------------------
+
+Sign-off figures from runs ``record13`` and ``record131``; power and clock from the
+own checks on each layout.
+
+=================================  ==================  ==================
+Figure                             1.3                 1.3.1
+=================================  ==================  ==================
+Setup, 769.2 ps (1.3 GHz)          +27.0 ps            +20.8 ps
+Setup, 833.3 ps (1.2 GHz)          +91.1 ps            +84.9 ps
+Hold, FF                           +6.5 ps             +5.6 ps
+IR drop, worst rail (1.3 GHz)      2.16%               2.16%
+IR drop, worst rail (1.2 GHz)      2.14%               2.14%
+Power 1.3 GHz, idle                5.47 mW             5.48 mW
+Power 1.3 GHz, partial load        23.02 mW            23.04 mW
+Power 1.3 GHz, full load           73.02 mW            73.05 mW
+Power 1.2 GHz, idle                5.16 mW             5.17 mW
+Power 1.2 GHz, partial load        21.36 mW            21.38 mW
+Power 1.2 GHz, full load           67.51 mW            67.54 mW
+clk insertion at SS                293.1 to 346.7 ps   293.1 to 347.6 ps
+clk skew with the SRAM pins        53.6 ps             54.6 ps
+Placed cells                       59,323              59,323 (80 spares
+                                                       now used)
+=================================  ==================  ==================
+
+The new check on the 1.3 RTL: with the patched testbench and cases against the
+released ``rtl/``, every run fails, ten of them on ``ID`` alone, and ``saturation``
+on the new bit, its mask and ``irq``::
+
+    [4434000] mismatch: read of 004: expected 00000080 (mask ffffffff), seen 00000000
+    [4521000] mismatch: irq 0, expected 1
+    [4834000] mismatch: read of 008: expected 000000ff (mask ffffffff), seen 0000007f

@@ -31,6 +31,22 @@ regnitz_rrg_1300,setup_slack_ns,0.027007
 regnitz_rrg_1300,synth_cells,54105
 regnitz_rrg_1300,timed_endpoints,53656
 regnitz_rrg_1300,wire_length_um,450882
+regnitz_rrg_1300_1_3_1,bench_activity_end_ns,10036.4
+regnitz_rrg_1300_1_3_1,bench_activity_start_ns,4912.3
+regnitz_rrg_1300_1_3_1,bench_cycles_per_output,2
+regnitz_rrg_1300_1_3_1,cell_area_um2,10033
+regnitz_rrg_1300_1_3_1,core_area_um2,25761.6
+regnitz_rrg_1300_1_3_1,die_area_um2,28695.3
+regnitz_rrg_1300_1_3_1,excepted_endpoints,322
+regnitz_rrg_1300_1_3_1,exceptions,12
+regnitz_rrg_1300_1_3_1,hold_slack_ns,0.005551
+regnitz_rrg_1300_1_3_1,max_delays_ns,0.7692
+regnitz_rrg_1300_1_3_1,period_ns,0.7692
+regnitz_rrg_1300_1_3_1,power_mw,57.3552
+regnitz_rrg_1300_1_3_1,setup_slack_ns,0.020813
+regnitz_rrg_1300_1_3_1,synth_cells,53936
+regnitz_rrg_1300_1_3_1,timed_endpoints,53678
+regnitz_rrg_1300_1_3_1,wire_length_um,454372
 regnitz_rrg_1_1,bench_activity_end_ns,10036.4
 regnitz_rrg_1_1,bench_activity_start_ns,4912.3
 regnitz_rrg_1_1,bench_cycles_per_output,2
@@ -47,3 +63,19 @@ regnitz_rrg_1_1,setup_slack_ns,0.038213
 regnitz_rrg_1_1,synth_cells,53351
 regnitz_rrg_1_1,timed_endpoints,53614
 regnitz_rrg_1_1,wire_length_um,417003
+regnitz_rrg_1_3_1,bench_activity_end_ns,10036.4
+regnitz_rrg_1_3_1,bench_activity_start_ns,4912.3
+regnitz_rrg_1_3_1,bench_cycles_per_output,2
+regnitz_rrg_1_3_1,cell_area_um2,10033
+regnitz_rrg_1_3_1,core_area_um2,25761.6
+regnitz_rrg_1_3_1,die_area_um2,28695.3
+regnitz_rrg_1_3_1,excepted_endpoints,322
+regnitz_rrg_1_3_1,exceptions,12
+regnitz_rrg_1_3_1,hold_slack_ns,0.005551
+regnitz_rrg_1_3_1,max_delays_ns,0.7692
+regnitz_rrg_1_3_1,period_ns,0.8333
+regnitz_rrg_1_3_1,power_mw,56.0223
+regnitz_rrg_1_3_1,setup_slack_ns,0.084913
+regnitz_rrg_1_3_1,synth_cells,53936
+regnitz_rrg_1_3_1,timed_endpoints,53678
+regnitz_rrg_1_3_1,wire_length_um,454372
