@@ -21,7 +21,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff signoff-1.3 signoff-1.3.1-1300 signoff-1.3.1-1200 handoff update-views
+.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff signoff-lane-a signoff-lane-b handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -253,36 +253,34 @@ SIGNOFF_OPTIONS ?= --release
 
 # Release 1.3 and its metal-only ECO 1.3.1
 # Both layouts are built first at THREADS, so that they repeat exactly: 1.3, then 1.3.1 on the
-# routed 1.3 database. Their sign-off runs and own checks then go side by side in three lanes of
-# SIGNOFF_LANE_THREADS each (1.3 in both grades with its own checks, 1.3.1 at 1.3 GHz with its
-# own checks, 1.3.1 at 1.2 GHz), and each lane keeps its log in build/signoff. The 1.3.1 runs
-# take longest, because sign-off's rtl check compares the new registers, which carry the names
-# of their spare flops, by random runs.
-SIGNOFF_LANE_THREADS ?= 5
-SIGNOFF_LANES := 1.3 1.3.1-1300 1.3.1-1200
+# routed 1.3 database. Their four sign-off runs and both own checks then go in two lanes side
+# by side, of SIGNOFF_LANE_THREADS each, and each lane keeps its log in build/signoff. A 1.3.1
+# run takes longest, because sign-off's rtl check compares the new registers, which carry the
+# names of their spare flops, by random runs, so each lane starts with one. Three runs at once
+# outgrew the machine's 47 GB, and the kernel stopped one.
+SIGNOFF_LANE_THREADS ?= 7
+SIGNOFF_LANES := a b
 
-signoff-1.3:
+signoff-lane-a:
 	status=0; \
+	signoff run $(ECO_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-1.3.1-1300:
+signoff-lane-b:
 	status=0; \
-	signoff run $(ECO_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
-
-signoff-1.3.1-1200:
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 signoff: route gds views final-picture
 	$(MAKE) --no-print-directory eco eco-picture
 	@mkdir -p build/signoff
 	@echo "signoff: releases $(RELEASE) and $(ECO_RELEASE) in lanes $(SIGNOFF_LANES), logs in build/signoff/lane_*.log"
 	@for lane in $(SIGNOFF_LANES); do \
-	  ( $(MAKE) --no-print-directory signoff-$$lane THREADS=$(SIGNOFF_LANE_THREADS) > build/signoff/lane_$$lane.log 2>&1; \
+	  ( $(MAKE) --no-print-directory signoff-lane-$$lane THREADS=$(SIGNOFF_LANE_THREADS) > build/signoff/lane_$$lane.log 2>&1; \
 	    echo $$? > build/signoff/lane_$$lane.status ) & \
 	done; \
 	wait; \

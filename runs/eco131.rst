@@ -155,7 +155,9 @@ c31        ``INV``, ``OR2``
 ``OAI21``, 30 ``AO22``, 33 ``AOI22``, 33 ``XOR2``, 33 ``XNOR2`` and 55 flops
 (``check_spares --used``).
 
-The edits destroyed the wires of 141 nets. Three of them, the old inputs of
+The stage repeats exactly: a fresh clone of 19b73f9 rebuilt the 1.3 DEF (md5
+341f894a) and the 1.3.1 DEF (md5 723b619e) byte for byte. The edits destroyed the
+wires of 141 nets. Three of them, the old inputs of
 ``prdata[0]``, ``prdata[7]`` and ``irq_level``, keep only their driver and are not
 routed again; the other 138 were routed in 15 s with every other net held, with 0
 router violations. ``scripts/def_splice.py`` found the other 61,390 routed nets and
@@ -216,3 +218,20 @@ on the new bit, its mask and ``irq``::
     [4434000] mismatch: read of 004: expected 00000080 (mask ffffffff), seen 00000000
     [4521000] mismatch: irq 0, expected 1
     [4834000] mismatch: read of 008: expected 000000ff (mask ffffffff), seen 0000007f
+
+
+Own checks of the stage's scripts
+---------------------------------
+
+Both were run on the 1.3.1 outputs of ``build/eco`` at commit 19b73f9.
+``scripts/check_spares_test.sh`` passes the 1.3 and the 1.3.1 netlist and fails the
+bad copies it makes of them::
+
+    check_spares_test: tied_input: check_spares: FAIL spare_c06: spare_c06_and2_0/A is on its tie net spare_c06_tie_lo, though spare_c06_and2_0 is listed as used and 1 more
+    check_spares_test: unlisted: check_spares: FAIL spare_c31: spare_c31_or2_0 is used but not listed in .../unlisted.txt and 6 more
+    check_spares_test: listed_unused: check_spares: FAIL spare_c00: spare_c00_and2_0 is listed as used but is still tied and open
+    check_spares_test: every case judged as expected
+
+``scripts/def_splice_test.sh`` passes the real splice and fails a held wire moved by
+one track, a listed net missing from the routing session, a listed wire on M8 and a
+routed net left off the list (``5 passed, 0 failed``).

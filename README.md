@@ -174,7 +174,7 @@ weaknesses, found by probes or by reasoning, are known and left as they are:
   add load to it; they are new crossings from the bridge, listed as qualified.
 - The sign-off `rtl` check takes about 50 minutes on the 1.3.1 layout, because the new
   registers carry the names of their spare flops, so `make signoff` runs the four
-  configurations in three lanes side by side.
+  configurations in two lanes side by side.
 - The locked testbench cannot run all twelve tests at 769.2 ps. Its committed cases
   count 12 `clk` cycles in each 10 ns `pclk` period, and at 769.2 ps there are 13, so
   `accumulator_races` misses its expected tally at `LANES` 8 and 10 (3 reads served and
@@ -246,7 +246,7 @@ empty environment in 33 minutes, with a sign-off run beside it on the machine.
 
 rebuilds everything from a clean checkout to GDS and the hand-off views, 1.3 and then
 the metal-only ECO 1.3.1 on it, and runs the sign-off command with `--release` for the
-four configurations and the project's own checks on both layouts, in three lanes side
+four configurations and the project's own checks on both layouts, in two lanes side
 by side. The layout stages repeat exactly only at a fixed thread count, and the
 committed views were built at 8 threads, so `rebuilt` holds only at `THREADS=8`. The
 metal-only ECO and the scripts of the functional ECO of 1.1 are described in
