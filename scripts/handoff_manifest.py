@@ -92,10 +92,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="hand-off folder")
     parser.add_argument("--design", default="regnitz_rrg")
-    parser.add_argument("--release", required=True, help="release of the block in the package, such as 1.3")
+    parser.add_argument("--release", required=True, help="release of the block in the package, such as 1.3 or 1.3.1")
     arguments = parser.parse_args()
-    if not re.fullmatch(r"\d+\.\d+", arguments.release):
-        raise ManifestError(f"release {arguments.release} is not a release number such as 1.3")
+    if not re.fullmatch(r"\d+\.\d+(\.\d+)?", arguments.release):
+        raise ManifestError(f"release {arguments.release} is not a release number such as 1.3 or 1.3.1")
     manifest = os.path.join(arguments.folder, MANIFEST)
     if os.path.exists(manifest):
         os.remove(manifest)
