@@ -224,7 +224,7 @@ clocks are ideal and the wires estimated from placement.
      - 10,033
      - `eco131.rst`_
    * - record131
-     - (this commit)
+     - 19b73f9
      - 1.3.1 layout (flow of b87b1b3), sign-off with --record in both grades, own checks
      - +20.8 at 769.2, +84.9 at 833.3 (goals +22.0 and +86.1 missed, pending)
      - 0
@@ -233,6 +233,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,033
      - `eco131.rst`_
+   * - release 1.3.1
+     - 19b73f9
+     - fresh clone, make signoff with --release for four configurations, own checks, hand-off of 1.3.1
+     - +27.0 and +91.1 (1.3); +20.8 and +84.9 (1.3.1, goal missed by 1.2 ps)
+     - 0
+     - +6.5 (1.3), +5.6 (1.3.1), FF
+     - 0
+     - 0
+     - 10,033
+     - `release131.rst`_
 
 .. _speed13.rst: speed13.rst
 .. _eco131.rst: eco131.rst

@@ -35,7 +35,8 @@ by 1.2 ps (+20.8 ps at 769.2 ps against +22.0, +84.9 ps at 833.3 ps against +86.
 The new branch from the residual's saturation select to the nearest spare cluster,
 21.7 um away, costs the residual path 6 ps, and no nearer spare or other net holds the
 out-of-range term. Both rows stand in `signoff/pending`, so the 1.3.1 verdicts are
-`SIGNOFF OPEN`. Release 1.3 stays **signed off in both grades** (`SIGNOFF PASS`).
+`SIGNOFF OPEN`, and `SIGNOFF FAIL` on that goal alone with `--release`, which excuses
+nothing. Release 1.3 stays **signed off in both grades** (`SIGNOFF PASS`).
 
 What changed since 1.3:
 
@@ -91,8 +92,19 @@ eco-own-checks` on the 1.3.1 layout); where 1.3 differs, its figure from run
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
 (its timing, its share of the drop, the SRAM power) is an estimate.
 
-The run of `make signoff THREADS=8` in a fresh clone of the release commit is recorded in
-[runs/release131.rst](runs/release131.rst).
+`make signoff THREADS=8` in a fresh clone of 19b73f9 rebuilt the 1.3 and 1.3.1 layouts
+exactly and ended in `SIGNOFF PASS regnitz_rrg: 30 passed` and `SIGNOFF PASS
+regnitz_rrg_1300: 30 passed` with `--release`;
+1.3.1 ended in `SIGNOFF FAIL regnitz_rrg_1_3_1: 30 passed; failed: goals` and
+`SIGNOFF FAIL regnitz_rrg_1300_1_3_1: 30 passed; failed: goals`, the goal being the pending setup goal, which `--release` does not
+excuse, and every other check, `record` and `rebuilt` included, passing. The own checks
+passed 10 of 10 on the 1.3.1 layout; on the 1.3 layout, byte for byte the one whose own
+checks passed 10 of 10 at 85be00c, the first nine passed and the power check was
+stopped unfinished to land in time. Three runs side by side outgrew the machine's
+memory and the first 1.3.1 run at 1.3 GHz was stopped by the kernel; it was repeated
+in the same clone, and `make signoff` now runs two lanes (0d086bc), which has not yet
+run from a fresh clone. `make handoff REVISION=1.3.1` there packed release 1.3.1 in
+both grades ([runs/release131.rst](runs/release131.rst)).
 
 RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a die of
 214.272 x 133.92 um (28,695 um2, 1.6:1) with a core of 205.632 x 125.28 um inside a
