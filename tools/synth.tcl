@@ -60,6 +60,11 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # Keep the reset bypass select as instantiated
 set_dont_touch [get_cells -hierarchical {*u_bypass_select *u_mode_invert}]
 
+# Keep the revision's tie cells as instantiated
+# Each bit of the ID revision reads the net of one of two tie cells, so that a metal-only ECO can
+# move it to the other. Kept, the cells stay and their nets, not constants, reach the read logic.
+set_dont_touch [get_cells -hierarchical {*u_revision.g_bit*.u_high *u_revision.g_bit*.u_low}]
+
 # Build
 puts "synth: building"
 synthesize -stages [file join $out_dir stages]
