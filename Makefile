@@ -12,10 +12,12 @@ include tools/tools.mk
 export FLOW_HOME
 
 DESIGN := regnitz_rrg
-RELEASE := 1.3
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_1300.toml
-SIGNOFF_LAYOUT := signoff/$(DESIGN)_layout_1_3.toml
+# Release 2.0 is the tall derivative Regnitz-RRG-T. Its module keeps the name regnitz_rrg, and its
+# two grades are judged on one layout.
+RELEASE := 2.0
+SIGNOFF_CONFIG := signoff/$(DESIGN)_t.toml
+SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_t_1300.toml
+SIGNOFF_LAYOUT := signoff/$(DESIGN)_t_layout.toml
 BENCH_TESTS := workload idle partial apb_races accumulator_races core_reset apb_reset errors back_to_back saturation ring_stall relink
 FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
@@ -37,14 +39,13 @@ help:
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
 	@echo "make own-checks       spare cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of releases $(RELEASE) and $(ECO_RELEASE)"
-	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); REVISION=$(ECO_RELEASE) packs the ECO; update-views refreshes views/"
+	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
+	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
-	@echo "make eco-patch        the patch of release $(ECO_RELEASE) on spares and its estimate (eco/README.rst)"
-	@echo "make eco              the metal-only ECO of release $(ECO_RELEASE) on the routed layout, through GDS and views"
-	@echo "make eco-bench-lanes  the patched testbench at LANES 6, 8 and 10 at both periods"
-	@echo "make eco-signoff      the sign-off command for both grades of $(ECO_RELEASE) and its own checks"
+	@echo "make eco-patch        a metal-only ECO's patch on spares and its estimate (eco/README.rst)"
+	@echo "make eco              a metal-only ECO on the routed layout, through GDS and views"
+	@echo "make eco-signoff      the sign-off command for both grades of the ECO and its own checks"
 
 all: bench place gate
 
@@ -251,34 +252,28 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 SIGNOFF_OPTIONS ?= --release
 
-# Release 1.3 and its metal-only ECO 1.3.1
-# Both layouts are built first at THREADS, so that they repeat exactly: 1.3, then 1.3.1 on the
-# routed 1.3 database. Their four sign-off runs and both own checks then go in two lanes side
-# by side, of SIGNOFF_LANE_THREADS each, and each lane keeps its log in build/signoff. A 1.3.1
-# run takes longest, because sign-off's rtl check compares the new registers, which carry the
-# names of their spare flops, by random runs, so each lane starts with one. Three runs at once
-# outgrew the machine's 47 GB, and the kernel stopped one.
+# Release 2.0, both grades on one layout
+# The layout is built first at THREADS, so that it repeats exactly. Its two sign-off runs then go
+# in two lanes side by side, of SIGNOFF_LANE_THREADS each, the own checks after the 1.3 GHz run,
+# and each lane keeps its log in build/signoff. Three sign-off runs at once outgrew the
+# machine's 47 GB.
 SIGNOFF_LANE_THREADS ?= 7
 SIGNOFF_LANES := a b
 
 signoff-lane-a:
 	status=0; \
-	signoff run $(ECO_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-lane-b:
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	exit $$status
 
 signoff: route gds views final-picture
-	$(MAKE) --no-print-directory eco eco-picture
 	@mkdir -p build/signoff
-	@echo "signoff: releases $(RELEASE) and $(ECO_RELEASE) in lanes $(SIGNOFF_LANES), logs in build/signoff/lane_*.log"
+	@echo "signoff: release $(RELEASE) in lanes $(SIGNOFF_LANES), logs in build/signoff/lane_*.log"
 	@for lane in $(SIGNOFF_LANES); do \
 	  ( $(MAKE) --no-print-directory signoff-lane-$$lane THREADS=$(SIGNOFF_LANE_THREADS) > build/signoff/lane_$$lane.log 2>&1; \
 	    echo $$? > build/signoff/lane_$$lane.status ) & \
@@ -303,14 +298,13 @@ early: $(FLOW_DIR)/place.odb
 # repeats only the checks that read its own configuration.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
-	signoff run $(SIGNOFF_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_1300_function
+	signoff run $(SIGNOFF_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_t_1300_function
 
 # The own test of the SRAM clock gates
 include tb/own/own.mk
 
-# Release 1.3.1, the metal-only ECO
+# The next metal-only ECO on the routed layout
 include eco/eco.mk
--include eco/bench.mk
 
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.
@@ -332,7 +326,7 @@ $(POWER_REPORTS) &: $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py 
 	  --grade 1.2 --grade 1.3 --simulator $(SIMULATE) --work $(CHECKS_DIR)/power --threads $(THREADS) \
 	  | tee $(CHECKS_DIR)/power_shares.log
 
-# REVISION=1.3.1 packs the metal-only ECO's layout into a folder of its own.
+# REVISION=$(ECO_RELEASE) packs a metal-only ECO's layout into a folder of its own.
 REVISION ?= $(RELEASE)
 ifeq ($(REVISION),$(RELEASE))
 PACKED_FLOW_DIR = $(FLOW_DIR)
@@ -344,7 +338,7 @@ PACKED_FLOW_DIR = $(ECO_FLOW_DIR)
 PACKED_CHECKS_DIR = $(ECO_CHECKS_DIR)
 PACKED_POWER_REPORTS = $(ECO_POWER_REPORTS)
 else ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-$(error REVISION is $(REVISION), not $(RELEASE) or $(ECO_RELEASE))
+$(error REVISION is $(REVISION), not $(RELEASE) or an ECO's ECO_RELEASE)
 endif
 
 handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.lib $(PACKED_POWER_REPORTS)
@@ -372,7 +366,7 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function bench-lanes eco-function eco-bench-lanes sram-clocks power-table-test synth place gate equivalence early
+CI_STEPS := signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
 
 ci: $(CI_STEPS)
 

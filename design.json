@@ -10,6 +10,7 @@
     "rtl/rrg_registers.sv",
     "rtl/rrg_reset_sync.sv",
     "rtl/rrg_residual.sv",
+    "rtl/rrg_revision.sv",
     "rtl/rrg_scheduler.sv",
     "rtl/rrg_sram_256x64.sv",
     "rtl/rrg_sram_64x28.sv",

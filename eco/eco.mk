@@ -11,12 +11,15 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_CONFIG ?= signoff/$(DESIGN)_1_3_1.toml
-ECO_CONFIG_1300 ?= signoff/$(DESIGN)_1300_1_3_1.toml
-ECO_LAYOUT_CONFIG ?= signoff/$(DESIGN)_layout_1_3_1.toml
-ECO_PREFIX ?= eco131_
+# The next one is release 2.0.1 on the 2.0 layout. Its patches, design description and sign-off
+# configurations do not exist yet, so its targets stop until they are written.
+ECO_RELEASE ?= 2.0.1
+ECO_TAG := $(subst .,_,$(ECO_RELEASE))
+ECO_CONFIG ?= signoff/$(DESIGN)_t_$(ECO_TAG).toml
+ECO_CONFIG_1300 ?= signoff/$(DESIGN)_t_1300_$(ECO_TAG).toml
+ECO_LAYOUT_CONFIG ?= signoff/$(DESIGN)_t_layout_$(ECO_TAG).toml
+ECO_PREFIX ?= eco$(subst .,,$(ECO_RELEASE))_
 ECO_DESIGN ?= eco/design.json
-ECO_RELEASE := 1.3.1
 ECO_POWER_REPORTS = $(POWER_GRADES:%=$(ECO_CHECKS_DIR)/power/power_table_%.csv)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff update-views-eco
@@ -216,8 +219,8 @@ eco-picture: $(ECO_FLOW_DIR)/final.png $(ECO_FLOW_DIR)/metal_eco.png
 # Both grades run the same patched RTL and testbench at the same bench period, so the 1.3 GHz
 # grade repeats only the checks that read its own configuration.
 eco-function: $(ECO_SOURCE_DIR)/patches.txt
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(DESIGN)_1_3_1_function
-	signoff run $(ECO_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_1300_1_3_1_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$(DESIGN)_t_$(ECO_TAG)_function
+	signoff run $(ECO_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_t_1300_$(ECO_TAG)_function
 
 # The project's own checks on the ECO's layout
 # The same checks as own-checks. Placement is the base layout's, so the floorplan check reads its

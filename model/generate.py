@@ -2,10 +2,11 @@
 """Regnitz-RRG test case generator"""
 
 import argparse
+import itertools
 import os
 import sys
 
-from rrg_model import ACC_TIMEOUT, Undecided, pack_sample
+from rrg_model import ACC_TIMEOUT, STATUS_BITS, STATUS_CLIPPED, Undecided, pack_sample
 import scenario as sc
 from scenario import Scenario, Traffic, constellation_words, link_word
 
@@ -29,7 +30,7 @@ def program_links(test, settings):
         test.register_write(0x100 + 4 * link, word)
 
 
-def set_up(test, settings, selects=(0,), irq_mask=0x7F):
+def set_up(test, settings, selects=(0,), irq_mask=STATUS_BITS):
     program_constellations(test, selects)
     program_links(test, settings)
     test.register_write(0x008, irq_mask)
@@ -64,13 +65,13 @@ def burst(test, time, link, spacing=None, count=32, first=0, start=True):
     return time + count * spacing
 
 
-def final_checks(test, accumulators, status_mask=0x7F):
+def final_checks(test, accumulators, status_mask=STATUS_BITS):
     test.sync()
     test.register_check(0x004, status_mask)
     test.check_irq()
     for index in accumulators:
         test.acc_final(index)
-    test.register_write(0x004, 0x7F)
+    test.register_write(0x004, STATUS_BITS)
     test.check_irq()
 
 
@@ -145,12 +146,12 @@ def idle(test):
     final_checks(test, [0, 100, 511])
 
 
-def status_check(test, mask=0x7F, clear=True):
+def status_check(test, mask=STATUS_BITS, clear=True):
     test.sync()
     test.register_check(0x004, mask)
     test.check_irq()
     if clear:
-        test.register_write(0x004, 0x7F)
+        test.register_write(0x004, STATUS_BITS)
         test.check_irq()
 
 
@@ -299,11 +300,72 @@ def slow_first_burst(test, traffic, time, link):
     return time + 32 * spacing
 
 
-# saturation of residuals, taps and accumulators
+# saturation of residuals, taps and accumulators, and the clipped flag
+
+# Targets of an aimed residual: one past the 12-bit range, or on its edge, on the side that the
+# reference leaves in reach
+OVER = "over"
+EDGE = "edge"
+
+# A STATUS clear raced against a clipped residual. The aligned segment starts CLEAR_LEAD cycles
+# before the first clk edge after the pclk edge that samples the write's setup phase, and the
+# write is queued CLEAR_QUEUE cycles before that clk edge, which puts the setup phase on that
+# pclk edge at 833.3 ps and at 769.2 ps alike. The RTL serves the write SERVICE_EDGE edges after
+# that clk edge, two for the request synchronizer and one to latch the access.
+CLEAR_ALIGN = 4
+CLEAR_LEAD = 40
+CLEAR_QUEUE = 12
+SERVICE_EDGE = 3
+
+# set edges of the clipped residual against the service edge
+CLEAR_SWEEP = range(-2, 3)
+
+
+def aim(target, reference):
+    """Composite part whose residual rounds to the target against the reference sum."""
+    if target == OVER:
+        target = 2048 if reference < 0 else -2049
+    elif target == EDGE:
+        target = 2047 if reference < 0 else -2048
+    part = -((16 - 32 * target - reference) // 32)
+    if not -2048 <= part <= 2047:
+        raise Undecided(f"no composite gives a residual of {target} against a reference of {reference}")
+    return part
+
+
+def aimed(test, choose):
+    """Composites of a burst whose residuals round to the targets (I, Q) that choose(position,
+    reference) gives, from the reference that the model has just formed. A sample that passes
+    through gets a full-scale composite."""
+    def build(position):
+        def composite(window):
+            if window is None:
+                return pack_sample(2047, -2048)
+            reference = test.model.reference
+            targets = choose(position, reference)
+            return pack_sample(aim(targets[0], reference[0]), aim(targets[1], reference[1]))
+        return composite
+    return build
+
+
+def single_clip(part, side):
+    """Targets that clip one residual by one step in I (part 0) or Q (part 1), at the first
+    phase-0 sample whose reference allows that side, and put every other residual at zero."""
+    chosen = []
+
+    def choose(position, reference):
+        targets = [0, 0]
+        if not chosen and position % 2 == 0 and (reference[part] < 0) == (side > 0):
+            targets[part] = OVER
+            chosen.append(position)
+        return targets
+    return choose, chosen
+
 
 def saturation(test):
-    settings = {0: link_word(1, 0, 3, 20), 1: link_word(1, 0, 3, 20)}
-    set_up(test, settings, selects=(3,))
+    b = test.beats
+    settings = {0: link_word(1, 0, 3, 20), 1: link_word(1, 0, 3, 20), 2: link_word(1, 7, 3, 20)}
+    set_up(test, settings, selects=(3,), irq_mask=STATUS_CLIPPED)
     traffic = Traffic(test)
     traffic.indices = {0: lambda: test.rng.randrange(2), 1: lambda: test.rng.randrange(2)}
 
@@ -322,6 +384,68 @@ def saturation(test):
         time = traffic.burst(time, 0, composite=lambda position: follow(1))
         if round_number % 6 == 2:
             time = traffic.burst(time, 1, composite=lambda position: follow(-1))
+    test.sync()
+    if test.model.status != STATUS_CLIPPED:
+        raise Undecided(f"{test.name}: STATUS holds {test.model.status:#x} after clipping, not clipped alone")
+
+    # clipped reaches irq through mask bit 7 alone
+    test.register_check(0x004)
+    test.check_irq()
+    test.register_write(0x008, STATUS_BITS & ~STATUS_CLIPPED)
+    test.register_check(0x008)
+    test.check_irq()
+    test.register_write(0x008, STATUS_BITS)
+    test.register_check(0x008)
+    test.check_irq()
+
+    # clear clipped by writing 1 to bit 7 only
+    test.register_write(0x004, STATUS_BITS & ~STATUS_CLIPPED)
+    test.register_check(0x004)
+    test.check_irq()
+    test.register_write(0x004, STATUS_CLIPPED)
+    test.register_check(0x004)
+    test.check_irq()
+
+    # Put the residuals of link 2 on both edges of the range in I and Q, which is full scale at
+    # the port without clipping. Its symbols alternate between two opposite points, so that the
+    # reference of its phase-0 samples alternates in sign.
+    traffic.indices[2] = itertools.cycle([0, 1]).__next__
+    traffic.new_segment()
+    traffic.prime([2], 280)
+    edges = aimed(test, lambda position, reference: (EDGE, EDGE) if position % 2 == 0 else (0, 0))
+    traffic.burst(300, 2, composite=edges)
+    status_check(test)
+
+    # clip one residual one step past the range, in I and in Q, on each side
+    for part in (0, 1):
+        for side in (1, -1):
+            choose, chosen = single_clip(part, side)
+            traffic.new_segment()
+            traffic.burst(300, 2, composite=aimed(test, choose))
+            status_check(test)
+            if not chosen:
+                raise Undecided(f"{test.name}: no reference allows a clip on side {side} of part {part}")
+
+    # Race a clear of clipped against the residual that sets it, from two edges before the
+    # clear's service edge to two after. At the same edge the bit stays set.
+    service = CLEAR_LEAD + SERVICE_EDGE - 1
+    for offset in CLEAR_SWEEP:
+        traffic.new_segment()
+        for _ in range(16):
+            traffic.send(0, 2, 10**6)
+        test.sync(align=CLEAR_ALIGN, lead=CLEAR_LEAD)
+        test.write(CLEAR_LEAD - CLEAR_QUEUE, 0x004, STATUS_CLIPPED, service=service)
+        clip = service - test.model.latency - 1 + offset
+        first = aimed(test, lambda position, reference: (OVER, 0) if position == 0 else (0, 0))
+        traffic.burst(clip, 2, feed=False, composite=first)
+        status_check(test)
+
+    # samples that pass through at full scale never clip
+    traffic.new_segment()
+    full = aimed(test, lambda position, reference: (0, 0))
+    time = traffic.burst(300, 3, feed=False, composite=full)
+    test.sample(time - b + 1, 4, False, full(0))
+    test.sample(time + 2 * b, 4, False, full(0))
     final_checks(test, link_accumulators(0) + link_accumulators(1))
 
 
@@ -474,7 +598,7 @@ def apb_races(test):
         test.write(moment, address, 0x12345678, expect=sc.ERROR)
     test.write(moment, 0x008, 0x15)
     test.read(moment, 0x008)
-    test.write(moment, 0x00A, 0x6A)
+    test.write(moment, 0x00A, 0xEA)
     test.read(moment, 0x008)
     for word in range(32, 48, 3):
         test.write(moment, 0x400 + 4 * word, 0x0ABC0DEF ^ word)
@@ -555,7 +679,7 @@ def timeout_window(test, traffic):
         test.register_check(0x004, recorded_timeout=True)
         test.check_irq()
         test.acc_final(index)
-        test.register_write(0x004, 0x7F)
+        test.register_write(0x004, STATUS_BITS)
         test.check_irq()
 
     # Ask for three served and two timed-out reads in the sweep, so that it
@@ -617,6 +741,21 @@ def accumulator_races(test):
 
 # core reset alone in mid-traffic
 
+def clipping(test, link):
+    """Composites of a burst that clip the I residual of every phase-0 sample whose reference
+    allows it, and follow the link's channel otherwise."""
+    def build(position):
+        channel = test.channels[link].composite(position % 2)
+
+        def composite(window):
+            reference = test.model.reference
+            if window is None or position % 2 or abs(reference[0]) <= 16:
+                return channel(window)
+            return pack_sample(aim(OVER, reference[0]), channel(window) >> 12)
+        return composite
+    return build
+
+
 def core_reset(test):
     b = test.beats
     links = range(4)
@@ -624,7 +763,7 @@ def core_reset(test):
     set_up(test, settings)
     traffic = Traffic(test)
     accesses = [
-        lambda time: test.write(time, 0x008, 0x55, expect=sc.EITHER),
+        lambda time: test.write(time, 0x008, 0xD5, expect=sc.EITHER),
         lambda time: test.read(time, 0x004, expect=sc.EITHER, mask=0),
         lambda time: test.read(time, 0x800 + 4 * 40, expect=sc.EITHER, mask=0),
         lambda time: test.write(time, 0x400 + 4 * 3, constellation_words(0)[3][1], expect=sc.EITHER),
@@ -636,15 +775,21 @@ def core_reset(test):
             traffic.prime(links, 520)
             time = 540
             for link in links:
-                time = traffic.burst(time, link)
+                time = traffic.burst(time, link, composite=clipping(test, link) if link == 2 else None)
             access(time - 40 + 7 * kind)
-            last = traffic.burst(time, 0, count=14 + kind) - b
+            last = traffic.burst(time, 0, count=14 + kind, composite=clipping(test, 0)) - b
+            test.flush()
+            if not test.model.status & STATUS_CLIPPED:
+                raise Undecided(f"{test.name}: no residual clipped before the reset")
             test.core_reset(last + 1 + kind % 2, length, traffic=True, probe=3 if first else 4)
 
-            # first accepting cycles of each port
+            # first accepting cycles of each port, after reading that the reset cleared clipped
+            # and mask bit 7
             if first:
-                test.write(0, 0x008, 0x7F, expect=sc.ERROR, in_reset=True)
-            test.write(0, 0x008, 0x7F)
+                test.write(0, 0x008, STATUS_BITS, expect=sc.ERROR, in_reset=True)
+            test.read(0, 0x008)
+            test.read(0, 0x004, mask=STATUS_CLIPPED)
+            test.write(0, 0x008, STATUS_BITS)
             test.sample(2, 1, True)
             test.symbol(3, 2, 5, exact=True)
             test.read(4, 0x008)
@@ -768,7 +913,7 @@ def main():
                 continue
             words, residuals = write_case(directory, name, test)
             print(f"lanes {lanes} {name}: {words} program words, {residuals} samples, "
-                  f"accumulator peak {test.model.peak}")
+                  f"accumulator peak {test.model.peak}, {test.model.clipped} clipped")
     return 1 if failed else 0
 
 

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-ID_VALUE = 0x52524702
+ID_VALUE = 0x52524703
 RING_CHECK = 224
 BURST_LENGTH = 32
 
@@ -17,6 +17,8 @@ STATUS_NO_BANK = 1 << 3
 STATUS_UNDERRUN = 1 << 4
 STATUS_OVERRUN = 1 << 5
 STATUS_ACC_TIMEOUT = 1 << 6
+STATUS_CLIPPED = 1 << 7
+STATUS_BITS = 0xFF
 
 LINK_FIELDS = 0x00FF0371
 
@@ -107,8 +109,10 @@ class Model:
         self.lanes = lanes
         self.beats = beats_for(lanes)
         self.visible = self.beats + 9
+        self.latency = 24 + self.beats
         self.slip = slip
         self.constellation = [None] * 64
+        self.clipped = 0
         self.core_reset()
 
     # core reset
@@ -127,6 +131,8 @@ class Model:
         self.last_load_start = None
         self.banks = {(Bank(), Bank())}
         self.residuals = []
+        self.reference = (0, 0)
+        self.clip_edges = []
 
     # registers
 
@@ -134,10 +140,10 @@ class Model:
         """Return True when the write is accepted (no pslverr)."""
         address &= 0xFFC
         if address == 0x004:
-            self.status &= ~data & 0x7F
+            self.status &= ~data & STATUS_BITS
             return True
         if address == 0x008:
-            self.irq_mask = data & 0x7F
+            self.irq_mask = data & STATUS_BITS
             return True
         if 0x100 <= address < 0x140:
             number = (address - 0x100) >> 2
@@ -387,7 +393,8 @@ class Model:
 
         The composite is a sample word, or a function of the window that the
         sample is cancelled against (None for a pass-through sample), so that a
-        scenario can build the composite from the symbols the block holds.
+        scenario can build the composite from the symbols the block holds. The
+        function can also read the sample's reference sums in self.reference.
         """
         word = None if callable(composite) else composite
 
@@ -434,10 +441,6 @@ class Model:
 
         phase = position % 2
         window = [link.ring[(newest - j) & 0xFF] for j in range(16)]
-        if word is None:
-            word = composite(window)
-        self.last_composite = word
-        c_i, c_q = unpack_sample(word)
         taps = self.visible_taps(link, phase, time)
         sum_i = sum_q = 0
         for j in range(16):
@@ -445,8 +448,23 @@ class Model:
             s_i, s_q = window[j]
             sum_i += tap_i * s_i - tap_q * s_q
             sum_q += tap_i * s_q + tap_q * s_i
-        e_i = saturate((32 * c_i - sum_i + 16) >> 5, 12)
-        e_q = saturate((32 * c_q - sum_q + 16) >> 5, 12)
+
+        # A composite built from the window can also aim at a residual, through the reference.
+        self.reference = (sum_i, sum_q)
+        if word is None:
+            word = composite(window)
+        self.last_composite = word
+        c_i, c_q = unpack_sample(word)
+        rounded_i = (32 * c_i - sum_i + 16) >> 5
+        rounded_q = (32 * c_q - sum_q + 16) >> 5
+        e_i = saturate(rounded_i, 12)
+        e_q = saturate(rounded_q, 12)
+
+        # A residual that saturates in I or Q sets clipped at the edge after its residual register.
+        if (e_i, e_q) != (rounded_i, rounded_q):
+            self.status |= STATUS_CLIPPED
+            self.clip_edges.append(time + self.latency + 1)
+            self.clipped += 1
 
         shift = 8 + burst.step
         terms = []

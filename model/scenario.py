@@ -3,7 +3,7 @@
 import math
 import random
 
-from rrg_model import Model, Undecided, pack_sample, saturate, LINK_FIELDS
+from rrg_model import Model, Undecided, pack_sample, saturate, LINK_FIELDS, STATUS_CLIPPED
 
 # instruction codes of the testbench player
 SAMPLE = 1
@@ -140,6 +140,7 @@ class Scenario:
         self.counter = 0
         self.link_windows = []
         self.select_windows = []
+        self.clear_windows = []
         self.channels = [Channel(self.rng) for _ in range(16)]
 
     # events within the current segment, at times relative to its origin
@@ -158,8 +159,12 @@ class Scenario:
     def symbol(self, time, link, index, exact=False):
         self.add(time, "symbol", (link, index, exact))
 
-    def write(self, time, address, data, expect=OKAY, in_reset=False):
-        self.add(time, "apb", (WRITE, address, data, expect, in_reset))
+    def write(self, time, address, data, expect=OKAY, in_reset=False, service=None):
+        """Queue a write. A STATUS write may name its service edge, when the testbench places it
+        exactly, and then races the clipped residuals around that edge as the RTL does."""
+        if service is not None:
+            service += self.origin
+        self.add(time, "apb", (WRITE, address, data, expect, in_reset, service))
 
     def read(self, time, address, expect=OKAY, mask=0xFFFFFFFF, alternate=None, wait=0):
         self.add(time, "apb", (READ, address, mask, expect, alternate, wait))
@@ -198,13 +203,15 @@ class Scenario:
         self.program.append(words)
         self.cursor = time
 
-    def sync(self, align=0):
+    def sync(self, align=0, lead=0):
         """Wait until the block is quiet, then start a new segment.
 
         With align = n, the segment starts where the testbench has aligned it
         to a pclk edge n periods ahead. An access queued at aligned_access(n)
         has its setup phase sampled at that edge, so that its request reaches
-        the core at a fixed cycle of the segment.
+        the core at a fixed cycle of the segment. With a lead, the segment
+        starts that many cycles before the first clk edge after the pclk edge
+        instead, whatever the core period.
         """
         self.flush()
         self.emit(self.cursor, [SYNC << 60])
@@ -213,8 +220,9 @@ class Scenario:
         self.apb_free_at = 0
         self.link_windows = []
         self.select_windows = []
+        self.clear_windows = []
         if align:
-            self.emit(self.cursor, [(ALIGN << 60) | align])
+            self.emit(self.cursor, [(ALIGN << 60) | (lead << 8) | align])
 
     @staticmethod
     def aligned_access(periods):
@@ -235,6 +243,7 @@ class Scenario:
         self.discard_until = self.cursor + 2
         self.link_windows = []
         self.select_windows = []
+        self.clear_windows = []
 
     def apb_reset(self, time, length):
         """Pulse presetn for length pclk cycles; the next access starts at once after."""
@@ -280,8 +289,11 @@ class Scenario:
             word = composite(None) if callable(composite) else composite
             self.residuals.append(1 << 31)
         else:
+            clips = len(self.model.clip_edges)
             self.residuals.append(self.model.sample(time, link, start, composite))
             word = self.model.last_composite
+            for edge in self.model.clip_edges[clips:]:
+                self.refuse_clear_race(edge)
         self.emit(time, [(SAMPLE << 60) | (int(bool(start)) << 28) | (link << 24) | (word & 0xFFFFFF)])
 
     def run_apb(self, time, payload):
@@ -292,7 +304,11 @@ class Scenario:
         if kind == WRITE and address == 0x004 and begin > time:
             raise Undecided(f"{self.name}: STATUS write at {time} waits behind other accesses")
         if kind == WRITE:
-            _, _, data, expect, in_reset = payload
+            _, _, data, expect, in_reset, service = payload
+            if address == 0x004 and data & STATUS_CLIPPED and expect == OKAY and service is None:
+                self.clear_windows.append((time, begin + APB_WINDOW))
+                for edge in self.model.clip_edges:
+                    self.refuse_clear_race(edge)
             if expect == OKAY:
                 if 0x100 <= address < 0x140:
                     link = (address - 0x100) >> 2
@@ -303,6 +319,10 @@ class Scenario:
                         self.link_windows.append((link, time, begin + APB_WINDOW))
                 if not self.model.apb_write(address, data):
                     raise Undecided(f"{self.name}: write to {address:#x} is refused")
+
+                # A clipped residual whose set edge comes at or after the clear's service edge wins.
+                if service is not None and any(edge >= service for edge in self.model.clip_edges):
+                    self.model.status |= STATUS_CLIPPED
             elif expect == ERROR and not in_reset and self.model.apb_write(address, data):
                 raise Undecided(f"{self.name}: write to {address:#x} is accepted")
             words = [(APB << 60) | (WRITE << 40) | (expect << 38) | address, data, 0]
@@ -326,6 +346,11 @@ class Scenario:
             words = [(APB << 60) | (ACC_SUM << 40) | (expect << 38) | address, check,
                      (wait << 48) | (int(record) << 33)]
         self.emit(time, words)
+
+    def refuse_clear_race(self, edge):
+        for begin, end in self.clear_windows:
+            if begin <= edge <= end:
+                raise Undecided(f"{self.name}: clipped residual at edge {edge} near a STATUS clear")
 
     def run_mark(self, time, code):
         self.emit(time, [(MARK << 60) | code])

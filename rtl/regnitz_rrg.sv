@@ -144,6 +144,7 @@ module regnitz_rrg
   logic         link_toggle;
   logic [3:0]   link_toggle_id;
   logic [5:0]   status_set;
+  logic         residual_clipped;
   logic         accumulator_request;
   logic [8:0]   accumulator_index;
   logic         accumulator_acknowledge;
@@ -175,6 +176,7 @@ module regnitz_rrg
     .link_toggle               (link_toggle),
     .link_toggle_id            (link_toggle_id),
     .status_set                (status_set),
+    .clipped_set               (residual_clipped),
     .accumulator_request       (accumulator_request),
     .accumulator_index         (accumulator_index),
     .accumulator_acknowledge   (accumulator_acknowledge),
@@ -415,6 +417,7 @@ module regnitz_rrg
     .error_q          (error_q),
     .error_info       (error_info),
     .residual_valid   (residual_valid),
+    .residual_clipped (residual_clipped),
     .residual_start   (residual_start),
     .residual_link    (residual_link),
     .residual_sample  (residual_sample)

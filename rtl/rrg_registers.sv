@@ -23,6 +23,7 @@ module rrg_registers #(
   output logic         link_toggle,
   output logic [3:0]   link_toggle_id,
   input  logic [5:0]   status_set,
+  input  logic         clipped_set,
   output logic         accumulator_request,
   output logic [8:0]   accumulator_index,
   input  logic         accumulator_acknowledge,
@@ -36,7 +37,8 @@ module rrg_registers #(
 );
 
   localparam int BEATS = (16 + LANES - 1) / LANES;
-  localparam logic [31:0] IDENTIFIER = 32'h5252_4702;
+  // The revision byte of ID comes from the metal-programmable tie cells of rrg_revision
+  localparam logic [23:0] IDENTIFIER_HIGH = 24'h52_5247;
   localparam logic [31:0] LANES_WORD = {24'h0, 4'(BEATS), 4'(LANES)};
   localparam logic [11:0] TIMEOUT = 12'd4095;
   // A read taken in the cycle that the count expires is answered two cycles later
@@ -57,8 +59,9 @@ module rrg_registers #(
   logic [11:0] access_low;
   logic [11:0] access_high;
   logic [11:0] wait_count;
-  logic [6:0]  status;
-  logic [6:0]  irq_mask;
+  logic [7:0]  status;
+  logic [7:0]  irq_mask;
+  logic [7:0]  revision;
   logic [5:0]  status_pending;
   logic        timeout_set;
 
@@ -74,7 +77,12 @@ module rrg_registers #(
   logic [31:0] link_value;
   logic [31:0] read_value;
   logic        execute;
-  logic [6:0]  status_clear;
+  logic [7:0]  status_clear;
+
+  // Read the revision from its tie cells
+  rrg_revision u_revision (
+    .revision (revision)
+  );
 
   // Synchronize the request
   rrg_sync #(
@@ -118,13 +126,13 @@ module rrg_registers #(
   always_comb begin
     read_value = '0;
     if (select_id) begin
-      read_value = IDENTIFIER;
+      read_value = {IDENTIFIER_HIGH, revision};
     end
     if (select_status) begin
-      read_value = {25'h0, status};
+      read_value = {24'h0, status};
     end
     if (select_mask) begin
-      read_value = {25'h0, irq_mask};
+      read_value = {24'h0, irq_mask};
     end
     if (select_lanes) begin
       read_value = LANES_WORD;
@@ -305,7 +313,7 @@ module rrg_registers #(
     if (!rst_n) begin
       irq_mask <= '0;
     end else if (execute && select_mask && access_write) begin
-      irq_mask <= access_low[6:0];
+      irq_mask <= access_low[7:0];
     end
   end
 
@@ -318,13 +326,13 @@ module rrg_registers #(
     end
   end
 
-  assign status_clear = (execute && select_status && access_write) ? access_low[6:0] : 7'h00;
+  assign status_clear = (execute && select_status && access_write) ? access_low[7:0] : 8'h00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;
     end else begin
-      status <= (status & ~status_clear) | {timeout_set, status_pending};
+      status <= (status & ~status_clear) | {clipped_set, timeout_set, status_pending};
     end
   end
 

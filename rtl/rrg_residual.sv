@@ -22,6 +22,7 @@ module rrg_residual
   output sample_info_t error_info,
 
   output logic         residual_valid,
+  output logic         residual_clipped,
   output logic         residual_start,
   output logic [3:0]   residual_link,
   output logic [23:0]  residual_sample
@@ -53,12 +54,16 @@ module rrg_residual
     end
   end
 
-  // Subtract, round half up and saturate
-  function automatic logic [11:0] cancel(input logic [11:0] composite, input logic [23:0] reference);
+  // Subtract and round half up
+  function automatic logic signed [19:0] round_difference(input logic [11:0] composite,
+                                                          input logic [23:0] reference);
     logic signed [24:0] scaled;
-    logic signed [19:0] rounded;
     scaled = 25'($signed(composite)) * 25'sd32 + 25'sd16 - 25'($signed(reference));
-    rounded = 20'(scaled >>> 5);
+    return 20'(scaled >>> 5);
+  endfunction
+
+  // Saturate to 12 bits
+  function automatic logic [11:0] saturate(input logic signed [19:0] rounded);
     if (rounded > 20'sd2047) begin
       return 12'h7ff;
     end else if (rounded < -20'sd2048) begin
@@ -68,15 +73,24 @@ module rrg_residual
     end
   endfunction
 
-  logic [23:0] reference_i;
-  logic [23:0] reference_q;
-  logic [11:0] next_i;
-  logic [11:0] next_q;
+  // Out of the 12-bit range, so that saturate() clips
+  function automatic logic out_of_range(input logic signed [19:0] rounded);
+    return rounded > 20'sd2047 || rounded < -20'sd2048;
+  endfunction
+
+  logic [23:0]        reference_i;
+  logic [23:0]        reference_q;
+  logic signed [19:0] rounded_i;
+  logic signed [19:0] rounded_q;
+  logic [11:0]        next_i;
+  logic [11:0]        next_q;
 
   assign reference_i = sum_valid ? sum_i : 24'd0;
   assign reference_q = sum_valid ? sum_q : 24'd0;
-  assign next_i = cancel(held[11:0], reference_i);
-  assign next_q = cancel(held[23:12], reference_q);
+  assign rounded_i = round_difference(held[11:0], reference_i);
+  assign rounded_q = round_difference(held[23:12], reference_q);
+  assign next_i = saturate(rounded_i);
+  assign next_q = saturate(rounded_q);
 
   // Register the error for the update
   always_ff @(posedge clk) begin
@@ -96,14 +110,19 @@ module rrg_residual
   end
 
   // Register the output port
+  // residual_clipped marks a residual whose I or Q was saturated. It is registered with the
+  // residual, so that STATUS.clipped is set at the next edge. A sample that passes through has a
+  // reference of 0 and is never out of range.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       residual_valid <= 1'b0;
+      residual_clipped <= 1'b0;
       residual_start <= 1'b0;
       residual_link <= '0;
       residual_sample <= '0;
     end else begin
       residual_valid <= held_valid;
+      residual_clipped <= held_valid && (out_of_range(rounded_i) || out_of_range(rounded_q));
       if (held_valid) begin
         residual_start <= held[28];
         residual_link <= held[27:24];

@@ -1,7 +1,7 @@
 # Regnitz-RRG sign-off settings shared by every configuration
-# Both speed grades of releases 1.3 and 1.3.1 share the SRAM views, port settings, crossings and
+# Both speed grades of the tall derivative (release 2.0) share the SRAM views, port settings, crossings and
 # scan. Each configuration includes this file with its grade's limits and one layout file
-# (regnitz_rrg_layout_1_3.toml or regnitz_rrg_layout_1_3_1.toml), and sets its own functional SDC.
+# (regnitz_rrg_t_layout.toml), and sets its own functional SDC.
 
 # SRAM views: the kit's LEF and Liberty, and models of our own
 [[macro]]

@@ -22,6 +22,15 @@ wires of the 138 nets that it routes again, in their layers' colours.
 
 ## Status
 
+**Release 2.0 is in progress on main.** It is Regnitz-RRG-T, the tall derivative
+(outline 1:1.6, width to height, pins on the south, north and west edges) with the
+function of release 1.3.1 folded into `rtl/`, `tb/`, `model/` and `tests/`, and the ID
+revision taken from eight metal-programmable tie cells. On main, `signoff lock` passes
+and the locked testbench passes on the folded RTL. Its layout is not built yet, so
+nothing of 2.0 is signed off. The text below describes releases 1.3 and 1.3.1, which
+stay as released at commit 119c305 and rebuild from there; their configurations,
+patches and CI steps are no longer on main.
+
 This is **release 1.3.1**, a metal-only ECO of release 1.3 (commit 85be00c). It adds `STATUS.clipped` (bit 7, set by every residual whose I or Q
 saturated), its enable `IRQ_MASK[7]` and revision 3 in `ID` (0x5252_4703)
 ([doc/interface.rst](doc/interface.rst)). Every cell of the 1.3 layout keeps its
