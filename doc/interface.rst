@@ -206,7 +206,8 @@ design in [7:0]. Revision 1 is release 1.0. Revision 2 is release 1.1, the
 functional ECO that closes the accumulator read timeout window (see `Where
 requests meet`_), and releases 1.2 and 1.3, which keep its function. Revision 3
 is release 1.3.1, the metal-only ECO that adds ``STATUS.clipped`` and
-``IRQ_MASK[7]``. Everything else in this document holds for every revision
+``IRQ_MASK[7]``, and release 2.0, the tall derivative, which keeps its function.
+Everything else in this document holds for every revision
 unless it names one.
 
 ``STATUS`` bits are set by the events of the specification and cleared by

@@ -145,13 +145,15 @@ up before it saturates:
 A pass-through sample has S = 0, so its residual equals its composite. A tap of
 one therefore maps a full-scale symbol to half of the composite's full scale.
 
-From release 1.3.1 a residual whose I or Q saturates sets ``STATUS.clipped``.
-The out-of-range term of each component is taken from the nets that select the
-saturated value, where one more load costs the residual's path least, and is
-registered at the residual's own edge in a flop beside the residual that has no
-reset. A cycle later ``residual_valid`` qualifies the two terms, their OR sets
-the status bit, and ``irq_level`` follows a cycle after that. The residual
-register itself is unchanged.
+A residual whose I or Q saturates sets ``STATUS.clipped``. The residual stage
+registers a clipped flag with the residual itself, from the out-of-range terms
+of the rounded difference and the valid of the held composite, so the flag marks
+exactly the residual on ``residual_*`` beside it. The register file ORs it into
+``STATUS[7]`` at the next edge, and ``irq_level`` follows a cycle after that. The
+function and the timing at the ports are those of release 1.3.1, which built the
+same bit from spare cells in a metal-only ECO with its own structure (terms
+registered without reset, accesses decoded from the request, bits ORed in after
+the answer register). Release 2.0 has none of that structure.
 
 Each cancellable sample then updates the 16 taps of its phase with the residual
 times the conjugate of the tap's symbol, shifted right by the link's step:

@@ -127,25 +127,26 @@ RTL freeze for 1.0 was declared at commit f441a58. The outline fixed then is a d
 | 1.1 | 989a783 | functional ECO on the 1.0 layout | `regnitz_rrg_1_1.*` |
 | 1.2 | 2224a45 | new layout with the SRAM clock gates | `regnitz_rrg_1_2.*` |
 | 1.3 | 85be00c | new layout at 769.2 ps with spare cells, signed off at 1.3 and 1.2 GHz | `regnitz_rrg_1_3.*` |
-| 1.3.1 | this one | metal-only ECO on the 1.3 layout | `regnitz_rrg_1_3_1.*` |
+| 1.3.1 | 19b73f9 (record 119c305) | metal-only ECO on the 1.3 layout | `regnitz_rrg_1_3_1.*` |
 
-This commit rebuilds 1.3 and 1.3.1: `make signoff THREADS=8` builds both layouts and
-signs them off, and `make handoff THREADS=8` packs 1.3 and `make handoff REVISION=1.3.1
-THREADS=8` packs 1.3.1. To rebuild an earlier release, check out its commit in a clone
-of its own and run its own targets there:
+Main builds only the tall derivative 2.0. To rebuild an earlier release, check out
+its commit in a clone of its own and run its own targets there:
 
-    git worktree add ../regnitz-rrg-1.1 989a783
-    cd ../regnitz-rrg-1.1
-    make signoff THREADS=8          # 1.0, then the 1.1 ECO on it, both signed off
-    make handoff REVISION=1.1 THREADS=8
+    git worktree add ../regnitz-rrg-1.3.1 119c305
+    cd ../regnitz-rrg-1.3.1
+    make signoff THREADS=8          # 1.3, then the 1.3.1 ECO on it, all four configurations
+    make handoff THREADS=8          # 1.3
+    make handoff REVISION=1.3.1 THREADS=8
 
-At 42fbd16, `make signoff THREADS=8` and `make handoff THREADS=8` rebuild 1.0 alone,
-and at 2224a45 they rebuild 1.2 (run them with `FLOW_HOME` set in the environment, which
-that commit's Makefile does not yet export). Each of these commits rebuilds its layout
-exactly at eight threads. Their sign-off `lock` check compares the project with the
-locked files of today: at 42fbd16 the testbench differs (today's is 1.1's), and before
-1.3 the locked limits of the 1.3 GHz grade are missing, so `lock` fails there;
-everything else rebuilds as it was recorded.
+At 989a783 the same targets rebuild 1.0 and the 1.1 ECO on it (`make handoff
+REVISION=1.1`), at 42fbd16 they rebuild 1.0 alone, and at 2224a45 they rebuild 1.2 (run
+those two with `FLOW_HOME` set in the environment, which their Makefile does not yet
+export). Each commit rebuilds its layouts exactly at eight threads. Their sign-off
+`lock` check compares the project with today's locked files, so it fails at every one
+of them: today's locked testbench, model and cases are 1.3.1's patched copies, which
+differ from the files committed before 2.0, and the derivative's limits files are
+missing there. The recorded verdicts of those releases stand as recorded, and
+everything but `lock` rebuilds as it was.
 
 ## Hand-off package
 
