@@ -73,3 +73,58 @@ sram-clocks-mutant:
 	else \
 	  echo "sram clocks mutant: expected BENCH PASS and SRAM CLOCKS FAIL"; exit 1; \
 	fi
+
+# Clipped status checks
+
+.PHONY: clipped-status clipped-status-mutants
+
+CLIPPED_DIR ?= build/clipped_status
+CLIPPED_BENCH := tb/own/rrg_clipped_tb.sv
+CLIPPED_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
+CLIPPED_LANES := 6 8 10
+CLIPPED_PERIODS := 0.8333 0.7692
+
+# Build the clipped testbench at one LANES
+$(CLIPPED_DIR)/lanes%/obj/Vrrg_clipped_tb: rtl/rrg_pkg.sv $(RTL_SOURCES) $(CLIPPED_MODELS) $(CLIPPED_BENCH) tb/own/own.mk
+	mkdir -p $(CLIPPED_DIR)/lanes$*
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+RRG_LANES=$* \
+	  --top-module rrg_clipped_tb --Mdir $(CLIPPED_DIR)/lanes$*/obj rtl/rrg_pkg.sv $(RTL_SOURCES) $(CLIPPED_MODELS) \
+	  $(CLIPPED_BENCH) > $(CLIPPED_DIR)/lanes$*/build.log 2>&1 \
+	  || { tail -n 30 $(CLIPPED_DIR)/lanes$*/build.log; exit 1; }
+
+# Judge one run's log
+# $(1) is the log, $(2) the run's exit status, $(3) its name. A run passes when it exits 0 and its
+# last verdict is BENCH PASS with no mismatch.
+clipped_judge = verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1); \
+  if [ $(2) -eq 0 ] && [ "$$verdict" = 'BENCH PASS' ] && ! grep -q 'mismatch' $(1); then \
+    passed=$$((passed + 1)); echo "clipped status: $(3) passed, $$(grep -h 'register checks' $(1))"; \
+  else \
+    failed=$$((failed + 1)); echo "clipped status: $(3) FAILED"; \
+    grep -h -E 'mismatch|watchdog|BENCH|simulate:' $(1) | head -n 5 || tail -n 5 $(1); \
+  fi
+
+# Run every LANES at both grades' periods, in two states and in four
+# The four-state run sees an unknown that reaches STATUS, which a two-state run reads as 0 or 1.
+clipped-status: $(foreach lanes,$(CLIPPED_LANES),$(CLIPPED_DIR)/lanes$(lanes)/obj/Vrrg_clipped_tb)
+	@passed=0; failed=0; \
+	for lanes in $(CLIPPED_LANES); do \
+	  folder=$(CLIPPED_DIR)/lanes$$lanes; \
+	  printf '%s\n' +define+RRG_LANES=$$lanes rtl/rrg_pkg.sv $(RTL_SOURCES) $(CLIPPED_MODELS) $(CLIPPED_BENCH) \
+	    > $$folder/four_state.f; \
+	  for period in $(CLIPPED_PERIODS); do \
+	    log=$$folder/run_$$period.log; \
+	    status=0; $$folder/obj/Vrrg_clipped_tb +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	    $(call clipped_judge,$$log,$$status,LANES $$lanes at $$period ns); \
+	    log=$$folder/four_state_$$period.log; \
+	    status=0; $(SIMULATE) --top rrg_clipped_tb --files $$folder/four_state.f --log $$log +period_ns=$$period \
+	      > $$log.run 2>&1 || status=$$?; \
+	    $(call clipped_judge,$$log,$$status,LANES $$lanes at $$period ns in four states); \
+	  done; \
+	done; \
+	echo "clipped status: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( 2 * $(words $(CLIPPED_LANES)) * $(words $(CLIPPED_PERIODS)) )) ]
+
+# Every mutant of the clipped function must fail the clipped testbench at LANES $(LANES)
+clipped-status-mutants:
+	python3 tb/own/clipped_mutants.py --work $(CLIPPED_DIR)/mutants --lanes $(LANES) --threads $(THREADS) \
+	  --four-state $(SIMULATE)
