@@ -23,7 +23,7 @@ FLOW_DIR := build/flow/lanes$(LANES)
 BENCH_DIR := build/bench_run/lanes$(LANES)
 STAMPS := build/stamps
 
-.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check picture early signoff-function route gds views final-picture gate-picture own-checks signoff signoff-lane-a signoff-lane-b handoff update-views
+.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check floorplan-study picture early signoff-function route gds views final-picture gate-picture own-checks signoff signoff-lane-a signoff-lane-b handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -34,14 +34,17 @@ help:
 	@echo "make synth            synthesis at LANES $(LANES)"
 	@echo "make place            floorplan, grid, scan, placement and stitching"
 	@echo "make gate             placement gate in both modes and the floorplan check"
+	@echo "make floorplan-study  both tall candidates placed and routed globally, compared in $(STUDY_DIR)"
 	@echo "make equivalence      netlist against RTL"
 	@echo "make early            sign-off's early constraint and tap check on the placed design"
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
-	@echo "make own-checks       spare cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
+	@echo "make own-checks       spare cells, revision cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
+	@echo "make clipped-status   the own directed test of STATUS.clipped, IRQ_MASK[7] and ID at LANES 6, 8 and 10"
+	@echo "make clipped-status-mutants  the clipped test against 38 mutants of the new logic"
 	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
 	@echo "make eco-patch        a metal-only ECO's patch on spares and its estimate (eco/README.rst)"
 	@echo "make eco              a metal-only ECO on the routed layout, through GDS and views"
@@ -62,7 +65,7 @@ stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 RTL_SOURCES := $(filter-out rtl/rrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODEL_SOURCES := model/rrg_model.py model/scenario.py model/generate.py
 BENCH_SOURCES := tb/$(DESIGN)_tb.sv $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
-FLOW_SETTINGS := flow/settings.tcl
+FLOW_SETTINGS := flow/settings.tcl $(sort $(wildcard flow/floorplans/*.tcl))
 
 # Lint
 lint:
@@ -139,7 +142,10 @@ bench-lanes:
 # and the views cover the functional SDC of each grade and the shift SDC.
 LAYOUT_SDC := constraints/$(DESIGN)_1300_func.sdc
 GRADE_SDCS := $(DESIGN)_1300_func $(DESIGN)_func $(DESIGN)_shift
-LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+# FLOORPLAN names the outline's description in flow/floorplans. Left empty, settings.tcl picks it.
+FLOORPLAN ?=
+LAYOUT_ENV = RUN_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(DESIGN).v SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+  FLOORPLAN=$(FLOORPLAN)
 
 define layout_stage
 $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
@@ -218,6 +224,27 @@ gate: $(FLOW_DIR)/place.odb $(call stamps,flow/check_place.tcl)
 
 floorplan-check: gate
 
+# Floorplan study
+# Each candidate outline is placed in a folder of its own, timed in both grades at placement and
+# after a global route, with its overflow, wire length, port distances, floorplan check and
+# picture in study.log.
+STUDY_FLOORPLANS := tall_a tall_b
+STUDY_DIR := build/study
+
+floorplan-study:
+	for plan in $(STUDY_FLOORPLANS); do \
+	  dir=$(STUDY_DIR)/$$plan; \
+	  $(MAKE) --no-print-directory $$dir/place.odb FLOW_DIR=$$dir FLOORPLAN=$$plan || exit 1; \
+	  RUN_DIR=$$dir FLOORPLAN=$$plan THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PNR) $(PNR_OPTIONS) flow/study.tcl \
+	    > $$dir/logs/study.log 2>&1 || { tail -n 20 $$dir/logs/study.log; exit 1; }; \
+	  { grep -i -E '^study:|total wirelength|overflow' $$dir/logs/study.log; \
+	    FLOORPLAN=$$plan python3 scripts/port_distance.py $$dir/place.def; \
+	    FLOORPLAN=$$plan python3 scripts/check_floorplan.py $$dir/place.def | tail -n 1; } > $$dir/study.txt 2>&1; \
+	  RUN_DIR=$$dir FLOORPLAN=$$plan QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	    > $$dir/logs/picture.log 2>&1; \
+	  echo "floorplan study: $$plan"; cat $$dir/study.txt; \
+	done
+
 picture: $(FLOW_DIR)/place.odb
 	RUN_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
@@ -235,12 +262,13 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run netlist env LAYOUT_DEF=$(FLOW_DIR)/final.def NETLIST_OUT=$(CHECKS_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl; \
 	run spares python3 scripts/check_spares.py $(CHECKS_DIR)/final.v $(FLOW_DIR)/final.def; \
+	run revision python3 scripts/check_revision.py $(CHECKS_DIR)/final.v $(FLOW_DIR)/final.def; \
 	run scan_shift python3 scripts/scan_shift.py $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/scan; \
 	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
-	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def; \
+	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
 	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def \
-	  --reference $(PIN_REFERENCE); \
+	  $(REFERENCE_OPTION); \
 	run feed_points python3 scripts/feed_points.py $(FLOW_DIR)/final.def --check $(SIGNOFF_LAYOUT); \
 	run clock_tree env LAYOUT_DEF=$(FLOW_DIR)/final.def SPEF_FILE=$(FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
@@ -315,8 +343,10 @@ POWER_REPORTS := $(POWER_GRADES:%=$(CHECKS_DIR)/power/power_table_%.csv)
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(MODEL_CORNERS:%=$(DESIGN)_%.lib) $(MODEL_CORNERS:%=$(DESIGN)_%.spef) \
   $(DESIGN)_func.sdc $(DESIGN)_1300_func.sdc $(DESIGN)_shift.sdc
 
-# The outline and the pins stay those of release 1.2, so the abstract check compares with its abstract
-PIN_REFERENCE := views/$(DESIGN)_1_2.lef
+# Release 2.0 has a new outline and new pins, so its abstract has no earlier one to match. A
+# release that keeps the outline names the abstract it must equal here.
+PIN_REFERENCE :=
+REFERENCE_OPTION = $(if $(PIN_REFERENCE),--reference $(PIN_REFERENCE))
 
 # One run measures both grades, side by side on the same netlist.
 $(POWER_REPORTS) &: $(FLOW_DIR)/final.odb $(call stamps,scripts/power_shares.py scripts/power.tcl scripts/cell_models.py \
@@ -343,7 +373,7 @@ endif
 
 handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.lib $(PACKED_POWER_REPORTS)
 	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(DESIGN).lef $(PACKED_FLOW_DIR)/final.def \
-	  --reference $(PIN_REFERENCE)
+	  $(REFERENCE_OPTION)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(PACKED_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
@@ -357,7 +387,7 @@ handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.li
 RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))
 
 update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
-	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def $(REFERENCE_OPTION)
 	cp $(VIEW_DIR)/$(DESIGN).lef $(RELEASE_VIEW).lef
 	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
 
@@ -366,7 +396,7 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function bench-lanes sram-clocks power-table-test synth place gate equivalence early
+CI_STEPS := signoff-function bench-lanes sram-clocks clipped-status power-table-test synth place gate equivalence early
 
 ci: $(CI_STEPS)
 

@@ -20,6 +20,8 @@ ECO_CONFIG_1300 ?= signoff/$(DESIGN)_t_1300_$(ECO_TAG).toml
 ECO_LAYOUT_CONFIG ?= signoff/$(DESIGN)_t_layout_$(ECO_TAG).toml
 ECO_PREFIX ?= eco$(subst .,,$(ECO_RELEASE))_
 ECO_DESIGN ?= eco/design.json
+# The ECO keeps the outline and pins of the layout it starts from
+ECO_PIN_REFERENCE ?= views/$(DESIGN)_2_0.lef
 ECO_POWER_REPORTS = $(POWER_GRADES:%=$(ECO_CHECKS_DIR)/power/power_table_%.csv)
 
 .PHONY: eco eco-source eco-synth eco-patch eco-picture eco-function eco-own-checks eco-signoff update-views-eco
@@ -242,7 +244,7 @@ eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.l
 	run floorplan python3 scripts/check_floorplan.py $(ECO_BASE_DIR)/place.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(ECO_FLOW_DIR)/final.def --routed; \
 	run abstract python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def \
-	  --reference $(PIN_REFERENCE); \
+	  --reference $(ECO_PIN_REFERENCE); \
 	run feed_points python3 scripts/feed_points.py $(ECO_FLOW_DIR)/final.def --check $(ECO_LAYOUT_CONFIG); \
 	run clock_tree env LAYOUT_DEF=$(ECO_FLOW_DIR)/final.def SPEF_FILE=$(ECO_FLOW_DIR)/final.spef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit -threads $(THREADS) scripts/clock_tree.tcl; \
@@ -272,6 +274,6 @@ $(ECO_POWER_REPORTS) &: $(ECO_FLOW_DIR)/final.odb $(ECO_SOURCE_DIR)/patches.txt 
 ECO_RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(ECO_RELEASE))
 
 update-views-eco: $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
-	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def --reference $(PIN_REFERENCE)
+	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def --reference $(ECO_PIN_REFERENCE)
 	cp $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_RELEASE_VIEW).lef
 	for corner in $(MODEL_CORNERS); do cp $(ECO_FLOW_DIR)/views/$(DESIGN)_$$corner.lib $(ECO_RELEASE_VIEW)_$$corner.lib || exit 1; done

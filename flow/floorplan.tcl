@@ -79,71 +79,57 @@ if {[llength $ring_srams] != 4 || [llength $tap_srams] != 1 || [llength $constel
   error "floorplan: expected 4 ring, 1 tap, 1 constellation and 4 accumulator SRAMs"
 }
 
-proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
-}
-
 proc macro_size {inst} {
   set master [$inst getMaster]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]]
 }
 
-proc place_sram {inst x y orientation} {
-  $inst setPlacementStatus UNPLACED
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  puts [format "floorplan: %-40s %-18s %s at (%.3f, %.3f)" [$inst getName] \
-    [[$inst getMaster] getName] $orientation $x $y]
-}
-
 # Lay out the fixed outline
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
-  $die_width $die_height $core_width $core_height]
+puts [format "floorplan: %s outline of %s, die %.3f x %.3f um, core %.3f x %.3f um" $floorplan_kind \
+  $floorplan_name $die_width $die_height $core_width $core_height]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
     [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-set core_left $core_margin
-set core_bottom $core_margin
-set core_top [expr {$core_margin + $core_height}]
 
-# Place the ring block in the west
-# The two columns stand back to back: the west column faces the symbol intake at
-# the west edge, the east column faces the window and FIR logic.
-lassign [macro_size [lindex $ring_srams 0]] ring_width ring_height
-set west_column_x [snap_down [expr {$core_left + $west_channel}] $macro_step_x]
-set east_column_x [snap_down [expr {$west_column_x + $ring_width + 2 * $macro_halo_x + $macro_step_x}] $macro_step_x]
-set upper_row_y [snap_down [expr {$core_top - $ring_height}] $placement_grid]
-set lower_row_y [snap_down [expr {$upper_row_y - $macro_row_gap - $ring_height}] $placement_grid]
-place_sram [lindex $ring_srams 0] $west_column_x $upper_row_y R0
-place_sram [lindex $ring_srams 1] $east_column_x $upper_row_y MY
-place_sram [lindex $ring_srams 2] $west_column_x $lower_row_y R0
-place_sram [lindex $ring_srams 3] $east_column_x $lower_row_y MY
-
-# Place the constellation SRAM under the west column
-lassign [macro_size [lindex $constellation_srams 0]] constellation_width constellation_height
-set constellation_y [snap_down [expr {$lower_row_y - $macro_row_gap - $constellation_height}] $placement_grid]
-place_sram [lindex $constellation_srams 0] $west_column_x $constellation_y R0
-if {$constellation_y < $core_bottom} {
-  error [format "floorplan: the ring block needs %.1f um of a %.1f um core" \
-    [expr {$core_top - $constellation_y}] $core_height]
-}
-
-# Place the tap and accumulator SRAMs along the south edge
-# Every one faces east, so each pin edge looks into a channel of logic and onto the
-# back of its neighbour, never onto another pin edge.
-set south_x [expr {$east_column_x + $ring_width + $macro_channel}]
-foreach inst [concat $tap_srams $accumulator_srams] {
-  set south_x [snap_down $south_x $macro_step_x]
-  place_sram $inst $south_x $core_bottom MY
+# Place the SRAMs where the description puts them
+# Rows of macros step in placement_grid from the core's lower edge and columns in macro_step_x,
+# so a place off those grids is an error rather than a silent snap.
+set macro_roles [dict create ring $ring_srams tap $tap_srams constellation $constellation_srams \
+  accumulator $accumulator_srams]
+set placed_macros {}
+foreach {role index x y orientation} $macro_places {
+  if {![dict exists $macro_roles $role] || $index >= [llength [dict get $macro_roles $role]]} {
+    error "floorplan: $floorplan_name places $role $index, which the netlist does not have"
+  }
+  set inst [lindex [dict get $macro_roles $role] $index]
+  if {[lsearch -exact $placed_macros $inst] >= 0} {
+    error "floorplan: $floorplan_name places $role $index twice"
+  }
+  if {$orientation ni {R0 MY}} {
+    error "floorplan: $role $index stands $orientation, not upright"
+  }
+  set rows [expr {($y - $core_margin) / $placement_grid}]
+  set columns [expr {$x / $macro_step_x}]
+  if {abs($rows - round($rows)) > 1e-6 || abs($columns - round($columns)) > 1e-6} {
+    error "floorplan: $role $index at ($x, $y) is off the macro grid"
+  }
   lassign [macro_size $inst] width height
-  set south_x [expr {$south_x + $width + $macro_channel}]
+  if {$x < $core_margin || $y < $core_margin || $x + $width > $core_margin + $core_width + 1e-6
+      || $y + $height > $core_margin + $core_height + 1e-6} {
+    error "floorplan: $role $index at ($x, $y) leaves the core"
+  }
+  $inst setPlacementStatus UNPLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  lappend placed_macros $inst
+  puts [format "floorplan: %-13s %d %-40s %-18s %s at (%.3f, %.3f)" $role $index [$inst getName] \
+    [[$inst getMaster] getName] $orientation $x $y]
 }
-if {$south_x > $core_margin + $core_width} {
-  error [format "floorplan: the south row needs %.1f um of a %.1f um core" \
-    [expr {$south_x - $core_margin}] $core_width]
+if {[llength $placed_macros] != 10} {
+  error "floorplan: $floorplan_name places [llength $placed_macros] of the 10 SRAMs"
 }
 
 # Cut rows and insert taps
@@ -167,17 +153,9 @@ foreach inst [concat $ring_srams $constellation_srams $tap_srams $accumulator_sr
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the pins by edge
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-# The pins of release 1.2 are frozen, so the chip's floorplan stays as it is. Each signal pin
-# takes the layer and rectangle of the frozen abstract, and every port must have one.
+# A description with a pin reference keeps the pins of that abstract, as release 1.3 keeps those
+# of 1.2, so that the chip's floorplan stays as it is. Each signal pin takes the layer and
+# rectangle of the frozen abstract, and every port must have one.
 if {$pin_reference ne ""} {
   set frozen_pins [dict create]
   set channel [open $pin_reference]
@@ -221,13 +199,96 @@ if {$pin_reference ne ""} {
   }
   puts "floorplan: $placed_pins pins placed as in $pin_reference"
 } else {
-  set north_begin [expr {$die_width * (1.0 - $north_pin_span) / 2}]
-  set north_end [expr {$die_width - $north_begin}]
-  set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-  set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-  set_io_pin_constraint -pin_names [port_names $north_pins] \
-    -region [format "top:%.3f-%.3f" $north_begin $north_end]
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  # Collect each edge's ports in order, bus by bus and bit by bit
+  # Buses within one pattern go in name order, and a port that two edges claim is an error.
+  set edge_ports [dict create]
+  set claimed [dict create]
+  foreach edge {south north west east} {
+    set ordered {}
+    foreach pattern [set ${edge}_pins] {
+      set bits {}
+      foreach port [get_ports -quiet $pattern] {
+        set name [get_full_name $port]
+        if {[dict exists $claimed $name]} {
+          error "floorplan: port $name is on the [dict get $claimed $name] and the $edge edge"
+        }
+        dict set claimed $name $edge
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+          lappend bits [list $bus $bit $name]
+        } else {
+          lappend bits [list $name -1 $name]
+        }
+      }
+      if {[llength $bits] == 0} {
+        error "floorplan: pattern $pattern of the $edge edge matches no port"
+      }
+      foreach entry [lsort -dictionary -index 0 [lsort -integer -index 1 $bits]] {
+        lappend ordered [lindex $entry 0] [lindex $entry 2]
+      }
+    }
+    if {[llength $ordered] > 0} {
+      dict set edge_ports $edge $ordered
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $claimed [$bterm getName]]} {
+      error "floorplan: port [$bterm getName] is on no edge of $floorplan_name"
+    }
+  }
+
+  # Lay each edge's ports on tracks around its centre
+  # Pins stand pin_pitch apart with one pitch left empty between buses, each on the nearest
+  # track of the layer that runs across its edge.
+  set tech [ord::get_db_tech]
+  foreach edge [dict keys $edge_ports] {
+    set ports [dict get $edge_ports $edge]
+    if {![dict exists $pin_centers $edge]} {
+      error "floorplan: $floorplan_name gives no pin centre for the $edge edge"
+    }
+    set slots {}
+    set slot -1
+    set previous_bus ""
+    foreach {bus name} $ports {
+      incr slot [expr {$previous_bus eq "" || $bus eq $previous_bus ? 1 : 2}]
+      set previous_bus $bus
+      lappend slots $slot $name
+    }
+    set first [expr {[dict get $pin_centers $edge] - $slot * $pin_pitch / 2}]
+    set layer_name [expr {$edge in {south north} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    set layer [$tech findLayer $layer_name]
+    set track_grid [$block findTrackGrid $layer]
+    if {$edge in {south north}} {
+      lassign [$track_grid getGridPatternX 0] origin count step
+      set edge_low $core_margin
+      set edge_high [expr {$die_width - $core_margin}]
+    } else {
+      lassign [$track_grid getGridPatternY 0] origin count step
+      set edge_low $core_margin
+      set edge_high [expr {$die_height - $core_margin}]
+    }
+    set pin_width [expr {double([$layer getWidth]) / $db_units}]
+    foreach {slot name} $slots {
+      set along [expr {$first + $slot * $pin_pitch}]
+      set track [expr {round(($along * $db_units - $origin) / double($step))}]
+      set along [expr {($origin + $track * $step) / double($db_units)}]
+      if {$along < $edge_low || $along > $edge_high} {
+        error [format "floorplan: pin %s at %.3f um leaves the core span of the %s edge" $name $along $edge]
+      }
+      switch $edge {
+        south {set location [list $along [expr {$pin_depth / 2}]]}
+        north {set location [list $along [expr {$die_height - $pin_depth / 2}]]}
+        west {set location [list [expr {$pin_depth / 2}] $along]}
+        east {set location [list [expr {$die_width - $pin_depth / 2}] $along]}
+      }
+      set size [expr {$edge in {south north} ? [list $pin_width $pin_depth] : [list $pin_depth $pin_width]}]
+      place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+      if {$slot == 0} {
+        set span_start $along
+      }
+    }
+    puts [format "floorplan: %3d pins on the %-5s edge from %.3f to %.3f um on %s" [expr {[llength $slots] / 2}] \
+      $edge $span_start $along $layer_name]
+  }
 }
 
 # Report utilization

@@ -14,14 +14,18 @@ set picture_def [setting_from_env PICTURE_DEF $run_dir/place.def]
 set picture_file [setting_from_env PICTURE_FILE $run_dir/place.png]
 read_def $picture_def
 
-# Highlight the spare cells in yellow
+# Highlight the spare cells and the revision cells
 set highlights {}
+set revision_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string first $spare_prefix [$inst getName]] == 0} {
     lappend highlights [list gui::highlight_inst [$inst getName] 1]
+  } elseif {[string match $spare_revision_cells [$inst getName]]} {
+    lappend highlights [list gui::highlight_inst [$inst getName] 3]
+    incr revision_cells
   }
 }
-puts "picture: [llength $highlights] spare cells highlighted"
+puts "picture: [expr {[llength $highlights] - $revision_cells}] spare cells and $revision_cells revision cells highlighted"
 
 # Draw the cells and macros without the grid
 # Highlights exist only in the graphical view, so the picture is saved from a short session

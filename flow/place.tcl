@@ -12,16 +12,35 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fix the root clock gates under the clock pin
-# The five gates stand in a column in the top rows below the pin, so the root net
-# stays a few microns long and every gated subtree starts at the same point.
-# Placement then draws their enable logic up to them.
+# Fix the root clock gates beside the clock pin
+# The five gates stand in a column in the rows next to the pin, so the root net stays a
+# few microns long and every gated subtree starts at the same point. Placement then
+# draws their enable logic up to them. A pin on the north edge takes the top rows under
+# it, a pin on the west edge the first free sites of the rows nearest its height. Row
+# segments east of a macro count their distance from the west edge too.
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set pin_box [[$block findBTerm $root_clock_port] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set rows_from_top [lsort -command {apply {{a b} {
-  expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
-}}} [$block getRows]]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set clock_on_west [expr {[$pin_box xMin] <= [$die xMin]}]
+if {$clock_on_west} {
+  set gate_rows [lsort -command {apply {{a b} {
+    global pin_y
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set distance_a [expr {abs(([$box_a yMin] + [$box_a yMax]) / 2 - $pin_y) + [$box_a xMin]}]
+    set distance_b [expr {abs(([$box_b yMin] + [$box_b yMax]) / 2 - $pin_y) + [$box_b xMin]}]
+    if {$distance_a != $distance_b} {
+      return [expr {$distance_a < $distance_b ? -1 : 1}]
+    }
+    return [expr {[$box_a yMin] - [$box_b yMin]}]
+  }}} [$block getRows]]
+} else {
+  set gate_rows [lsort -command {apply {{a b} {
+    expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}
+  }}} [$block getRows]]
+}
 set obstacles {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
@@ -46,8 +65,8 @@ foreach gate $root_gates {
   }
   set width [[$inst getMaster] getWidth]
   set placed 0
-  while {!$placed && $row_index < [llength $rows_from_top]} {
-    set row [lindex $rows_from_top $row_index]
+  while {!$placed && $row_index < [llength $gate_rows]} {
+    set row [lindex $gate_rows $row_index]
     incr row_index
     set row_box [$row getBBox]
     set site_width [[$row getSite] getWidth]
@@ -55,7 +74,11 @@ foreach gate $root_gates {
     set row_top [$row_box yMax]
     set centre [expr {[$row_box xMin] + (($pin_x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
     for {set step 0} {$step < 200 && !$placed} {incr step} {
-      set x [expr {$centre + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+      if {$clock_on_west} {
+        set x [expr {[$row_box xMin] + $step * $site_width}]
+      } else {
+        set x [expr {$centre + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+      }
       if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
         continue
       }
@@ -63,12 +86,13 @@ foreach gate $root_gates {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
+        lappend obstacles [$inst getBBox]
         set placed 1
       }
     }
   }
   if {!$placed} {
-    error "place: no room for $gate under the clock pin"
+    error "place: no room for $gate beside the clock pin"
   }
   puts [format "place: %s at (%.3f, %.3f)" $gate \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($row_y) / [$block getDbUnitsPerMicron]}]]

@@ -79,31 +79,58 @@ if {[dict size $scan_flops] != 2} {
   error "scan: scan flops on clocks other than $scan_apb_clock and $scan_core_clock"
 }
 
-# Order a group of flops as a loop from the north edge
-# The west half runs down and the east half comes back up, so both ends of a
-# chain lie near its ports on the north edge.
+# Find the edge of the scan ports
+# Positions are taken along that edge and as depth from it, so the chains work out
+# from the scan pins on whichever edge they stand.
+set die [$block getDieArea]
+set scan_pin [[$block findBTerm "scan_in\[0\]"] getBBox]
+if {[$scan_pin xMin] <= [$die xMin]} {
+  set scan_edge west
+} elseif {[$scan_pin xMax] >= [$die xMax]} {
+  set scan_edge east
+} elseif {[$scan_pin yMin] <= [$die yMin]} {
+  set scan_edge south
+} else {
+  set scan_edge north
+}
+puts "scan: scan ports on the $scan_edge edge"
+
+proc edge_position {inst} {
+  global scan_edge
+  lassign [location_of $inst] x y
+  switch $scan_edge {
+    west {return [list $y $x]}
+    east {return [list $y [expr {-$x}]]}
+    south {return [list $x $y]}
+    default {return [list $x [expr {-$y}]]}
+  }
+}
+
+# Order a group of flops as a loop from the scan ports' edge
+# The first half along the edge runs away from it and the second half comes back,
+# so both ends of a chain lie near its ports.
 proc order_as_loop {insts} {
   set placed {}
   foreach inst $insts {
-    lassign [location_of $inst] x y
-    lappend placed [list $inst $x $y]
+    lassign [edge_position $inst] along depth
+    lappend placed [list $inst $along $depth]
   }
-  set by_x [lsort -integer -index 1 $placed]
-  set half [expr {[llength $by_x] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
+  set by_along [lsort -integer -index 1 $placed]
+  set half [expr {[llength $by_along] / 2}]
+  set away [lsort -integer -increasing -index 2 [lrange $by_along 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 2 [lrange $by_along $half end]]
   set order {}
-  foreach entry [concat $down $up] {
+  foreach entry [concat $away $back] {
     lappend order [lindex $entry 0]
   }
   return $order
 }
 
-# Split the core flops into balanced strips
+# Split the core flops into balanced strips along the edge
 set chains [list [order_as_loop [dict get $scan_flops $scan_apb_clock]]]
 set core_flops {}
 foreach inst [dict get $scan_flops $scan_core_clock] {
-  lappend core_flops [list $inst [lindex [location_of $inst] 0]]
+  lappend core_flops [list $inst [lindex [edge_position $inst] 0]]
 }
 set core_flops [lsort -integer -index 1 $core_flops]
 set strip_count [expr {$scan_chain_count - 1}]

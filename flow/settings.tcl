@@ -72,16 +72,10 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 
-# The outline was fixed at RTL freeze. The die is 1.6:1, and the core inside the same margin on
-# every side holds the frozen netlist at 54%; doc/specification.rst derives both.
-set die_width 214.272
-set die_height 133.92
-
-# The margin and the macro rows step in 2.16 um, the least common multiple of the site,
+# The core margin and the macro rows step in 2.16 um, the least common multiple of the site,
 # row and track pitches, so that their edges fall on all of them. Macro columns step in
 # 0.432 um, which the sites and the M4/M5 tracks share.
 set placement_grid 2.16
-set core_margin 4.32
 set macro_step_x 0.432
 
 set ring_sram_pattern {*ring*}
@@ -90,19 +84,28 @@ set macro_halo_y 2.16
 set west_channel 12.96
 set macro_channel 10.8
 set macro_row_gap 2.16
+# Two macro pin edges that face each other keep facing_channel um of logic between them. The
+# core in front of a pin group, pin_front_depth um deep from the core edge, holds no macro.
+set facing_channel 30.0
+set pin_front_depth 21.6
 
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 20
 
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set west_pins {composite_* symbol_*}
-set east_pins {residual_*}
-set north_pins {clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr irq
-  scan_mode scan_enable scan_in* scan_out*}
-set north_pin_span 0.6
-# Release 1.3 keeps the pins of 1.2 (and 1.1) where they are
-set pin_reference $flow_root/views/regnitz_rrg_1_2.lef
+set pin_pitch 0.576
+set pin_depth 0.084
+
+# Outline, pins and macro places
+# Each outline has a description in flow/floorplans, chosen by FLOORPLAN: wide is release 1.3's
+# block, tall_a and tall_b are the two candidates of the tall derivative.
+set floorplan_name [setting_from_env FLOORPLAN tall_b]
+set floorplan_file $flow_root/flow/floorplans/$floorplan_name.tcl
+if {![file exists $floorplan_file]} {
+  error "settings: no floorplan description $floorplan_file"
+}
+source $floorplan_file
 
 # Routing layers
 set signal_layers M2-M7
@@ -152,13 +155,18 @@ set clock_gate_pattern ICG*
 set tie_low_pattern TIELO*
 
 # Spare cells
-# A cluster stands at each point of a grid over the core whose nearest free site lies within
-# spare_reach um of it. The points on the SRAMs drop out, which leaves spare_cluster_count.
-# Spares keep spare_clearance um from the clock gate spots that placement fixes later.
+# The clusters start on a grid over the core and move, in spare_rounds rounds, to the middle of
+# their share of the logic area. A trial placement marks that area out: the 2.16 um bins where
+# it puts spare_trial_cells cells or more into a bin and its eight neighbours, widened by
+# spare_trial_margin um. Every flop of the final layout must lie within spare_flop_distance um
+# of a cluster's centre. Spares keep spare_clearance um from the clock gate spots that
+# placement fixes later.
 set spare_prefix spare_
-set spare_grid {8 5}
-set spare_cluster_count 33
-set spare_reach 3.0
+set spare_cluster_count 40
+set spare_rounds 12
+set spare_trial_cells 20
+set spare_trial_margin 12.0
+set spare_flop_distance 20.0
 set spare_clearance 6.0
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_mix {
@@ -166,18 +174,22 @@ set spare_mix {
   buf BUFx4_ASAP7_75t_L 1
   nand2 NAND2x1_ASAP7_75t_L 2
   nand3 NAND3x1_ASAP7_75t_L 1
-  nor2 NOR2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 2
   nor3 NOR3x1_ASAP7_75t_L 1
-  and2 AND2x2_ASAP7_75t_L 1
-  or2 OR2x2_ASAP7_75t_L 1
-  aoi21 AOI21x1_ASAP7_75t_L 1
-  oai21 OAI21x1_ASAP7_75t_L 1
+  and2 AND2x2_ASAP7_75t_L 2
+  or2 OR2x2_ASAP7_75t_L 2
+  aoi21 AOI21x1_ASAP7_75t_L 2
+  oai21 OAI21x1_ASAP7_75t_L 2
   ao22 AO22x1_ASAP7_75t_L 1
   aoi22 AOI22x1_ASAP7_75t_L 1
   xor2 XOR2x1_ASAP7_75t_L 1
   xnor2 XNOR2x1_ASAP7_75t_L 1
   flop DFFHQNx1_ASAP7_75t_L 2
 }
+# The revision tie pairs stand in one row beside the logic that reads them, each pair side by
+# side and within spare_twin_distance um.
+set spare_revision_cells {*u_revision.g_bit*}
+set spare_twin_distance 3.0
 
 # Placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

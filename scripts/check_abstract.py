@@ -9,17 +9,42 @@ from collections import Counter
 from decimal import Decimal, InvalidOperation
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CheckError, read_def  # noqa: E402
+from check_floorplan import CheckError, read_def, read_settings  # noqa: E402
 
-# Pin edges and layers of the specification
-EDGES = {
-    "west": ["composite_*", "symbol_*"],
-    "east": ["residual_*"],
-    "north": ["clk", "rst_n", "pclk", "presetn", "paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*",
-              "pready", "pslverr", "irq", "scan_mode", "scan_enable", "scan_in*", "scan_out*"],
+# Pin edges of the outline, from its floorplan description
+# Pins on the west and east edges lie on the horizontal pin layer, those on the south and
+# north edges on the vertical one. The counts are the specification's port bits per edge.
+EDGES = {}
+EDGE_LAYERS = {}
+EDGE_COUNTS = {}
+PORT_BITS = {
+    "composite_*": 30, "symbol_*": 11, "residual_*": 30,
+    "clk": 1, "rst_n": 1, "pclk": 1, "presetn": 1, "paddr*": 12, "psel": 1, "penable": 1, "pwrite": 1,
+    "pwdata*": 32, "prdata*": 32, "pready": 1, "pslverr": 1, "irq": 1,
+    "scan_mode": 1, "scan_enable": 1, "scan_in*": 16, "scan_out*": 16, "scan_*": 34,
 }
-EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5"}
-EDGE_COUNTS = {"west": 41, "east": 30, "north": 120}
+SETTINGS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+
+
+def load_edges(floorplan):
+    settings = read_settings(SETTINGS_FILE, ["south_pins", "north_pins", "west_pins", "east_pins",
+                                             "pin_layer_horizontal", "pin_layer_vertical"], floorplan)
+    EDGES.clear()
+    for edge in ("south", "north", "west", "east"):
+        patterns = settings[f"{edge}_pins"].split()
+        if not patterns:
+            continue
+        EDGES[edge] = patterns
+        EDGE_LAYERS[edge] = settings["pin_layer_horizontal" if edge in ("west", "east") else "pin_layer_vertical"]
+        unknown = [pattern for pattern in patterns if pattern not in PORT_BITS]
+        if unknown:
+            raise CheckError(f"no port count for {', '.join(unknown)} of the {edge} edge")
+        EDGE_COUNTS[edge] = sum(PORT_BITS[pattern] for pattern in patterns)
+    if sum(EDGE_COUNTS.values()) != 191:
+        raise CheckError(f"the edges of floorplan {floorplan or 'default'} hold {sum(EDGE_COUNTS.values())} "
+                         f"port bits, not 191")
+
+
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
@@ -341,7 +366,9 @@ def main():
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("def_file", help="final DEF that the abstract was written from")
     parser.add_argument("--reference", help="abstract of an earlier release that must have the same size and pins")
+    parser.add_argument("--floorplan", help="floorplan description whose pin edges apply, by default the flow's")
     arguments = parser.parse_args()
+    load_edges(arguments.floorplan)
 
     progress(f"reading {arguments.lef}")
     macros = read_abstract(arguments.lef)

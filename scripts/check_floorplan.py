@@ -8,22 +8,29 @@ import re
 import subprocess
 import sys
 
-# The specification's outline: a die of 1.6:1 at 54% utilization of the frozen netlist
-DIE_ASPECT = 1.6
+# The outlines of the specification, by the kind that the floorplan description names: the tall
+# derivative is 1.6 times as high as wide, the wide block 1.6 times as wide as high, both at 54%
+# utilization. The derivative's macros keep a full channel of logic at each pin edge and none
+# stands in front of a pin group. The wide block is held to its rules as released.
+OUTLINES = {
+    "tall": {"aspect": 1.6, "utilization": 0.54, "utilization_tolerance": 0.005,
+             "pin_edge_channels": 1.0, "pin_fronts": True},
+    "wide": {"aspect": 1.6, "utilization": 0.54, "utilization_tolerance": 0.01,
+             "pin_edge_channels": 0.5, "pin_fronts": False},
+}
 ASPECT_TOLERANCE = 0.005
-UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.01
 MACRO_COUNT = 10
 UPRIGHT = {"N": "R0", "FN": "MY"}
 SIGNAL_TOP_LAYER = 7
 GRID_LAYERS = ["M8", "M9"]
 RAIL_LAYERS = ["M1", "M2"]
+EDGES = ("west", "east", "north", "south")
 SCAN_ENABLE_PORT = "scan_enable"
 
 SETTINGS = [
-    "tech_lef", "cell_lefs", "macro_masters", "platform_dir", "run_dir",
-    "macro_halo_x", "macro_halo_y", "macro_channel",
-    "west_pins", "east_pins", "north_pins", "signal_layers", "clock_layers", "grid_layers",
+    "tech_lef", "cell_lefs", "macro_masters", "platform_dir", "run_dir", "floorplan_name", "floorplan_kind",
+    "macro_halo_x", "macro_halo_y", "macro_channel", "facing_channel", "pin_front_depth",
+    "west_pins", "east_pins", "north_pins", "south_pins", "signal_layers", "clock_layers", "grid_layers",
     "scan_chain_count", "sync_first_stage", "scan_core_clock", "scan_apb_clock", "clock_gate_pattern",
 ]
 
@@ -48,21 +55,24 @@ def progress(text):
 
 # Settings and views
 
-def read_settings(path):
+def read_settings(path, names=SETTINGS, floorplan=None):
     if not os.path.isfile(path):
         raise CheckError(f"missing settings file {path}")
     script = [f"source {{{path}}}"]
-    script += [f'puts "{name}\\t[join [set {name}] {{ }}]"' for name in SETTINGS]
-    result = subprocess.run(["tclsh"], input="\n".join(script), text=True, capture_output=True)
+    script += [f'puts "{name}\\t[join [set {name}] {{ }}]"' for name in names]
+    environment = dict(os.environ)
+    if floorplan:
+        environment["FLOORPLAN"] = floorplan
+    result = subprocess.run(["tclsh"], input="\n".join(script), text=True, capture_output=True, env=environment)
     if result.returncode != 0:
         raise CheckError(f"settings did not load: {result.stderr.strip()}")
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
-        if name not in SETTINGS:
+        if name not in names:
             raise CheckError(f"unparsed settings line: {line}")
         settings[name] = value
-    missing = [name for name in SETTINGS if name not in settings]
+    missing = [name for name in names if name not in settings]
     if missing:
         raise CheckError(f"settings lack {', '.join(missing)}")
     return settings
@@ -257,11 +267,16 @@ def check_outline(design, masters, settings, checks):
     die = design["die"]
     die_width = (die[2] - die[0]) / units
     die_height = (die[3] - die[1]) / units
-    aspect = die_width / die_height
-    progress(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f}, "
+    outline = OUTLINES[settings["floorplan_kind"]]
+    if settings["floorplan_kind"] == "tall":
+        aspect, sense = die_height / die_width, "height over width"
+    else:
+        aspect, sense = die_width / die_height, "width over height"
+    progress(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.4f} ({sense}), "
              f"core {width:.3f} x {height:.3f} um")
-    checks.expect(abs(aspect / DIE_ASPECT - 1) <= ASPECT_TOLERANCE,
-                  f"die aspect {aspect:.4f} is more than {100 * ASPECT_TOLERANCE:.1f}% off {DIE_ASPECT}")
+    checks.expect(abs(aspect / outline["aspect"] - 1) <= ASPECT_TOLERANCE,
+                  f"die aspect {aspect:.4f} ({sense}) is more than {100 * ASPECT_TOLERANCE:.1f}% off "
+                  f"{outline['aspect']} for the {settings['floorplan_kind']} outline")
 
     # Check that the core margin is the same on every side
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
@@ -285,14 +300,18 @@ def check_outline(design, masters, settings, checks):
     utilization = netlist_area / (width * height)
     progress(f"utilization {100 * utilization:.2f}% of the netlist cells, taps and macros, "
              f"{100 * (netlist_area + added_area) / (width * height):.2f}% with the cells that placement added")
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization {100 * utilization:.2f}% is more than 1 point off {100 * UTILIZATION:.0f}%")
+    tolerance = outline["utilization_tolerance"]
+    checks.expect(abs(utilization - outline["utilization"]) <= tolerance,
+                  f"utilization {100 * utilization:.2f}% is more than {100 * tolerance:.1f} points off "
+                  f"{100 * outline['utilization']:.0f}%")
     return core
 
 
 def check_macros(design, masters, settings, core, checks):
     units = design["units"]
-    channel = round(float(settings["macro_channel"]) * units)
+    outline = OUTLINES[settings["floorplan_kind"]]
+    need = round(outline["pin_edge_channels"] * float(settings["macro_channel"]) * units)
+    facing = round(float(settings["facing_channel"]) * units)
     halo_x = round(float(settings["macro_halo_x"]) * units)
     halo_y = round(float(settings["macro_halo_y"]) * units)
     boxes = {}
@@ -323,20 +342,27 @@ def check_macros(design, masters, settings, core, checks):
             if other < name:
                 checks.expect(not overlaps(box, other_box), f"macros {name} and {other} overlap")
 
-        # Look into the channel in front of the pin edge
+        # Look along the pin edge to the core edge and to every macro in front of it
+        # A pin edge keeps a channel of logic before anything else, and two pin edges that face
+        # each other keep facing_channel of logic between them.
         if pin_sides[name] == "west":
-            front = (box[0] - channel // 2, box[1], box[0], box[3])
-            reach = (box[0] - 2 * channel, box[1], box[0], box[3])
+            core_gap = box[0] - core[0]
+            front = (box[0] - need, box[1], box[0], box[3])
         else:
-            front = (box[2], box[1], box[2] + channel // 2, box[3])
-            reach = (box[2], box[1], box[2] + 2 * channel, box[3])
-        checks.expect(core[0] <= front[0] and front[2] <= core[2], f"pin edge of macro {name} faces the core edge")
+            core_gap = core[2] - box[2]
+            front = (box[2], box[1], box[2] + need, box[3])
+        checks.expect(core_gap >= need, f"pin edge of macro {name} faces the core edge {core_gap / units:.3f} um away")
         for other, other_box in boxes.items():
-            if other == name or not overlaps(reach, other_box):
+            if other == name or not (box[1] < other_box[3] and other_box[1] < box[3]):
                 continue
-            checks.expect(not overlaps(front, other_box), f"pin edge of macro {name} runs into macro {other}")
-            if name < other:
-                checks.expect(pin_sides[other] == pin_sides[name], f"pin edges of macros {name} and {other} face each other")
+            gap = box[0] - other_box[2] if pin_sides[name] == "west" else other_box[0] - box[2]
+            if gap < 0:
+                continue
+            checks.expect(gap >= need, f"pin edge of macro {name} faces macro {other} across {gap / units:.3f} um, "
+                                       f"less than {need / units:.3f} um")
+            if pin_sides[other] != pin_sides[name] and name < other:
+                checks.expect(gap >= facing, f"pin edges of macros {name} and {other} face each other across "
+                                             f"{gap / units:.3f} um, less than {facing / units:.3f} um")
         logic = sum(1 for cell in cells if overlaps(cell, front))
         checks.expect(logic > 0, f"no logic in the channel at the pin edge of macro {name}")
         progress(f"macro {name} {UPRIGHT.get(design['components'][name]['orient'], '?')}, "
@@ -351,12 +377,16 @@ def check_macros(design, masters, settings, core, checks):
                     progress(f"cell {cell[4]} lies in the keep-out of {name}")
     checks.expect(intruders == 0, f"{intruders} cells in macro keep-outs")
     progress(f"{len(cells)} cells clear of the macro keep-outs" if intruders == 0 else "keep-outs broken")
+    return boxes
 
 
-def check_pins(design, settings, checks):
+def check_pins(design, settings, boxes, core, checks):
     die = design["die"]
-    sides = {side: settings[f"{side}_pins"].split() for side in ("west", "east", "north")}
-    counts = {side: 0 for side in sides}
+    units = design["units"]
+    sides = {side: settings[f"{side}_pins"].split() for side in EDGES}
+    counts = {side: 0 for side in EDGES}
+    strays = {side: [] for side in EDGES}
+    spans = {side: [] for side in EDGES}
     for port, pin in sorted(design["pins"].items()):
         if pin["special"]:
             continue
@@ -365,7 +395,7 @@ def check_pins(design, settings, checks):
             continue
         wanted = [side for side, patterns in sides.items()
                   if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)]
-        checks.expect(len(wanted) == 1, f"port {port} matches {len(wanted)} sides in the settings")
+        checks.expect(len(wanted) == 1, f"port {port} matches {len(wanted)} edges in the settings")
         x, y = pin["placed"]
         touching = set()
         for layer, (left, bottom, right, top) in pin["shapes"]:
@@ -373,11 +403,33 @@ def check_pins(design, settings, checks):
             touching.update(side for side, edge in (("west", x + left == die[0]), ("east", x + right == die[2]),
                                                     ("north", y + top == die[3]), ("south", y + bottom == die[1]))
                             if edge)
-        if len(wanted) == 1:
-            checks.expect(touching == {wanted[0]},
-                          f"port {port} is on the {' and '.join(sorted(touching)) or 'no'} edge, not the {wanted[0]}")
+        if len(wanted) != 1:
+            continue
+        if touching == {wanted[0]}:
             counts[wanted[0]] += 1
+            spans[wanted[0]].append(x if wanted[0] in ("south", "north") else y)
+        else:
+            strays[wanted[0]].append(f"{port} on the {' and '.join(sorted(touching)) or 'no'} edge")
+    for side in EDGES:
+        total = counts[side] + len(strays[side])
+        checks.expect(not strays[side], f"{len(strays[side])} of {total} {side} ports are off the {side} edge, "
+                                        f"such as {', '.join(strays[side][:2])}")
     progress(", ".join(f"{count} ports {side}" for side, count in counts.items()))
+
+    # Look into the core in front of each pin group
+    if not OUTLINES[settings["floorplan_kind"]]["pin_fronts"]:
+        return
+    depth = round(float(settings["pin_front_depth"]) * units)
+    for side, positions in spans.items():
+        if not positions:
+            continue
+        low, high = min(positions), max(positions)
+        front = {"south": (low, core[1], high, core[1] + depth), "north": (low, core[3] - depth, high, core[3]),
+                 "west": (core[0], low, core[0] + depth, high), "east": (core[2] - depth, low, core[2], high)}[side]
+        blocking = sorted(name for name, box in boxes.items() if overlaps(front, box))
+        checks.expect(not blocking, f"macro {', '.join(blocking)} stands in front of the {side} pins")
+        progress(f"{side} pins span {low / units:.3f} to {high / units:.3f} um, "
+                 f"{'no macro' if not blocking else len(blocking)} in the {depth / units:.1f} um in front of them")
 
 
 def check_layers(design, settings, checks):
@@ -509,9 +561,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", nargs="?", help="placed DEF, by default place.def of the run folder")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--floorplan", help="floorplan description to check against, by default FLOORPLAN's")
     arguments = parser.parse_args()
 
-    settings = read_settings(os.path.abspath(arguments.settings))
+    settings = read_settings(os.path.abspath(arguments.settings), floorplan=arguments.floorplan)
+    if settings["floorplan_kind"] not in OUTLINES:
+        raise CheckError(f"floorplan {settings['floorplan_name']} is of unknown kind {settings['floorplan_kind']}")
+    progress(f"floorplan {settings['floorplan_name']}, {settings['floorplan_kind']} outline")
     def_file = arguments.def_file or os.path.join(settings["run_dir"], "place.def")
     progress(f"reading {def_file}")
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split()
@@ -525,8 +581,8 @@ def main():
         checks.expect(component["x"] is not None, f"component {name} is not placed")
 
     core = check_outline(design, masters, settings, checks)
-    check_macros(design, masters, settings, core, checks)
-    check_pins(design, settings, checks)
+    boxes = check_macros(design, masters, settings, core, checks)
+    check_pins(design, settings, boxes, core, checks)
     check_layers(design, settings, checks)
     check_chains(design, masters, settings, checks)
 

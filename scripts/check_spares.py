@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -18,13 +19,18 @@ SCAN_PINS = {"SI", "SE"}
 
 BLOCK_START = re.compile(r"^# Spare cells$")
 SETTING = re.compile(r"^set (spare_\w+) (.*)$")
+NUMBER = re.compile(r"^(\d+(?:\.\d+)?)$")
 SETTING_FORMS = {
     "spare_prefix": re.compile(r"^([A-Za-z]\w*)$"),
-    "spare_grid": re.compile(r"^\{(\d+) (\d+)\}$"),
     "spare_cluster_count": re.compile(r"^(\d+)$"),
-    "spare_reach": re.compile(r"^(\d+(?:\.\d+)?)$"),
-    "spare_clearance": re.compile(r"^(\d+(?:\.\d+)?)$"),
+    "spare_rounds": re.compile(r"^(\d+)$"),
+    "spare_trial_cells": re.compile(r"^(\d+)$"),
+    "spare_trial_margin": NUMBER,
+    "spare_flop_distance": NUMBER,
+    "spare_clearance": NUMBER,
     "spare_tie_cell": re.compile(r"^(\w+)$"),
+    "spare_revision_cells": re.compile(r"^\{(\S+)\}$"),
+    "spare_twin_distance": NUMBER,
 }
 MIX_LINE = re.compile(r"^  ([a-z]\w*) (\w+) (\d+)$")
 HALO = re.compile(r"^set (macro_halo_[xy]) (\d+(?:\.\d+)?)$")
@@ -91,8 +97,8 @@ def read_settings(path):
         settings[name] = form.group(1)
     if in_mix:
         raise SpareError("spare_mix is not closed")
-    missing = [name for name in ("spare_prefix", "spare_cluster_count", "spare_tie_cell", "macro_halo_x",
-                                 "macro_halo_y") if name not in settings]
+    missing = [name for name in ("spare_prefix", "spare_cluster_count", "spare_tie_cell", "spare_flop_distance",
+                                 "macro_halo_x", "macro_halo_y", "clock_gate_pattern") if name not in settings]
     if missing or not settings["mix"]:
         raise SpareError(f"the settings lack {', '.join(missing) or 'spare_mix'}")
     return settings
@@ -113,10 +119,10 @@ def expected_cells(settings):
 
 # Spare instances of the DEF
 
-def read_def(path, prefix):
+def read_def(path, prefix, flop_masters):
     if not os.path.isfile(path):
         raise SpareError(f"missing DEF {path}")
-    design = {"components": {}, "rows": [], "pins": {}, "nets": {}}
+    design = {"components": {}, "rows": [], "pins": {}, "nets": {}, "flops": {}}
     section = None
     for statement in check_floorplan.statements(path):
         words = statement.split()
@@ -130,6 +136,8 @@ def read_def(path, prefix):
                 name, master, source, status, x, y, orient = match.groups()
                 if name.startswith(prefix) or master.startswith("fake"):
                     design["components"][name] = (master, status, int(x or 0), int(y or 0))
+                elif master in flop_masters:
+                    design["flops"][name] = (master, None if x is None else int(x), None if y is None else int(y))
             elif section == "NETS":
                 connections = check_floorplan.CONNECTION.findall(statement.split(" + ")[0])
                 for inst, pin in connections:
@@ -300,6 +308,8 @@ def main():
     unknown = sorted({m for cells_of in clusters.values() for m in cells_of.values() if m not in masters})
     if unknown:
         raise SpareError(f"the settings name cells that the LEFs lack: {', '.join(unknown)}")
+    flop_masters = {name for name, data in masters.items() if data["class"] == "CORE" and "CLK" in data["pins"]
+                    and not fnmatch.fnmatchcase(name, settings["clock_gate_pattern"])}
 
     # Read the used list
     used = set()
@@ -315,7 +325,7 @@ def main():
     design = netlist.read_netlist(arguments.netlist)
     cells = design["instances"]
     progress(f"reading {arguments.def_file}")
-    layout = read_def(arguments.def_file, prefix)
+    layout = read_def(arguments.def_file, prefix, flop_masters)
     nets = index_nets(design, masters) if used else None
 
     # Core and macro keep-outs in DEF units
@@ -458,6 +468,47 @@ def main():
         failures.append(f"{len(extra)} cells named {prefix}* are not expected, such as {extra[0]}")
         progress(f"FAIL {failures[-1]}")
 
+    # Measure the reach of the clusters
+    # Each flop is measured from its centre to the centre of the box around the nearest cluster's cells.
+    limit = float(settings["spare_flop_distance"])
+    centres = {}
+    for cluster, expected in clusters.items():
+        boxes = []
+        for name in expected:
+            if name in layout["components"]:
+                master, status, x, y = layout["components"][name]
+                if master in masters:
+                    boxes.append((x, y, x + round(masters[master]["width"] * units), y + row_height))
+        if boxes:
+            centres[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units,
+                                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units)
+    unplaced = sorted(name for name, (master, x, y) in layout["flops"].items() if x is None)
+    worst = None
+    beyond = 0
+    if not layout["flops"] or not centres:
+        failures.append(f"the DEF holds {len(layout['flops'])} flops and {len(centres)} clusters, so no reach "
+                        f"can be measured")
+        progress(f"FAIL {failures[-1]}")
+    elif unplaced:
+        failures.append(f"{len(unplaced)} flops are not placed, such as {unplaced[0]}")
+        progress(f"FAIL {failures[-1]}")
+    else:
+        for name, (master, x, y) in layout["flops"].items():
+            flop_x = x / units + masters[master]["width"] / 2
+            flop_y = y / units + masters[master]["height"] / 2
+            distance, cluster = min((math.hypot(flop_x - centre_x, flop_y - centre_y), cluster)
+                                    for cluster, (centre_x, centre_y) in centres.items())
+            beyond += distance > limit
+            if worst is None or distance > worst[0]:
+                worst = (distance, name.replace("\\", ""), master, flop_x, flop_y, cluster)
+        distance, name, master, flop_x, flop_y, cluster = worst
+        progress(f"{len(layout['flops'])} flops, the farthest {name} ({master}) at ({flop_x:.1f}, {flop_y:.1f}), "
+                 f"{distance:.1f} um from the centre of {cluster}")
+        if beyond:
+            failures.append(f"flop {name} lies {distance:.1f} um from the centre of the nearest cluster {cluster}, "
+                            f"and {beyond} flops lie more than {limit} um from one")
+            progress(f"FAIL {failures[-1]}")
+
     counts = {}
     for cells_of in clusters.values():
         for name, master in cells_of.items():
@@ -480,10 +531,11 @@ def main():
         return 1
     if arguments.used:
         progress(f"PASS all {len(clusters)} clusters complete: {sum(counts.values())} cells fixed and off the "
-                 f"scan chains, {len(used)} spares used as listed, {sum(left.values())} spares still tied and open")
+                 f"scan chains, {len(used)} spares used as listed, {sum(left.values())} spares still tied and open, "
+                 f"every flop within {worst[0]:.1f} um of a cluster centre")
         return 0
     progress(f"PASS all {len(clusters)} clusters complete: {sum(counts.values())} cells tied, "
-             f"fixed and off the scan chains")
+             f"fixed and off the scan chains, every flop within {worst[0]:.1f} um of a cluster centre")
     return 0
 
 

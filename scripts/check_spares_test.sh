@@ -5,16 +5,13 @@ netlist=${1:-$root/build/checks_run/lanes8/final.v}
 layout=${2:-$root/build/flow/lanes8/final.def}
 work=${3:-$root/build/spare_test}
 settings=${SETTINGS_FILE:-$root/flow/settings.tcl}
-eco_netlist=${ECO_NETLIST:-$root/build/eco/checks/final.v}
-eco_layout=${ECO_DEF:-$root/build/eco/flow/final.def}
-used=${USED_SPARES:-$root/build/eco/patch/used_spares.txt}
-cluster=spare_c07
+used_cluster=spare_c00
 mkdir -p "$work"
 failed=0
 
 say() { echo "check_spares_test: $*"; }
 
-for file in "$netlist" "$layout" "$settings" "$eco_netlist" "$eco_layout" "$used"; do
+for file in "$netlist" "$layout" "$settings"; do
   if [ ! -f "$file" ]; then
     say "FAIL missing file $file"
     exit 1
@@ -48,13 +45,42 @@ judge() {
       failed=$((failed + 1))
     fi
   done
-  grep -m 1 '^check_spares: FAIL spare_' "$work/$name.log" | sed "s/^/check_spares_test: $name: /"
+  grep -E -m 3 '^check_spares: FAIL (spare_|flop)' "$work/$name.log" | sed "s/^/check_spares_test: $name: /"
   say "$name: exit $actual, $(tail -n 1 "$work/$name.log")"
 }
 
-judge layout pass "$netlist" "$layout" "$settings" ""
+judge layout pass "$netlist" "$layout" "$settings" "" \
+  "PASS all 40 clusters complete: 960 cells tied, fixed and off the scan chains, every flop within..."
 
-# Remove one cluster from copies of the netlist and the DEF
+# Choose the cluster farthest from its neighbours
+# Its flops then lie farther than the limit from every other cluster once it is gone.
+read -r cluster gap < <(python3 - "$layout" << 'END'
+import math
+import re
+import sys
+
+component = re.compile(r"^\s*- (spare_c\d+)_\S+ \S+ .*\( (-?\d+) (-?\d+) \)")
+places = {}
+with open(sys.argv[1]) as handle:
+    for line in handle:
+        match = component.match(line)
+        if match:
+            places.setdefault(match.group(1), []).append((int(match.group(2)), int(match.group(3))))
+centres = {name: (sum(x for x, y in cells) / len(cells), sum(y for x, y in cells) / len(cells))
+           for name, cells in places.items()}
+gaps = {name: min(math.dist(centre, other) for key, other in centres.items() if key != name)
+        for name, centre in centres.items()}
+chosen = max(sorted(gaps), key=gaps.get)
+print(chosen, f"{gaps[chosen] / 1000:.1f}")
+END
+)
+if [ -z "$cluster" ]; then
+  say "FAIL no spare clusters found in $layout"
+  exit 1
+fi
+say "$cluster is $gap um from its nearest neighbour"
+
+# Remove that cluster from copies of the netlist and the DEF
 python3 - "$netlist" "$layout" "$work" "$cluster" << 'END' || { say "FAIL could not write the copies"; exit 1; }
 import re
 import sys
@@ -107,76 +133,99 @@ if removed == 0 or removed_def == 0:
 END
 
 judge no_cluster fail "$work/no_cluster.v" "$work/no_cluster.def" "$settings" "" \
-  "FAIL $cluster: ${cluster}_tie drives no net in the netlist and 39 more" \
-  "FAIL 32 of 33 clusters complete, 40 problems"
+  "FAIL $cluster: ${cluster}_tie drives no net in the netlist and 49 more" \
+  "FAIL flop ..." \
+  "FAIL 39 of 40 clusters complete, 51 problems"
 
 # Break the settings with a line that the check cannot read
 sed 's/^  flop DFFHQNx1_ASAP7_75t_L 2$/  flop DFFHQNx1_ASAP7_75t_L two/' "$settings" > "$work/unparsed_settings.tcl"
 judge unparsed_settings fail "$netlist" "$layout" "$work/unparsed_settings.tcl" "" \
   "FAIL SpareError: unparsed line in spare_mix: '  flop DFFHQNx1_ASAP7_75t_L two'"
 
-# Check the metal-only ECO's layout against its used list
-judge eco_layout pass "$eco_netlist" "$eco_layout" "$settings" "$used" \
-  "PASS all 33 clusters complete: 627 cells fixed and off the scan chains..."
-
-# Put a used spare's input back on its tie net, drop another spare from the list and list a tied one
-cases=$work/eco_cases.txt
-python3 - "$eco_netlist" "$used" "$work" << 'END' > "$cases" || { say "FAIL could not write the ECO cases"; exit 1; }
+# Use one spare in copies of the netlist and the DEF
+# The NAND2 of the first cluster takes both inputs from the input net of a plain inverter or
+# buffer and drives that cell's input instead, as a metal-only change would connect it.
+spare=${used_cluster}_nand2_0
+python3 - "$root/scripts" "$netlist" "$layout" "$work" "$spare" "${used_cluster}_tie_lo" << 'END' \
+  || { say "FAIL could not write the used copies"; exit 1; }
 import re
 import sys
 
-netlist, used, work = sys.argv[1:]
-with open(netlist) as handle:
+scripts, netlist_path, layout, work, spare, tie_net = sys.argv[1:]
+sys.path.insert(0, scripts)
+import netlist  # noqa: E402
+
+design = netlist.read_netlist(netlist_path)
+drivers = {net for master, pins in design["instances"].values() for pin, net in pins.items() if pin in ("Y", "QN")}
+target = next(name for name, (master, pins) in sorted(design["instances"].items())
+              if re.match(r"^(INV|BUF)x\d+_ASAP7", master) and re.match(r"^_\d+_$", name)
+              and re.match(r"^_\d+_$", pins.get("A", "")) and pins["A"] in drivers)
+source = design["instances"][target][1]["A"]
+new_net = "eco_used_y"
+
+# Rewrite the spare and the target in the netlist
+with open(netlist_path) as handle:
     text = handle.read()
-with open(used) as handle:
-    names = [line.split("#", 1)[0].strip() for line in handle]
-names = [name for name in names if name]
-if len(names) < 2:
-    sys.exit(f"{used} lists {len(names)} spares, at least 2 are needed")
+spare_statement = re.compile(rf"^(\s*)(NAND2\w+) {spare} \(.*?\);", re.M | re.S)
+text, count = spare_statement.subn(rf"\g<1>\g<2> {spare} (.A({source}),\n    .B({source}),\n    .Y({new_net}));",
+                                   text, count=1)
+target_statement = re.compile(rf"^(\s*\S+ {target} \(.*?)\.A\({source}\)(.*?\);)", re.M | re.S)
+text, target_count = target_statement.subn(rf"\g<1>.A({new_net})\g<2>", text, count=1)
+text, wire_count = re.subn(r"^(\s*wire )", rf"\g<1>{new_net};\n\g<1>", text, count=1, flags=re.M)
+if (count, target_count, wire_count) != (1, 1, 1):
+    sys.exit(f"could not rewrite {spare} and {target} in {netlist_path}")
+with open(f"{work}/used.v", "w") as handle:
+    handle.write(text)
 
-statement = re.compile(r"^\s*\S+\s+(spare_c\d+)_(\w+)\s*\((.*?)\);", re.M | re.S)
-connection = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-spares = {}
-for match in statement.finditer(text):
-    cluster, rest, body = match.groups()
-    spares[f"{cluster}_{rest}"] = (cluster, match.span(3), connection.findall(body))
-
-# Tie the first input of the first listed spare
-tied = names[0]
-cluster, (start, end), pins = spares[tied]
-pin, net = next((pin, net) for pin, net in pins if pin not in ("Y", "QN"))
-body = re.sub(rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({cluster}_tie_lo)", text[start:end], count=1)
-with open(f"{work}/tied_input.v", "w") as handle:
-    handle.write(text[:start] + body + text[end:])
-print("tied", tied, pin, cluster, net)
-
-# Leave the last listed spare out of the list
-with open(f"{work}/unlisted.txt", "w") as handle:
-    handle.writelines(f"{name}\n" for name in names[:-1])
-print("unlisted", names[-1], spares[names[-1]][0])
-
-# List a spare that is still tied and open
-unused = next(name for name, (cluster, span, pins) in sorted(spares.items()) if name not in names and
-              not name.endswith("_tie") and all(net == f"{cluster}_tie_lo" for pin, net in pins))
-with open(f"{work}/listed_unused.txt", "w") as handle:
-    handle.writelines(f"{name}\n" for name in names + [unused])
-print("unused", unused, spares[unused][0])
+# Put the same change into the DEF
+changed = 0
+with open(layout) as handle, open(f"{work}/used.def", "w") as out:
+    statement = []
+    in_nets = False
+    for line in handle:
+        words = line.split()
+        if words[:1] == ["NETS"]:
+            in_nets = True
+        if in_nets and words[:2] == ["END", "NETS"]:
+            out.write(f"    - {new_net} ( {spare} Y ) ( {target} A ) + USE SIGNAL ;\n")
+            in_nets = False
+        statement.append(line)
+        if in_nets and statement[0].lstrip().startswith("- ") and not line.rstrip().endswith(";"):
+            continue
+        text = "".join(statement)
+        statement = []
+        if in_nets and re.match(rf"^\s*- {tie_net} ", text):
+            text = text.replace(f" ( {spare} A )", "").replace(f" ( {spare} B )", "")
+            changed += 1
+        elif in_nets and re.match(rf"^\s*- {source} ", text):
+            text = text.replace(f" ( {target} A )", "")
+            text = text.replace(f"- {source} ", f"- {source} ( {spare} A ) ( {spare} B ) ", 1)
+            changed += 1
+        out.write(text)
+if changed != 2:
+    sys.exit(f"{changed} DEF nets changed, 2 expected")
+print(f"check_spares_test: {spare} takes {source} from {target}/A and drives it on {new_net}")
 END
-read -r _ tied tied_pin tied_cluster function_net < <(grep '^tied ' "$cases")
-read -r _ unlisted unlisted_cluster < <(grep '^unlisted ' "$cases")
-read -r _ unused unused_cluster < <(grep '^unused ' "$cases")
-say "$tied/$tied_pin moved from $function_net to ${tied_cluster}_tie_lo"
-say "$unlisted left out of the used list, $unused added to it"
+echo "$spare" > "$work/used.txt"
+judge used_layout pass "$work/used.v" "$work/used.def" "$settings" "$work/used.txt" \
+  "$used_cluster: 24 cells, fixed at ..." \
+  "PASS all 40 clusters complete: 960 cells fixed and off the scan chains, 1 spares used as listed..."
 
-judge tied_input fail "$work/tied_input.v" "$eco_layout" "$settings" "$used" \
-  "FAIL $tied_cluster: $tied/$tied_pin is on its tie net ${tied_cluster}_tie_lo, though $tied is listed as used..." \
-  "FAIL 32 of 33 clusters complete..."
-judge unlisted fail "$eco_netlist" "$eco_layout" "$settings" "$work/unlisted.txt" \
-  "FAIL $unlisted_cluster: $unlisted is used but not listed in $work/unlisted.txt..." \
-  "FAIL 32 of 33 clusters complete..."
-judge listed_unused fail "$eco_netlist" "$eco_layout" "$settings" "$work/listed_unused.txt" \
-  "FAIL $unused_cluster: $unused is listed as used but is still tied and open" \
-  "FAIL 32 of 33 clusters complete, 1 problems"
+# Put the used spare's input back on its tie net
+sed -E "/ $spare \(/,/;/ s/\.A\([^()]*\)/.A(${used_cluster}_tie_lo)/" "$work/used.v" > "$work/tied_input.v"
+judge tied_input fail "$work/tied_input.v" "$work/used.def" "$settings" "$work/used.txt" \
+  "FAIL $used_cluster: $spare/A is on its tie net ${used_cluster}_tie_lo, though $spare is listed as used..." \
+  "FAIL 39 of 40 clusters complete..."
+
+# Leave the used spare out of the list, then list a spare that is still tied
+echo "# no spare used" > "$work/unlisted.txt"
+judge unlisted fail "$work/used.v" "$work/used.def" "$settings" "$work/unlisted.txt" \
+  "FAIL $used_cluster: $spare is used but not listed in $work/unlisted.txt..." \
+  "FAIL 39 of 40 clusters complete..."
+printf '%s\n%s\n' "$spare" spare_c01_inv_0 > "$work/listed_unused.txt"
+judge listed_unused fail "$work/used.v" "$work/used.def" "$settings" "$work/listed_unused.txt" \
+  "FAIL spare_c01: spare_c01_inv_0 is listed as used but is still tied and open" \
+  "FAIL 39 of 40 clusters complete, 1 problems"
 
 if [ $failed -ne 0 ]; then
   say "FAIL $failed unexpected results"
