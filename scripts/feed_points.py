@@ -6,8 +6,10 @@ import re
 import sys
 
 # Bump array of the modem over the block, die coordinates in um
-BUMP_X = [25.0, 65.0, 105.0, 145.0, 185.0]
-BUMP_Y = [25.0, 67.5, 110.0]
+# The first VDD bump stands at (25, 25), and every bump whose pad lies inside the die counts.
+BUMP_ORIGIN = 25.0
+BUMP_PITCH_X = 40.0
+BUMP_PITCH_Y = 42.5
 PAD_SIZE = 16.0
 FEED_LAYER = "M9"
 SEGMENT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
@@ -15,6 +17,30 @@ SEGMENT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
 
 def log(message):
     print(f"feed_points: {message}", file=sys.stderr)
+
+
+def bump_positions(extent, pitch):
+    positions = []
+    position = BUMP_ORIGIN
+    while position + PAD_SIZE / 2 <= extent:
+        positions.append(position)
+        position += pitch
+    return positions
+
+
+def read_die(def_path):
+    units = 1000.0
+    with open(def_path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words and words[0] == "DIEAREA":
+                numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+                if len(numbers) != 4:
+                    sys.exit(f"feed_points: unparsed DIEAREA in {def_path}: {line.strip()}")
+                return numbers[2] - numbers[0], numbers[3] - numbers[1]
+    sys.exit(f"feed_points: no DIEAREA in {def_path}")
 
 
 def read_straps(def_path, nets):
@@ -57,12 +83,12 @@ def bump_net(column, row, power_net, ground_net):
     return power_net if (column + row) % 2 == 0 else ground_net
 
 
-def feed_points(straps, nets, points_per_strap):
+def feed_points(straps, nets, points_per_strap, die):
     power_net, ground_net = nets
     half = PAD_SIZE / 2
     sources = {net: [] for net in nets}
-    for column, bump_x in enumerate(BUMP_X):
-        for row, bump_y in enumerate(BUMP_Y):
+    for column, bump_x in enumerate(bump_positions(die[0], BUMP_PITCH_X)):
+        for row, bump_y in enumerate(bump_positions(die[1], BUMP_PITCH_Y)):
             net = bump_net(column, row, power_net, ground_net)
 
             # Take the straps whose centre lies under the pad
@@ -128,7 +154,9 @@ def main():
         if not straps[net]:
             sys.exit(f"feed_points: no {FEED_LAYER} straps on {net}")
 
-    sources = feed_points(straps, nets, args.points)
+    die = read_die(args.def_file)
+    log(f"die {die[0]:g} x {die[1]:g} um")
+    sources = feed_points(straps, nets, args.points, die)
     for net in nets:
         count = sum(len(points) for _, lines in sources[net] for points in lines)
         log(f"{net} has {count} feed points")
