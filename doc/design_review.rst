@@ -225,17 +225,21 @@ SRAM clock gates of release 1.2 open.
        which a saturated residual sets it.
      - low
      - The bit's next state is the clear ORed with the event, as for the
-       other bits, so the event wins and the bit stays set.
-     - ``saturation`` run of the patched bench (``make eco-bench-lanes``,
-       sign-off ``bench`` of both 1.3.1 configurations)
+       other bits, so the event wins and the bit stays set. Release 2.0 keeps
+       this in the folded RTL.
+     - 2.0: ``saturation`` run of the locked bench at ``LANES`` 6, 8 and 10 at
+       both periods (``make bench``, ``make bench-lanes``) and the set-edge
+       cases of ``make clipped-status``; 1.3.1: the patched bench at 119c305
    * - E2
      - Release 1.3.1: a core reset in mid-burst while residuals saturate.
      - low
-     - ``STATUS[7]`` and ``IRQ_MASK[7]`` clear in reset through a spare gate on
-       their ``D``. The two out-of-range flops have no reset, but
-       ``residual_valid`` clears in reset and qualifies them.
-     - ``core_reset`` run of the patched bench; ``four_state`` on the 1.3.1
-       netlist
+     - In 1.3.1, ``STATUS[7]`` and ``IRQ_MASK[7]`` clear in reset through a
+       spare gate on their ``D``, and ``residual_valid`` qualifies the two
+       out-of-range flops, which have no reset. In 2.0 the clipped flag,
+       ``STATUS[7]`` and ``IRQ_MASK[7]`` are reset registers.
+     - 2.0: ``core_reset`` run of the locked bench at every ``LANES``, the
+       reset cases of ``make clipped-status`` in four states, and
+       ``four_state`` on the final netlist; 1.3.1: the same runs at 119c305
    * - E3
      - Release 1.3.1: the eleven spare flops that the ECO uses have no scan
        input, so scan no longer reaches them, and faults on their ``D`` cones
@@ -292,7 +296,53 @@ SRAM clock gates of release 1.2 open.
      - low
      - The layout targets stay at ``LANES`` 8, and the bench targets run at 6,
        8 and 10 at both periods.
-     - ``make eco-bench-lanes`` in CI
+     - 2.0: ``make bench-lanes`` in CI and ``make bench`` at ``LANES`` 8 on the
+       folded RTL; 1.3.1: ``make eco-bench-lanes`` at 119c305
+   * - D1
+     - Release 2.0: 1:1.6 at 54% lands above the first die-area goal once the
+       spare and revision cells count, because that goal was taken from the
+       wide block's netlist.
+     - medium
+     - Spare and revision cells count toward the 54%, the goal spans 28,600 to
+       29,600 um2, and the outline is fixed at the derivative's RTL freeze
+       (commit fdab9dc).
+     - ``scripts/outline.py`` (135.0 x 216.0 um, 29,160 um2, 53.9%); sign-off
+       ``size`` (die area goal) of both 2.0 configurations
+   * - D2
+     - Release 2.0: sign-off measures only the die's area, so the wide 1.3
+       layout would pass the derivative's outline goal.
+     - low
+     - The floorplan check holds height over width at 1.6, utilization at
+       54%, each pin group on its edge and each macro's orientation on the
+       final layout.
+     - ``check_floorplan`` in ``make own-checks``; it fails on the wide 1.3
+       DEF (``scripts/check_floorplan_test.sh``)
+   * - D3
+     - Release 2.0: with 1.3.1's bench and the derivative's limits in the lock,
+       ``lock`` fails at the commits of 1.0 to 1.3.1.
+     - low
+     - The README says so and how each release rebuilds from its commit; the
+       layouts still rebuild exactly and the recorded verdicts stand.
+     - README, section Earlier releases
+   * - D4
+     - Release 2.0: the constellation SRAM has its pins on a short edge, and
+       the plan's first candidate has the ring and tap pin edges facing each
+       other across 64 um.
+     - low
+     - Every pin edge faces at least 10.8 um of logic before another macro,
+       facing pin edges stand at least 30 um apart and no macro stands in
+       front of a pin group. The chosen candidate B has no facing pin edges.
+     - ``check_floorplan`` on the final layout; sign-off ``routing`` (no
+       pin-access errors); ``runs/floorplan20.rst``
+   * - D5
+     - Release 2.0: the wide block's grid of 33 clusters leaves flops about
+       21 um from a cluster, against the 20 um rule.
+     - low
+     - 40 clusters of the wider mix are placed over the logic area that a
+       trial placement shows, and counted in the outline.
+     - ``check_spares`` (largest flop to cluster distance, 20 um at most); it
+       fails on a layout with one cluster removed
+       (``scripts/check_spares_test.sh``)
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

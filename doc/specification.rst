@@ -533,9 +533,13 @@ chains are stitched in layout, so the RTL ties ``scan_out`` to 0. Shift runs at
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 (width to height) at 54% utilization,
-counting standard cells and macros over the core area, and is fixed at RTL
-freeze. The macro sizes come from the kit's LEF views.
+Release 2.0, Regnitz-RRG-T, is laid out in a tall rectangle of 1:1.6 (width to
+height) for the chip's slots between the channelizer in the south and the
+demodulators in the north. Its utilization is 54%, counting standard cells,
+spare and revision cells, taps and macros over the core area, and the outline is
+fixed at the derivative's RTL freeze (commit fdab9dc). Releases 1.0 to 1.3.1 have
+the wide outline of 1.6:1, which ``flow/floorplans/wide.tcl`` still describes.
+The macro sizes come from the kit's LEF views.
 
 =====================  =====  ============  ===========  ===========  ========
 Macro                  Count  Size (um)     Area (um2)   Signal pins  Per um
@@ -545,66 +549,104 @@ Macro                  Count  Size (um)     Area (um2)   Signal pins  Per um
 ``fakeregfile_64x64``  4      8.36 x 28.0   234.08       208          8.1
 =====================  =====  ============  ===========  ===========  ========
 
-The macros take 4,535.3 um2. With C um2 of standard cells the core area is
-(C + 4,535.3) / 0.54. At the expected 6,000 um2 of cells that would be a core
-of about 176.7 x 110.4 um, with the macros filling 23% of it.
+The macros take 4,535.3 um2. Every macro has all its signal pins on its west
+edge in R0, on M4, a horizontal layer. For the 256x64 SRAM and the register file
+this is a long edge, but for the 64x28 SRAM it is the 6 um short edge, where the
+pins use about half of the M4 tracks. The macros therefore stand upright, in R0
+with the pins to the west or MY with the pins to the east. Every pin edge faces
+at least 10.8 um of logic before another macro, two pin edges face each other
+only across at least 30 um of logic, and no macro stands in front of a pin group.
 
-Every macro has all its signal pins on its west edge in R0, on M4, a horizontal
-layer. For the 256x64 SRAM and the register file this is a long edge, but for
-the 64x28 SRAM it is the 6 um short edge, where the pins use about half of the
-M4 tracks. The macros therefore stand upright, in R0 with the pins to the west
-or MY with the pins to the east, and every pin edge faces a channel of logic.
-No pin edge faces another macro's pin edge.
+Outline
+~~~~~~~
 
-The datapath runs from west to east: input capture, symbol intake and window,
-tap banks with the FIR and update lanes, residual, output registers. The macros
-are arranged as follows:
+At RTL freeze the synthesized netlist has 8,416.1 um2 of standard cells, and its
+scan flops add 916.4 um2 over the plain flops. The 40 spare clusters add
+118.4 um2 and the taps about 145 um2, beside 4,535.3 um2 of macros, 14,130.8 um2
+in all, so the core needs 26,168 um2 at 54%. A die of W x 1.6 W with a 4.32 um core
+margin on every side gives a core of (W - 8.64) x (1.6 W - 8.64) um, which is
+26,168 um2 at W = 134.9 um. ``scripts/outline.py`` reads the netlist and the
+floorplan description and prints this derivation.
 
-* The four ring SRAMs stand in two columns back to back near the west edge. The
-  west column is in R0 with its pins toward a 13 um channel along the core's west
-  edge, where the composite and symbol inputs arrive. The east column is in MY
-  with its pins toward the symbol intake and window logic. The constellation
-  SRAM sits under the west column.
-* The tap SRAM and the four accumulator SRAMs stand in a row along the south
-  edge, in MY, each with a channel of about 11 um east of it, under the tap
-  banks and update lanes.
-* The five root clock gates stand in a column under the ``clk`` pin at the north
-  edge, next to the clock root, and the APB bridge and registers sit near them.
-
-At RTL freeze the synthesized netlist has 9,232 um2 of standard cells, with its
-12,563 flops counted at their scan flops' area, beside 4,535 um2 of macros. With
-about 126 um2 of tap cells the design holds 13,894 um2, so the core needs
-25,730 um2 at 54%. The outline is the die, because the die is what the chip sees.
-A die of W x W/1.6 with a 4.32 um core margin on every side gives a core of
-(W - 8.64) x (W/1.6 - 8.64) um, which is 25,730 um2 at W = 214.1 um.
-
-The core is then rounded to whole rows (0.27 um) and sites (0.054 um): 464 rows
-give a core height of 125.28 um and a die height of 133.92 um, and 3,808 sites
-give a core width of 205.632 um and a die width of 214.272 um, exactly 1.6 times
-the height. These numbers stand in the floorplan section of
-``flow/settings.tcl`` and no longer follow the netlist.
+The height is rounded to the 2.16 um grid of the margin and the macro rows, which
+holds whole rows, and the width to whole sites. A width on the 2.16 um grid would
+miss either the aspect or the utilization. The die is 135.0 x 216.0 um, exactly
+1:1.6, and lies within the die-area goal of 28,600 to 29,600 um2.
 
 ===================  =====================  ==============================
 Quantity             Value                  Note
 ===================  =====================  ==============================
-Die                  214.272 x 133.92 um    28,695 um2, aspect 1.600
-Core                 205.632 x 125.28 um    25,762 um2, margin 4.32 um
-Utilization          53.9%                  cells, taps and macros over the core
+Die                  135.0 x 216.0 um       29,160 um2, height over width 1.600
+Core                 126.36 x 207.36 um     26,202 um2, margin 4.32 um
+Utilization          53.9%                  cells, spares, revision cells, taps
+                                            and macros over the core
 ===================  =====================  ==============================
 
-The core margin and the macro rows step in 2.16 um, the least common multiple of
-the site, row and track pitches, so that the macro edges fall on all of them.
+Pins
+~~~~
 
-The pins are placed by edge: ``composite_*`` and ``symbol_*`` on the west edge,
-``residual_*`` on the east edge, and the APB port, ``irq``, the clocks, the
-resets and the scan ports on the north edge. The west and east pins are on M4,
-which is horizontal, and the north pins on M5, which is vertical, so each pin
-leads into the core in its layer's direction. Signals route on M1 to M7. The
-power grid has rails on M1 and M2 and a mesh on M8 and M9, and M3 to M7 carry
-only the via stacks that join them and reach the macros' M4 power pins. Static
-IR drop must stay within 3% of each rail, with 2 mW taken for each single-port
-SRAM and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT, with SLVT
-only where timing needs it, at most 32% of the cells.
+The pins are placed by edge, each group ordered bus by bus and bit by bit, by
+``flow/floorplan.tcl``, which finds the ports by query:
+
+=====  ============================================================  ======  =============
+Edge   Ports                                                         Layer   Span (um)
+=====  ============================================================  ======  =============
+South  ``composite_*``, ``symbol_*`` (41)                            M5      48.4 to 75.5
+North  ``residual_*`` (30)                                           M5      40.8 to 59.2
+West   ``clk``, ``rst_n``, scan, ``pclk``, ``presetn``, APB, ``irq``  M4      105.1 to 182.9
+       (120)
+=====  ============================================================  ======  =============
+
+Each pin leads into the core in its layer's direction. Signals route on M1 to
+M7. The power grid has rails on M1 and M2 and a mesh on M8 and M9, and M3 to M7
+carry only the via stacks that join them and reach the macros' M4 power pins.
+Static IR drop must stay within 3% of each rail, with 2 mW taken for each
+single-port SRAM and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT,
+with SLVT only where timing needs it, at most 32% of the cells.
+
+Macros
+~~~~~~
+
+The composite and symbol inputs enter from the south, the residual leaves to the
+north, and every macro stands on the east side, in R0, with its pin edge facing
+west into the logic:
+
+======================  ==================================  ==================================
+Macro                   Lower left (um)                     Note
+======================  ==================================  ==================================
+Constellation SRAM      (85.968, 4.32)                      under the inner ring column
+Ring SRAMs 0 and 2      (85.968, 12.96), (85.968, 58.32)    inner ring column
+Ring SRAMs 1 and 3      (113.616, 4.32), (113.616, 49.68)   outer ring column, 10.9 um channel
+Tap SRAM                (91.152, 103.68)                    above the ring block
+Accumulator SRAMs 0, 1  (91.152, 149.04), (91.152, 179.28)  column above the tap SRAM
+Accumulator SRAMs 2, 3  (120.96, 95.04), (120.96, 125.28)   east edge, on two M9 straps each
+======================  ==================================  ==================================
+
+This is the second of two candidates (``runs/floorplan20.rst``). The plan's first,
+with the ring block in the south-west and a column of tap and accumulator SRAMs
+along the east edge, missed 769.2 ps by 59.5 ps at placement and 16.8 ps after a
+global route, with twice the first-pass overflow; this one had +9.1 ps and
++25.3 ps. ``flow/floorplans/tall_b.tcl`` holds the outline, the pin edges and the
+macro places, and the flow reads them from there.
+
+The placer arranges the logic as follows, by the centres of each unit's named
+registers in the final layout. The delay line and the residual stage, which
+holds it, sit in the south-west behind the composite pins (17.6, 40.5 um), the
+symbol intake and ring logic beside the ring block (56 to 71, 39 to 41 um), the
+scheduler above them, the FIR in the west at mid height (25.8, 117.8 um), the
+tap banks and update lanes in the north half (38 to 60, 147 to 163 um) and the
+correlator beside the accumulator SRAMs (95.1, 153.5 um). The APB bridge stands
+near its pins at the west (34.5, 111.7 um) and the register file in the middle
+(57.1, 79.9 um), and the five root clock gates stand in a column at the west
+edge beside the ``clk`` pin. The residual's output registers stay with the delay
+line, so their wires to the north pins run about 175 um; the output budget still
+covers them in both grades.
+
+The floorplan check (``scripts/check_floorplan.py``) holds the final layout to
+this outline: height over width 1.6 within 0.5%, utilization 54% within half a
+point, each pin group on its edge, every macro upright, the spacing rules above,
+the scan chains and the layers. The sign-off command measures only the die's
+area, so this check is what keeps the derivative's shape.
 
 
 Clock tree and power grid
@@ -792,6 +834,32 @@ replaces stays in place without loads. The spare flops used have no scan
 input, so they stay off the chains and are tested only by the functional
 tests. The tie cell of a cluster stays in place even when none of its spares is
 left on it.
+
+
+Metal-programmable revision
+---------------------------
+
+The revision byte of ``ID`` (bits 7 to 0, revision 3 in release 2.0) is not a
+constant of the read logic. Each bit comes from one of two tie cells that stand
+side by side, a ``TIEHIx1`` and a ``TIELOx1`` (``rtl/rrg_revision.sv``, instances
+``u_registers.u_revision.g_bit[i].u_high`` and ``.u_low``). The bit's net runs
+from the tie of its value to the read multiplexer, and the other tie, its twin,
+has no load. Synthesis keeps the sixteen cells, and the layout fixes them in
+one row of eight pairs near the register file, each pair within 3 um, before
+global placement.
+
+A later metal-only ECO changes the revision by moving the load of each changed
+bit from its tie to the twin. Both cells are already placed and powered, so no
+cell, base layer or supply changes. The stage of ``eco/README.rst`` does it
+like any other metal-only edit: the edit disconnects the read net from the old
+tie's output and connects it to the twin's pin, and only that net is routed
+again, on M2 to M7 at most (``ECO_ROUTE_LAYERS``), from the twin's M1 pin to the
+read logic near the row. The masks of the layers that this one short net uses
+change, typically M1 to M3 with their vias, and M8, M9 and every other net stay
+as they are. No revision change has been made on the 2.0 layout yet.
+``scripts/check_revision.py`` finds
+the eight bits in the final netlist and layout, each on the tie of its value
+with its twin of the other value within 3 um and both fixed.
 
 
 Timing budgets
