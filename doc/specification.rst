@@ -652,8 +652,9 @@ area, so this check is what keeps the derivative's shape.
 Clock tree and power grid
 -------------------------
 
-The five root clock gates stand in a column under the ``clk`` pin, before global
-placement, so each gate is next to the root and drives its whole subtree. The
+The five root clock gates stand in a column at the west edge beside the ``clk``
+pin, fixed before global placement, so each gate is next to the root and drives
+its whole subtree. The
 tree is built under each gate and under the free clock on an M5 wire estimate,
 with ``BUFx4`` to ``BUFx12f`` cells under a ``BUFx16f`` root, at most 24 sinks a
 cluster and a 25 ps skew aim. The SRAM clock pins are taken off before the tree
@@ -665,8 +666,9 @@ before the tree like the SRAM pins. After it each is hung on the input of the
 tree buffer that feeds the nearest leaf buffers, and the gated net gets the SRAM
 pin's buffer, so that the gated SRAMs see their edge slightly before the
 registers and need few hold buffers at their inputs.
-At SS the insertion delay of ``clk`` is about 330 ps with about 35 ps of skew, and
-``pclk`` is about 210 ps with 10 ps.
+At SS the insertion delay of ``clk`` at the registers is 291.7 to 346.8 ps
+(55.1 ps of skew) and ``pclk`` 144.6 to 154.7 ps in the 2.0
+layout (``make own-checks``, ``clock_tree``).
 
 The grid has rails on M1 and M2 and a mesh on M8 and M9. M8 holds a 0.144 um
 strap in every gap between two rails, the nets alternating, and runs across the
@@ -691,45 +693,39 @@ lies inside it and no budget is split between levels.
 Spare cells
 -----------
 
-The layout of release 1.3 carries 33 clusters of spare cells, so that a logic
-fix found after tape-out can be made in the metal layers alone. A cluster holds
-18 spare gates and flops and the tie cell that holds their inputs low, so the
-block carries 594 spares and 33 tie cells (627 cells, about 1% of the
-placed cells). They have no function, and the cell counts of this specification
-and of the README give them apart from the function's cells.
+The layout carries 40 clusters of spare cells, so that a logic fix found after
+tape-out can be made in the metal layers alone. A cluster holds 23 spare gates
+and flops and the tie cell that holds their inputs low, so the block carries 920
+spares and 40 tie cells (960 cells, 118.4 um2, about 1.6% of the placed cells).
+They have no function, and the cell counts of this specification and of the
+README give them apart from the function's cells. Release 1.3 had 33 clusters of
+a smaller mix; its metal-only ECO 1.3.1 ran short of the types that a cluster
+held once, so release 2.0 holds two of each of those.
 
 Placement
 ~~~~~~~~~
 
-A grid of 8 columns by 5 rows divides the core into cells of 25.7 by 25.1 um.
-A cluster is placed at the centre of a grid cell when a free site lies within
-3 um of it. The seven centres that fall on the SRAMs and their halos (four on
-the eastern column of ring SRAMs, two on the tap SRAM and one on register
-file 0) have no cluster. The clusters are numbered row by row from the south
-west, ``c00`` to ``c32``.
+Every flip-flop must lie within 20 um of a cluster, and no cluster may stand in
+an empty part of the die, so the clusters follow the logic rather than the core.
+``flow/spare_cells.tcl`` first places the design once for a trial with the
+placement stage's density and takes every cell back afterwards, so the real
+placement starts as it would without the trial. The logic area is the part of
+the core, outside the macros and their halos, within 12 um of the 2.16 um bins
+where the trial put 20 cells or more into a bin and its eight neighbours. The
+40 cluster points start on a 5 x 8 grid over the core and move, in 12 rounds, to
+the middle of their share of that area. In the release layout the logic area
+(18,877 um2) lies within 17.0 um of a point, and every flop of the final layout
+lies within 17.6 um of a cluster's centre. The tie cell takes the free site
+nearest its point and the spares pack around it, so a cluster spans about
+2.2 x 2.7 um. No spare comes within 6 um of the spots where placement later fixes
+the root clock gates (beside the ``clk`` pin) and the 13 SRAM clock gates.
 
-=========================================  ===========================================
-Grid row (centre y)                        Clusters at centre x (um)
-=========================================  ===========================================
-1 (16.8 um)                                17.2, 42.9, 120.0, 145.7, 171.4, 197.1
-2 (41.9 um)                                17.2, 94.3, 120.0, 145.7, 171.4, 197.1
-3 (67.0 um)                                17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
-4 (92.0 um)                                17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
-5 (117.1 um)                               17.2, 68.6, 94.3, 120.0, 145.7, 171.4, 197.1
-=========================================  ===========================================
-
-The clusters on x = 17.2 um stand in the west channel beside the ring SRAMs.
-The tie cell takes the free site nearest the grid point and the spares pack
-around it, so every cell of a cluster lies within 1.6 um of its tie cell. No
-spare comes within 6 um of the spots where placement later fixes the root clock
-gates (under the ``clk`` pin) and the 13 SRAM clock gates, and every gate still
-lands in the site it takes without spares.
-
-The layout stage ``flow/spare_cells.tcl`` runs between the scan swap and
-global placement. It finds free sites from the rows, the placed macros with
-their halos and the cells already placed, and fixes every spare, so that
-placement, repair and the clock tree build around them. The layout picture
-(``make final-picture``) highlights the spares in yellow.
+The stage runs between the scan swap and global placement. It finds free sites
+from the rows, the placed macros with their halos and the cells already placed,
+and fixes every spare, so that placement, repair and the clock tree build around
+them. The layout picture (``make final-picture``) highlights the spares in
+yellow and the revision row in another colour. ``spare_cells.log`` lists each
+cluster with its place and its share of the logic area.
 
 Cell types
 ~~~~~~~~~~
@@ -743,22 +739,22 @@ and repair may use.
 ======  ========================  ===========  =====  ===================================================
 Kind    Cell                      Per cluster  Total  Typical use
 ======  ========================  ===========  =====  ===================================================
-inv     ``INVx2_ASAP7_75t_L``     2            66     invert an enable or a flag, select of a multiplexer
-buf     ``BUFx4_ASAP7_75t_L``     1            33     drive a rerouted long net
-nand2   ``NAND2x1_ASAP7_75t_L``   2            66     gate a term into a condition
-nand3   ``NAND3x1_ASAP7_75t_L``   1            33     gate two terms at once
-nor2    ``NOR2x1_ASAP7_75t_L``    1            33     combine two active-low conditions
-nor3    ``NOR3x1_ASAP7_75t_L``    1            33     combine three conditions
-and2    ``AND2x2_ASAP7_75t_L``    1            33     qualify an enable without an inversion
-or2     ``OR2x2_ASAP7_75t_L``     1            33     add a case to an enable
-aoi21   ``AOI21x1_ASAP7_75t_L``   1            33     add a gated term to a condition in one stage
-oai21   ``OAI21x1_ASAP7_75t_L``   1            33     the same for active-low conditions
-ao22    ``AO22x1_ASAP7_75t_L``    1            33     2:1 multiplexer with an inverter
-aoi22   ``AOI22x1_ASAP7_75t_L``   1            33     inverting 2:1 multiplexer with an inverter
-xor2    ``XOR2x1_ASAP7_75t_L``    1            33     selectable inversion, a compare or counter bit
-xnor2   ``XNOR2x1_ASAP7_75t_L``   1            33     equality of two bits
-flop    ``DFFHQNx1_ASAP7_75t_L``  2            66     one more cycle of delay on a control signal
-tie     ``TIELOx1_ASAP7_75t_L``   1            33     holds every spare input of the cluster low
+inv     ``INVx2_ASAP7_75t_L``     2            80     invert an enable or a flag, select of a multiplexer
+buf     ``BUFx4_ASAP7_75t_L``     1            40     drive a rerouted long net
+nand2   ``NAND2x1_ASAP7_75t_L``   2            80     gate a term into a condition
+nand3   ``NAND3x1_ASAP7_75t_L``   1            40     gate two terms at once
+nor2    ``NOR2x1_ASAP7_75t_L``    2            80     combine two active-low conditions
+nor3    ``NOR3x1_ASAP7_75t_L``    1            40     combine three conditions
+and2    ``AND2x2_ASAP7_75t_L``    2            80     qualify an enable without an inversion
+or2     ``OR2x2_ASAP7_75t_L``     2            80     add a case to an enable
+aoi21   ``AOI21x1_ASAP7_75t_L``   2            80     add a gated term to a condition in one stage
+oai21   ``OAI21x1_ASAP7_75t_L``   2            80     the same for active-low conditions
+ao22    ``AO22x1_ASAP7_75t_L``    1            40     2:1 multiplexer with an inverter
+aoi22   ``AOI22x1_ASAP7_75t_L``   1            40     inverting 2:1 multiplexer with an inverter
+xor2    ``XOR2x1_ASAP7_75t_L``    1            40     selectable inversion, a compare or counter bit
+xnor2   ``XNOR2x1_ASAP7_75t_L``   1            40     equality of two bits
+flop    ``DFFHQNx1_ASAP7_75t_L``  2            80     one more cycle of delay on a control signal
+tie     ``TIELOx1_ASAP7_75t_L``   1            40     holds every spare input of the cluster low
 ======  ========================  ===========  =====  ===================================================
 
 The library has no 2:1 multiplexer cell, so an ``AO22`` stands in for one: the
@@ -781,30 +777,33 @@ tie nets are marked dont_touch, because placement repair would otherwise give
 every tied input a tie cell of its own. The flops are left unmarked, because
 the clock tree stops at a dont_touch flop.
 
-Static timing reports the 66 clock pins of the spare flops as unclocked. The
+Static timing reports the 80 clock pins of the spare flops as unclocked. The
 placement gate (``flow/check_place.tcl``) leaves the pins of spares out of its
 check of unclocked registers, and sign-off's ``constrained`` check accepts
 them as they are.
 
-``flow/settings.tcl`` holds the grid, the mix, the prefix and the tie cell
+``flow/settings.tcl`` holds the count, the mix, the prefix and the tie cell
 under "Spare cells". ``scripts/check_spares.py`` reads that block and finds
 every expected cluster in the final netlist and DEF: each cell with its cell
 type, fixed, inside the core and clear of the macros, with its inputs on its
-cluster's tie net alone and its outputs open. After a metal-only ECO it takes
+cluster's tie net alone and its outputs open. It also measures the largest
+distance from a flip-flop to the centre of the nearest cluster and fails above
+20 um. After a metal-only ECO it takes
 the list of the spares that the ECO used (``--used``, written by
 ``scripts/spare_map.py``): each of those must be off its tie net with its outputs
 loaded and a flop's clock on the tree, and the rest of each cluster must still be
 tied and open. ``scripts/check_spares_test.sh`` shows that the check fails when one
-cluster is removed, when a used spare is back on its tie net, and when the list
-leaves out a used spare or names an unused one.
+cluster is removed (the one farthest from its neighbours, which also leaves
+flops 29 um from a cluster), when a used spare is back on its tie net, and when
+the list leaves out a used spare or names an unused one.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 A metal-only ECO reconnects spares and leaves every cell where it is, so the
 base layers stay as they are and only the wiring and via layers change. Release
-1.3.1 was made so, and ``make eco`` repeats it from a clean checkout on the
-routed 1.3 database (``eco/README.rst``):
+1.3.1 was made so on the routed 1.3 database, and ``make eco`` runs the same
+stage on the routed 2.0 database once a patch exists (``eco/README.rst``):
 
 #. Synthesis of the patched RTL with the release's script.
 #. ``scripts/spare_map.py pair`` gives each register that the patch adds the
