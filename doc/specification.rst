@@ -849,13 +849,16 @@ global placement.
 
 A later metal-only ECO changes the revision by moving the load of each changed
 bit from its tie to the twin. Both cells are already placed and powered, so no
-cell, base layer or supply changes. The stage of ``eco/README.rst`` does it
-like any other metal-only edit: the edit disconnects the read net from the old
-tie's output and connects it to the twin's pin, and only that net is routed
-again, on M2 to M7 at most (``ECO_ROUTE_LAYERS``), from the twin's M1 pin to the
-read logic near the row. The masks of the layers that this one short net uses
-change, typically M1 to M3 with their vias, and M8, M9 and every other net stay
-as they are. No revision change has been made on the 2.0 layout yet.
+cell, base layer or supply changes. ``make revision-trial REVISION_ID=0x07`` runs
+the metal-only stage of ``eco/README.rst`` on the routed layout in a folder of its
+own: ``scripts/revision_edits.py`` writes the edits from the routed netlist (the
+read net of every changed bit moves to the twin's pin, and the old tie takes the
+twin's open net), only the read nets are routed again, on M2 to M7 at most with
+every other net held, and the revision check reads the new byte from the result.
+On the 2.0 layout, revision 0x07 moves bit 2: its read net was routed again in
+6.8 um of wire on M2 to M4 with vias V1 to V3, so the masks of M1 to M4 and V1 to
+V3 change near the row and M5 to M9 stay as they are. A bit whose read logic lies
+farther away can reach higher layers; the stage reports the layers that changed.
 ``scripts/check_revision.py`` finds
 the eight bits in the final netlist and layout, each on the tie of its value
 with its twin of the other value within 3 um and both fixed.

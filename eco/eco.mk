@@ -277,3 +277,34 @@ update-views-eco: $(ECO_FLOW_DIR)/views/$(DESIGN)_slow.lib
 	python3 scripts/check_abstract.py $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_FLOW_DIR)/final.def --reference $(ECO_PIN_REFERENCE)
 	cp $(ECO_FLOW_DIR)/views/$(DESIGN).lef $(ECO_RELEASE_VIEW).lef
 	for corner in $(MODEL_CORNERS); do cp $(ECO_FLOW_DIR)/views/$(DESIGN)_$$corner.lib $(ECO_RELEASE_VIEW)_$$corner.lib || exit 1; done
+
+# Revision change on the routed layout
+# The metal-only stage moves the load of every revision bit that changes from its tie to the
+# twin beside it, in a folder of its own, and the revision check reads the new byte from the
+# result. The release layout stays as it is.
+REVISION_ID ?= 0x07
+REVISION_DIR := build/revision
+
+.PHONY: revision-trial
+revision-trial: $(ECO_BASE_DIR)/final.odb $(call stamps,scripts/revision_edits.py flow/metal_eco.tcl flow/metal_route.tcl)
+	rm -rf $(REVISION_DIR) && mkdir -p $(REVISION_DIR)/logs
+	LAYOUT_DEF=$(ECO_BASE_DIR)/final.def NETLIST_OUT=$(REVISION_DIR)/routed.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(REVISION_DIR)/logs/routed.log 2>&1 \
+	  || { tail -n 20 $(REVISION_DIR)/logs/routed.log; exit 1; }
+	python3 scripts/revision_edits.py $(REVISION_DIR)/routed.v --revision $(REVISION_ID) --out $(REVISION_DIR)/metal_edits.tcl
+	RUN_DIR=$(REVISION_DIR) START_DB=$(ECO_BASE_DIR)/final.odb METAL_EDITS=$(REVISION_DIR)/metal_edits.tcl \
+	  SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/metal_eco.tcl > $(REVISION_DIR)/logs/metal_eco.log 2>&1 \
+	  || { tail -n 30 $(REVISION_DIR)/logs/metal_eco.log; exit 1; }
+	RUN_DIR=$(REVISION_DIR) PATCHED_DEF=$(REVISION_DIR)/patched.def ROUTE_NETS=$(REVISION_DIR)/route_nets.txt \
+	  ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) SDC_FILE=$(LAYOUT_SDC) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(REVISION_DIR)/logs/metal_route.log 2>&1 \
+	  || { tail -n 30 $(REVISION_DIR)/logs/metal_route.log; exit 1; }
+	python3 scripts/def_splice.py $(REVISION_DIR)/patched.def $(REVISION_DIR)/metal_route_scratch.def \
+	  $(REVISION_DIR)/route_nets.txt -o $(REVISION_DIR)/final.def --layers $(ECO_ROUTE_LAYERS) \
+	  > $(REVISION_DIR)/logs/def_splice.log 2>&1 || { tail -n 30 $(REVISION_DIR)/logs/def_splice.log; exit 1; }
+	tail -n 8 $(REVISION_DIR)/logs/def_splice.log
+	LAYOUT_DEF=$(REVISION_DIR)/final.def NETLIST_OUT=$(REVISION_DIR)/final.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(REVISION_DIR)/logs/final.log 2>&1 \
+	  || { tail -n 20 $(REVISION_DIR)/logs/final.log; exit 1; }
+	python3 scripts/check_revision.py $(REVISION_DIR)/final.v $(REVISION_DIR)/final.def --revision $(REVISION_ID)
