@@ -8,12 +8,22 @@ and supply pins, so you place, feed and time every one of them in the same way. 
 specification (``doc/specification.rst``), and the ports and registers in the
 interface description (``doc/interface.rst``).
 
-This is release 1.3.1, a metal-only ECO of release 1.3 that adds ``STATUS.clipped``
-and revision 3 of ``ID`` (`Releases`_). It comes in two speed grades on one layout,
-1.2 GHz and 1.3 GHz, which differ only in the period of ``clk`` (`Clocks`_). Every figure below that
-comes from the layout (clock insertion, drop, chain lengths and power) is taken from
-the final layout from which the 1.3 views in ``views/`` were built (the flow of
-commit 72ad506, sign-off run ``record13``), and it changes with every new layout.
+This is release 2.0, Regnitz-RRG-T, the tall macro. It has the function and the
+registers of release 1.3.1 in an outline of 1:1.6 (width to height), made for a
+slot between the channelizer to the south and the demodulators to the north. The
+composite and symbol inputs enter on the south edge, the residual leaves on the
+north edge, and the APB port, the clocks, the resets and scan are on the west
+edge. Releases 1.0 to 1.3.1 are the wide macro (`Releases`_). Both macros keep
+the module name ``regnitz_rrg``, so a chip holds either the wide or the tall
+macro, never both. Release 2.0 comes in two speed grades on one layout, 1.2 GHz
+and 1.3 GHz, which differ only in the period of ``clk`` (`Clocks`_).
+
+Every figure below that comes from the layout (pins, feed points, clock
+insertion, drop, chain lengths and power) is taken from the 2.0 final layout in
+``build/flow/lanes8``, from which the 2.0 views in ``views/`` were built, with
+its sign-off runs ``record20_1300`` and ``record20_1200`` (in ``build/signoff``)
+and the project's own checks of that layout in ``build/checks_run/lanes8``.
+These figures change with every new layout.
 
 
 Views
@@ -25,8 +35,9 @@ Views
 ``build/handoff``, together with ``MANIFEST.csv``, which lists each file with its
 kind, its grade (``1.2 GHz``, ``1.3 GHz`` or ``both``), its corner or mode, its
 size, its checksum, the release and the commit it was built from.
-The abstract and the three timing models are also committed in ``views/``, and
-``views/README.rst`` says how they are refreshed.
+The abstract and the three timing models are also committed in ``views/`` as
+``regnitz_rrg_2_0.lef`` and ``regnitz_rrg_2_0_*.lib``, and ``views/README.rst``
+says how they are refreshed.
 
 ======================================  ==============================  =========  ==================
 File in ``build/handoff``               View                            Grade      Corner or mode
@@ -81,51 +92,67 @@ Release  Commit    Change
 1.3      85be00c   speed grade on a new layout: closed at 1.3 GHz and signed
                    off at 1.3 and 1.2 GHz, with spare cells for metal-only
                    ECOs
-1.3.1    this one  metal-only ECO on the 1.3 layout: ``STATUS.clipped``,
+1.3.1    19b73f9   metal-only ECO on the 1.3 layout: ``STATUS.clipped``,
                    ``IRQ_MASK[7]``, ``ID`` 0x5252_4703
+2.0      this one  tall derivative on a new layout: the function of 1.3.1
+                   folded into the RTL, with the revision of ``ID`` taken
+                   from metal-programmable tie cells
 =======  ========  ===========================================================
 
-Release 1.3.1 changes only wiring and via masks of 1.3: every cell keeps its
-master, orientation and place, fill included, and M8, M9, V7 and V8 are those of
-1.3. The masks of M1 to M7 and V1 to V6 change (``runs/eco131.rst``), so a
-chip that has taped out 1.3 needs new masks for those layers only. The outline,
-every pin and the supply straps are those of 1.3. The 1.3.1 abstract holds the
-same pins, shapes and obstructions as the 1.3 abstract, line for line, and only
-lists the two supply pins first. Take the ``_1_3_1`` timing models and SPEF with
-the 1.3.1 GDS in either grade.
+Releases 1.0 to 1.3.1 are the wide macro, 214.272 x 133.92 um, and 2.0 is the
+tall one. Release 2.0 keeps the registers, the ports, the constraints, the port
+budgets, the clocks, the resets and the scan modes of 1.3.1, and the testbench of
+1.3.1 passes on it unchanged, comparing the ports cycle for cycle. What you must
+change when you move a chip from a wide release to 2.0 is the physical view of
+every instance:
 
-Software sees three changes. ``STATUS`` bit 7, ``clipped``, is set by every
-residual whose I or Q saturated and is cleared by writing 1, ``IRQ_MASK`` bit 7
-puts it on ``irq``, and ``ID`` reads 0x5252_4703 (``doc/interface.rst``). Bit 7
-reads 0 and ignores writes in earlier releases, so firmware that reads ``ID``
-can use the bit where the revision is 3 or more and leave it alone otherwise.
+* the abstract, ``views/regnitz_rrg_2_0.lef``, which replaces none of the wide
+  abstracts
+* the outline, 135.0 x 216.0 um instead of 214.272 x 133.92 um
+* the pin edges and layers, because every group moves: ``composite_*`` and
+  ``symbol_*`` from the west edge on M4 to the south edge on M5, ``residual_*``
+  from the east edge on M4 to the north edge on M5, and the APB port, clocks,
+  resets, scan and ``irq`` from the north edge on M5 to the west edge on M4
+* the bump feed points above each instance (`Feed points`_)
 
-Release 1.3 has the function, the RTL, the registers and the pins of 1.2, so you
-integrate it as you integrate 1.2. The outline, every pin with its name, layer,
-edge and position, and the supply straps on M9 are those of 1.2, and the abstract
-check holds the 1.3 abstract to the 1.2 abstract, so your floorplan and routing stay
-as they are. The 1.3 abstract is in fact byte for byte the 1.2 (and 1.1) abstract.
-The three timing models come from the new layout, so take the ``_1_3`` models with
-the 1.3 GDS, in either grade. Choose the grade by the functional SDC (`Views`_) and
-the power table of that grade (`Power at TT`_).
+Take the ``_2_0`` timing models, and the 2.0 GDS, netlist and SPEF, in either
+grade. Choose the grade by the functional SDC (`Views`_) and the power table of
+that grade (`Power at TT`_).
 
-``ID`` reads 0x5252_4702 in 1.1, 1.2 and 1.3, so software cannot tell them apart,
-and it needs no change for them. The chip team can, by the package: the manifest gives the
-release and the grade in each row, and the checksums of the GDS, the netlist and
-the timing models differ from those of 1.2. Keep the manifest with the chip's own
-records of which views were integrated.
+Software sees the same registers as in 1.3.1, and ``ID`` reads 0x5252_4703 in
+both, so firmware written for 1.3.1 runs unchanged and cannot tell the two
+releases apart. The chip team can, by the package: the manifest gives the release
+and the grade in each row. Keep the manifest with the chip's own records of which
+views were integrated.
 
-The layout carries 33 clusters of spare cells (594 spare gates and flops and 33
-tie cells), named ``spare_c00_*`` to ``spare_c32_*``, with their inputs tied low
-and their outputs open. They have no function and need nothing from you: they
-appear in the netlist and the GDS, not in the timing models, and the 66 spare
-flops' clock pins are tied low, so a flat timing run of the chip reports them as
-unclocked registers. A later metal-only ECO of the block reconnects them inside
-its outline and leaves the abstract unchanged; the specification says how.
+The revision byte of ``ID`` is not a constant of the read logic. Each of its eight
+bits comes from one of a pair of tie cells that stand side by side, a ``TIEHIx1``
+and a ``TIELOx1``, fixed in one row near the register file
+(``u_registers.u_revision.g_bit[i].u_high`` and ``.u_low``). The tie of the bit's
+value drives the read logic, and its twin has no load. A later revision of 2.0
+can then be made as a metal-only ECO that moves the read net of each changed bit
+from one tie to its twin and routes only that short net again. A chip that has
+taped out 2.0 then needs new masks only for the lowest metal and via layers that
+those nets use near the pairs. A trial on the 2.0 layout (``make revision-trial``,
+revision 0x07) moved bit 2 in 6.8 um of new wire on M2 to M4, so M1 to M4 and V1
+to V3 changed there. Every cell, M8, M9, the outline, the pins and the abstract
+stay as they are, and ``ID`` reads the new revision. The trial stays in its own
+folder, and release 2.0 reads revision 3.
 
-The views of 1.0, 1.1 and 1.2 stay in ``views/`` with ``_1_0``, ``_1_1`` and
-``_1_2`` in their names. Their packages are built from their release commits, as
-the top-level README describes.
+The layout carries 40 clusters of spare cells (920 spare gates and flops and 40
+tie cells, 960 cells in all), named ``spare_c00_*`` to ``spare_c39_*``, with their
+inputs tied low and their outputs open. They have no function and need nothing
+from you: they appear in the netlist and the GDS, not in the timing models, and
+the 80 spare flops' clock pins are tied low, so a flat timing run of the chip
+reports them as unclocked registers. A later metal-only ECO of the block
+reconnects them inside its outline and leaves the abstract unchanged. The
+specification says how.
+
+The wide releases stay as released. Their views stay in ``views/`` with ``_1_0``
+to ``_1_3_1`` in their names. Their packages are built from their release
+commits, as the top-level README describes, and the integration notes at those
+commits describe them. Among them, 1.3.1 changed only the wiring and via masks
+of 1.3 (M1 to M7 and V1 to V6), and ``ID`` reads 0x5252_4702 in 1.1, 1.2 and 1.3.
 
 
 Outline and pins
@@ -136,8 +163,8 @@ The outline that the chip sees is the die, which is also the abstract's size.
 =============  =================================================================
 Item           Value
 =============  =================================================================
-Die            214.272 x 133.92 um (28,695 um2), 1.6:1
-Core           205.632 x 125.28 um, 4.32 um inside the die on every side
+Die            135.0 x 216.0 um (29,160 um2), 1:1.6 (width to height)
+Core           126.36 x 207.36 um, 4.32 um inside the die on every side
 Origin         lower left corner of the die
 Orientation    R0, MX, MY or R180
 =============  =================================================================
@@ -146,21 +173,28 @@ Rotations by 90 degrees are not allowed, because the fins and gates of the kit's
 cells run one way across the whole chip. In a flipped instance the pins, the supply
 straps and the feed points described under `Power`_ flip with the block.
 
-=====  =====  ====  ===========================================================
-Edge   Layer  Pins  Ports
-=====  =====  ====  ===========================================================
-west   M4     41    ``composite_*``, ``symbol_*``
-east   M4     30    ``residual_*``
-north  M5     120   ``clk``, ``rst_n``, ``pclk``, ``presetn``, the APB port,
-                    ``irq``, ``scan_mode``, ``scan_enable``, ``scan_in``,
-                    ``scan_out``
-top    M9           ``VDD`` and ``VSS``, as straps over the core
-=====  =====  ====  ===========================================================
+=====  =====  ====  =================  =========================================
+Edge   Layer  Pins  Pin centres (um)   Ports
+=====  =====  ====  =================  =========================================
+south  M5     41    x 48.444 to        ``composite_*``, ``symbol_*``
+                    75.516
+north  M5     30    x 40.764 to        ``residual_*``
+                    59.196
+west   M4     120   y 105.132 to       ``clk``, ``rst_n``, ``scan_mode``,
+                    182.892            ``scan_enable``, ``scan_in``,
+                                       ``scan_out``, ``pclk``, ``presetn``, the
+                                       APB port, ``irq``
+top    M9                              ``VDD`` and ``VSS``, as straps over the
+                                       core
+=====  =====  ====  =================  =========================================
 
-Each signal pin is a rectangle of 0.024 x 0.084 um at the die edge, centred on a
-track at 0.012 um plus a multiple of 0.048 um from the origin (in y on the west and
-east edges, in x on the north edge). The LEF gives every pin's coordinates. Place
-the origin so that these centres fall on the chip's M4 and M5 tracks.
+The west pins run from south to north in the order of the table, ``clk`` lowest
+and ``irq`` highest. Each signal pin is a rectangle of 0.024 x 0.084 um at the die
+edge, centred on a track at 0.012 um plus a multiple of 0.048 um from the origin
+(in x on the south and north edges, in y on the west edge), and reaching
+0.084 um into the die. The LEF gives every pin's coordinates. Place the origin so
+that these centres fall on the chip's M4 and M5 tracks. The east edge has no
+pins.
 
 Inside the block, signals route on M1 to M7. The power grid has rails on M1 and M2
 and a mesh on M8 and M9, and M3 to M7 carry only the via stacks that join them. The
@@ -178,9 +212,10 @@ The block has one supply, which the SRAMs share, and no power switch or retentio
 =====  ======  =====================================  ===========================
 Net    Use     Voltage                                Pins
 =====  ======  =====================================  ===========================
-VDD    power   0.63 V (SS), 0.70 V (TT), 0.77 V (FF)  M9 straps 1.6 um wide, one
-                                                      every 5.4 um, over the core
-                                                      height
+VDD    power   0.63 V (SS), 0.70 V (TT), 0.77 V (FF)  23 M9 straps 1.6 um wide,
+                                                      one every 5.4 um, running
+                                                      south to north over the
+                                                      core height
 VSS    ground  0 V                                    the same, between the VDD
                                                       straps
 =====  ======  =====================================  ===========================
@@ -193,46 +228,53 @@ figure holds only for the feed it was analysed with. You must put a bump of the
 given net over each of these points, in the block's own coordinates, for every
 instance. The bumps stand 40 um apart in x and 42.5 um in y with VDD and VSS
 alternating like a chessboard, and each pad, about 16 um square, must land on the
-M9 straps of its net beneath it.
+M9 straps of its net beneath it. The tall die holds 15 bumps, three columns of
+five.
 
 =====  ==========================================================================
 Net    Bump centres from the origin (um)
 =====  ==========================================================================
-VDD    (25, 25), (25, 110), (65, 67.5), (105, 25), (105, 110), (145, 67.5),
-       (185, 25), (185, 110)
-VSS    (25, 67.5), (65, 25), (65, 110), (105, 67.5), (145, 25), (145, 110),
-       (185, 67.5)
+VDD    (25, 25), (25, 110), (25, 195), (65, 67.5), (65, 152.5), (105, 25),
+       (105, 110), (105, 195)
+VSS    (25, 67.5), (25, 152.5), (65, 25), (65, 110), (65, 195), (105, 67.5),
+       (105, 152.5)
 =====  ==========================================================================
 
-The analysis feeds each rail at points on those straps within each pad. They are
-the ``[power]`` sources of ``signoff/regnitz_rrg.toml``, which
+Each pad covers three straps of its net. The analysis feeds each rail at four
+points on each of those straps within the pad, 96 points for VDD and 84 for VSS.
+They are the ``[power]`` sources of ``signoff/regnitz_rrg_t_layout.toml``, which
 ``scripts/feed_points.py`` writes from the final DEF. If the chip's bumps form one
-regular grid, a VDD bump must stand at (25, 25) from every instance's origin, so two
-origins differ by 40 i um in x and 42.5 j um in y with i + j even. Side by side,
-the closest spacing is 240 um (a gap of 25.7 um), and one above the other it is 170 um (a gap of 36.1 um), so four instances in two rows and
-two columns take their origins at (0, 0), (240, 0), (0, 170) and (240, 170) um from
-the first. In an MY instance the points lie at 214.272 um minus their x, and in an
-MX instance at 133.92 um minus their y. The track grid of 0.048 um does not divide
-the bump pitch, so an origin on the tracks can miss the bump grid by up to
-0.024 um, which is small against the pad.
+regular grid, a VDD bump must stand at (25, 25) from every instance's origin, so
+two origins differ by 40 i um in x and 42.5 j um in y with i + j even. Side by
+side, the closest spacing is 160 um (a gap of 25.0 um), and one above the other
+it is 255 um (a gap of 39.0 um). The four instances in a row therefore take their
+origins at (0, 0), (160, 0), (320, 0) and (480, 0) um from the first. In an MY
+instance the points lie at 135.0 um minus their x, and in an MX instance at
+216.0 um minus their y. The track grid of 0.048 um does not divide the bump
+pitch, so an origin on the tracks can miss the bump grid by up to 0.024 um, which
+is small against the pad.
 
 Static drop
 ~~~~~~~~~~~
 
-Sign-off's static analysis (run ``record13``) takes the pads as ideal sources and
-sign-off's own workload power at TT, in each grade. The table gives the 1.3 GHz
-grade, whose power is higher; at 1.2 GHz (56.0 mW) the drop is 1.96% and 2.14%.
-The 3% limit of each rail covers the whole path from the
-chip's supply to the cells, so your bumps, package and chip-level grid must fit into
-what the block leaves. The block's drop rests on the SRAM views and is an estimate
-(see `Estimates`_).
+Sign-off's static analysis (runs ``record20_1300`` and ``record20_1200``) takes
+the pads as ideal sources and sign-off's own workload power at TT, in each grade.
+The table gives the 1.3 GHz grade, whose power is higher; at 1.2 GHz (56.1 mW)
+the drop is 2.19% and 2.50%. The 3% limit of each rail covers the whole path
+from the chip's supply to the cells, so your bumps, package and chip-level grid
+must fit into what the block leaves. The block's drop rests on the SRAM views and
+is an estimate (see `Estimates`_).
 
 =====  =================  ================  ===============  ===================
 Rail   Workload power     Block's own drop  Limit            Left for the chip
 =====  =================  ================  ===============  ===================
-VDD    57.3 mW            13.9 mV (1.98%)   21.0 mV (3%)     7.1 mV (1.02%)
-VSS    57.3 mW            15.1 mV (2.16%)   21.0 mV (3%)     5.9 mV (0.84%)
+VDD    57.4 mW            15.6 mV (2.23%)   21.0 mV (3%)     5.4 mV (0.77%)
+VSS    57.4 mW            17.8 mV (2.54%)   21.0 mV (3%)     3.2 mV (0.46%)
 =====  =================  ================  ===============  ===================
+
+The worst drop of both rails lies at the constellation SRAM near the south edge
+(93.3, 7.4 um from the origin). The tall block leaves your chip less of each rail
+than the wide block did (7.1 mV of VDD and 5.9 mV of VSS in 1.3.1).
 
 The analysis takes each SRAM's power from its timing view under the workload
 activity and adds the figure of the specification to every instance.
@@ -267,9 +309,9 @@ column rests on the SRAM views and is an estimate.
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  45.22       11.13       27.80    73.02    84.0
-Idle          idle      4.18        1.58        1.29     5.47     7.0          9.2%       12%
-Partial load  partial   15.08       4.22        7.94     23.02    32.0         33.4%      40%
+Full load     workload  45.59       11.62       27.80    73.39    84.0
+Idle          idle      4.18        1.59        1.29     5.47     7.0          9.2%       12%
+Partial load  partial   15.23       4.41        7.94     23.17    32.0         33.4%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 1.2 GHz grade (``clk`` at 833.3 ps):
@@ -278,9 +320,9 @@ Partial load  partial   15.08       4.22        7.94     23.02    32.0         3
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  41.75       10.28       25.76    67.51    84.0
-Idle          idle      3.87        1.46        1.29     5.16     7.0          9.3%       12%
-Partial load  partial   13.93       3.90        7.43     21.36    32.0         33.4%      40%
+Full load     workload  42.09       10.73       25.76    67.85    84.0
+Idle          idle      3.87        1.47        1.29     5.16     7.0          9.2%       12%
+Partial load  partial   14.07       4.07        7.43     21.49    32.0         33.4%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 The testbench drives the same core traffic, cycle for cycle, at either period.
@@ -298,8 +340,8 @@ of the accumulator register files has a clock gate of its own that passes only t
 edges at which the port is accessed. In idle every SRAM then draws its leakage of
 0.13 mW and nothing more, against 3.36 mW for each ring and tap SRAM in 1.1, and the
 block's idle power at 1.2 GHz fell from 21.65 mW in 1.1 to 5.31 mW in 1.2 (5.16 mW
-in 1.3). At full load and 1.2 GHz the ten SRAMs draw 25.76 mW against 45.52 mW in
-1.1. The views do not model what a chip enable saves,
+in 1.3 and in 2.0). At full load and 1.2 GHz the ten SRAMs draw 25.76 mW in 2.0
+against 45.52 mW in 1.1. The views do not model what a chip enable saves,
 so the SRAM figures are estimates of the views and not of a production memory.
 For the chip's standby budget, take the block column of the idle row.
 
@@ -314,13 +356,18 @@ phase.
 =========  =====  ================  ===========  =================  ================
 Clock      Pin    Function mode     Shift mode   Setup uncertainty  Hold uncertainty
 =========  =====  ================  ===========  =================  ================
-``clk``    north  833.3 ps or       10 ns        25 ps              8 ps
+``clk``    west   833.3 ps or       10 ns        25 ps              8 ps
                   769.2 ps
-``pclk``   north  10 ns             10 ns        300 ps             8 ps
+``pclk``   west   10 ns             10 ns        300 ps             8 ps
 =========  =====  ================  ===========  =================  ================
 
+Both clock pins are on the west edge, ``clk`` at y = 105.132 um and ``pclk`` at
+y = 129.324 um. The clock root and the five root clock gates stand at the west
+edge beside the ``clk`` pin, so your clock tree ends at the same edge as the APB
+port.
+
 ``clk`` runs at 833.3 ps in the 1.2 GHz grade and at 769.2 ps in the 1.3 GHz
-grade. The layout was closed at 769.2 ps and is signed off at both periods.
+grade. The layout was closed at 769.2 ps and passes sign-off at both periods.
 
 The block was closed with these uncertainties and with derates of 5% early and
 late on every cell and net, and 10% on the SRAMs.
@@ -329,31 +376,43 @@ The timing models give the insertion delay from each clock pin to the register
 clock pins as their shortest and longest clock tree paths, without the derates and
 for a rising edge with an ideal transition at the pin. Both rise by about 10 ps at a
 transition of 40 ps, and the models give the rest. Their difference is the skew that
-the models carry. The mean is the average arrival over the registers of the clock,
-midway between early and late, from which the port budgets count; it comes from
-``scripts/clock_tree.tcl`` on the final layout with each corner's libraries and
-parasitics and the models' constraints (``CLOCK_CORNER``). The clock tree
-figures of the specification and of sign-off include the constraints'
-``BUFx2_ASAP7_75t_L`` driver at the clock pin, which the models leave out, and
-therefore read later. The SRAMs' clock gates hang one level above the leaf
-buffers, so the gated SRAMs are clocked before most registers.
+the models carry.
 
-=========  =================  =========  =========  =========  =========
-Clock      Corner             Shortest   Mean       Longest    Skew
-                              (ps)       (ps)       (ps)       (ps)
-=========  =================  =========  =========  =========  =========
-``clk``    SS, 0.63 V, 100 C  231.7      274.7      295.7      64.0
-``clk``    TT, 0.70 V, 25 C   176.5      204.3      218.9      42.4
-``clk``    FF, 0.77 V, 0 C    139.9      164.8      179.0      39.1
-``pclk``   SS, 0.63 V, 100 C  110.1      121.4      123.2      13.1
-``pclk``   TT, 0.70 V, 25 C   82.4       90.5       91.3       8.9
-``pclk``   FF, 0.77 V, 0 C    66.8       72.7       73.2       6.4
-=========  =================  =========  =========  =========  =========
+=========  =================  =========  =========  =========
+Clock      Corner             Shortest   Longest    Skew
+                              (ps)       (ps)       (ps)
+=========  =================  =========  =========  =========
+``clk``    SS, 0.63 V, 100 C  228.1      292.6      64.5
+``clk``    TT, 0.70 V, 25 C   170.7      215.9      45.2
+``clk``    FF, 0.77 V, 0 C    136.5      176.3      39.8
+``pclk``   SS, 0.63 V, 100 C  87.8       101.8      14.0
+``pclk``   TT, 0.70 V, 25 C   65.8       75.6       9.8
+``pclk``   FF, 0.77 V, 0 C    53.1       61.4       8.2
+=========  =================  =========  =========  =========
+
+The port budgets count from the mean clock arrival, the average arrival over the
+registers of the clock, midway between early and late. ``make own-checks``
+measures it on the final layout at SS (``scripts/clock_tree.tcl``), with the
+extracted parasitics and the function-mode constraints. These include the
+``BUFx2_ASAP7_75t_L`` driver at each clock pin, which the models leave out, so
+its shortest and longest paths read 53 to 64 ps later than the models':
+
+=========  =================  =========  =========  =========  =========  =========
+Clock      Corner             Clock      Shortest   Mean       Longest    Skew
+                              pins       (ps)       (ps)       (ps)       (ps)
+=========  =================  =========  =========  =========  =========  =========
+``clk``    SS, 0.63 V, 100 C  12,504     291.7      321.4      346.8      55.1
+``pclk``   SS, 0.63 V, 100 C  82         144.6      150.4      154.7      10.1
+=========  =================  =========  =========  =========  =========  =========
+
+The mean at TT and FF has not been measured on the 2.0 layout. The SRAMs' clock
+gates hang one level above the leaf buffers, so the gated SRAMs are clocked before
+most registers.
 
 Balance your clock tree so that each instance's ``clk`` and ``pclk`` pins are
 reached earlier than your registers that exchange data with the instance, by the
-mean of the table. Your registers and the block's then meet the port budgets as
-they are stated below.
+mean arrival inside the block. Your registers and the block's then meet the port
+budgets as they are stated below.
 
 
 Port timing
@@ -388,6 +447,11 @@ clk      0 to 330      0 to 330      ``scan_in[1]`` to ``[15]``,
 first stages of its synchronizers within one ``clk`` period, and hold does not
 apply to them. ``scan_mode`` and ``scan_enable`` are static in each mode (see
 `Scan`_).
+
+The ``residual_*`` outputs leave from registers that the placer keeps beside the
+delay line in the south-west, so each of their paths runs about 175 um inside the
+block to its north pin. The timing models include that wire, and the output
+budget holds for them in both grades.
 
 
 Resets
@@ -458,22 +522,22 @@ The scan flop has only an inverted output, so every stage inverts and a chain of
 odd number of flops delivers its data inverted. A bit shifted in appears at
 ``scan_out`` after as many shifts as the chain has flops.
 
-=========  =======  ======  ==============
-Chains     Clock    Flops   Inverts
-=========  =======  ======  ==============
-0          pclk     72      no
-1, 2       clk      832     no
-3 to 15,   clk      833     yes
-odd
-4 to 14,   clk      832     no
-even
-=========  =======  ======  ==============
+=========================  =======  ======  ==============
+Chains                     Clock    Flops   Inverts
+=========================  =======  ======  ==============
+0                          pclk     72      no
+1, 4, 7, 10, 13            clk      832     no
+2, 3, 5, 6, 8, 9, 11, 12,  clk      833     yes
+14, 15
+=========================  =======  ======  ==============
 
 ``make own-checks`` shifts random data through every chain of the final netlist
 (``scripts/scan_shift.py`` with ``tb/regnitz_rrg_scan_tb.sv``) with both clocks in
 phase at 10 ns, ``scan_mode`` and ``scan_enable`` at 1 and both resets high, and
-checks that each chain delivers it after its length. No test patterns come with the
-block, and no fault coverage has been measured.
+checks that each chain delivers it after its length. On the 2.0 layout all 16
+chains (12,562 scan flops) deliver it after 72, 832 or 833 shifts as in the table.
+The 80 spare flops have no scan input and stay off the chains. No test patterns
+come with the block, and no fault coverage has been measured.
 
 
 Estimates
@@ -486,10 +550,10 @@ and are estimates:
 * every timing path inside the block that starts or ends at an SRAM pin, at SS and
   FF
 * the SRAM column of the power table and the SRAMs' idle draw
-* the SRAMs' share of the static drop, which is the larger part of the drop at the
-  register files
+* the SRAMs' share of the static drop, whose worst point on both rails lies at the
+  constellation SRAM
 
-Every port meets a register next to its pin without passing through an SRAM, so
-the port arcs of the three timing models do not rest on the SRAM views. The views
-have not yet been used in a chip-level run, and the four instances have not been
-timed together in a flat run of the chip.
+Every port meets a register without passing through an SRAM, so the port arcs
+of the three timing models do not rest on the SRAM views. The views have not yet
+been used in a chip-level run, and the four instances have not been timed
+together in a flat run of the chip.

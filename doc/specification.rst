@@ -25,7 +25,7 @@ decisions (see `References`_).
 Data flow
 ---------
 
-A composite sample is captured at the west edge and enters a delay line of
+A composite sample is captured at the south edge and enters a delay line of
 fixed length while the scheduler makes the link's taps ready. The symbol intake
 maps each incoming symbol index to a constellation point and writes it into the
 link's ring. When the sample leaves the delay line, the FIR multiplies the
@@ -422,9 +422,9 @@ reads wait until it has finished.
 Clocks, resets and test
 -----------------------
 
-``clk`` enters on the north edge, and the clock root with its five root clock
-gates sits at the north centre. The block comes in two speed grades on one
-layout:
+``clk`` enters on the west edge, and the clock root with its five root clock
+gates sits at the west edge beside the pin. The block comes in two speed grades
+on one layout:
 
 =========  ===========  =========================  ==============================
 Grade      ``clk``      Output rate at full load   Functional SDC
