@@ -244,7 +244,51 @@ clocks are ideal and the wires estimated from placement.
      - 10,033
      - `release131.rst`_
 
+   * - study
+     - dbe12cf
+     - floorplan candidates A and B of the tall outline, placement and global route
+     - A -59.5, B +9.1 at 769.2 (placement); A -16.8, B +25.3 (global route)
+     - A -59.5, B 0
+     - n/a
+     - A 2,545, B 1,218 first pass
+     - n/a
+     - n/a
+     - `floorplan20.rst`_
+   * - t2
+     - fdab9dc with the floorplan work uncommitted
+     - first full run of the tall layout (candidate B)
+     - sign-off +9.4 at 769.2
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0
+     - 10,044
+     - `release20.rst`_
+   * - record20
+     - aad43c5 (layout), f6bb5a0 (record)
+     - 2.0 layout, sign-off with --record in both grades, own checks
+     - +22.0 at 769.2, +86.1 at 833.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 10,085
+     - `release20.rst`_
+   * - release20
+     - 9597d0d
+     - fresh clone, make signoff with --release for both configurations, own checks, hand-off
+     - +22.0 at 769.2, +86.1 at 833.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 10,085
+     - `release20.rst`_
+
 .. _speed13.rst: speed13.rst
+.. _floorplan20.rst: floorplan20.rst
+.. _release20.rst: release20.rst
+.. _fold20_bench.rst: fold20_bench.rst
 .. _eco131.rst: eco131.rst
 .. _release131.rst: release131.rst
 .. _release13.rst: release13.rst
