@@ -307,7 +307,8 @@ SRAM clock gates of release 1.2 open.
        29,600 um2, and the outline is fixed at the derivative's RTL freeze
        (commit fdab9dc).
      - ``scripts/outline.py`` (135.0 x 216.0 um, 29,160 um2, 53.9%); sign-off
-       ``size`` (die area goal) of both 2.0 configurations
+       ``size`` and ``goals`` (die area goal) of both 2.0 configurations in
+       runs ``record20`` and ``release20`` (``runs/release20.rst``)
    * - D2
      - Release 2.0: sign-off measures only the die's area, so the wide 1.3
        layout would pass the derivative's outline goal.
@@ -315,8 +316,9 @@ SRAM clock gates of release 1.2 open.
      - The floorplan check holds height over width at 1.6, utilization at
        54%, each pin group on its edge and each macro's orientation on the
        final layout.
-     - ``check_floorplan`` in ``make own-checks``; it fails on the wide 1.3
-       DEF (``scripts/check_floorplan_test.sh``)
+     - ``check_floorplan`` in ``make own-checks`` of runs ``record20`` and
+       ``release20`` (1.6000, 53.95%); it fails on the wide 1.3 DEF
+       (``scripts/check_floorplan_test.sh``, ``runs/own_checks20.rst``)
    * - D3
      - Release 2.0: with 1.3.1's bench and the derivative's limits in the lock,
        ``lock`` fails at the commits of 1.0 to 1.3.1.
@@ -332,17 +334,19 @@ SRAM clock gates of release 1.2 open.
      - Every pin edge faces at least 10.8 um of logic before another macro,
        facing pin edges stand at least 30 um apart and no macro stands in
        front of a pin group. The chosen candidate B has no facing pin edges.
-     - ``check_floorplan`` on the final layout; sign-off ``routing`` (no
-       pin-access errors); ``runs/floorplan20.rst``
+     - run ``study`` (``runs/floorplan20.rst``); ``check_floorplan`` on the
+       final layout and sign-off ``routing`` (no pin-access errors) in runs
+       ``record20`` and ``release20``
    * - D5
      - Release 2.0: the wide block's grid of 33 clusters leaves flops about
        21 um from a cluster, against the 20 um rule.
      - low
      - 40 clusters of the wider mix are placed over the logic area that a
        trial placement shows, and counted in the outline.
-     - ``check_spares`` (largest flop to cluster distance, 20 um at most); it
-       fails on a layout with one cluster removed
-       (``scripts/check_spares_test.sh``)
+     - ``check_spares`` (largest flop to cluster distance, 20 um at most) in
+       runs ``record20`` and ``release20``: 17.6 um; it fails on a layout with
+       one cluster removed (``scripts/check_spares_test.sh``,
+       ``runs/own_checks20.rst``)
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated
