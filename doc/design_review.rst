@@ -325,7 +325,8 @@ SRAM clock gates of release 1.2 open.
      - low
      - The README says so and how each release rebuilds from its commit; the
        layouts still rebuild exactly and the recorded verdicts stand.
-     - README, section Earlier releases
+     - README, section Earlier releases; run ``rebuild131`` at 119c305 (1.3
+       and 1.3.1 DEFs as recorded, ``lock`` failing)
    * - D4
      - Release 2.0: the constellation SRAM has its pins on a short edge, and
        the plan's first candidate has the ring and tap pin edges facing each

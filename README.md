@@ -143,7 +143,12 @@ export). Each commit rebuilds its layouts exactly at eight threads. Their sign-o
 of them: today's locked testbench, model and cases are 1.3.1's patched copies, which
 differ from the files committed before 2.0, and the derivative's limits files are
 missing there. The recorded verdicts of those releases stand as recorded, and
-everything but `lock` rebuilds as it was.
+everything but `lock` rebuilds as it was. Run `rebuild131` showed it for 1.3 and
+1.3.1: in a clone of 119c305, `make route THREADS=8` and `make eco THREADS=8` gave the
+1.3 DEF with md5 341f894a and the 1.3.1 DEF with md5 723b619e, both as recorded in
+`runs/release131.rst` at 119c305, and `signoff run signoff/regnitz_rrg.toml --only
+lock` failed there with "49 of 89 locked files are missing or changed". 1.0, 1.1 and
+1.2 were not rebuilt in this release.
 
 ## Hand-off package
 
