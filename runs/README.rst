@@ -284,6 +284,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,085
      - `release20.rst`_
+   * - rebuild131
+     - 119c305
+     - 1.3 layout (DEF md5 341f894a) and 1.3.1 ECO (723b619e) rebuilt as recorded; sign-off lock fails there on 49 of 89 locked files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - README, Earlier releases
 
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst
