@@ -66,8 +66,10 @@ What changed since 1.3.1:
 ## Targets of release 2.0
 
 Figures of 2.0 come from run `record20` (sign-off with `--record` of both
-configurations on the release layout, and `make own-checks` on it), and the
-release run below repeated its verdicts. 1.3's figures come from run `record13`. The
+configurations on the release layout, built by the flow of commit aad43c5, and `make
+own-checks` on it; commit f6bb5a0 records them), and the release run of 9597d0d below
+rebuilt the same layout byte for byte and repeated its verdicts, figures and power
+tables. 1.3's figures come from run `record13`. The
 details, the worst paths and their causes are in [runs/release20.rst](runs/release20.rst).
 
 | Target | Limit | 2.0, 1.3 GHz grade (1.3 beside) | 2.0, 1.2 GHz grade (1.3 beside) | Source |
