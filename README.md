@@ -253,7 +253,7 @@ own test of the SRAM clock gates, the own test of `STATUS.clipped`, `IRQ_MASK[7]
 `ID`, the power table check's own test, synthesis, the flow of the tall floorplan to
 stitched placement with the spare and revision cells, the placement gate in both
 modes with the floorplan check, equivalence of the netlist with the RTL and sign-off's
-early check on the placed design in both grades. `.ci/run` passed 10 of 10 in a fresh clone of 6e3886c with an empty environment in 9 minutes 45 seconds, beside the release run's own checks.
+early check on the placed design in both grades. `.ci/run` passed 10 of 10 with an empty environment in fresh clones of 6e3886c (9 minutes 45 seconds, beside the release run's own checks) and of bb77a27 (9 minutes 6 seconds), which differ in records and documents only.
 
     make signoff THREADS=8
 
