@@ -5,8 +5,9 @@ kit = "asap7"
 # about 50,000 placed cells; the ceiling is twice that
 cells = 100000
 
+# the drops of the block and the row above it add: the block keeps 2.6% per rail, the row 0.4%
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.6
 
 [routing]
 top_layer = "M7"
