@@ -464,3 +464,77 @@ APB                APB reset       A transfer whose setup phase is sampled at
                                    ``pclk`` edge P + 2 or later
 composite, symbol  APB reset       Not affected
 =================  ==============  ===========================================
+
+
+Trial top
+---------
+
+Release 2.1 places four blocks in the trial top ``regnitz_rrg_quad``. Its
+ports, address map, added latency and resets are given in the trial top's
+section of the specification. Each slot behaves as this document describes, seen
+through the top's register stages. To apply a rule of this document at the
+top, take the edges at the slot's pins:
+
+* A composite sample at the top's port at edge n reaches the slot at edge
+  n + 1.
+* A symbol accepted at the top's port at edge n reaches the slot at the edge
+  at which the slot takes it from the slice, n + 1 without a stall and later
+  with one.
+* A residual that the slot drives at edge r is on the top's port after edge
+  r + 1.
+* An APB access has the service edge that it has in its slot, because the
+  decoder adds no cycle.
+
+Where requests meet at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Symbol handshake at the top while slot s stalls
+     - The slice takes a symbol at every edge at which ``symbol_valid[s]`` and
+       ``symbol_ready[s]`` are both 1, whatever the slot does in that cycle.
+       While slot s holds its ``symbol_ready`` low with a symbol in the output
+       register, the slice takes at most one more symbol, into its skid buffer,
+       and ``symbol_ready[s]`` is 0 from the next cycle. Both symbols wait with
+       index and link unchanged and reach the slot in the order of acceptance.
+       ``symbol_ready[s]`` is 1 again in the cycle after the edge at which the
+       slot takes the first of them. No symbol is lost, repeated or reordered.
+       The slice looks at ``symbol_valid[s]``, ``symbol_index`` and
+       ``symbol_link`` only at edges where ``symbol_ready[s]`` is 1, so the
+       source can change or withdraw them at any other time. A drop of the
+       slot's own ``symbol_ready`` shows at the top only when the slice holds
+       a symbol for the slot and takes another during the drop.
+   * - APB access to slot s and composite, symbol or residual traffic of slot
+       s
+     - The outcomes of `Where requests meet`_ hold at the slot's edges. A
+       symbol is mapped with the constellation as the SRAM holds it when the
+       slot takes the symbol, so a constellation write whose service edge
+       comes after the top accepted a symbol still applies to it if the
+       symbol was waiting in the slice at the service edge. A ``LINK`` write
+       meets a burst start of the top's edge a at the slot's edge a + 1. A
+       residual that is on the top's port in the cycle after edge r sets
+       ``STATUS.clipped`` at edge r, so a read whose service edge comes after
+       r returns it.
+   * - APB access to slot s and anything in another slot
+     - No effect on each other. Every other slot sees ``psel`` low throughout
+       the access, so its registers, accumulators, traffic and ``irq`` are
+       unchanged. Accesses to different slots share the bus and run one
+       after the other.
+   * - Core reset asserted while slot s's slice holds a symbol
+     - The slice is cleared as ``rst_n`` falls, through the top's reset
+       synchronizer, which asserts at once. ``symbol_ready[s]`` is 0 from that
+       moment, so no handshake completes at a later edge, and the symbols in
+       the output register and the skid buffer are dropped and never reach the
+       slot, as the slot drops the symbols in its own intake. The first symbol
+       after the reset is accepted at the top at edge E + 3, with E as in the
+       specification.
+   * - Core reset and samples in the composite and residual stages
+     - The stages have no reset. A sample on the top's port at edge E or
+       before reaches the slot in its reset and is discarded, and the sample
+       at edge E + 1 is accepted. A residual that the slot drove before
+       ``rst_n`` fell still leaves the top at the first edge after the fall,
+       and ``residual_valid`` is 0 from the second.

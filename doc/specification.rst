@@ -986,6 +986,195 @@ Partial load  13.97       4.02        7.42     21.39    32.0         33.7%      
 ============  ==========  ==========  =======  =======  ===========  =========  =====
 
 
+Trial top ``regnitz_rrg_quad``
+------------------------------
+
+Release 2.1 adds ``regnitz_rrg_quad``, a trial of chip integration. It places
+four tall blocks in a row, as the next hub chip does, and registers their
+interfaces as the chip registers them at the channelizer and the demodulators.
+The top is signed off as a second level above the hardened block. The slots are
+the instances ``u_slot0`` to ``u_slot3`` of ``regnitz_rrg``, each with the
+default ``LANES`` of 8, and no functional path runs between them. The top's
+function is therefore that of four blocks with the cycles of its register
+stages added.
+
+The interface registers are clocked from a branch of the top's clock tree that
+is balanced against the slots' internal register arrival. The block's own port
+budgets then hold across the slot boundary, and the top's budgets count from
+these registers.
+
+====================================  =========================  =================================
+Unit                                  Module                     Function
+====================================  =========================  =================================
+``u_slot0`` to ``u_slot3``            ``regnitz_rrg``            The four blocks
+``g_port[s].u_composite_stage``       ``rrg_quad_sample_stage``  One register stage on slot s's
+                                                                 ``composite_*``
+``g_port[s].u_residual_stage``        ``rrg_quad_sample_stage``  One register stage on slot s's
+                                                                 ``residual_*``
+``g_port[s].u_symbol_slice``          ``rrg_quad_symbol_slice``  Register slice with a skid buffer
+                                                                 on slot s's symbol handshake
+``u_apb_decoder``                     ``rrg_quad_apb_decoder``   Slot select and read multiplexer
+``u_core_reset``                      ``rrg_reset_sync``         Reset synchronizer of the symbol
+                                                                 slices
+``g_chain[k].g_boundary[s].u_latch``  ``rrg_quad_lockup_latch``  Lock-up latch of chain k in front
+                                                                 of slot s
+====================================  =========================  =================================
+
+Ports
+~~~~~
+
+Every slot port of the block is widened four times, and slot s owns field s of
+each (``composite_sample[24*s +: 24]`` is slot s's sample). Each field has the
+format and meaning of the block's port (``doc/interface.rst``).
+
+======================  ===  =====  ======  ========================================
+Port                    Dir  Width  Clock   Description
+======================  ===  =====  ======  ========================================
+``clk``                 in   1              Core clock of every slot and of the top
+``rst_n``               in   1      async   Core reset of every slot and of the
+                                            symbol slices, active low
+``pclk``                in   1              APB clock of every slot
+``presetn``             in   1      async   APB reset of every slot, active low
+``composite_valid``     in   4      clk     One bit per slot
+``composite_start``     in   4      clk     One bit per slot
+``composite_link``      in   16     clk     4 bits per slot
+``composite_sample``    in   96     clk     24 bits per slot
+``symbol_valid``        in   4      clk     One bit per slot
+``symbol_ready``        out  4      clk     One bit per slot, straight from a
+                                            register of the slice
+``symbol_index``        in   20     clk     5 bits per slot
+``symbol_link``         in   16     clk     4 bits per slot
+``residual_valid``      out  4      clk     One bit per slot
+``residual_start``      out  4      clk     One bit per slot
+``residual_link``       out  16     clk     4 bits per slot
+``residual_sample``     out  96     clk     24 bits per slot
+``paddr``               in   14     pclk    [13:12] selects the slot, [11:0] is the
+                                            slot's own byte address
+``psel``                in   1      pclk    APB3 select
+``penable``             in   1      pclk    APB3 enable, to every slot
+``pwrite``              in   1      pclk    APB3 direction, to every slot
+``pwdata``              in   32     pclk    Write data, to every slot
+``prdata``              out  32     pclk    Read data of the selected slot
+``pready``              out  1      pclk    ``pready`` of the selected slot
+``pslverr``             out  1      pclk    ``pslverr`` of the selected slot
+``irq``                 out  4      pclk    Slot s's ``irq`` on bit s, not registered
+                                            at the top
+``scan_mode``           in   1      static  To every slot and to the top's reset
+                                            synchronizer
+``scan_enable``         in   1      static  To every slot
+``scan_in``             in   16     shift   Chain inputs 0 to 15
+``scan_out``            out  16     shift   Chain outputs 0 to 15, 0 in the RTL
+======================  ===  =====  ======  ========================================
+
+Address map
+~~~~~~~~~~~
+
+The APB decoder is combinational and adds no wait state. It raises the ``psel``
+of slot ``paddr[13:12]`` alone, passes ``penable``, ``pwrite``, ``paddr[11:0]``
+and ``pwdata`` to every slot, and returns ``prdata``, ``pready`` and
+``pslverr`` of the slot that ``paddr[13:12]`` selects.
+
+======  ==============  ==================================================
+Slot    Byte addresses  Example
+======  ==============  ==================================================
+0       0x0000-0x0FFF   ``ID`` of slot 0 at 0x0000, ``STATUS`` at 0x0004
+1       0x1000-0x1FFF   ``ID`` of slot 1 at 0x1000
+2       0x2000-0x2FFF   ``LINK[3]`` of slot 2 at 0x210C
+3       0x3000-0x3FFF   ``ACC[0]`` of slot 3 at 0x3800
+======  ==============  ==================================================
+
+An access to slot s acts in slot s alone, in the same ``pclk`` cycles as at a
+lone block, with the block's register map and responses. The other slots see
+``psel`` low throughout, so a write changes no other slot and a read clears no
+accumulator of another slot. Every slot's ``ID`` reads 0x5252_4703 at its base.
+
+Added latency
+~~~~~~~~~~~~~
+
+=====================  ================  ==========================================
+Interface              Added (``clk``)   Behaviour
+=====================  ================  ==========================================
+``composite_*``        1                 What stands on slot s's fields at edge n
+                                         is on the slot's pins after edge n, and
+                                         the slot samples it at edge n + 1. No
+                                         back-pressure
+``residual_*``         1                 What slot s drives before edge n is on
+                                         the top's fields after edge n
+``symbol_*``           1 without stall   A symbol accepted at the top at edge n is
+                                         taken by the slot at edge n + 1 at the
+                                         earliest
+APB and ``irq``        0                 As at the block
+=====================  ================  ==========================================
+
+A composite sample at the top's port at edge a therefore gives its residual on
+the top's port in the cycle after edge a + ``LATENCY`` + 2, 28 cycles at
+``LANES`` = 8. The composite and residual stages have no reset and no enable,
+so they delay their ports by one cycle in every cycle, during reset too.
+
+Each symbol slice holds an output register and a skid buffer of one symbol. A
+symbol transfers at the top's port at an edge at which ``symbol_valid[s]`` and
+``symbol_ready[s]`` are both 1, and the slice presents it to the slot from the
+next cycle on, held until the slot takes it. Symbols reach the slot in the
+order of acceptance, and the slice keeps one symbol per cycle while the slot is
+ready. While the slot stalls with a symbol in the output register, the slice
+takes one more symbol into the skid buffer, and ``symbol_ready[s]`` falls after
+that edge. It rises again after the edge at which the slot takes the waiting
+symbol and the skid buffer's symbol moves into the output register.
+``symbol_ready[s]`` comes from a register and is 1 exactly when the skid buffer
+is empty and the slice is out of reset.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` reach every slot unchanged, so each resets the four
+slots together with the block's behaviour. The top adds no logic on ``pclk``
+apart from the lock-up latches of chain 0. The symbol slices take ``rst_n``
+through the top's own ``rrg_reset_sync`` on ``clk``, which asserts at once and
+releases after two edges. Their control registers clear asynchronously from it,
+so ``symbol_ready`` falls as ``rst_n`` falls, and symbols held in a slice are
+dropped, as the slot drops its own.
+
+Let E be the first edge at which the first flop of the top's synchronizer
+samples ``rst_n`` high. Every slot's core reset synchronizer samples the same
+``rst_n`` at the same edges, so E is also the slots' E when ``rst_n`` rises
+away from a ``clk`` edge.
+
+=====================  ===================================================
+Port                   After a core reset
+=====================  ===================================================
+``composite_*``        The sample at edge E + 1 is the first that a slot
+                       accepts. Samples at edge E and before are discarded
+``symbol_*``           ``symbol_ready`` is 0 from the moment ``rst_n``
+                       falls and is set at edge E + 2, so the first symbol
+                       is accepted at the top at edge E + 3
+``residual_*``         ``residual_valid`` is 0 from the second edge after
+                       ``rst_n`` falls. A residual that a slot drove before
+                       ``rst_n`` fell still leaves the top at the first
+                       edge after the fall
+APB                    As at the block
+=====================  ===================================================
+
+Scan
+~~~~
+
+The top keeps the block's 16 chains. Chain k runs from ``scan_in[k]`` through
+chain k of ``u_slot0``, a lock-up latch, ``u_slot1``, a latch, ``u_slot2``, a
+latch and ``u_slot3`` to ``scan_out[k]``, so each chain passes three latches.
+Chain 0 holds the slots' ``pclk`` flops and its three latches are clocked by ``pclk``.
+The 45 latches of chains 1 to 15 are clocked by ``clk``. Each latch
+(``DLLx1_ASAP7_75t_L`` behind ``rrg_quad_lockup_latch``) is transparent while
+its clock is low, so it holds the bit that the slot before it launches at a
+rising edge until the clock falls. The bit reaches the next slot's first flop
+half a period after its launch, and that flop takes it at the following rising
+edge, so the skew between the slots' trees cannot break hold at the boundary. The latches add no shift cycle, so a bit
+appears at ``scan_out[k]`` after the sum of the four slots' chain lengths. On
+the 2.0 block these are 288 shifts for chain 0 and 3,328 or 3,332 for the
+others, and no chain inverts, since every slot inverts its chain in the same
+way. The top's own registers are not on the chains, and the block ties
+``scan_out`` to 0 in the RTL, so only the netlists of both levels hold the
+chains.
+
+
 References
 ----------
 
