@@ -31,6 +31,7 @@ help:
 	@echo "make bench-1300       the twelve runs at 0.7692 ns on cases written for that period"
 	@echo "make bench-lanes      the testbench at LANES 6 and 10"
 	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make cases-1300       regenerate the 0.7692 ns cases and compare them with tests/cases_1300"
 	@echo "make synth            synthesis at LANES $(LANES)"
 	@echo "make place            floorplan, grid, scan, placement and stitching"
 	@echo "make gate             placement gate in both modes and the floorplan check"
@@ -63,7 +64,6 @@ FORCE:
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
 RTL_SOURCES := $(filter-out rtl/rrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODEL_SOURCES := model/rrg_model.py model/scenario.py model/generate.py
 BENCH_SOURCES := tb/$(DESIGN)_tb.sv $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 FLOW_SETTINGS := flow/settings.tcl $(sort $(wildcard flow/floorplans/*.tcl))
 
@@ -112,25 +112,46 @@ bench: $(BENCH_DIR)/obj/V$(DESIGN)_tb
 	echo "bench: $$passed passed, $$missed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every test at 0.7692 ns on cases that the model writes for 13 clk cycles a pclk period
-GRADE_CASES_DIR := build/bench_1300/lanes$(LANES)
+# Every test at 0.7692 ns on the committed cases for 13 clk cycles a pclk period
+# The testbench reads its cases from RRG_CASES, so this grade has a build of its own.
+GRADE_CASES := tests/cases_1300
+GRADE_BENCH_DIR := build/bench_run/lanes$(LANES)_1300
 
-bench-1300: $(BENCH_DIR)/obj/V$(DESIGN)_tb $(call stamps,$(MODEL_SOURCES) scripts/grade_cases.py)
-	@rm -rf $(GRADE_CASES_DIR) && mkdir -p $(GRADE_CASES_DIR)
-	@python3 scripts/grade_cases.py --period-ns 0.7692 --lanes $(LANES) --output $(GRADE_CASES_DIR)/tests/cases \
-	  > $(GRADE_CASES_DIR).log 2>&1 || { tail -n 5 $(GRADE_CASES_DIR).log; exit 1; }
+.PHONY: bench-1300 cases-1300
+
+$(GRADE_BENCH_DIR)/obj/V$(DESIGN)_tb: $(call stamps,rtl/rrg_pkg.sv $(RTL_SOURCES) $(BENCH_SOURCES))
+	mkdir -p $(GRADE_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+RRG_LANES=$(LANES) \
+	  +define+RRG_CASES=\"$(GRADE_CASES)\" --top-module $(DESIGN)_tb --Mdir $(GRADE_BENCH_DIR)/obj \
+	  rtl/rrg_pkg.sv $(RTL_SOURCES) $(BENCH_SOURCES) > $(GRADE_BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(GRADE_BENCH_DIR)/build.log; exit 1; }
+
+bench-1300: $(GRADE_BENCH_DIR)/obj/V$(DESIGN)_tb
 	@passed=0; failed=0; \
 	for test in $(BENCH_TESTS); do \
-	  log=$(GRADE_CASES_DIR)/$$test.log; \
-	  (cd $(GRADE_CASES_DIR) && $(abspath $(BENCH_DIR))/obj/V$(DESIGN)_tb +test=$$test +period_ns=0.7692) > $$log 2>&1; \
+	  log=$(GRADE_BENCH_DIR)/$$test.log; \
+	  $(GRADE_BENCH_DIR)/obj/V$(DESIGN)_tb +test=$$test +period_ns=0.7692 > $$log 2>&1; \
 	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "bench-1300: LANES $(LANES) $$test passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "bench-1300: LANES $(LANES) $$test FAILED"; tail -n 5 $$log; \
 	  fi; \
 	done; \
-	echo "bench-1300: $$passed passed, $$failed failed"; \
+	echo "bench-1300: $$passed passed, $$failed failed on $(GRADE_CASES)"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(BENCH_TESTS)) ]
+
+# Regenerate the 13-cycle cases and compare them with the committed ones
+GRADE_CASES_CHECK := build/cases_1300
+
+cases-1300:
+	@rm -rf $(GRADE_CASES_CHECK) && mkdir -p $(GRADE_CASES_CHECK)
+	@python3 scripts/grade_cases.py --period-ns 0.7692 --output $(GRADE_CASES_CHECK) > $(GRADE_CASES_CHECK)/generate.log 2>&1 \
+	  || { tail -n 5 $(GRADE_CASES_CHECK)/generate.log; exit 1; }
+	@if diff -r --brief --exclude=README.rst --exclude=generate.log $(GRADE_CASES) $(GRADE_CASES_CHECK); then \
+	  echo "cases-1300: $$(find $(GRADE_CASES) -type f ! -name README.rst | wc -l) files in $(GRADE_CASES) equal the generator's"; \
+	else \
+	  echo "cases-1300: FAIL $(GRADE_CASES) differs from the generator's output in $(GRADE_CASES_CHECK)"; exit 1; \
+	fi
 
 bench-lanes:
 	$(MAKE) --no-print-directory LANES=6 bench bench-1300
@@ -174,8 +195,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamps,flow/stream_gds.py)
 	@echo "flow: GDS written"
 
 MODEL_CORNERS := slow fast typical
+# The models of release 2.1 also time shift: written with scan_enable free, they add its own arcs
+SCAN_MODEL := $(DESIGN)_2_1
 
-$(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/final_timing.tcl)
+$(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/timing_model_reset.tcl \
+  scripts/mend_reset_arcs.py flow/final_timing.tcl)
 	$(LAYOUT_ENV) $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views.log; exit 1; }
 	for sdc in $(DESIGN)_func $(DESIGN)_shift; do \
 	  $(LAYOUT_ENV) SDC_FILE=constraints/$$sdc.sdc CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
@@ -184,11 +208,20 @@ $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/v
 	for corner in $(MODEL_CORNERS); do \
 	  $(LAYOUT_ENV) MODEL_CORNER=$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_$$corner.log; exit 1; }; \
+	  $(LAYOUT_ENV) MODEL_CORNER=$$corner MODEL_NAME=$(SCAN_MODEL)_$$corner MODEL_FREE_SCAN_ENABLE=1 $(PNR) $(PNR_OPTIONS) \
+	    flow/timing_model.tcl > $(FLOW_DIR)/logs/timing_model_scan_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_scan_$$corner.log; exit 1; }; \
+	  $(LAYOUT_ENV) MODEL_CORNER=$$corner MODEL_NAME=$(SCAN_MODEL)_$$corner $(PNR) $(PNR_OPTIONS) flow/timing_model_reset.tcl \
+	    > $(FLOW_DIR)/logs/timing_model_reset_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/timing_model_reset_$$corner.log; exit 1; }; \
+	  python3 scripts/mend_reset_arcs.py --lib $(FLOW_DIR)/views/$(SCAN_MODEL)_$$corner.lib \
+	    --delays $(FLOW_DIR)/views/$(SCAN_MODEL)_$${corner}_reset.txt || exit 1; \
 	done
 # Drop the banner comments above the first statement of the abstract and the models. They name
 # the writer and its version, and the copies committed in views/ are compared with these files.
 	sed -i '0,/^VERSION /{/^#/d}' $(FLOW_DIR)/views/$(DESIGN).lef
-	sed -i '0,/^library *(/{/^\/\*.*\*\/$$/d}' $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(DESIGN)_%.lib)
+	sed -i '0,/^library *(/{/^\/\*.*\*\/$$/d}' $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(DESIGN)_%.lib) \
+	  $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(SCAN_MODEL)_%.lib)
 	for sdc in $(GRADE_SDCS); do \
 	  $(LAYOUT_ENV) SDC_FILE=constraints/$$sdc.sdc $(PNR) $(PNR_OPTIONS) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$sdc.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/final_timing_$$sdc.log; exit 1; }; \

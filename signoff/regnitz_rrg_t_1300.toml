@@ -9,8 +9,3 @@ sdc = ["constraints/regnitz_rrg_1300_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/regnitz_rrg_shift.sdc"]
-
-# The bench's own period is the 1.2 GHz grade's (design_1300.json), since its committed cases count
-# 12 clk cycles a pclk period. The workload passes at 769.2 ps, so power is measured there.
-[power]
-workload = "test=workload +period_ns=0.7692"
