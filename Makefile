@@ -30,6 +30,7 @@ help:
 	@echo "make bench            the testbench, twelve runs at LANES $(LANES) at both grades' periods"
 	@echo "make bench-1300       the twelve runs at 0.7692 ns on cases written for that period"
 	@echo "make bench-lanes      the testbench at LANES 6 and 10"
+	@echo "make bench-quad       the quad top's testbench, ten runs at 0.8333 ns; bench-quad-1300 at 0.7692 ns on tests/cases_1300"
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make cases-1300       regenerate the 0.7692 ns cases and compare them with tests/cases_1300"
 	@echo "make synth            synthesis at LANES $(LANES)"
@@ -363,6 +364,9 @@ signoff-function:
 
 # The own test of the SRAM clock gates
 include tb/own/own.mk
+
+# The quad top's testbench
+include tb/quad/quad.mk
 
 # The next metal-only ECO on the routed layout
 include eco/eco.mk
