@@ -95,8 +95,8 @@ regnitz_rrg_t,setup_slack_ns,0.086055
 regnitz_rrg_t,synth_cells,54371
 regnitz_rrg_t,timed_endpoints,53668
 regnitz_rrg_t,wire_length_um,425206
-regnitz_rrg_t_1300,bench_activity_end_ns,10036.4
-regnitz_rrg_t_1300,bench_activity_start_ns,4912.3
+regnitz_rrg_t_1300,bench_activity_end_ns,9510.3
+regnitz_rrg_t_1300,bench_activity_start_ns,4779.4
 regnitz_rrg_t_1300,bench_cycles_per_output,2
 regnitz_rrg_t_1300,cell_area_um2,10084.7
 regnitz_rrg_t_1300,core_area_um2,26202
