@@ -25,7 +25,8 @@ MACRO_LIBS = $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_64x28.lib
 
 # Sources, package first
 RTL_FILES ?= rtl/rrg_pkg.sv $(filter-out rtl/rrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES = $(wildcard constraints/*.sdc)
+# The quad top's constraints are its own
+SDC_FILES = $(filter-out constraints/regnitz_rrg_quad%,$(wildcard constraints/*.sdc))
 
 # Synthesis
 SYNTH_ROOT = build/synth
@@ -34,7 +35,7 @@ SYNTH_DIR = $(SYNTH_ROOT)/lanes$(LANES)
 SYNTH_ENV = RRG_LANES=$(LANES) SYNTH_THREADS=$(THREADS) \
 	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)"
 
-$(SYNTH_DIR)/regnitz_rrg.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/regnitz_rrg.v: $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) SYNTH_DIR=$(SYNTH_DIR) SYNTH_GROUPED=0 \
 	  $(SYNTH) $(SYNTH_OPTIONS) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -87,3 +88,32 @@ $(SYNTH_DIR)/equivalence.json: $(SYNTH_DIR)/regnitz_rrg.v tools/equivalence.yaml
 	cd $$(realpath $(SYNTH_ROOT)) && time $(EQCHECK) $(EQCHECK_OPTIONS) --config lanes$(LANES)/equivalence.yaml
 
 equivalence: $(SYNTH_DIR)/equivalence.json
+
+# Quad top
+# The four slots are the hardened block, a cell of its timing model, so only the top's own RTL
+# is synthesized, with the block's reset synchronizer that it reuses.
+QUAD_RTL_FILES ?= rtl/rrg_reset_sync.sv $(sort $(wildcard rtl/quad/*.sv))
+QUAD_SLOT_LIB ?= views/regnitz_rrg_2_1_slow.lib
+QUAD_SYNTH_DIR = $(SYNTH_ROOT)/quad
+QUAD_SDC_FILES = $(wildcard constraints/regnitz_rrg_quad*.sdc)
+
+$(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v: $(call stamps,$(QUAD_RTL_FILES) $(QUAD_SDC_FILES) $(QUAD_SLOT_LIB) tools/synth_quad.tcl)
+	mkdir -p $(QUAD_SYNTH_DIR)
+	SYNTH_DIR=$(QUAD_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" SLOT_LIB=$(QUAD_SLOT_LIB) \
+	  $(SYNTH) $(SYNTH_OPTIONS) tools/synth_quad.tcl $(QUAD_RTL_FILES) > $(QUAD_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(QUAD_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^synth:|FLOW-04|SDC-|ERROR' $(QUAD_SYNTH_DIR)/synth.log
+
+# Equivalence of the top's netlist with its RTL, the slots compared at their pins
+# The job runs in the real folder behind build/synth, as the block's does. With no QUAD_NETLIST
+# it proves the synthesized netlist; the flow passes its placed netlist.
+QUAD_NETLIST ?= $(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v
+
+.PHONY: equivalence-quad
+equivalence-quad: $(QUAD_NETLIST) tools/equivalence_quad.yaml
+	mkdir -p $(QUAD_SYNTH_DIR)/proof
+	cp $(QUAD_NETLIST) $(QUAD_SYNTH_DIR)/proof/netlist.v
+	sed -e 's|@RUN@|quad|g' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_CELL_LIBS) $(QUAD_SLOT_LIB),'$(abspath $(lib))',)|" -e 's|,]|]|' \
+	    tools/equivalence_quad.yaml > $(QUAD_SYNTH_DIR)/equivalence.yaml
+	cd $$(realpath $(SYNTH_ROOT)) && time $(EQCHECK) $(EQCHECK_OPTIONS) --config quad/equivalence.yaml
