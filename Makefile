@@ -5,6 +5,17 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Content stamps
+STAMPS := build/stamps
+# A stamp is rewritten only when its file's content changes, so stages redo on content, not dates.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(md5sum $* | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+FORCE:
+
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
 include tools/tools.mk
 
 # Every layout script finds the platform through FLOW_HOME, also where the caller's
@@ -14,16 +25,18 @@ export FLOW_HOME
 DESIGN := regnitz_rrg
 # Release 2.0 is the tall derivative Regnitz-RRG-T. Its module keeps the name regnitz_rrg, and its
 # two grades are judged on one layout.
-RELEASE := 2.0
+RELEASE := 2.1
 SIGNOFF_CONFIG := signoff/$(DESIGN)_t.toml
 SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_t_1300.toml
+QUAD_SIGNOFF_CONFIG := signoff/$(DESIGN)_quad.toml
+QUAD_SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_quad_1300.toml
 SIGNOFF_LAYOUT := signoff/$(DESIGN)_t_layout.toml
 BENCH_TESTS := workload idle partial apb_races accumulator_races core_reset apb_reset errors back_to_back saturation ring_stall relink
 FLOW_DIR := build/flow/lanes$(LANES)
+QUAD_FLOW_DIR := build/flow/quad
 BENCH_DIR := build/bench_run/lanes$(LANES)
-STAMPS := build/stamps
 
-.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check floorplan-study picture early signoff-function route gds views final-picture gate-picture own-checks signoff signoff-lane-a signoff-lane-b handoff update-views
+.PHONY: help all ci ci-steps power-table-test lint cases bench bench-lanes flow place gate floorplan-check floorplan-study picture early signoff-function route gds views final-picture gate-picture own-checks quad-own-checks signoff signoff-lane-a signoff-lane-b signoff-function-quad handoff update-views
 
 help:
 	@echo "make ci               what CI runs: sign-off function checks, flow to placement, gates, equivalence"
@@ -42,7 +55,8 @@ help:
 	@echo "make route gds views  clock tree, routing, ECO, GDS and hand-off views"
 	@echo "make gate-picture     the SRAMs with their clock gates and clock buffers, from the final layout"
 	@echo "make own-checks       spare cells, revision cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
-	@echo "make signoff          everything to GDS, the sign-off command for both grades and the own checks of release $(RELEASE)"
+	@echo "make signoff          the block and the quad top to GDS, the sign-off command for both grades of each and the own checks of release $(RELEASE)"
+	@echo "make quad-own-checks  the quad top's floorplan check, scan flush through the four slots and flat timing against the models"
 	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make clipped-status   the own directed test of STATUS.clipped, IRQ_MASK[7] and ID at LANES 6, 8 and 10"
@@ -54,15 +68,6 @@ help:
 
 all: bench place gate
 
-# Content stamps
-# A stamp is rewritten only when its file's content changes, so stages redo on content, not dates.
-$(STAMPS)/%.sum: FORCE
-	@mkdir -p $(dir $@)
-	@sum=$$(md5sum $* | cut -d' ' -f1); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
-
-FORCE:
-
-stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
 RTL_SOURCES := $(filter-out rtl/rrg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := tb/$(DESIGN)_tb.sv $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
@@ -177,7 +182,7 @@ $(FLOW_DIR)/$(2).odb: $(3) $(call stamps,flow/$(1).tcl $(FLOW_SETTINGS) $(4))
 	@echo "flow: $(1) done"
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(wildcard constraints/*.sdc) views/$(DESIGN)_1_2.lef))
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(DESIGN).v,$(SDC_FILES) views/$(DESIGN)_1_2.lef))
 $(eval $(call layout_stage,pdn,pdn,$(FLOW_DIR)/floorplan.odb,flow/power_grid.tcl))
 $(eval $(call layout_stage,scan_insert,scan_insert,$(FLOW_DIR)/pdn.odb,))
 $(eval $(call layout_stage,spare_cells,spare_cells,$(FLOW_DIR)/scan_insert.odb,))
@@ -196,11 +201,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamps,flow/stream_gds.py)
 	@echo "flow: GDS written"
 
 MODEL_CORNERS := slow fast typical
-# The models of release 2.1 also time shift: written with scan_enable free, they add its own arcs
+# The views of release 2.1 serve the quad top. The models also time shift: written with scan_enable
+# free, they add its own arcs. The abstract leaves the M9 supply straps open for the top's bump pads.
 SCAN_MODEL := $(DESIGN)_2_1
 
 $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/timing_model_reset.tcl \
-  scripts/mend_reset_arcs.py flow/final_timing.tcl)
+  scripts/mend_reset_arcs.py scripts/quad_slot_abstract.py flow/final_timing.tcl)
 	$(LAYOUT_ENV) $(PNR) $(PNR_OPTIONS) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views.log; exit 1; }
 	for sdc in $(DESIGN)_func $(DESIGN)_shift; do \
 	  $(LAYOUT_ENV) SDC_FILE=constraints/$$sdc.sdc CONSTRAINTS_ONLY=1 $(PNR) $(PNR_OPTIONS) flow/views.tcl \
@@ -221,6 +227,7 @@ $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/v
 # Drop the banner comments above the first statement of the abstract and the models. They name
 # the writer and its version, and the copies committed in views/ are compared with these files.
 	sed -i '0,/^VERSION /{/^#/d}' $(FLOW_DIR)/views/$(DESIGN).lef
+	python3 scripts/quad_slot_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(SCAN_MODEL).lef
 	sed -i '0,/^library *(/{/^\/\*.*\*\/$$/d}' $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(DESIGN)_%.lib) \
 	  $(MODEL_CORNERS:%=$(FLOW_DIR)/views/$(SCAN_MODEL)_%.lib)
 	for sdc in $(GRADE_SDCS); do \
@@ -314,26 +321,30 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 SIGNOFF_OPTIONS ?= --release
 
-# Release 2.0, both grades on one layout
-# The layout is built first at THREADS, so that it repeats exactly. Its two sign-off runs then go
-# in two lanes side by side, of SIGNOFF_LANE_THREADS each, the own checks after the 1.3 GHz run,
-# and each lane keeps its log in build/signoff. Three sign-off runs at once outgrew the
-# machine's 47 GB.
+# Release 2.1, the block in both grades and the quad top above it in both grades
+# The block and the top are built first at THREADS, so that they repeat exactly. Their sign-off
+# runs then go in two lanes side by side, of SIGNOFF_LANE_THREADS each, one lane a grade: the
+# block's run, then the top's, which reads the block's run of its grade, then own checks. Each
+# lane keeps its log in build/signoff. Three block runs at once outgrew the machine's 47 GB; a
+# block run beside a top run stays within it.
 SIGNOFF_LANE_THREADS ?= 7
 SIGNOFF_LANES := a b
 
 signoff-lane-a:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(QUAD_SIGNOFF_CONFIG_1300) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-lane-b:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(QUAD_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory quad-own-checks || status=1; \
 	exit $$status
 
-signoff: route gds views final-picture
+signoff: route gds views final-picture quad-gds quad-picture
 	@mkdir -p build/signoff
 	@echo "signoff: release $(RELEASE) in lanes $(SIGNOFF_LANES), logs in build/signoff/lane_*.log"
 	@for lane in $(SIGNOFF_LANES); do \
@@ -344,23 +355,43 @@ signoff: route gds views final-picture
 	status=0; \
 	for lane in $(SIGNOFF_LANES); do \
 	  echo "signoff: lane $$lane"; \
-	  grep -E '^(SIGNOFF |own checks[ A-Z]*: [0-9]+ passed)' build/signoff/lane_$$lane.log \
+	  grep -E '^(SIGNOFF |own checks[ a-z]*: [0-9]+ passed)' build/signoff/lane_$$lane.log \
 	    || { echo "signoff: lane $$lane printed no verdict"; status=1; }; \
 	  [ "$$(cat build/signoff/lane_$$lane.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
+# The quad top's own checks on its final layout
+# Each runs even when one before it fails, and the summary line counts them.
+QUAD_CHECKS := quad-floorplan-check quad-scan-shift flat-timing
+
+quad-own-checks: $(QUAD_FLOW_DIR)/final.odb
+	@passed=0; failed=0; \
+	for check in $(QUAD_CHECKS); do \
+	  echo "own checks of the top: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own checks of the top: $$check FAILED"; fi; \
+	done; \
+	echo "own checks of the top: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Sign-off's early check on the placed design
-early: $(FLOW_DIR)/place.odb
+early: $(FLOW_DIR)/place.odb $(QUAD_FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG_1300) --early $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+	signoff run $(QUAD_SIGNOFF_CONFIG_1300) --early $(QUAD_FLOW_DIR)/place.def
+	signoff run $(QUAD_SIGNOFF_CONFIG) --early $(QUAD_FLOW_DIR)/place.def
 
 # Sign-off's function checks
-# Both grades run the same RTL and testbench at the same bench period, so the 1.3 GHz grade
-# repeats only the checks that read its own configuration.
+# The 1.3 GHz grade runs the same RTL on its own cases at its own period, so it repeats the bench
+# but not coverage and mutants. The quad top's configurations run lock, design and bench.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_t_1300_function
+
+signoff-function-quad:
+	signoff run $(QUAD_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_quad_function
+	signoff run $(QUAD_SIGNOFF_CONFIG_1300) --only lock,design,bench -j $(THREADS) --out build/signoff/$(DESIGN)_quad_1300_function
 
 # The own test of the SRAM clock gates
 include tb/own/own.mk
@@ -370,6 +401,11 @@ include tb/quad/quad.mk
 
 # The next metal-only ECO on the routed layout
 include eco/eco.mk
+
+# The quad top: its layout, own checks, scan flush and flat timing
+include flow/quad/quad.mk
+include tb/quad/quad_scan.mk
+include scripts/flat_timing.mk
 
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.
@@ -433,7 +469,8 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function bench-lanes sram-clocks clipped-status power-table-test synth place gate equivalence early
+CI_STEPS := signoff-function signoff-function-quad bench-lanes cases-1300 sram-clocks clipped-status \
+  power-table-test synth place gate equivalence quad-ci early
 
 ci: $(CI_STEPS)
 
