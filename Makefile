@@ -404,6 +404,7 @@ include eco/eco.mk
 
 # The quad top: its layout, own checks, scan flush and flat timing
 include flow/quad/quad.mk
+include flow/quad/quad_checks.mk
 include tb/quad/quad_scan.mk
 include scripts/flat_timing.mk
 

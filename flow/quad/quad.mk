@@ -96,4 +96,5 @@ quad-timing: $(QUAD_FLOW_DIR)/final.odb
 # What CI runs of the top: the flow through placement and the proof of its placed netlist
 .PHONY: quad-ci
 quad-ci: $(QUAD_FLOW_DIR)/place.odb
+	$(MAKE) --no-print-directory quad-floorplan-check FLOORPLAN_STAGE=place
 	$(MAKE) --no-print-directory equivalence-quad QUAD_NETLIST=$(QUAD_FLOW_DIR)/global_place.v
