@@ -18,6 +18,11 @@ the module name ``regnitz_rrg``, so a chip holds either the wide or the tall
 macro, never both. Release 2.0 comes in two speed grades on one layout, 1.2 GHz
 and 1.3 GHz, which differ only in the period of ``clk`` (`Clocks`_).
 
+Release 2.1 keeps the 2.0 layout and changes its views only: an abstract whose M9
+supply straps are open for your bump pads, and timing models of both modes. It
+adds a trial top of four instances in a row, signed off above the block, which
+shows what your chip must do around each instance (`Four instances in a row`_).
+
 Every figure below that comes from the layout (pins, feed points, clock
 insertion, drop, chain lengths and power) is taken from the 2.0 final layout in
 ``build/flow/lanes8``, from which the 2.0 views in ``views/`` were built, with
@@ -35,9 +40,13 @@ Views
 ``build/handoff``, together with ``MANIFEST.csv``, which lists each file with its
 kind, its grade (``1.2 GHz``, ``1.3 GHz`` or ``both``), its corner or mode, its
 size, its checksum, the release and the commit it was built from.
-The abstract and the three timing models are also committed in ``views/`` as
-``regnitz_rrg_2_0.lef`` and ``regnitz_rrg_2_0_*.lib``, and ``views/README.rst``
-says how they are refreshed.
+The abstract and the three timing models are also committed in ``views/``, those
+of 2.0 as ``regnitz_rrg_2_0.lef`` and ``regnitz_rrg_2_0_*.lib`` and those of 2.1 as
+``regnitz_rrg_2_1.lef`` and ``regnitz_rrg_2_1_*.lib``, and ``views/README.rst``
+says how they are refreshed. The hand-off of 2.1 packs the 2.1 abstract and
+models. Use them: the 2.0 abstract obstructs the M9 straps that your pads must
+reach, and the 2.0 models hold no ``scan_enable`` arcs, so a chip cannot be timed
+in shift with them.
 
 ======================================  ==============================  =========  ==================
 File in ``build/handoff``               View                            Grade      Corner or mode
@@ -67,8 +76,11 @@ and the abstract serve both grades.
 
 Each timing model is written in a run of its own with only its corner's libraries
 loaded, from the function-mode constraints without their port driving cells, so
-that your own drivers take their place. The models therefore cover function mode
-only. The kit's extraction rules hold one model, so the three SPEF files carry the
+that your own drivers take their place. The 2.0 models cover function mode only.
+The 2.1 models are written with ``scan_enable`` free, so they also hold its arcs
+and serve shift mode, and their ``rst_n`` and ``presetn`` arcs carry the worst
+delay that the block's latency-free reset bound sees, with no clock latency, since
+an arc relative to ``clk`` had been up to 148 ps optimistic against flat timing. The kit's extraction rules hold one model, so the three SPEF files carry the
 same wires and the corners differ in their cells only.
 
 The SDC files are the constraints as written for the built clock tree. Their
@@ -94,9 +106,11 @@ Release  Commit    Change
                    ECOs
 1.3.1    19b73f9   metal-only ECO on the 1.3 layout: ``STATUS.clipped``,
                    ``IRQ_MASK[7]``, ``ID`` 0x5252_4703
-2.0      this one  tall derivative on a new layout: the function of 1.3.1
+2.0      9597d0d   tall derivative on a new layout: the function of 1.3.1
                    folded into the RTL, with the revision of ``ID`` taken
                    from metal-programmable tie cells
+2.1      this one  views of the 2.0 layout for a row of four: abstract with
+                   open M9 straps, models of both modes, trial top
 =======  ========  ===========================================================
 
 Releases 1.0 to 1.3.1 are the wide macro, 214.272 x 133.92 um, and 2.0 is the
@@ -262,14 +276,15 @@ the pads as ideal sources and sign-off's own workload power at TT, in each grade
 The table gives the 1.3 GHz grade, whose power is higher; at 1.2 GHz (56.1 mW)
 the drop is 2.19% and 2.50%. The 3% limit of each rail covers the whole path
 from the chip's supply to the cells, so your bumps, package and chip-level grid
-must fit into what the block leaves. The block's drop rests on the SRAM views and
+must fit into what the block leaves. Since release 2.1 the limit is shared between
+the levels: the block keeps 2.6% of each rail and your chip 0.4%. The block's drop rests on the SRAM views and
 is an estimate (see `Estimates`_).
 
 =====  =================  ================  ===============  ===================
-Rail   Workload power     Block's own drop  Limit            Left for the chip
+Rail   Workload power     Block's own drop  Limit            Left of the 3%   
 =====  =================  ================  ===============  ===================
-VDD    57.4 mW            15.6 mV (2.23%)   21.0 mV (3%)     5.4 mV (0.77%)
-VSS    57.4 mW            17.8 mV (2.54%)   21.0 mV (3%)     3.2 mV (0.46%)
+VDD    57.4 mW            15.6 mV (2.23%)   18.2 mV (2.6%)   5.4 mV (0.77%)
+VSS    57.4 mW            17.8 mV (2.54%)   18.2 mV (2.6%)   3.2 mV (0.46%)
 =====  =================  ================  ===============  ===================
 
 The worst drop of both rails lies at the constellation SRAM near the south edge
@@ -540,6 +555,138 @@ The 80 spare flops have no scan input and stay off the chains. No test patterns
 come with the block, and no fault coverage has been measured.
 
 
+Four instances in a row
+-----------------------
+
+Release 2.1 builds the row that the hub chip needs as a trial top,
+``regnitz_rrg_quad``, and signs it off as a second level above the block in both
+grades (``signoff/regnitz_rrg_quad.toml`` and ``regnitz_rrg_quad_1300.toml``). The
+block keeps its 2.0 layout. The trial reads the block's 2.1 views: the abstract with
+its M9 straps open and the timing models of both modes. Its ports, address map and
+cycles are given in the specification (section "Trial top"). Use it as a worked
+example of what your chip must do around each instance.
+
+==============================  ==================================================
+Item                            Trial top
+==============================  ==================================================
+Die                             650.16 x 241.92 um, core 2.16 um inside it
+Instances                       ``u_slot0`` to ``u_slot3``, R0, y = 12.96 um,
+                                x = 25.056, 184.896, 345.168 and 505.008 um
+Grid of the origins             0.432 um in x, which the sites and the M5 tracks
+                                share; each origin misses 25 + 160 s um by at most
+                                0.168 um
+Margins                         12.96 um south and north, 10.15 um east, gaps of
+                                24.84 to 25.27 um west of each instance
+Pins                            164 south and 120 north, each below or above its
+                                instance's own pin; 125 west
+Top's own cells                 909 after synthesis (326 flops, 48 lock-up
+                                latches); 3,965 placed, of which about 2,100 are
+                                repeaters on the long APB, read-data and scan
+                                wires and 504 are hold cells
+==============================  ==================================================
+
+Interface registers
+~~~~~~~~~~~~~~~~~~~
+
+Register every instance's ports at the chip. The block's port budgets count from
+the mean arrival of its own port registers, about 260 ps (SS) after its ``clk``
+pin, so a chip register clocked at the ``clk`` pin's arrival misses hold into the
+composite and symbol inputs by about 200 ps and gives the residual and
+``symbol_ready`` too little setup. The trial top puts a register stage on
+``composite_*`` and ``residual_*`` and a register slice with a skid buffer on the
+``symbol_*`` handshake beside each instance's pins, and clocks them from a branch
+that arrives one model insertion after the instance's ``clk`` pin. Its own port
+budgets then count from those registers, as the block's do.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The trial's tree reaches the four ``clk`` pins and the four ``pclk`` pins within
+a few ps of each other and delays each instance's interface registers by the
+insertion that the model gives (``min_clock_tree_path`` and
+``max_clock_tree_path``: 260.4 ps on ``clk`` and 94.8 ps on ``pclk`` at SS, 156.4
+and 57.2 ps at FF). The table gives the routed trial's arrivals (``make
+quad-clocks``), in ps from the top's clock pins.
+
+=======================================  ===============  ===============
+Sinks                                    SS               FF
+=======================================  ===============  ===============
+``clk`` pins of the four instances       291.8 to 301.4   196.4 to 199.8
+their registers (pin plus insertion)     552.1 to 561.8   352.8 to 356.2
+interface registers, mean per instance   530.4 to 540.0   338.5 to 344.1
+``clk`` lock-up latches                  527.2 to 535.0   336.1 to 342.1
+``pclk`` pins of the four instances      295.6 to 303.3   197.2 to 201.4
+``pclk`` lock-up latches                 388.9 to 396.8   251.1 to 255.7
+=======================================  ===============  ===============
+
+The interface registers land about 20 ps (SS) and 14 ps (FF) before the instances'
+own registers, which the block's hold margin at its inputs covers. The APB decoder
+of the trial is combinational, so the APB inputs reach the instances with the
+top's hold buffers only.
+
+Supply join
+~~~~~~~~~~~
+
+The 2.0 abstract obstructs M1 to M9 over the whole outline, and the block's M9
+straps stop 4.3 um inside it, so a chip-level strap cannot reach them. Two ways
+were tried on the trial's placement. In the first, taken, each bump's pad is drawn
+on the Pad layer, about 16 um square, and lands through V9 arrays on every M9
+strap of its net beneath it: the instance's strap pins and the top's own straps in
+the gaps. The pads of one net are joined on Pad as a comb: the VDD pads reach east
+to a bar beside their column and the VSS pads west to one, the VDD bars meet a bar
+along the south margin and the VSS bars one along the north margin, and the bars
+land on the top's own M9 straps, which feed the rows of the margins and gaps. The
+block's layout is unchanged. Its 2.1 abstract (``views/regnitz_rrg_2_1.lef``)
+leaves out only the M9 obstruction, which covered nothing but the supply straps
+that are its pins. In the second way the block's straps would run to its outline,
+the top's M9 straps continue them into the margins and M8 joins them there. It fed
+the instances as well, but it changes the block's layout and needs its sign-off
+again, and in the trial the margin rows dropped 63 mV until they got via stacks of
+their own. The first way was taken because it leaves the block as signed off.
+
+The drops of the block and the chip add, so the 3% of each rail is shared: the
+block keeps 2.6% and the chip 0.4%. The trial's own drop, with each instance at its
+1.3 GHz run's 57.4 mW (231.7 mW in all), is 2.51 mV on VDD (0.359%) and 2.51 mV on
+VSS (0.358%), of which the instances' pins see 0.79 and 1.66 mV. With the block's
+own drop that is 2.59% on VDD and 2.90% on VSS. Two earlier trial grids dropped
+1.06% (margin rows fed only through the gaps) and 0.51% (the top's M9 trimmed 1 um
+short of the instances' edges).
+
+Timing
+~~~~~~
+
+The trial is signed off with the block's 2.1 models, which is how a chip times the
+row. The project's flat run (``make flat-timing``) reads both levels' netlists and
+parasitics, each instance's under its name, and times the whole row in function and
+shift mode at SS and FF and both periods. Every instance meets setup and hold inside
+the row: at 769.2 ps their worst setup is +15.8 ps at SS, against +22.0 ps for the
+block alone, and their worst hold +10.0 ps at FF. On every pin of an instance the
+model's slack lies within 1 ps of the flat slack in function mode, after the
+``rst_n`` and ``presetn`` arcs were mended (see `Views`_). In shift mode the model
+is 68 to 127 ps pessimistic at ``symbol_ready``, because it keeps the function-mode
+path from the reset synchronizer, which shift holds still.
+
+Bound ``rst_n`` and ``presetn`` at each instance with a maximum delay that ignores
+clock latency, as the trial does. Give the scan chains a lock-up latch at every
+instance boundary, clocked by ``pclk`` on chain 0 and by ``clk`` on the others,
+which are transparent while their clock is low. The trial flushes all 16 chains
+through the four instances on both levels' final netlists (``make
+quad-scan-shift``). In function mode it cuts setup to ``scan_out[1]`` to ``[15]``,
+which no core period reaches from the last instance and nothing samples while
+``scan_enable`` is low; shift mode times them at 10 ns.
+
+What your chip must repeat
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* register each instance's sample and symbol ports beside its pins, on a branch
+  balanced to the model's insertion after its ``clk`` pin
+* land the bump pads on the instance's M9 straps through V9 with the 2.1 abstract,
+  and keep your own drop within 0.4% of each rail
+* repair hold at the APB inputs, or register the bus
+* bound the resets with a latency-free maximum delay of 769.2 ps
+* put a lock-up latch at each instance boundary of every chain and flush them all
+
+
 Estimates
 ---------
 
@@ -554,6 +701,6 @@ and are estimates:
   constellation SRAM
 
 Every port meets a register without passing through an SRAM, so the port arcs
-of the three timing models do not rest on the SRAM views. The views have not yet
-been used in a chip-level run, and the four instances have not been timed
-together in a flat run of the chip.
+of the three timing models do not rest on the SRAM views. The views were used in the trial
+top of release 2.1 (`Four instances in a row`_), whose flat run timed the four
+instances together; no chip-level run of the hub chip has been made.
