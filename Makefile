@@ -57,7 +57,7 @@ help:
 	@echo "make own-checks       spare cells, revision cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          the block and the quad top to GDS, the sign-off command for both grades of each and the own checks of release $(RELEASE)"
 	@echo "make quad-own-checks  the quad top's floorplan check, scan flush through the four slots and flat timing against the models"
-	@echo "make handoff          GDS, views, power report and manifest in $(HANDOFF_DIR); update-views refreshes views/"
+	@echo "make handoff          GDS, 2.1 views, power report, the trial top's record and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make clipped-status   the own directed test of STATUS.clipped, IRQ_MASK[7] and ID at LANES 6, 8 and 10"
 	@echo "make clipped-status-mutants  the clipped test against 38 mutants of the new logic"
@@ -455,15 +455,24 @@ handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.li
 	for grade in $(POWER_GRADES); do \
 	  cp $(PACKED_CHECKS_DIR)/power/power_table_$$grade.csv $(HANDOFF_DIR)/$(DESIGN)_power_typical_$$grade.csv || exit 1; \
 	done
+ifeq ($(REVISION),$(RELEASE))
+# Release 2.1 packs its abstract with the M9 straps open and its models of both modes under the
+# package's names, and the trial top's record
+	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL).lef $(PACKED_FLOW_DIR)/final.def
+	cp $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL).lef $(HANDOFF_DIR)/$(DESIGN).lef
+	for corner in $(MODEL_CORNERS); do cp $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; done
+	cp runs/quad21.rst $(HANDOFF_DIR)/regnitz_rrg_quad_trial.rst
+endif
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --release $(REVISION)
 
 # Copy the abstract and the timing models of this release over the committed ones in views/
 RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))
 
+# Release 2.1's views are the ones written under its own names; the 2.0 copies stay as they are.
 update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
-	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(FLOW_DIR)/final.def $(REFERENCE_OPTION)
-	cp $(VIEW_DIR)/$(DESIGN).lef $(RELEASE_VIEW).lef
-	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(DESIGN)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(SCAN_MODEL).lef $(FLOW_DIR)/final.def $(REFERENCE_OPTION)
+	cp $(VIEW_DIR)/$(SCAN_MODEL).lef $(RELEASE_VIEW).lef
+	for corner in $(MODEL_CORNERS); do cp $(VIEW_DIR)/$(SCAN_MODEL)_$$corner.lib $(RELEASE_VIEW)_$$corner.lib || exit 1; done
 
 # The power check's judgement of committed tables, both grades and bad ones
 power-table-test:

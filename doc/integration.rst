@@ -281,7 +281,7 @@ the levels: the block keeps 2.6% of each rail and your chip 0.4%. The block's dr
 is an estimate (see `Estimates`_).
 
 =====  =================  ================  ===============  ===================
-Rail   Workload power     Block's own drop  Limit            Left of the 3%   
+Rail   Workload power     Block's own drop  Limit            Left of the 3%
 =====  =================  ================  ===============  ===================
 VDD    57.4 mW            15.6 mV (2.23%)   18.2 mV (2.6%)   5.4 mV (0.77%)
 VSS    57.4 mW            17.8 mV (2.54%)   18.2 mV (2.6%)   3.2 mV (0.46%)

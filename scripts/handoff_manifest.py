@@ -18,6 +18,8 @@ BOTH_GRADES = "both"
 SHIFT_PERIOD_PS = 10000.0
 MANIFEST = "MANIFEST.csv"
 COLUMNS = ["file", "kind", "grade", "corner", "mode", "bytes", "md5", "release", "commit"]
+TRIAL_RELEASE = (2, 1)
+TRIAL_RECORD = "regnitz_rrg_quad_trial.rst"
 CLOCK = re.compile(r"^create_clock -name clk -period ([\d.]+) ", re.MULTILINE)
 
 
@@ -29,15 +31,18 @@ def progress(text):
     print(f"handoff_manifest: {text}", flush=True)
 
 
-def package(design):
+def package(design, release):
     """List each file with its kind, grade, corner and mode"""
+    # From release 2.1 the models also hold the shift arcs, and the trial top's record comes along
+    with_trial = tuple(map(int, release.split(".")[:2])) >= TRIAL_RELEASE
     files = [
         (f"{design}.gds", "layout", BOTH_GRADES, "", ""),
         (f"{design}.lef", "abstract", BOTH_GRADES, "", ""),
         (f"{design}.v", "netlist", BOTH_GRADES, "", ""),
     ]
     for corner, conditions in CORNERS.items():
-        files.append((f"{design}_{corner}.lib", "timing model", BOTH_GRADES, conditions, "func"))
+        files.append((f"{design}_{corner}.lib", "timing model", BOTH_GRADES, conditions,
+                      "func and shift" if with_trial else "func"))
         files.append((f"{design}_{corner}.spef", "parasitics", BOTH_GRADES, conditions, ""))
     files.append((f"{design}_func.sdc", "constraints", power_shares.GRADES["1.2"].name, "", "func"))
     files.append((f"{design}_1300_func.sdc", "constraints", power_shares.GRADES["1.3"].name, "", "func"))
@@ -45,6 +50,8 @@ def package(design):
     for grade in power_shares.GRADES.values():
         files.append((f"{design}_power_typical_{grade.label}.csv", "power report", grade.name, CORNERS["typical"],
                       "func"))
+    if with_trial:
+        files.append((TRIAL_RECORD, "trial top record", BOTH_GRADES, "", ""))
     return files
 
 
@@ -103,7 +110,7 @@ def main():
         raise ManifestError(f"missing folder {arguments.folder}")
 
     # Check the package against the list
-    files = package(arguments.design)
+    files = package(arguments.design, arguments.release)
     expected = {name for name, *_ in files}
     present = set(os.listdir(arguments.folder))
     failures = [f"missing {name}" for name in sorted(expected - present)]
