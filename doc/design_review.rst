@@ -8,7 +8,15 @@ failing case. The plan was corrected and then fixed, and no requirement was
 eased. A second review of the detailed scheduling and reset rules found three
 more cases. The fixes below are part of the specification, and each case has a
 testbench run or flow step that covers it. Rows P1 to P3 are the cases that the
-SRAM clock gates of release 1.2 open.
+SRAM clock gates of release 1.2 open. Rows Q1 to Q5 are the review of the
+integration trial of release 2.1, in which four instances stand in a row under a
+trial top. The lesser points of that review were taken into the plan: origins on
+the track grid nearest 25 + 160 s um, an east margin, timing models written again
+with the scan arcs, the lock-up latches listed for the structure check, no SRAM
+power in the top's limits, the 13-cycle cases in a folder of their own, a second
+top configuration at 1.3 GHz, the flat runs one after another, and 10 ps of
+model optimism allowed against flat timing with a cause for any difference over
+5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +356,65 @@ SRAM clock gates of release 1.2 open.
        runs ``record20`` and ``release20``: 17.6 um; it fails on a layout with
        one cluster removed (``scripts/check_spares_test.sh``,
        ``runs/own_checks20.rst``)
+   * - Q1
+     - Release 2.1: with no registers of its own on the slot ports, the top's
+       budgets count from the ``clk`` port, about 260 ps ahead of each slot's
+       internal registers, whose models ask about 205 ps of hold at SS. Every
+       composite and symbol input misses hold by about 190 to 240 ps, and
+       ``symbol_ready`` and the residual miss setup.
+     - high
+     - The top registers the slot interfaces as the chip does, a register
+       stage on composite and residual and a register slice with a skid buffer
+       on the symbol handshake, clocked from a branch balanced to the model's
+       insertion after each slot's pin. The APB decoder is combinational, and
+       the top repairs hold at the slots' APB pins.
+     - sign-off ``slack``, ``sdc`` and ``clocks`` of both top configurations;
+       ``make quad-clocks`` and the flat run in run ``quad21``
+       (``runs/quad21.rst``); the top's bench (``make bench-quad``)
+   * - Q2
+     - Release 2.1: at 1.2 GHz the block drops 2.19% on VDD and 2.50% on VSS,
+       so a top judged at 3% passes with 1% of its own, about 3.5% in all.
+     - high
+     - The limit is shared between the levels: the block at most 2.6% per
+       rail, the top at most 0.4% (both locked).
+     - sign-off ``ir`` of the block (2.23/2.54% at 1.3 GHz) and of the top
+       (0.36/0.36%) in both grades, run ``quad21``
+   * - Q3
+     - Release 2.1: the 2.0 abstract obstructs M1 to M9 over the whole outline
+       and its M9 straps stop 4.3 um inside it, so a top strap that touches
+       them is a short in the obstruction and one that does not leaves each
+       rail in pieces.
+     - high
+     - Bump pads on the Pad layer land through V9 on every slot's M9 straps
+       and on the top's own M9, joined on Pad. The 2.1 abstract leaves out only
+       the M9 obstruction; the block's layout is unchanged. The second way
+       (straps continued into the margins and joined on M8) was tried at
+       placement and not taken, because it changes the block's layout.
+     - sign-off ``macros``, ``grid``, ``routing``, ``ir``, ``drc`` and
+       ``lvs`` of the top; ``make quad-floorplan-check`` (pads, supply over
+       the slots); ``doc/integration.rst``, Supply join
+   * - Q4
+     - Release 2.1: the block's RTL ties ``scan_out`` low (the chains are
+       inserted in its layout), and the top is simulated on its blocks' RTL,
+       so a chain flush in the top's sign-off bench fails.
+     - medium
+     - The 16 top-level chains are flushed by the project's scan-shift script
+       on the final netlists of both levels, with a lock-up latch at each
+       slot boundary.
+     - ``make quad-scan-shift`` (288 and 3,328 or 3,332 shifts a chain); it
+       fails on a chain broken at a slot boundary
+       (``scripts/quad_scan_shift_test.sh``)
+   * - Q5
+     - Release 2.1: different locked cases in different slots at once break
+       each other. ``core_reset`` in one slot resets the others through the
+       shared ``rst_n``, and the APB-timed cases lose their cycle on the shared
+       bus.
+     - medium
+     - Cases that touch neither reset nor cycle-timed APB run on all four slots
+       at once; the reset and APB-timed cases run one slot at a time with the
+       others idle. ``saturation`` was found to be APB-timed too and runs alone.
+     - the top's bench: every locked case in some slot, every rotated case in
+       every slot (``make bench-quad``, ``bench-quad-1300``)
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated
