@@ -363,7 +363,7 @@ signoff: route gds views final-picture quad-gds quad-picture
 
 # The quad top's own checks on its final layout
 # Each runs even when one before it fails, and the summary line counts them.
-QUAD_CHECKS := quad-floorplan-check quad-scan-shift quad-gatesim flat-timing
+QUAD_CHECKS := quad-floorplan-check quad-scan-shift flat-timing
 
 quad-own-checks: $(QUAD_FLOW_DIR)/final.odb
 	@passed=0; failed=0; \

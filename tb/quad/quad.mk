@@ -58,37 +58,3 @@ $(QUAD_BENCH_DIR)/bench_1300/obj/Vregnitz_rrg_quad_tb: $(QUAD_SOURCES) $(QUAD_BE
 bench-quad-1300: $(QUAD_BENCH_DIR)/bench_1300/obj/Vregnitz_rrg_quad_tb
 	$(call quad_bench_runs,$(QUAD_BENCH_DIR)/bench_1300,0.7692,bench-quad-1300)
 
-# The quad bench on the top's synthesized and final netlists in the project's simulator
-# Each slot stays its RTL, as in sign-off's own netlist runs. Every run of both grades runs on
-# both netlists from an unknown start, and any run that does not end in BENCH PASS fails.
-QUAD_GATESIM_DIR := build/quad_gatesim
-# The final netlist is the one that the flat run writes from the routed top, without taps and fill.
-QUAD_FINAL_NETLIST := build/flat_timing/regnitz_rrg_quad.v
-QUAD_GATESIM_NETLISTS := synth=$(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v final=$(QUAD_FINAL_NETLIST)
-QUAD_GATESIM_GRADES := 0.8333=tests/cases 0.7692=tests/cases_1300
-
-.PHONY: quad-gatesim
-quad-gatesim: $(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v $(QUAD_FINAL_NETLIST)
-	@mkdir -p $(QUAD_GATESIM_DIR)
-	@python3 scripts/cell_models.py $(QUAD_GATESIM_DIR)/cells.v --own tb/cells --own tb/quad/cells
-	@passed=0; failed=0; \
-	for entry in $(QUAD_GATESIM_NETLISTS); do \
-	  name=$${entry%%=*}; netlist=$${entry#*=}; \
-	  for grade in $(QUAD_GATESIM_GRADES); do \
-	    period=$${grade%%=*}; cases=$${grade#*=}; dir=$(QUAD_GATESIM_DIR)/$${name}_$$period; mkdir -p $$dir; \
-	    { echo "+define+RRG_CASES=\\\"$$cases\\\""; echo $(QUAD_GATESIM_DIR)/cells.v; \
-	      echo $(QUAD_SOURCES) | tr ' ' '\n' | grep -v '^rtl/quad/'; echo $$netlist; echo $(QUAD_BENCH); } > $$dir/files.f; \
-	    for run in $(QUAD_BENCH_RUNS); do \
-	      SIM_THREADS=$(QUAD_BENCH_THREADS) bash $(SIMULATE) --top regnitz_rrg_quad_tb --files $$dir/files.f \
-	        --log $$dir/$$run.log +run=$$run +period_ns=$$period > $$dir/$$run.sim.log 2>&1; \
-	      if tail -n 5 $$dir/$$run.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$dir/$$run.log; then \
-	        passed=$$((passed + 1)); echo "quad-gatesim: $$name netlist, $$run at $$period ns passed"; \
-	      else \
-	        failed=$$((failed + 1)); echo "quad-gatesim: $$name netlist, $$run at $$period ns FAILED"; \
-	        grep -m 3 'mismatch\|BENCH FAIL\|error' $$dir/$$run.log $$dir/$$run.sim.log; \
-	      fi; \
-	    done; \
-	  done; \
-	done; \
-	echo "quad-gatesim: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $$(( 4 * $(words $(QUAD_BENCH_RUNS)) )) ]

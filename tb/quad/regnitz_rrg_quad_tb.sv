@@ -532,46 +532,51 @@ module regnitz_rrg_quad_tb;
     return 1'b0;
   endfunction
 
-  task automatic apb_step();
+  // idle: start the next access, taking the slots in turn
+  task automatic apb_start();
     int s;
     logic probed;
-    case (apb_state)
-      // idle: start the next access, taking the slots in turn
-      0: begin
-        psel = 1'b0;
-        penable = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
 
-        // Hold the next access for a probe of the first cycle after a reset.
-        if (probe_offset != 0 || (probe_edge != 0 && pcycle + 1 < probe_edge)) begin
-          if (apb_queued()) probe_waiting = 1'b1;
-          return;
-        end
-        if (probe_waiting && pcycle + 1 > probe_edge)
-          fail(-1, $sformatf("APB probe for pclk edge %0d started late", probe_edge));
-        probed = probe_waiting;
-        probe_waiting = 1'b0;
-        probe_edge = 0;
-        s = -1;
-        for (int k = 0; k < SLOTS && s < 0; k++)
-          if (apb_ready((apb_turn + k) % SLOTS)) s = (apb_turn + k) % SLOTS;
-        if (s < 0) begin
-          if (probed) fail(-1, "APB probe found no access to start");
-          return;
-        end
-        apb_turn = (s + 1) % SLOTS;
-        apb_owner = s;
-        apb_op[0] = apb_first[s].pop_front();
-        apb_op[1] = apb_second[s].pop_front();
-        apb_op[2] = apb_third[s].pop_front();
-        void'(apb_release_ps[s].pop_front());
-        paddr = {2'(s), apb_op[0][11:0]};
-        pwrite = apb_op[0][43:40] == APB_WRITE;
-        pwdata = apb_op[0][43:40] == APB_WRITE ? apb_op[1][31:0] : $urandom;
-        psel = 1'b1;
-        apb_wait = 0;
-        apb_start_cycle[s] = cycle;
-        apb_state = 1;
-      end
+    // Hold the next access for a probe of the first cycle after a reset.
+    if (probe_offset != 0 || (probe_edge != 0 && pcycle + 1 < probe_edge)) begin
+      if (apb_queued()) probe_waiting = 1'b1;
+      return;
+    end
+    if (probe_waiting && pcycle + 1 > probe_edge)
+      fail(-1, $sformatf("APB probe for pclk edge %0d started late", probe_edge));
+    probed = probe_waiting;
+    probe_waiting = 1'b0;
+    probe_edge = 0;
+    s = -1;
+    for (int k = 0; k < SLOTS && s < 0; k++)
+      if (apb_ready((apb_turn + k) % SLOTS)) s = (apb_turn + k) % SLOTS;
+    if (s < 0) begin
+      if (probed) fail(-1, "APB probe found no access to start");
+      return;
+    end
+    apb_turn = (s + 1) % SLOTS;
+    apb_owner = s;
+    apb_op[0] = apb_first[s].pop_front();
+    apb_op[1] = apb_second[s].pop_front();
+    apb_op[2] = apb_third[s].pop_front();
+    void'(apb_release_ps[s].pop_front());
+    paddr = {2'(s), apb_op[0][11:0]};
+    pwrite = apb_op[0][43:40] == APB_WRITE;
+    pwdata = apb_op[0][43:40] == APB_WRITE ? apb_op[1][31:0] : $urandom;
+    psel = 1'b1;
+    apb_wait = 0;
+    apb_start_cycle[s] = cycle;
+    apb_state = 1;
+  endtask
+
+  // Keep the port writes out of recursive tasks. Verilator 5.046 with --timing drops a write made
+  // in a task that calls itself from its scheduling, so logic fed only by that port is never
+  // evaluated again (the top's netlist decoder kept the first paddr).
+  task automatic apb_step();
+    case (apb_state)
+      0: apb_start();
 
       // setup phase done: enable
       1: begin
@@ -601,7 +606,7 @@ module regnitz_rrg_quad_tb;
         apb_finish(apb_owner);
         apb_done[apb_owner]++;
         apb_state = 0;
-        apb_step();
+        apb_start();
       end
       default: apb_state = 0;
     endcase
