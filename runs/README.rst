@@ -284,6 +284,56 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,085
      - `release20.rst`_
+   * - quad_try_a, try_b
+     - before 519a83c
+     - the quad top placed with each supply way; sign-off macros, grid, ir on the placed and routed top
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `quad21.rst`_
+   * - quad21
+     - 519a83c
+     - the quad top routed and streamed with the block's GDS; repeated byte for byte (DEF md5 b8228136) at 4 and 8 threads
+     - +20.8 at 769.2, +84.9 at 833.3 (flow)
+     - 0
+     - +10.7 (FF, flow)
+     - 0
+     - 0
+     - 421.6 (top's own cells)
+     - `quad21.rst`_
+   * - flat21
+     - 519a83c
+     - flat run of the whole row and the model comparison in func and shift, SS and FF, both periods
+     - slots +15.8 at 769.2, +79.9 at 833.3
+     - 0
+     - +10.0 (FF, slots)
+     - n/a
+     - n/a
+     - n/a
+     - `quad21.rst`_
+   * - t1300_full, t_full
+     - 519a83c
+     - both block configurations again with the 2.1 views and cases, --release
+     - +22.0 at 769.2, +86.1 at 833.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 10,085
+     - `quad21.rst`_
+   * - quad1300_full
+     - c32bc6f
+     - sign-off of the top at 769.2 ps; gatesim, power and ir failed on a simulator fault that the bench then avoided
+     - 0.0 (latches borrow)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 421.6
+     - `quad21.rst`_
    * - rebuild131
      - 119c305
      - 1.3 layout (DEF md5 341f894a) and 1.3.1 ECO (723b619e) rebuilt as recorded; sign-off lock fails there on 49 of 89 locked files
@@ -298,6 +348,7 @@ clocks are ideal and the wires estimated from placement.
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst
 .. _release20.rst: release20.rst
+.. _quad21.rst: quad21.rst
 .. _fold20_bench.rst: fold20_bench.rst
 .. _eco131.rst: eco131.rst
 .. _release131.rst: release131.rst
