@@ -588,21 +588,22 @@ Pins
 The pins are placed by edge, each group ordered bus by bus and bit by bit, by
 ``flow/floorplan.tcl``, which finds the ports by query:
 
-=====  ============================================================  ======  =============
-Edge   Ports                                                         Layer   Span (um)
-=====  ============================================================  ======  =============
-South  ``composite_*``, ``symbol_*`` (41)                            M5      48.4 to 75.5
-North  ``residual_*`` (30)                                           M5      40.8 to 59.2
-West   ``clk``, ``rst_n``, scan, ``pclk``, ``presetn``, APB, ``irq``  M4      105.1 to 182.9
+=====  ==============================================================  ======  =============
+Edge   Ports                                                           Layer   Span (um)
+=====  ==============================================================  ======  =============
+South  ``composite_*``, ``symbol_*`` (41)                              M5      48.4 to 75.5
+North  ``residual_*`` (30)                                             M5      40.8 to 59.2
+West   ``clk``, ``rst_n``, scan, ``pclk``, ``presetn``, APB, ``irq``    M4      105.1 to 182.9
        (120)
-=====  ============================================================  ======  =============
+=====  ==============================================================  ======  =============
 
 Each pin leads into the core in its layer's direction. Signals route on M1 to
 M7. The power grid has rails on M1 and M2 and a mesh on M8 and M9, and M3 to M7
 carry only the via stacks that join them and reach the macros' M4 power pins.
-Static IR drop must stay within 3% of each rail, with 2 mW taken for each
-single-port SRAM and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT,
-with SLVT only where timing needs it, at most 32% of the cells.
+Static IR drop must stay within 3% of each rail, of which the block keeps 2.6%
+and the chip 0.4% since release 2.1, with 2 mW taken for each single-port SRAM
+and 4 mW for each 1R1W SRAM (28 mW for the ten). Cells are LVT, with SLVT only
+where timing needs it, at most 32% of the cells.
 
 Macros
 ~~~~~~
@@ -1173,6 +1174,10 @@ others, and no chain inverts, since every slot inverts its chain in the same
 way. The top's own registers are not on the chains, and the block ties
 ``scan_out`` to 0 in the RTL, so only the netlists of both levels hold the
 chains.
+
+``scan_out`` carries chain data only while ``scan_enable`` is high. In function
+mode it follows the last flop of each chain and has no meaning, so nothing may
+sample it then, and its setup is timed in shift mode only.
 
 
 References
