@@ -334,6 +334,26 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 421.6
      - `quad21.rst`_
+   * - quad_record, quad_1300_record
+     - 9fa9950
+     - sign-off of the top with the mended bench, --record, both grades
+     - 0.0 (latches borrow)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 421.6
+     - `quad21.rst`_
+   * - release21
+     - a6a2dd7
+     - fresh clone, make signoff with --release for the block and the top in both grades, own checks of both levels, hand-off at 5263dd8
+     - block +22.0 at 769.2, +86.1 at 833.3; top 0.0 (latches)
+     - 0
+     - block +5.8, top +2.2 (FF)
+     - 0
+     - 0
+     - 10,085 and 421.6
+     - `quad21.rst`_
    * - rebuild131
      - 119c305
      - 1.3 layout (DEF md5 341f894a) and 1.3.1 ECO (723b619e) rebuilt as recorded; sign-off lock fails there on 49 of 89 locked files

@@ -192,3 +192,24 @@ inside the block's RTL (symbol ring, correlator and SRAM wrapper), which the blo
 bench covers; none lies in the top's logic. DRC ran the deck on 330 of the die's 1,650
 windows, as sign-off draws them, with 207,419 markers in the 17 rules that stock blocks
 also break.
+
+Release run
+-----------
+
+Run ``release21`` was ``make signoff THREADS=8`` in a fresh clone of a6a2dd7 with an
+empty build folder and only ``PATH``, ``HOME``, ``TERM`` and ``FLOW_HOME`` set, 80
+minutes in all. Both layouts came out byte for byte (block DEF md5 9ec43594, top DEF
+md5 b8228136), and every configuration passed ``rebuilt`` and ``record``::
+
+    signoff: lane a
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks: 11 passed, 0 failed
+    signoff: lane b
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks of the top: 3 passed, 0 failed
+
+``make handoff THREADS=8`` in that clone failed at a6a2dd7, because this record did not
+exist there yet; brought to 5263dd8, which adds records and documents only, it packed
+15 files of release 2.1 (GDS md5 4ab1e828, abstract 4e68c06d, netlist e86c4352).

@@ -7,61 +7,109 @@ channelizer delivers, and outputs the residual. The taps adapt by an LMS rule wi
 shift step, and per-tap correlation accumulators can be read and cleared over APB. The
 block is one flat ASAP7 hard macro in two speed grades on one layout, 1.2 GHz and
 1.3 GHz, with eight complex MAC lanes (`LANES` = 8), 53,412 placed function cells,
-960 spare cells, 16 revision tie cells and ten SRAMs.
+960 spare cells, 16 revision tie cells and ten SRAMs. Release 2.1 adds a trial top of
+four instances in a row, as the next hub chip places them, signed off as a second level
+above the block.
 
-![Routed layout of release 2.0](doc/images/routed_2_0.png)
+![Routed quad top of release 2.1](doc/images/quad_routed_2_1.png)
 
-The picture is the routed layout of release 2.0, Regnitz-RRG-T, from `make
-final-picture` (the flow of commit aad43c5, run `record20`): a die of 135.0 x 216.0 um,
-all ten SRAMs upright on the east side with their pin edges facing west into the
-logic, the composite and symbol pins on the south edge, the residual pins on the north
-edge, the APB port, clocks, resets and scan on the west edge, and the 40 clusters of
-spare cells in yellow.
+The picture is the routed trial top of release 2.1 from `make quad-picture` (run
+`quad21`, commit 519a83c): four Regnitz-RRG-T instances in R0 on a die of 650.16 x
+241.92 um, 160 um apart, the top's wires in the 25 um gaps and the 13 um margins, each
+instance's composite and symbol pins below it and its residual pins above it, and the
+APB port, clocks, resets and scan on the west edge. The block itself is the routed
+layout of release 2.0 ([doc/images/routed_2_0.png](doc/images/routed_2_0.png)).
 
 ## Status
 
-This is **release 2.0**, commit 9597d0d. It is **signed off in both grades**: in a
-fresh clone of 9597d0d, `make signoff THREADS=8` rebuilt the layout exactly and ended in
-`SIGNOFF PASS regnitz_rrg_t_1300: 30 passed` and `SIGNOFF PASS regnitz_rrg_t: 30 passed`
-with `--release`, and the project's own checks passed 11 of 11 on that layout. The
-commits after 9597d0d add records and documents only; nothing that the build reads
+This is **release 2.1**, commit a6a2dd7. It is **signed off at both levels in both
+grades**: in a fresh clone of a6a2dd7, `make signoff THREADS=8` rebuilt the block and
+the quad top exactly and ended in `SIGNOFF PASS` with `--release` for
+`regnitz_rrg_t_1300`, `regnitz_rrg_t`, `regnitz_rrg_quad_1300` and `regnitz_rrg_quad`,
+and the project's own checks passed at both levels (run `release21`, below). The
+commits after a6a2dd7 add records and documents only; nothing that the build reads
 changed.
 
-Release 2.0 is Regnitz-RRG-T, the tall derivative for the next hub chip, whose four
-instances stand side by side between the channelizer (south) and the demodulators
-(north). It has the function and registers of release 1.3.1 in an outline of 1:1.6
-(width to height) and keeps the module name `regnitz_rrg`, so a chip holds either the
-wide or the tall macro ([doc/integration.rst](doc/integration.rst)).
+Release 2.1 keeps the 2.0 block and its layout (final DEF md5 9ec43594) and changes its
+views only where the row of four needs it. What changed since 2.0:
 
-What changed since 1.3.1:
+- The trial top `regnitz_rrg_quad` (`rtl/quad/`): `u_slot0` to `u_slot3`, a register
+  stage on `composite_*` and `residual_*` and a register slice with a skid buffer on
+  the `symbol_*` handshake beside each slot, clocked from a branch balanced to the
+  slots' internal arrival (review row Q1), a combinational APB decoder on
+  `paddr[13:12]`, and 16 scan chains through the four slots with 48 lock-up latches.
+  Its specification is the section "Trial top" of
+  [doc/specification.rst](doc/specification.rst).
+- The top's layout (`flow/quad/`): the four slots in R0 at the grid points nearest 25 +
+  160 s um, and the chip's bump grid drawn as pads on the Pad layer, landing through V9
+  on every slot's M9 straps and on the top's own straps and joined on Pad (review row
+  Q3; [runs/quad21.rst](runs/quad21.rst)).
+- The block's 2.1 views: an abstract that leaves its M9 straps open
+  (`views/regnitz_rrg_2_1.lef`) and timing models of both modes, with `scan_enable`'s
+  arcs and with `rst_n` and `presetn` arcs mended after the flat run found them up to
+  148 ps optimistic ([views/README.rst](views/README.rst)). The 2.0 views stay as
+  they were.
+- The 1.3 GHz grade's bench runs at 769.2 ps on cases that the locked model writes for
+  13 `clk` cycles a `pclk` period (`tests/cases_1300`, with their generator), in both
+  1.3 GHz configurations. The block's IR limit is 2.6% per rail and the top's 0.4%
+  (review row Q2, locked files copied unchanged).
+- New own checks: the top's floorplan, the scan flush through the four slots on both
+  levels' final netlists, and the flat run against the models, each seen failing on a
+  bad input.
 
-- The function of 1.3.1 is folded into `rtl/` in the ordinary way (commit fdab9dc):
-  the residual stage registers a clipped flag beside the residual, the register file
-  widens `STATUS`, `IRQ_MASK` and the clear to eight bits, and `ID` reads 0x5252_4703.
-  The ECO's structure is gone (no selects latched from the request, no bits ORed in
-  after the answer register). `tb/`, `model/` and `tests/` are 1.3.1's patched copies,
-  byte for byte, and `signoff lock` passes. The port timing is that of 1.3.1, cycle
-  for cycle, as the locked bench shows ([runs/fold20_bench.rst](runs/fold20_bench.rst)).
-- The revision byte of `ID` comes from eight tie cells, one per bit, each beside a twin
-  of the other value (`rtl/rrg_revision.sv`). Synthesis and layout keep them, and the
-  read logic takes their nets. A revision change moves a bit's wire from one tie to
-  its twin on M2 to M4 and V1 to V3 (`make revision-trial`, [eco/README.rst](eco/README.rst)).
-- A new outline, 135.0 x 216.0 um (29,160 um2, height over width 1.600, utilization
-  53.95%), with the pins on new edges, placed by query from a floorplan description per
-  outline (`flow/floorplans/tall_b.tcl`; the wide block's `wide.tcl` stays beside it).
-  Two candidates were placed and routed globally; candidate B, every SRAM on the east
-  side facing west, was taken ([runs/floorplan20.rst](runs/floorplan20.rst)).
-- 40 spare clusters, each with 1.3's mix plus a second `AND2`, `OR2`, `NOR2`, `AOI21`
-  and `OAI21`, placed over the logic of a trial placement so that every flop lies
-  within 20 um of one (17.6 um at most). The clock roots stand beside the `clk` and
-  `pclk` pins on the west edge.
-- New own checks of the floorplan (aspect, utilization, pin edges, macro orientation and
-  spacing), the revision cells and the spare distance, each seen failing on a bad
-  input ([runs/own_checks20.rst](runs/own_checks20.rst)).
-- `signoff/regnitz_rrg_t.toml` (1.2 GHz) and `signoff/regnitz_rrg_t_1300.toml` (1.3 GHz)
-  judge the one layout with the locked limits files `regnitz_rrg_t.limits.toml` and
-  `regnitz_rrg_t_1300.limits.toml`, copied unchanged. The configurations, patches and
-  CI steps of 1.3 and 1.3.1 left main; they stay at 119c305.
+## Release 2.1: the row of four
+
+Figures of the block come from release 2.0 (run `record20`), rebuilt byte for byte and
+signed off again in runs `t1300_full` and `t_full` (commit 519a83c). The trial's figures come from runs
+`quad21` (the top's flow, commit 519a83c), `quad_1300_record` and `quad_record`
+(sign-off of the top at 769.2 and 833.3 ps with `--record`, commit 9fa9950; commit
+a6a2dd7 records them) and `flat21` (`make flat-timing`). Details in
+[runs/quad21.rst](runs/quad21.rst).
+
+| Figure | Limit | Block alone (2.0 layout) | Trial, four in a row |
+|---|---|---|---|
+| Static IR drop, VDD / VSS | block 2.6%, top 0.4% | 2.23% / 2.54% at 57.4 mW (1.3 GHz), 2.19% / 2.50% at 1.2 GHz | top 0.359% / 0.358% at 1.3 GHz, 0.331% / 0.331% at 1.2 GHz |
+| Setup at 769.2 ps, SS | 0 | +22.0 ps | model-based +0.0 ps (lock-up latches borrow); flat: slots +15.8 ps, TNS 0 |
+| Setup at 833.3 ps, SS | 0 | +86.1 ps | flat: slots +79.9 ps, TNS 0 |
+| Hold, FF | 0 | +5.8 ps | model-based +2.2 ps (`scan_in[8]`); flat: slots +10.0 ps, TNS 0 |
+| Shift at 10 ns | 0 | met | flat +429.1 ps setup, +24.5 ps hold (SS) |
+| Model against flat | optimism at most 10 ps | n/a | largest optimism 0.39 ps, largest pessimism 127.3 ps (`symbol_ready`, shift) |
+| Throughput | 2 cycles per output | 2.000 | 2.000 in every slot, all four at full load |
+| Top's cells | 2,000 after synthesis | n/a | 909 synthesized (326 flops, 48 latches); 3,965 placed |
+| Power at TT | | 57.4 mW at 1.3 GHz, 56.1 mW at 1.2 GHz | 231.3 mW and 225.8 mW: four slots at their own runs' power plus the top's logic |
+| Clock insertion, SS | | 291.7 to 346.8 ps in the block | slot `clk` pins 291.8 to 301.4 ps, interface registers 530.4 to 540.0 ps (slots' inside 552.1 to 561.8) |
+| Scan | 16 chains | 72 and 832 or 833 flops a chain | 288 and 3,328 or 3,332 a chain through four slots, all flush |
+
+The release run (`release21`, [runs/quad21.rst](runs/quad21.rst)) was `make signoff
+THREADS=8` in a fresh clone of a6a2dd7 with an empty build folder, run with only `PATH`,
+`HOME`, `TERM` and `FLOW_HOME` in the environment. The block's final DEF is byte for
+byte release 2.0's (md5 9ec43594) and the top's that of run `quad21` (md5 b8228136),
+sign-off's `rebuilt` check held the built 2.0 and 2.1 views equal to the committed
+ones, and `record` passed 18 of 18 in every configuration:
+
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks: 11 passed, 0 failed
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks of the top: 3 passed, 0 failed
+
+The top's own checks were its floorplan check (18 items), the scan flush of the 16
+chains through the four slots (288, 3,328 and 3,332 shifts) and the flat run against
+the models (six runs, no model more than 10 ps optimistic). The run took 80 minutes:
+about 5 minutes for both layouts and the views, 23 for the block's runs, 39 for the
+top's, and 13 for the block's own checks after them.
+
+### Running sign-off
+
+`make signoff THREADS=8` builds the block and the top and runs four sign-off runs in
+two lanes of seven threads, one lane a grade: the block's run, then the top's run,
+which reads the block's run of its own grade, then the own checks (the block's in lane
+a, the top's in lane b). Measured in this session: a block run takes about 20 to 23
+minutes and 10.7 GB, a top run about 36 to 39 minutes and 14 GB, most of it DRC on the
+merged GDS (330 windows); the flat run 1.5 minutes and 1.5 GB a session. A block run
+beside a top run, and two top runs side by side, peaked at about 30 GB of the machine's
+47 GB, so two lanes fit and a third would not.
 
 ## Targets of release 2.0
 
@@ -127,8 +175,9 @@ specification (Floorplan, Outline) and printed by `scripts/outline.py`. RTL free
 | 1.3 | 85be00c | new layout at 769.2 ps with spare cells, signed off at 1.3 and 1.2 GHz | `regnitz_rrg_1_3.*` |
 | 1.3.1 | 19b73f9 (record 119c305) | metal-only ECO on the 1.3 layout, not signed off (one ECO goal missed by 1.2 ps) | `regnitz_rrg_1_3_1.*` |
 | 2.0 | 9597d0d | tall derivative, new layout, built at aad43c5 | `regnitz_rrg_2_0.*` |
+| 2.1 | this one | the 2.0 layout with new views, and the trial top of four | `regnitz_rrg_2_1.*` |
 
-Main builds only 2.0. To rebuild an earlier release, check out its commit in a clone
+Main builds the 2.0 layout with the views of 2.1 and the trial top. To rebuild an earlier release, check out its commit in a clone
 of its own and run its own targets there:
 
     git worktree add ../regnitz-rrg-1.3.1 119c305
@@ -156,22 +205,74 @@ lock` failed there with "49 of 89 locked files are missing or changed". 1.0, 1.1
 
     make handoff THREADS=8
 
-builds the layout if needed and collects release 2.0 into `build/handoff`: the GDS, the
-abstract LEF, Liberty at SS, FF and TT, the netlist, SPEF at each corner, the
-functional SDC of each grade and the shift SDC, the power table at TT of each grade and
+builds the layout if needed and collects release 2.1 into `build/handoff`: the GDS
+(the 2.0 layout), the 2.1 abstract with the M9 supply straps open, Liberty of both
+modes at SS, FF and TT, the netlist, SPEF at each corner, the functional SDC of each
+grade and the shift SDC, the power table at TT of each grade, the trial top's record
+(`regnitz_rrg_quad_trial.rst`, a copy of [runs/quad21.rst](runs/quad21.rst)) and
 `MANIFEST.csv` (each file with its kind, grade, corner or mode, checksum, release and
-commit). In the release clone it packed 14 files, every manifest row with release 2.0 and commit 9597d0d. The abstract and the three timing models are also committed
-in [views/](views/README.rst) as `regnitz_rrg_2_0.*`, and sign-off's `rebuilt` check
-holds them equal to the ones built. [doc/integration.rst](doc/integration.rst) tells
-the chip team how to place, feed, clock, reset and test the four instances of the tall
-macro, which SDC each grade uses, and what 2.0 changes for them: a new outline and new
-pin edges, the same ports, registers and port timing as 1.3.1, and `ID` 0x5252_4703.
-Software cannot tell 1.3.1 from 2.0, since their `ID` is the same; the manifest can, by
-its release column and the checksums.
+commit). The abstract and the timing models are also committed in
+[views/](views/README.rst), those of 2.0 as `regnitz_rrg_2_0.*` and those of 2.1 as
+`regnitz_rrg_2_1.*`, and sign-off's `rebuilt` check holds both sets equal to the ones
+built. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
+feed, clock, reset and test the four instances, and its section "Four instances in a
+row" gives what the trial top did and what a chip must repeat: register each
+instance's ports on a branch balanced to its internal arrival, land the bump pads on
+its M9 straps through V9, keep the chip's own drop within 0.4%, bound the resets with a
+latency-free maximum delay, and put a lock-up latch at every instance boundary of
+every chain. In the release clone, brought to commit 5263dd8 (records and documents
+only after a6a2dd7, and the trial record first there), `make handoff THREADS=8`
+packed 15 files, every manifest row with release 2.1 and commit 5263dd8.
 
 ## Closed and open
 
-Closed: the fold-in of 1.3.1 into the RTL, with the locked testbench passing at
+Closed in release 2.1: the locked limits of the top and the block's shared drop; the
+trial top's RTL, specification and bench, which runs every locked case in some slot,
+reads every slot's `ID` and registers through the decoder and shows a write reaching
+only its slot; coverage and mutants at the top; the top's floorplan, bump pads and
+supply join, clock balance, routing and merged GDS; sign-off of the top's timing,
+clocks, constraints, layout, routing, DRC, LVS and levels in both grades; the block's
+2.1 views with the shift arcs and the mended reset arcs; the flat run of the whole row,
+its comparison with the models and its failing test; the scan flush through the four
+slots; the top's floorplan check; the 13-cycle cases and the 1.3 GHz grade's bench at
+769.2 ps; both block configurations signed off again with `--release`.
+
+Open in release 2.1:
+
+No target of release 2.1 is open, and `signoff/pending` is empty. These weaknesses of
+the trial, found by probes or by reasoning, are known and left as they are:
+
+- The top's 909 synthesized cells became 3,965 placed cells, about twice the limits
+  file's remark of 1,000 placed cells (its bar, 2,000, counts synthesized cells). About
+  2,100 are repeaters on the APB, read-data and scan wires, which run up to 500 um from
+  the west pins, 919 of them added in the repair after global routing, and 504 are hold
+  cells. Neither a second metal rule for the long wires nor registering the APB bus was
+  tried.
+- The model-based setup slack at SS reads 0.0 ps, because the scan lock-up latches on
+  chains 10 to 13 borrow time in function mode; the least slack at a flop, slot pin or
+  port is +86.8 ps. The model-based hold at FF is +2.2 ps (`scan_in[8]` into the first
+  slot), against +10.7 ps in the flow's own timing.
+- In function mode the top cuts setup to `scan_out[1]` to `[15]`, since the last
+  slot's chains end about 500 um from the west pins and nothing samples `scan_out`
+  while `scan_enable` is low. Shift mode times them at 10 ns and hold stays timed.
+  This rests on the specification's statement that `scan_out` carries data only while
+  shifting; no bench assertion checks it.
+- The interface registers are not on a scan chain.
+- The top's drop, 0.359% of 0.4% at 1.3 GHz, leaves 0.04 points; its worst points are
+  clock buffers in the first gap, fed from the Pad comb through the gap's M9 straps.
+- The 2.1 models are up to 127 ps pessimistic at `symbol_ready` in shift mode, and
+  their reset arcs, which carry no clock latency, would be pessimistic by the block's
+  insertion at a top that timed the resets with clock latency.
+- The trial's supply way B was judged on a scratch abstract and grid at placement
+  only, not routed or signed off.
+- The quad bench avoids a recursive task, which Verilator 5.046 with `--timing`
+  mis-evaluates; the block's locked bench keeps one, passes, and was not examined for
+  the same hazard.
+- The four surviving mutants of the top's main draw and the two of its control draw
+  lie in the block's RTL, which the block's own runs cover; the top's draw catches 26 of
+  30, exactly the bar.
+
+Closed in release 2.0: the fold-in of 1.3.1 into the RTL, with the locked testbench passing at
 `LANES` 6, 8 and 10 at 833.3 ps and on the 769.2 ps cases with only 1.3.1's listed
 miss, coverage and mutants on the new RTL and an own test that kills all 38 mutants of
 the new logic; the metal-programmable revision cells, kept through synthesis and
@@ -183,7 +284,7 @@ revision cells, scan flush, four-state, floorplan, layout, abstract, feed points
 clock tree, power of both grades) on the 2.0 layout; the power targets at both
 frequencies.
 
-Open: no target of release 2.0 is open, and `signoff/pending` is empty. These weaknesses, found by probes or by
+No target of the block is open. These weaknesses of the block, found by probes or by
 reasoning, are known and left as they are:
 
 - The residual registers stay with the delay line in the south-west of the logic, so
@@ -212,13 +313,13 @@ reasoning, are known and left as they are:
 - The floorplan check's own test needs a wide DEF, release 1.3's or one that `make
   place FLOW_DIR=build/flow/wide FLOORPLAN=wide` builds; without it the test fails
   rather than skips, and it is not among the CI steps.
-- The locked testbench cannot run all twelve tests at 769.2 ps. Its committed cases
-  count 12 `clk` cycles in each 10 ns `pclk` period, and at 769.2 ps there are 13, so
-  `accumulator_races` misses its expected tally at `LANES` 8 and 10. It stays in `make
-  bench` as a listed miss. `make bench-1300` runs all twelve tests at 769.2 ps on cases
-  that the same model writes for 13 cycles, and passes at `LANES` 6, 8 and 10; those
-  cases are generated, not locked. Both sign-off configurations therefore run the bench
-  at 833.3 ps, and only the 1.3 GHz grade's power check runs the `workload` at 769.2 ps.
+- The locked testbench cannot run all twelve tests on the locked cases at 769.2 ps.
+  Those cases count 12 `clk` cycles in each 10 ns `pclk` period, and at 769.2 ps there
+  are 13, so `accumulator_races` misses its expected tally at `LANES` 8 and 10 on the
+  locked cases at that period. It stays in `make bench` as a listed miss. The 1.3 GHz
+  configurations and `make bench-1300` run every test at 769.2 ps on the cases of
+  `tests/cases_1300`, which the same model writes for 13 cycles, and pass at `LANES` 6,
+  8 and 10.
 - The constellation SRAM has no clock gate of its own and runs whenever the intake's
   root gate is on, because its lookups follow `symbol_valid` in the same cycle. Every
   other SRAM port is gated. The own test of the gates judges the RTL with its cell
@@ -235,8 +336,8 @@ reasoning, are known and left as they are:
   recovers by the last beat at eight lanes, the correlator's clock-hold counter (power
   only), and a pairing tag that only moves term timing that the specification leaves
   free.
-- The views have not been used in a chip-level run, and the four instances have not
-  been timed together in a flat run of the chip.
+- The views have been used only in the trial top of release 2.1, not in a run of the
+  hub chip itself.
 - The block is about 53,400 placed function cells against the plan's 50,000, because
   register policy keep and scan add cells; `LANES` stays 8 for throughput.
 
@@ -248,18 +349,25 @@ The test command, which CI runs through `.ci/run`:
 
 It runs, step by step, sign-off's function checks of `regnitz_rrg_t` (`lock`, `design`,
 `bench`, `coverage`, `mutants`) and of `regnitz_rrg_t_1300` (`lock`, `design`,
-`bench`), the testbench at `LANES` 6 and 10 at both periods with `make bench-1300`, the
-own test of the SRAM clock gates, the own test of `STATUS.clipped`, `IRQ_MASK[7]` and
-`ID`, the power table check's own test, synthesis, the flow of the tall floorplan to
-stitched placement with the spare and revision cells, the placement gate in both
-modes with the floorplan check, equivalence of the netlist with the RTL and sign-off's
-early check on the placed design in both grades. `.ci/run` passed 10 of 10 with an empty environment in fresh clones of 6e3886c (9 minutes 45 seconds, beside the release run's own checks) and of bb77a27 (9 minutes 6 seconds), which differ in records and documents only.
+`bench`), the same `lock`, `design` and `bench` of `regnitz_rrg_quad` and
+`regnitz_rrg_quad_1300`, the testbench at `LANES` 6 and 10 at both periods with `make
+bench-1300`, the comparison of `tests/cases_1300` with its generator, the own test of
+the SRAM clock gates, the own test of `STATUS.clipped`, `IRQ_MASK[7]` and `ID`, the
+power table check's own test, synthesis, the block's flow to stitched placement, the
+placement gate in both modes with the floorplan check, equivalence of the block's
+netlist with the RTL, the top's flow to placement with its floorplan check and the
+proof of its placed netlist, and sign-off's early check on the placed block and top in
+both grades. `.ci/run` passed 13 of 13 with an empty environment in a fresh clone of
+c64e635 in 29 minutes 24 seconds, niced beside the release run's four sign-off runs
+(its steps took 4 to 6 minutes each where they call the sign-off command); release
+2.0's ten steps alone took about 9 minutes.
 
     make signoff THREADS=8
 
-rebuilds everything from a clean checkout to GDS and the hand-off views, and runs the
-sign-off command with `--release` for both configurations and the project's own checks,
-in two lanes side by side. The layout stages repeat exactly only at a fixed thread
+rebuilds the block and the quad top from a clean checkout to GDS and the hand-off
+views, and runs the sign-off command with `--release` for the four configurations and
+the project's own checks of both levels, in two lanes side by side (see Running
+sign-off above). The layout stages repeat exactly only at a fixed thread
 count, and the committed views were built at 8 threads, so `rebuilt` holds only at
 `THREADS=8`. `make floorplan-study` places and globally routes both tall candidates.
 The next metal-only ECO, release 2.0.1 by default, and the revision trial are described
@@ -275,13 +383,14 @@ runs each step.
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | function, arithmetic, pipeline, scheduling, clocks and clock gates, floorplan, revision cells, grid |
+| [doc/specification.rst](doc/specification.rst) | function, arithmetic, pipeline, scheduling, clocks and clock gates, floorplan, revision cells, grid, the trial top |
 | [doc/interface.rst](doc/interface.rst) | ports, register map, collisions, resets |
-| [doc/integration.rst](doc/integration.rst) | releases, hand-off views, outline and pins of the tall macro, supply feed and drop, power, clocks, port timing, resets and scan for chip integration |
+| [doc/integration.rst](doc/integration.rst) | releases, hand-off views, outline and pins of the tall macro, supply feed and drop, power, clocks, port timing, resets and scan for chip integration, and the row of four |
 | [views/README.rst](views/README.rst) | committed abstracts and timing models of each release |
 | [eco/README.rst](eco/README.rst) | how the next metal-only ECO and a revision change run on the routed layout |
 | [tb/own/README.rst](tb/own/README.rst) | the own tests of the SRAM clock gates and of the clipped status |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [model/README.rst](model/README.rst) | reference model and test cases |
+| [runs/quad21.rst](runs/quad21.rst) | the trial top of release 2.1: floorplan, supply choice, clock balance, model against flat |
 | [runs/README.rst](runs/README.rst) | table of runs and their records |
 | [tools/README.rst](tools/README.rst) | tools, versions and steps |
