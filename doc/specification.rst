@@ -443,7 +443,7 @@ Gate          Subtree
 ============  =================================================================
 pipe          FIR, residual datapath and tap update
 bank0, bank1  One tap bank each
-intake        Symbol intake and the constellation SRAM
+intake        Symbol intake
 correlator    Correlator and the accumulator SRAMs
 ============  =================================================================
 
@@ -472,10 +472,23 @@ Gate                                                 Drives                     
                                                                                               correlator's job logic
 ``u_correlator.g_memory[n].u_memory.u_write_gate``   ``wclk`` of register file n  correlator  the port's ``write_enable``, the write
                                                                                               stage's valid or a sweep write
+``u_symbol_intake.u_constellation.u_clock_gate``     ``clk`` of the               ``clk``     ``symbol_accept || access_run``, the
+                                                     constellation SRAM                       SRAM's chip enable, from registers
 ===================================================  ===========================  ==========  ======================================
 
-The SRAM gates drive no register. The constellation SRAM keeps only the intake's
-root gate, since its lookups follow ``symbol_valid`` in the same cycle.
+The SRAM gates drive no register. Up to release 2.1 the constellation SRAM had
+no gate of its own and ran at every edge of the intake clock, 1.345 pJ an edge,
+whether it was accessed or not. Its gate takes the SRAM's own chip enable,
+``symbol_accept || access_run``. Both terms are registers on the free clock,
+loaded at the edge before the lookup or the APB access, so the gate passes
+exactly the edges at which the SRAM reads or is written, no port path reaches
+it, and the timing from a symbol's acceptance to the ring stays as given in
+`Symbols and the ring`_. The gate hangs on ``clk`` like the ring's, outside the
+intake's root gate. A gate enabled from the accepted symbol at the port would
+open one edge early. A symbol followed by an idle cycle would then be mapped to
+the point of the previous lookup, and an APB access with no symbol traffic would
+get no edge at all. Because the SRAM has no reset, this gate is not forced on
+during core reset, only while ``scan_enable`` is 1.
 
 A ring SRAM is enabled for the window's first read (all four), for its second
 read (one) and otherwise whenever a word for it waits, because a waiting word is
@@ -492,12 +505,15 @@ the leaf buffers, where a register's path also has two stages left. Its edge
 then comes about 100 ps before the SRAM's at SS and 120 ps before the
 registers', and its enable must also meet the gate's setup of about 50 ps. The
 register files' write enables are the latest, and the layout reports every
-gate's enable path at SS after the clock tree. Like the root gates, every SRAM
-gate is forced on while the synchronized core reset is asserted and while
-``scan_enable`` is 1. The SRAM models ignore an edge without an access, so the
+gate's enable path at SS after the clock tree. From release 2.2 each SRAM gate
+is then moved up its branch, so that its SRAM samples ahead of the registers
+that launch its inputs, and these inputs need fewer hold cells
+(`Clock tree and power grid`_). Like the root gates, every SRAM gate except the
+constellation's is forced on while the synchronized core reset is asserted, and
+every SRAM gate is on while ``scan_enable`` is 1. The SRAM models ignore an edge without an access, so the
 gates change no function.
 
-At idle every ring, tap and register-file clock pin is then stopped, and each
+At idle every ring, tap, register-file and constellation clock pin is then stopped, and each
 SRAM draws only its leakage of 0.13 mW. The SRAM figures remain estimates of the
 views.
 
@@ -661,20 +677,37 @@ with ``BUFx4`` to ``BUFx12f`` cells under a ``BUFx16f`` root, at most 24 sinks a
 cluster and a 25 ps skew aim. The SRAM clock pins are taken off before the tree
 and hung on it afterwards, each through a buffer of its own fed from the net of
 the nearest leaf buffer, because a 25 fF pin on a leaf skewed the tree by 171 ps.
-The 13 SRAM clock gates are fixed before global placement in the nearest free
+The 14 SRAM clock gates are fixed before global placement in the nearest free
 site 3 um out from their SRAM's clock pin. They are taken off their root's net
 before the tree like the SRAM pins. After it each is hung on the input of the
 tree buffer that feeds the nearest leaf buffers, and the gated net gets the SRAM
 pin's buffer, so that the gated SRAMs see their edge slightly before the
-registers and need few hold buffers at their inputs.
+registers.
+
+An SRAM input asks 50 ps of hold, so a clock pin balanced with the registers that
+launch its inputs took hold cells at nearly every input (595 in release 2.0).
+From release 2.2 each SRAM gate is moved ahead after the tree's first setup
+repair. Its aim is the largest delay that its SRAM's hold cells added at FF in
+release 2.0, times the ratio of the gate's insertion at SS to that at FF (1.6
+to 1.8), and it keeps at least 25 ps of setup at SS at the SRAM's inputs and at
+the gate's enable. The gate climbs its branch to the first tree net that clocks
+it by its aim, through a buffer of its own beside that net's driver, so that its
+wire loads no register's branch, and buffers at the gate take back what the
+climb passed. A gate whose SRAM had no hold cells stays where it is. The
+SRAM's outputs gain what its inputs lose, and the paths out of an SRAM keep
+their hold at any advance below about 170 ps. ``cts.log`` lists each gate's
+aim, bounds and move, and ``make sram-table`` the hold cells and the three
+sides of each SRAM's timing in both grades.
 At SS the insertion delay of ``clk`` at the registers is 291.7 to 346.8 ps
 (55.1 ps of skew) and ``pclk`` 144.6 to 154.7 ps in the 2.0
 layout (``make own-checks``, ``clock_tree``).
 
 The grid has rails on M1 and M2 and a mesh on M8 and M9. M8 holds a 0.144 um
 strap in every gap between two rails, the nets alternating, and runs across the
-macros in line with the core straps. M9 holds 1.6 um straps every 5.4 um for each
-net. Via stacks of two cuts a level join the rails and the macros' M4 bars to M9.
+macros in line with the core straps, 0.23 um wide where the macro's bars leave
+room. M9 holds 1.7 um straps every 5.4 um for each net, at the rule's 1.0 um
+spacing, placed so that a ground strap crosses the middle of each register file
+at the east edge, where the drop peaks (release 2.2, ``runs/rev22.rst``). Via stacks of two cuts a level join the rails and the macros' M4 bars to M9.
 The kit's generated V5 rule allows only one cut, so the stacks use the fixed
 two-cut V5 via instead.
 
@@ -719,7 +752,7 @@ the middle of their share of that area. In the release layout the logic area
 lies within 17.6 um of a cluster's centre. The tie cell takes the free site
 nearest its point and the spares pack around it, so a cluster spans about
 2.2 x 2.7 um. No spare comes within 6 um of the spots where placement later fixes
-the root clock gates (beside the ``clk`` pin) and the 13 SRAM clock gates.
+the root clock gates (beside the ``clk`` pin) and the 14 SRAM clock gates.
 
 The stage runs between the scan swap and global placement. It finds free sites
 from the rows, the placed macros with their halos and the cells already placed,

@@ -206,6 +206,7 @@ module regnitz_rrg
     .clk                       (clk),
     .gated_clk                 (intake_clk),
     .rst_n                     (core_rst_n),
+    .scan_enable               (scan_enable),
     .symbol_valid              (symbol_valid),
     .symbol_ready              (symbol_ready),
     .symbol_index              (symbol_index),

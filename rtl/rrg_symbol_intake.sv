@@ -4,6 +4,7 @@ module rrg_symbol_intake (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        symbol_valid,
   output logic        symbol_ready,
   input  logic [4:0]  symbol_index,
@@ -117,13 +118,15 @@ module rrg_symbol_intake (
   assign sram_address = access_run ? constellation_address : {select, accept_index[4:1]};
   assign sram_write_data = {4'h0, constellation_write_data};
 
+  // The SRAM's own gate passes exactly its accesses, so it takes the free clock like the ring's.
   rrg_sram_64x28 u_constellation (
-    .clk        (gated_clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (sram_write_data),
-    .read_data  (sram_read_data)
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (sram_enable),
+    .write       (sram_write),
+    .address     (sram_address),
+    .write_data  (sram_write_data),
+    .read_data   (sram_read_data)
   );
 
   // Count symbols per link

@@ -128,3 +128,94 @@ clipped-status: $(foreach lanes,$(CLIPPED_LANES),$(CLIPPED_DIR)/lanes$(lanes)/ob
 clipped-status-mutants:
 	python3 tb/own/clipped_mutants.py --work $(CLIPPED_DIR)/mutants --lanes $(LANES) --threads $(THREADS) \
 	  --four-state $(SIMULATE)
+
+# Constellation SRAM gate checks
+
+.PHONY: gate-test gate-test-netlist gate-test-mutants gate-test-coverage
+
+GATE_DIR ?= build/gate_test
+GATE_BENCH := tb/own/rrg_constellation_gate_tb.sv
+GATE_TOP := rrg_constellation_gate_tb
+GATE_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
+GATE_PERIODS := 0.8333 0.7692
+GATE_NETLIST ?= build/checks_run/lanes$(LANES)/final.v
+
+# Build the gate testbench at one LANES
+$(GATE_DIR)/lanes%/obj/V$(GATE_TOP): rtl/rrg_pkg.sv $(RTL_SOURCES) $(GATE_MODELS) $(GATE_BENCH) tb/own/own.mk
+	mkdir -p $(GATE_DIR)/lanes$*
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+RRG_LANES=$* \
+	  --top-module $(GATE_TOP) --Mdir $(GATE_DIR)/lanes$*/obj rtl/rrg_pkg.sv $(RTL_SOURCES) $(GATE_MODELS) \
+	  $(GATE_BENCH) > $(GATE_DIR)/lanes$*/build.log 2>&1 \
+	  || { tail -n 30 $(GATE_DIR)/lanes$*/build.log; exit 1; }
+
+# Judge one run's log
+# $(1) is the log, $(2) the run's exit status, $(3) its name.
+gate_judge = verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1); \
+  if [ $(2) -eq 0 ] && [ "$$verdict" = 'BENCH PASS' ] && ! grep -q 'mismatch' $(1); then \
+    passed=$$((passed + 1)); echo "gate test: $(3) passed"; grep -h -E '^gate test: [0-9]+ (judged|shift) edges' $(1); \
+  else \
+    failed=$$((failed + 1)); echo "gate test: $(3) FAILED"; \
+    grep -h -E 'mismatch|watchdog|BENCH|simulate:' $(1) | head -n 5 || tail -n 5 $(1); \
+  fi
+
+# Run one list of files in four states
+# $(1) is the file list, $(2) the log.
+gate_four_state = status=0; SIM_THREADS=$(THREADS) $(SIMULATE) --top $(GATE_TOP) --files $(1) --log $(2) \
+  +period_ns=0.8333 > $(2).run 2>&1 || status=$$?
+
+# The RTL at both grades' periods in two states and at 1.2 GHz in four
+gate-test: $(GATE_DIR)/lanes$(LANES)/obj/V$(GATE_TOP)
+	@passed=0; failed=0; folder=$(GATE_DIR)/lanes$(LANES); \
+	for period in $(GATE_PERIODS); do \
+	  echo "gate test: RTL at LANES $(LANES) and $$period ns running"; \
+	  log=$$folder/run_$$period.log; \
+	  status=0; $$folder/obj/V$(GATE_TOP) +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	  $(call gate_judge,$$log,$$status,RTL at $$period ns); \
+	done; \
+	echo "gate test: RTL at LANES $(LANES) in four states running"; \
+	printf '%s\n' +define+RRG_LANES=$(LANES) rtl/rrg_pkg.sv $(RTL_SOURCES) $(GATE_MODELS) $(GATE_BENCH) \
+	  > $$folder/four_state.f; \
+	log=$$folder/four_state.log; \
+	$(call gate_four_state,$$folder/four_state.f,$$log); \
+	$(call gate_judge,$$log,$$status,RTL in four states); \
+	echo "gate test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(( $(words $(GATE_PERIODS)) + 1 )) ]
+
+# The netlist in GATE_NETLIST with the kit's cell models, in four states
+gate-test-netlist:
+	@folder=$(GATE_DIR)/netlist; mkdir -p $$folder; passed=0; failed=0; \
+	if [ ! -f $(GATE_NETLIST) ]; then echo "gate test: FAIL no netlist $(GATE_NETLIST)"; exit 1; fi; \
+	python3 scripts/cell_models.py $$folder/cells.v --own tb/cells > $$folder/cells.log 2>&1 \
+	  || { cat $$folder/cells.log; exit 1; }; \
+	printf '%s\n' +define+RRG_LANES=$(LANES) +define+RRG_NETLIST $(abspath $(GATE_NETLIST)) $$folder/cells.v \
+	  $(GATE_MODELS) $(GATE_BENCH) > $$folder/netlist.f; \
+	echo "gate test: netlist $(GATE_NETLIST) at LANES $(LANES) in four states running"; \
+	log=$$folder/netlist.log; \
+	$(call gate_four_state,$$folder/netlist.f,$$log); \
+	$(call gate_judge,$$log,$$status,netlist in four states); \
+	echo "gate test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq 1 ]
+
+# Every mutant of the gate must fail the gate test
+gate-test-mutants:
+	python3 tb/own/gate_mutants.py --work $(GATE_DIR)/mutants --lanes $(LANES) --threads $(THREADS)
+
+# Line and toggle coverage of the gate and the intake under the gate test
+GATE_COVERAGE_DIR := $(GATE_DIR)/coverage
+
+$(GATE_COVERAGE_DIR)/obj/V$(GATE_TOP): rtl/rrg_pkg.sv $(RTL_SOURCES) $(GATE_MODELS) $(GATE_BENCH) tb/own/own.mk
+	mkdir -p $(GATE_COVERAGE_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+RRG_LANES=$(LANES) \
+	  --coverage-line --coverage-toggle --top-module $(GATE_TOP) --Mdir $(GATE_COVERAGE_DIR)/obj \
+	  rtl/rrg_pkg.sv $(RTL_SOURCES) $(GATE_MODELS) $(GATE_BENCH) > $(GATE_COVERAGE_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(GATE_COVERAGE_DIR)/build.log; exit 1; }
+
+gate-test-coverage: $(GATE_COVERAGE_DIR)/obj/V$(GATE_TOP)
+	@rm -f $(GATE_COVERAGE_DIR)/coverage.dat
+	@echo "gate coverage: RTL at LANES $(LANES) running"
+	@status=0; $(GATE_COVERAGE_DIR)/obj/V$(GATE_TOP) +verilator+coverage+file+$(GATE_COVERAGE_DIR)/coverage.dat \
+	  > $(GATE_COVERAGE_DIR)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(GATE_COVERAGE_DIR)/run.log; then \
+	  echo "gate coverage: FAIL the gate test did not pass"; tail -n 5 $(GATE_COVERAGE_DIR)/run.log; exit 1; \
+	fi
+	python3 tb/own/gate_coverage.py $(GATE_COVERAGE_DIR)/coverage.dat

@@ -3,16 +3,14 @@
 `timescale 1ns / 1ps
 
 module rrg_sram_clock_monitor #(
-  parameter int PINS = 13
+  parameter int PINS = 14
 ) (
   input logic            clk,
   input logic            core_rst_n,
   input logic            scan_enable,
   input logic [PINS-1:0] gate_clock,
   input logic [PINS-1:0] pin_clock,
-  input logic [PINS-1:0] pin_enable,
-  input logic            constellation_clock,
-  input logic            constellation_enable
+  input logic [PINS-1:0] pin_enable
 );
 
   // Pin names, in the order of the bind below
@@ -20,6 +18,7 @@ module rrg_sram_clock_monitor #(
     case (pin)
       0, 1, 2, 3: return $sformatf("u_symbol_ring.g_memory[%0d].u_sram.u_macro.clk", pin);
       4:          return "u_tap_memory.u_macro.clk";
+      13:         return "u_symbol_intake.u_constellation.u_macro.clk";
       default:    return $sformatf("u_correlator.g_memory[%0d].u_memory.u_macro.%s", (pin - 5) / 2,
                                    pin % 2 == 1 ? "rclk" : "wclk");
     endcase
@@ -32,8 +31,6 @@ module rrg_sram_clock_monitor #(
   longint unsigned rises_seen [PINS];
   longint unsigned gate_rises [PINS];
   longint unsigned gate_rises_seen [PINS];
-  longint unsigned constellation_rises;
-  longint unsigned constellation_rises_seen;
 
   for (genvar pin = 0; pin < PINS; pin++) begin : g_pin
     initial rises[pin] = 0;
@@ -42,8 +39,6 @@ module rrg_sram_clock_monitor #(
     always @(posedge gate_clock[pin]) gate_rises[pin] = gate_rises[pin] + 1;
   end
 
-  always @(posedge constellation_clock) constellation_rises = constellation_rises + 1;
-
   // Sample enables and mode at the rising edge of clk
   // These are the values that the macros and the gates see at that edge, since nothing that drives
   // them has been updated yet.
@@ -51,7 +46,6 @@ module rrg_sram_clock_monitor #(
   logic            sampled_judged;
   logic [PINS-1:0] sampled_access;
   logic [PINS-1:0] sampled_unknown;
-  logic            sampled_constellation;
 
   always @(posedge clk) begin
     sampled = 1'b1;
@@ -60,7 +54,6 @@ module rrg_sram_clock_monitor #(
       sampled_access[pin] = pin_enable[pin] === 1'b1;
       sampled_unknown[pin] = pin_enable[pin] !== 1'b1 && pin_enable[pin] !== 1'b0;
     end
-    sampled_constellation = constellation_enable === 1'b1;
   end
 
   // Tallies, judged and in reset or scan
@@ -72,13 +65,9 @@ module rrg_sram_clock_monitor #(
   longint unsigned stopped_enables [PINS];
   longint unsigned extra_pulses [PINS];
   longint unsigned edges [2];
-  longint unsigned constellation_accesses;
 
   initial begin
     sampled = 1'b0;
-    constellation_rises = 0;
-    constellation_rises_seen = 0;
-    constellation_accesses = 0;
     for (int pin = 0; pin < PINS; pin++) begin
       for (int mode = 0; mode < 2; mode++) begin
         pulses[mode][pin] = 0;
@@ -122,10 +111,6 @@ module rrg_sram_clock_monitor #(
         if (sampled_unknown[pin]) unknown_enables[mode][pin]++;
         if (sampled_judged && sampled_access[pin] && !running) stopped_enables[pin]++;
       end
-      if (sampled_judged && sampled_constellation && constellation_rises != constellation_rises_seen) begin
-        constellation_accesses++;
-      end
-      constellation_rises_seen = constellation_rises;
       sampled = 1'b0;
     end
   end
@@ -157,8 +142,6 @@ module rrg_sram_clock_monitor #(
         $display("sram clocks: %s has no judged access in a busy run", pin_name(pin));
       end
     end
-    $display("sram clock %-44s judged accesses %0d (gated with the intake, not checked)",
-             "u_symbol_intake.u_constellation.u_macro.clk", constellation_accesses);
     if (edges[1] == 0) begin
       failures++;
       $display("sram clocks: no judged edge of clk");
@@ -174,7 +157,8 @@ bind regnitz_rrg_tb rrg_sram_clock_monitor u_sram_clock_monitor (
   .clk                  (dut.clk),
   .core_rst_n           (dut.core_rst_n),
   .scan_enable          (dut.scan_enable),
-  .gate_clock           ({dut.u_correlator.g_memory[3].u_memory.u_write_gate.clk,
+  .gate_clock           ({dut.u_symbol_intake.u_constellation.u_clock_gate.clk,
+                          dut.u_correlator.g_memory[3].u_memory.u_write_gate.clk,
                           dut.u_correlator.g_memory[3].u_memory.u_read_gate.clk,
                           dut.u_correlator.g_memory[2].u_memory.u_write_gate.clk,
                           dut.u_correlator.g_memory[2].u_memory.u_read_gate.clk,
@@ -187,7 +171,8 @@ bind regnitz_rrg_tb rrg_sram_clock_monitor u_sram_clock_monitor (
                           dut.u_symbol_ring.g_memory[2].u_sram.u_clock_gate.clk,
                           dut.u_symbol_ring.g_memory[1].u_sram.u_clock_gate.clk,
                           dut.u_symbol_ring.g_memory[0].u_sram.u_clock_gate.clk}),
-  .pin_clock            ({dut.u_correlator.g_memory[3].u_memory.u_macro.wclk,
+  .pin_clock            ({dut.u_symbol_intake.u_constellation.u_macro.clk,
+                          dut.u_correlator.g_memory[3].u_memory.u_macro.wclk,
                           dut.u_correlator.g_memory[3].u_memory.u_macro.rclk,
                           dut.u_correlator.g_memory[2].u_memory.u_macro.wclk,
                           dut.u_correlator.g_memory[2].u_memory.u_macro.rclk,
@@ -200,7 +185,8 @@ bind regnitz_rrg_tb rrg_sram_clock_monitor u_sram_clock_monitor (
                           dut.u_symbol_ring.g_memory[2].u_sram.u_macro.clk,
                           dut.u_symbol_ring.g_memory[1].u_sram.u_macro.clk,
                           dut.u_symbol_ring.g_memory[0].u_sram.u_macro.clk}),
-  .pin_enable           ({dut.u_correlator.g_memory[3].u_memory.u_macro.wen_in,
+  .pin_enable           ({dut.u_symbol_intake.u_constellation.u_macro.ce_in,
+                          dut.u_correlator.g_memory[3].u_memory.u_macro.wen_in,
                           dut.u_correlator.g_memory[3].u_memory.u_macro.ren_in,
                           dut.u_correlator.g_memory[2].u_memory.u_macro.wen_in,
                           dut.u_correlator.g_memory[2].u_memory.u_macro.ren_in,
@@ -212,7 +198,5 @@ bind regnitz_rrg_tb rrg_sram_clock_monitor u_sram_clock_monitor (
                           dut.u_symbol_ring.g_memory[3].u_sram.u_macro.ce_in,
                           dut.u_symbol_ring.g_memory[2].u_sram.u_macro.ce_in,
                           dut.u_symbol_ring.g_memory[1].u_sram.u_macro.ce_in,
-                          dut.u_symbol_ring.g_memory[0].u_sram.u_macro.ce_in}),
-  .constellation_clock  (dut.u_symbol_intake.u_constellation.u_macro.clk),
-  .constellation_enable (dut.u_symbol_intake.u_constellation.u_macro.ce_in)
+                          dut.u_symbol_ring.g_memory[0].u_sram.u_macro.ce_in})
 );
