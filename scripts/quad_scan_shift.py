@@ -226,9 +226,6 @@ def trace_clock(design, drivers, net):
 def trace_row(design, drivers, slot_chains):
     latches = {name for name, (master, _) in design["instances"].items() if master.startswith(LOCKUP_LATCH)}
     scan_flops = {name for name, (_, pins) in design["instances"].items() if "SI" in pins}
-    if scan_flops:
-        raise ScanError(f"{len(scan_flops)} of the top's own flops have a scan input, {sorted(scan_flops)[0]} first, "
-                        f"and the top's registers must stay off the chains")
 
     # Walk each chain back from its output port, one segment of top cells per slot boundary
     chains = []
@@ -238,7 +235,7 @@ def trace_row(design, drivers, slot_chains):
         if design["ports"].get(net) != "output":
             raise ScanError(f"the top has no output port {net}")
         slots = []
-        segments = [{"latches": [], "inversions": 0}]
+        segments = [{"latches": [], "flops": [], "inversions": 0}]
         while net != f"scan_in[{index}]":
             if net in design["assigns"]:
                 net = design["assigns"][net]
@@ -255,10 +252,24 @@ def trace_row(design, drivers, slot_chains):
                 if name in slots:
                     raise ScanError(f"chain {index} reaches {name} a second time")
                 slots.append(name)
-                segments.append({"latches": [], "inversions": 0})
+                segments.append({"latches": [], "flops": [], "inversions": 0})
                 net = pins.get(f"scan_in[{index}]")
                 if net is None:
                     raise ScanError(f"{name} has no connection on scan_in[{index}]")
+                continue
+            if name in scan_flops and pin in ("Q", "QN"):
+                if name in seen:
+                    raise ScanError(f"chain {index} reaches {name} a second time")
+                seen.add(name)
+                segments[-1]["flops"].append(name)
+                segments[-1]["inversions"] += pin == "QN"
+                clock, inversions = trace_clock(design, drivers, pins.get("CLK"))
+                if clock != chain_clock(index) or inversions % 2:
+                    raise ScanError(f"scan flop {name} of chain {index} is clocked from {clock} through {inversions} "
+                                    f"inversions, not from {chain_clock(index)}")
+                net = pins.get("SI")
+                if net is None:
+                    raise ScanError(f"scan flop {name} of chain {index} has no connection on SI")
                 continue
             if master.startswith(LOCKUP_LATCH) and pin == "Q":
                 if name in seen:
@@ -291,28 +302,39 @@ def trace_row(design, drivers, slot_chains):
                                 f"not {expected}")
         slot_chain = slot_chains[index]
         top_inversions = sum(segment["inversions"] for segment in segments)
+        top_flops = [name for segment in segments for name in reversed(segment["flops"])]
         chains.append({
             "slots": [dict(slot_chain) for _ in SLOTS],
             "latches": sum(len(segment["latches"]) for segment in segments),
             "latch_names": [name for segment in segments for name in segment["latches"]],
+            "segment_flops": [len(segment["flops"]) for segment in segments],
+            "top_flop_names": top_flops,
             "top_inversions": top_inversions,
-            "flops": len(SLOTS) * slot_chain["flops"],
+            "flops": len(SLOTS) * slot_chain["flops"] + len(top_flops),
             "inversions": len(SLOTS) * slot_chain["inversions"] + top_inversions,
         })
-    if seen != latches:
-        raise ScanError(f"{len(latches - seen)} of {len(latches)} lock-up latches are on no chain, "
-                        f"{sorted(latches - seen)[0]} first")
+    if seen & latches != latches:
+        missing = latches - seen
+        raise ScanError(f"{len(missing)} of {len(latches)} lock-up latches are on no chain, {sorted(missing)[0]} first")
+    if seen & scan_flops != scan_flops:
+        missing = scan_flops - seen
+        raise ScanError(f"{len(missing)} of the top's {len(scan_flops)} scan flops are on no chain, "
+                        f"{sorted(missing)[0]} first")
     return chains
 
 
 def print_chains(chains):
-    progress("chain  clock  " + "  ".join(f"{name:>9}" for name in SLOTS) + "  latches  top inv  total flops  total inv")
+    progress("chain  clock  " + "  ".join(f"{name:>9}" for name in SLOTS) + "  top flops  latches  top inv  total flops  "
+             "total inv")
     for index, chain in enumerate(chains):
         cells = "  ".join(f"{slot['flops']:>5}/{slot['inversions']:<3}" for slot in chain["slots"])
-        progress(f"{index:5d}  {chain_clock(index):>5}  {cells}  {chain['latches']:7d}  {chain['top_inversions']:7d}  "
-                 f"{chain['flops']:11d}  {chain['inversions']:9d}  "
+        top = "+".join(str(count) for count in chain["segment_flops"])
+        progress(f"{index:5d}  {chain_clock(index):>5}  {cells}  {top:>9}  {chain['latches']:7d}  "
+                 f"{chain['top_inversions']:7d}  {chain['flops']:11d}  {chain['inversions']:9d}  "
                  f"{'inverting' if chain['inversions'] % 2 else 'not inverting'}")
-    progress(f"slot columns give flops/inversions, {sum(chain['latches'] for chain in chains)} lock-up latches in all")
+    progress(f"slot columns give flops/inversions, top flops before {SLOTS[0]} and after each slot, "
+             f"{sum(len(chain['top_flop_names']) for chain in chains)} top flops and "
+             f"{sum(chain['latches'] for chain in chains)} lock-up latches in all")
 
 
 # Simulation

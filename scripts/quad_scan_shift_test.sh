@@ -43,8 +43,8 @@ judge() {
 }
 
 # Copy the good netlist with one connection changed
-# The latch or slot pin is found by tracing the good netlist, so that the names of any level of
-# the flow serve.
+# The latch, slot pin or scan flop is found by tracing the good netlist, so that the names of any
+# level of the flow serve.
 break_netlist() {
   local name=$1 fault=$2
   python3 - "$good" "$block" "$work/$name.v" "$fault" <<'EOF'
@@ -64,16 +64,27 @@ with contextlib.redirect_stdout(io.StringIO()):
     design, drivers = quad_scan_shift.read_top(good, block)
     chains = quad_scan_shift.trace_row(design, drivers, quad_scan_shift.trace_slot(block))
 
-# Break chain 5 at the boundary of u_slot1 and u_slot2
+# Break chain 5 at the boundary of u_slot1 and u_slot2, or among the top's own scan flops on it
 latch = chains[5]["latch_names"][1]
+flops = chains[5]["top_flop_names"]
+if len(flops) < 4:
+    sys.exit(f"chain 5 holds {len(flops)} of the top's scan flops, too few to break among them")
 if fault == "constant":
     instance, pin, net = latch, "D", "1'b0"
 elif fault == "other_chain":
     instance, pin, net = latch, "D", design["instances"][chains[6]["latch_names"][1]][1]["D"]
 elif fault == "shift_off":
     instance, pin, net = "u_slot2", "scan_enable", "1'b0"
+elif fault == "top_constant":
+    instance, pin, net = flops[2], "SI", "1'b0"
+elif fault == "top_skipped":
+    instance, pin, net = flops[3], "SI", design["instances"][flops[2]][1]["SI"]
+elif fault == "top_shift_off":
+    instance, pin, net = flops[2], "SE", "1'b0"
 else:
     sys.exit(f"unknown fault {fault}")
+# Escape a net name that holds more than a bus bit, as the netlist writes it
+net = net if net.startswith("1'b") or not re.search(r"[^\w\[\]]", net) else f"\\{net} "
 
 # Rewrite the pin inside the instance's statement
 with open(good) as handle:
@@ -82,7 +93,7 @@ start = re.search(rf"^\s*\S+\s+\\?{re.escape(instance)}\s*\(", text, re.M)
 if not start:
     sys.exit(f"no instance {instance} in {good}")
 end = text.index(";", start.end())
-body, count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", f".{pin}({net})", text[start.end():end])
+body, count = re.subn(rf"\.{pin}\s*\(\s*[^()]*?\s*\)", lambda match: f".{pin}({net})", text[start.end():end])
 if count != 1:
     sys.exit(f"{instance} has {count} connections on pin {pin}")
 with open(output, "w") as handle:
@@ -126,6 +137,25 @@ fi
 # Fail in simulation when one slot does not shift
 if break_netlist shift_off shift_off; then
   judge shift_off fail "$work/shift_off.v" 'chain +[0-9]+: FAIL ' 'FAIL [0-9]+ of 16 chains do not flush'
+else
+  failed=$((failed + 1))
+fi
+
+# Fail on chain 5 broken among the top's own scan flops
+if break_netlist top_constant top_constant; then
+  judge top_constant fail "$work/top_constant.v" 'FAIL chain 5 does not reach scan_in\[5\]: net .* has no driver'
+else
+  failed=$((failed + 1))
+fi
+if break_netlist top_skipped top_skipped; then
+  judge top_skipped fail "$work/top_skipped.v" "FAIL 1 of the top's [0-9]+ scan flops are on no chain"
+else
+  failed=$((failed + 1))
+fi
+
+# Fail in simulation when one of them does not shift
+if break_netlist top_shift_off top_shift_off; then
+  judge top_shift_off fail "$work/top_shift_off.v" 'chain  5: FAIL ' 'FAIL 1 of 16 chains do not flush'
 else
   failed=$((failed + 1))
 fi

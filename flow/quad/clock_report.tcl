@@ -52,6 +52,15 @@ proc report_clock_insertion {} {
         if {$clock eq "clk" && [dict exists $groups $index]} {
           arrival_line $corner $clock "$name registers" \
             [lmap register [dict get $groups $index] {string cat [$register getName] /CLK}]
+          set scan_pins {}
+          foreach register [dict get $groups $index] {
+            if {[$register findITerm SI] ne "NULL"} {
+              lappend scan_pins [$register getName]/CLK
+            }
+          }
+          if {[llength $scan_pins]} {
+            arrival_line $corner $clock "$name scan flops" $scan_pins
+          }
         }
       }
       set latches {}

@@ -73,6 +73,17 @@ dict for {key clock_pins} $branches {
   puts "cts: slot [lindex $key 0] [lindex $key 1] branch of [llength $clock_pins] registers and latches"
 }
 
+# Leave the slots alone on the clock ports' nets
+# A register that the selection misses would hang on the trunk, some 240 ps ahead of its slot's
+# branch at SS, and break hold into the slot.
+foreach port [list $root_clock_port pclk] {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      error "cts: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) is left on $port beside the slots"
+    }
+  }
+}
+
 # Build the trunks to the slots' clock pins
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
   -max_skew $trunk_max_skew

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 foreach liberty $liberty_files {
   read_liberty $liberty
 }
-read_db $run_dir/pdn.odb
+read_db $run_dir/scan_insert.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -88,6 +88,3 @@ global_placement -timing_driven -density $place_density
 
 write_db $run_dir/global_place.odb
 write_def $run_dir/global_place.def
-
-# Write the placed netlist for the equivalence check
-write_verilog $run_dir/global_place.v

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 foreach liberty $liberty_files {
   read_liberty $liberty
 }
-read_db $run_dir/global_place.odb
+read_db $run_dir/scan_stitch.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -40,13 +40,16 @@ endef
 $(eval $(call quad_stage,floorplan,floorplan,$(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v $(QUAD_SLOT_LEF) \
   $(QUAD_SLOT_MODELS)_slow.lib,$(wildcard constraints/regnitz_rrg_quad*.sdc)))
 $(eval $(call quad_stage,pdn,pdn,$(QUAD_FLOW_DIR)/floorplan.odb,flow/quad/power_grid.tcl flow/quad/bump_pads.tcl))
-$(eval $(call quad_stage,place,global_place,$(QUAD_FLOW_DIR)/pdn.odb,))
-$(eval $(call quad_stage,place_repair,place,$(QUAD_FLOW_DIR)/global_place.odb,))
+$(eval $(call quad_stage,scan_insert,scan_insert,$(QUAD_FLOW_DIR)/pdn.odb,))
+$(eval $(call quad_stage,place,global_place,$(QUAD_FLOW_DIR)/scan_insert.odb,))
+$(eval $(call quad_stage,scan_stitch,scan_stitch,$(QUAD_FLOW_DIR)/global_place.odb,))
+$(eval $(call quad_stage,place_repair,place,$(QUAD_FLOW_DIR)/scan_stitch.odb,))
 $(eval $(call quad_stage,cts,cts,$(QUAD_FLOW_DIR)/place.odb $(QUAD_SLOT_MODELS)_fast.lib,flow/quad/clock_report.tcl))
 $(eval $(call quad_stage,route,route,$(QUAD_FLOW_DIR)/cts.odb,))
 $(eval $(call quad_stage,final,final,$(QUAD_FLOW_DIR)/route.odb,))
 
 quad-place: $(QUAD_FLOW_DIR)/place.odb
+	@grep -h '^scan:' $(QUAD_FLOW_DIR)/logs/scan_insert.log $(QUAD_FLOW_DIR)/logs/scan_stitch.log | grep -v ' takes '
 	@grep -h '^figures:' $(QUAD_FLOW_DIR)/logs/place_repair.log
 
 quad-route: $(QUAD_FLOW_DIR)/final.odb
@@ -93,8 +96,9 @@ quad-timing: $(QUAD_FLOW_DIR)/final.odb
 	  done; \
 	done
 
-# What CI runs of the top: the flow through placement and the proof of its placed netlist
+# What CI runs of the top: the flow through placement and the proof of its netlist once the chains
+# are stitched, from the copy in which the chains join the slots as in the RTL
 .PHONY: quad-ci
 quad-ci: $(QUAD_FLOW_DIR)/place.odb
 	$(MAKE) --no-print-directory quad-floorplan-check FLOORPLAN_STAGE=place
-	$(MAKE) --no-print-directory equivalence-quad QUAD_NETLIST=$(QUAD_FLOW_DIR)/global_place.v
+	$(MAKE) --no-print-directory equivalence-quad QUAD_NETLIST=$(QUAD_FLOW_DIR)/scan_stitch_proof.v

@@ -94,6 +94,24 @@ set bump_pitch {40.0 42.5}
 set pad_size 16.0
 set pad_layer Pad
 
+# Scan
+# Every flop without a reset swaps to its scan twin, and the reset synchronizer stays off the
+# chains. Chain 0 holds only the slots' pclk flops, so the top's flops share the core chains.
+set scan_swap_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_enable_port scan_enable
+set scan_sync_prefix u_core_reset.
+set scan_chain_count 16
+set scan_core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set scan_buffer BUFx4_ASAP7_75t_L
+# A link longer than scan_link_length um leaves its flop through a buffer, so that the flop's
+# functional load does not carry the wire.
+set scan_link_length 25
+set scan_enable_fanout 24
+
 # Placement
 # A lock-up latch stands within lockup_latch_reach um west of the slot pin that it drives.
 set lockup_latch_pattern DLL*
@@ -116,7 +134,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 60
 set root_clock_port clk
-set register_pattern {^(DFF|ASYNC_DFF)}
+# Plain and scan flops both count as registers.
+set register_pattern {^(DFF|ASYNC_DFF|SDF)}
 # A register whose name holds g_port[s] belongs to slot s, any other to the nearest slot.
 set register_slot_pattern {^g_port\\?\[(\d+)\\?\]}
 set register_root_buffer BUFx4_ASAP7_75t_L

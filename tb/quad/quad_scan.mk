@@ -22,7 +22,7 @@ $(QUAD_SCAN_BLOCK): $(FLOW_DIR)/final.def scripts/write_netlist.tcl
 quad-scan-shift: $(QUAD_SCAN_BLOCK)
 	python3 scripts/quad_scan_shift.py $(QUAD_SCAN_TOP) $(QUAD_SCAN_BLOCK) $(QUAD_SCAN_OPTIONS) --work $(QUAD_SCAN_DIR)/check
 
-# Break chain 5 between u_slot1 and u_slot2 in copies of the top's netlist
+# Break chain 5 between u_slot1 and u_slot2, and among the top's scan flops, in copies of the top's netlist
 quad-scan-shift-test: $(QUAD_SCAN_BLOCK)
 	SIMULATE=$(SIMULATE) SLOT_LEF=$(QUAD_SCAN_SLOT_LEF) THREADS=$(QUAD_SCAN_THREADS) \
 	  scripts/quad_scan_shift_test.sh $(QUAD_SCAN_TOP) $(QUAD_SCAN_BLOCK) $(QUAD_SCAN_DIR)/test
