@@ -23,6 +23,16 @@ set reset_inputs [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from $reset_inputs 769.2
 set_false_path -hold -from $reset_inputs
 
+# Scan lock-up latches
+# The latches are disabled in this mode because scan_enable is 0, so no slot's flop takes
+# scan_in and nothing moves along the chains. Left in, they borrow time from each slot's scan_out
+# and the setup figure reads 0, which hides the worst functional path. Their arcs and their
+# checks at D are disabled apart, since the timer keeps a cell's checks when only the cell is
+# named. Shift mode times the chains through them, their hold at the boundary included.
+set lockup_latches [get_cells {g_chain*.u_latch.u_cell}]
+set_disable_timing $lockup_latches
+set_disable_timing -from CLK -to D $lockup_latches
+
 # Core scan outputs
 # scan_enable is 0 in this mode, so the chains do not shift and nothing samples scan_out. The
 # last slot's chains leave it about 500 um east of the west pins, farther than a core period
