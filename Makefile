@@ -59,6 +59,12 @@ help:
 	@echo "make quad-own-checks  the quad top's floorplan check, scan flush through the four slots and flat timing against the models"
 	@echo "make handoff          GDS, 2.1 views, power report, the trial top's record and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
+	@echo "make gate-test        the own directed test of the constellation SRAM's clock gate; gate-test-netlist runs GATE_NETLIST"
+	@echo "make gate-test-mutants  the gate test against 14 mutants of the constellation gate; gate-test-coverage its coverage"
+	@echo "make sram-table       per SRAM: hold cells, setup into its inputs, at its gate and out, hold at FF, both grades"
+	@echo "make ir-study         the static drop of the layout in FLOW_DIR from its own bump feed, by SRAM and cell"
+	@echo "make apb-access-count every locked test in sign-off's netlist build, APB accesses at the pins against the cases"
+	@echo "make quad-four-state  the quad top's four-state run: no control output unknown after reset"
 	@echo "make clipped-status   the own directed test of STATUS.clipped, IRQ_MASK[7] and ID at LANES 6, 8 and 10"
 	@echo "make clipped-status-mutants  the clipped test against 38 mutants of the new logic"
 	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
@@ -306,6 +312,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 	run revision python3 scripts/check_revision.py $(CHECKS_DIR)/final.v $(FLOW_DIR)/final.def; \
 	run scan_shift python3 scripts/scan_shift.py $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/scan; \
 	run four_state python3 scripts/four_state.py --netlist $(CHECKS_DIR)/final.v --simulator $(SIMULATE) --work $(CHECKS_DIR)/four_state; \
+	run constellation_gate $(MAKE) --no-print-directory gate-test-netlist GATE_NETLIST=$(CHECKS_DIR)/final.v; \
 	run floorplan python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def; \
 	run layout env FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py $(FLOW_DIR)/final.def --routed; \
 	run abstract python3 scripts/check_abstract.py $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/final.def \
@@ -363,7 +370,7 @@ signoff: route gds views final-picture quad-gds quad-picture
 
 # The quad top's own checks on its final layout
 # Each runs even when one before it fails, and the summary line counts them.
-QUAD_CHECKS := quad-floorplan-check quad-scan-shift flat-timing
+QUAD_CHECKS := quad-floorplan-check quad-scan-shift quad-four-state flat-timing
 
 quad-own-checks: $(QUAD_FLOW_DIR)/final.odb
 	@passed=0; failed=0; \
@@ -406,7 +413,29 @@ include eco/eco.mk
 include flow/quad/quad.mk
 include flow/quad/quad_checks.mk
 include tb/quad/quad_scan.mk
+include tb/quad/quad_four_state.mk
 include scripts/flat_timing.mk
+
+# Per-SRAM timing table and hold cells by class
+include flow/sram_table.mk
+
+# Static drop study
+# Sign-off's drop check needs the bench's activity. The study takes the SRAMs at sign-off's
+# power figures of release 2.0 and the cells by area, and feeds each net at the bump points of
+# the layout itself, so grids can be compared in minutes.
+IR_STUDY_DIR = build/ir_study/$(notdir $(FLOW_DIR))
+
+.PHONY: ir-study
+ir-study: $(FLOW_DIR)/final.odb
+	mkdir -p $(IR_STUDY_DIR)
+	python3 scripts/feed_points.py $(FLOW_DIR)/final.def > $(IR_STUDY_DIR)/feed.toml
+	RUN_DIR=$(FLOW_DIR) STUDY_FEED=$(IR_STUDY_DIR)/feed.toml STUDY_DIR=$(IR_STUDY_DIR) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit -threads $(THREADS) flow/ir_study.tcl > $(IR_STUDY_DIR)/study.log 2>&1 \
+	  || { tail -n 20 $(IR_STUDY_DIR)/study.log; exit 1; }
+	grep '^ir study:' $(IR_STUDY_DIR)/study.log
+
+# APB accesses of the locked bench at the netlist's pins, in sign-off's own netlist build
+include tb/apb_count.mk
 
 # Hand-off package
 # The layout and its views, the power report of the own check and a manifest, all from one build.
@@ -479,7 +508,7 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function signoff-function-quad bench-lanes cases-1300 sram-clocks clipped-status \
+CI_STEPS := signoff-function signoff-function-quad bench-lanes cases-1300 sram-clocks gate-test clipped-status \
   power-table-test synth place gate equivalence quad-ci early
 
 ci: $(CI_STEPS)

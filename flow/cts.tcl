@@ -257,12 +257,199 @@ read_sdc $sdc_file
 # it gives the QN to SI links, which have no logic between flops, their hold repair.
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
+
+# Advance the SRAM clocks
+# An SRAM input asks 50 ps of hold, so with its clock pin balanced against the flops that
+# launch it, nearly every input took hold cells. Each SRAM gate climbs its branch to the tree
+# net that clocks it earlier by the delay that its hold cells added at FF in release 2.0,
+# scaled to SS by the tree's own ratio between the corners at the gate. The gate's enable and the SRAM's inputs lose that much
+# setup at SS, so the advance stops short of their slack by sram_advance_setup_reserve, and the
+# SRAM's outputs gain it.
+proc driver_arrival {net scene} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+      return [rising_arrival "[$driver getName]/[[$iterm getMTerm] getName]" $::scan_core_clock $scene]
+    }
+  }
+  return ""
+}
+
+proc gated_sram_inputs {gate} {
+  set clock_pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set inputs {}
+  foreach clock_pin $clock_pins {
+    set macro [get_cells [file dirname $clock_pin]]
+    foreach pin [get_pins -of_objects $macro] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+        continue
+      }
+      foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+        if {[get_full_name [get_property $path endpoint_clock_pin]] eq [get_full_name [get_pins $clock_pin]]} {
+          lappend inputs $pin
+        }
+      }
+    }
+  }
+  return $inputs
+}
+
 report_stage_figures clock_tree
 
-# Repair setup, then hold at both corners
-# The delay cells are freed for hold. The platform bars them with every xp size, and
+# Repair setup, advance the SRAM clocks, then repair hold at both corners
+# The SRAM clocks move after the setup repair, so that their bounds read repaired slack. The
+# delay cells are freed for hold. The platform bars them with every xp size, and
 # they mend the scan links with a third fewer cells than buffers do. Only the ends
 # that miss are padded, because the routing stages repair what their wires change.
+repair_timing -setup -setup_margin $cts_setup_margin
+# Hang a clock gate on a higher tree net through a buffer beside that net's driver
+proc tap_net {clock_pin gate_name net} {
+  global sram_advance_tap units
+  set driver [net_driver $net]
+  lassign [$driver getLocation] x y
+  $clock_pin disconnect
+  $clock_pin connect $net
+  insert_buffer -buffer_cell $sram_advance_tap -load_pins [get_pins $gate_name/CLK] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name sram_advance_tap -net_name sram_advance_tap
+  estimate_parasitics -placement
+}
+
+# Read the arrival that a tap on a higher net would give, and take the tap out again
+proc tap_arrival {clock_pin gate_name original net} {
+  tap_net $clock_pin $gate_name $net
+  set arrival [rising_arrival "$gate_name/CLK" $::scan_core_clock slow]
+  set tap_output [$clock_pin getNet]
+  set buffer [net_driver $tap_output]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $tap_output
+  $clock_pin connect $original
+  return $arrival
+}
+
+set advanced 0
+set advance_buffers 0
+foreach {gate net_name} $sram_gates {
+  set gate_name [$gate getName]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+
+  # Size the advance
+  set inputs [gated_sram_inputs $gate]
+  if {[llength $inputs] == 0} {
+    error "cts: no timed SRAM input behind $gate_name"
+  }
+  set plain_name [string map {\\ {}} $gate_name]
+  if {![dict exists $sram_hold_delay $plain_name]} {
+    error "cts: sram_hold_delay has no entry for $plain_name"
+  }
+  set hold_delay [dict get $sram_hold_delay $plain_name]
+  set input_setup 1e9
+  foreach pin $inputs {
+    set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
+  }
+  set enable_setup [get_property [get_pins $gate_name/ENA] slack_max]
+  set slow_arrival [rising_arrival "$gate_name/CLK" $scan_core_clock slow]
+  set fast_arrival [rising_arrival "$gate_name/CLK" $scan_core_clock fast]
+  if {$slow_arrival eq "" || $fast_arrival eq ""} {
+    error "cts: no arrival at $gate_name/CLK"
+  }
+  set ratio [expr {$slow_arrival / $fast_arrival}]
+  set asked [expr {$hold_delay * $ratio}]
+  set bound [expr {min($input_setup, $enable_setup) - $sram_advance_setup_reserve}]
+  set advance [expr {max(0.0, min($asked, $bound))}]
+  set target [expr {$slow_arrival - $advance}]
+
+  # Climb the branch to the first net that clocks the gate by its aim
+  # The gate takes a higher net through a buffer of its own beside that net's driver, so that
+  # its wire loads neither the net nor the registers below it. Each step is measured.
+  set best $net
+  set arrival $slow_arrival
+  set candidate $net
+  set reached $slow_arrival
+  while {$advance > $sram_advance_overshoot && $reached > $target} {
+    set driver [net_driver $candidate]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set candidate [[$driver findITerm A] getNet]
+    if {[net_driver $candidate] eq ""} {
+      break
+    }
+    set reached [tap_arrival $clock_pin $gate_name $net $candidate]
+    if {$reached ne "" && abs($reached - $target) < abs($arrival - $target)} {
+      set best $candidate
+      set arrival $reached
+    }
+  }
+  if {$best ne $net} {
+    tap_net $clock_pin $gate_name $best
+  }
+
+  # Pad the climb back to the aim with buffers at the gate
+  # Each pad takes the cell that lands nearest to the aim, and none that passes it.
+  set pads 0
+  while {$best ne $net && $arrival < $target - $sram_advance_overshoot && $pads < 4} {
+    lassign [$clock_pin getAvgXY] valid x y
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    set source [$clock_pin getNet]
+    set choice ""
+    set choice_arrival $arrival
+    foreach cell $sram_advance_buffers {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_name/CLK] -location $location \
+        -buffer_name sram_advance_buffer -net_name sram_advance
+      estimate_parasitics -placement
+      set padded [rising_arrival "$gate_name/CLK" $scan_core_clock slow]
+      set buffer [net_driver [$clock_pin getNet]]
+      set buffer_net [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $source
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      if {$padded <= $target + $sram_advance_overshoot && $padded > $choice_arrival} {
+        set choice $cell
+        set choice_arrival $padded
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $choice -load_pins [get_pins $gate_name/CLK] -location $location \
+      -buffer_name sram_advance_buffer -net_name sram_advance
+    estimate_parasitics -placement
+    set arrival [rising_arrival "$gate_name/CLK" $scan_core_clock slow]
+    incr pads
+    incr advance_buffers
+  }
+  if {$best ne $net} {
+    incr advanced
+  }
+  set arrival [rising_arrival "$gate_name/CLK" $scan_core_clock slow]
+  puts [format "cts: advance %s: %d inputs, hold cells %.1f ps at FF, ratio %.2f, asked %.1f at SS; setup %.1f at the inputs, %.1f at the enable; aim %.1f, moved %.1f from %s to %s with %d buffers" \
+    $gate_name [llength $inputs] $hold_delay $ratio $asked $input_setup $enable_setup $advance \
+    [expr {$slow_arrival - $arrival}] [$net getName] [$best getName] $pads]
+}
+puts "cts: $advanced SRAM clock gates advanced, $advance_buffers buffers to pad them"
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only

@@ -32,7 +32,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Their pins are horizontal M4 bars that reach M9 through via stacks. A macro grid clears the
 # core straps from its macro, and pdngen drops every stack that an M8 strap of either net
 # comes near, so each macro gets M8 straps of its own in line with the core straps, in the
-# gaps whose straps clear all the bars.
+# gaps whose straps clear all the bars. Over a macro no rail landing bounds them, so a strap
+# that clears the bars at m8_macro_width takes that width, since the current of the SRAMs at
+# the east edge crosses them to the straps under the bumps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
@@ -58,8 +60,7 @@ foreach inst [$block getInsts] {
           set centre [expr {$top - $bottom - $centre}]
         }
         set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
-        set clearance [expr {($m8_width + $height) / 2 + $m8_spacing_min}]
-        lappend bars [list [expr {$bottom + $centre}] $clearance]
+        lappend bars [list [expr {$bottom + $centre}] [expr {$height / 2 + $m8_spacing_min}]]
       }
     }
   }
@@ -74,26 +75,37 @@ foreach inst [$block getInsts] {
   set first_gap [expr {int(ceil(($bottom - $core_bottom) / $row_height))}]
   set last_gap [expr {int(floor(($top - $core_bottom) / $row_height)) - 1}]
   set strap_count 0
+  set wide_count 0
   for {set gap $first_gap} {$gap <= $last_gap} {incr gap} {
     set y [expr {$core_bottom + ($gap + 0.5) * $row_height}]
-    set clear 1
-    foreach bar $bars {
-      lassign $bar centre clearance
-      if {abs($centre - $y) < $clearance} {
-        set clear 0
+    set width ""
+    foreach candidate [list $m8_macro_width $m8_width] {
+      set clear 1
+      foreach bar $bars {
+        lassign $bar centre clearance
+        if {abs($centre - $y) < $clearance + $candidate / 2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set width $candidate
         break
       }
     }
-    if {!$clear} {
+    if {$width eq ""} {
       continue
+    }
+    if {$width == $m8_macro_width} {
+      incr wide_count
     }
     # Take the net of the core strap in the same gap
     set net [expr {$gap % 2 == 0 ? $ground_net : $power_net}]
-    add_pdn_stripe -grid $grid -layer M8 -width $m8_width -pitch [expr {$top - $bottom}] \
+    add_pdn_stripe -grid $grid -layer M8 -width $width -pitch [expr {$top - $bottom}] \
       -offset [expr {$y - $bottom}] -number_of_straps 1 -nets $net
     incr strap_count
   }
-  puts "power grid: $grid has [llength $bars] supply bars and $strap_count M8 straps"
+  puts "power grid: $grid has [llength $bars] supply bars and $strap_count M8 straps, $wide_count of them wide"
 
   add_pdn_connect -grid $grid -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch \
     -dont_use_vias $stack_excluded_vias

@@ -117,14 +117,16 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set m8_width 0.144
+set m8_macro_width 0.23
 set m8_pitch 0.54
 set m8_spacing_min 0.04
 set m8_join_gap 0.05
-set m9_width 1.6
+set m9_width 1.7
 set m9_pitch 5.4
-# The M9 offset puts two straps of each net over every register file, whose stacks carry the
-# most current.
-set m9_offset 3.23
+# The M9 offset puts a strap of each net over every register file, whose stacks carry the most
+# current, and the ground strap over the middle of the two at the east edge, where the drop
+# peaks. The straps are as wide as the 1.0 um spacing of wide M9 allows.
+set m9_offset 2.78
 set stack_columns 2
 set stack_cut_pitch 0.078
 set stack_excluded_vias {^M6_M5$}
@@ -218,6 +220,31 @@ set clock_cluster_size 24
 set small_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_buffer_offset 2.0
+# SRAM clock advance
+# Each SRAM clock gate moves ahead by the delay that its SRAM's hold cells added at FF in release
+# 2.0 (the largest on any input, from make sram-table, runs/rev22.rst), keeps
+# sram_advance_setup_reserve ps of setup at SS at the inputs and at the gate's enable, and never
+# passes its aim by more than sram_advance_overshoot ps.
+set sram_hold_delay {
+  u_symbol_intake.u_constellation.u_clock_gate.u_cell 66.0
+  u_symbol_ring.g_memory[0].u_sram.u_clock_gate.u_cell 54.3
+  u_symbol_ring.g_memory[1].u_sram.u_clock_gate.u_cell 37.3
+  u_symbol_ring.g_memory[2].u_sram.u_clock_gate.u_cell 28.8
+  u_symbol_ring.g_memory[3].u_sram.u_clock_gate.u_cell 30.6
+  u_tap_memory.u_clock_gate.u_cell 36.1
+  u_correlator.g_memory[0].u_memory.u_read_gate.u_cell 0.0
+  u_correlator.g_memory[0].u_memory.u_write_gate.u_cell 56.0
+  u_correlator.g_memory[1].u_memory.u_read_gate.u_cell 0.0
+  u_correlator.g_memory[1].u_memory.u_write_gate.u_cell 55.3
+  u_correlator.g_memory[2].u_memory.u_read_gate.u_cell 35.6
+  u_correlator.g_memory[2].u_memory.u_write_gate.u_cell 43.1
+  u_correlator.g_memory[3].u_memory.u_read_gate.u_cell 0.0
+  u_correlator.g_memory[3].u_memory.u_write_gate.u_cell 49.0
+}
+set sram_advance_setup_reserve 25
+set sram_advance_overshoot 5
+set sram_advance_tap BUFx4_ASAP7_75t_L
+set sram_advance_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 set cts_setup_margin 15
 set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
