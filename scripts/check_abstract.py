@@ -345,7 +345,7 @@ def compare_pin(name, pin, macro, old_pin, reference):
     return failures
 
 
-def check_reference(macro, reference):
+def check_reference(macro, reference, signal_pins_only=False):
     failures = []
     for key, word in (("size", "SIZE"), ("origin", "ORIGIN")):
         if macro[key] != reference[key]:
@@ -353,6 +353,10 @@ def check_reference(macro, reference):
                             f"{reference[key][1]} um")
     pins = macro["pins"]
     old_pins = reference["pins"]
+    if signal_pins_only:
+        pins = {name: pin for name, pin in pins.items() if name not in SUPPLIES}
+        old_pins = {name: pin for name, pin in old_pins.items() if name not in SUPPLIES}
+        progress(f"supply pins {', '.join(SUPPLIES)} left out of the comparison with the reference")
     failures += [f"pin {name} of the reference is missing" for name in sorted(set(old_pins) - set(pins))]
     failures += [f"pin {name} is not in the reference" for name in sorted(set(pins) - set(old_pins))]
     for name in sorted(set(pins) & set(old_pins)):
@@ -366,6 +370,8 @@ def main():
     parser.add_argument("lef", help="abstract LEF of the block")
     parser.add_argument("def_file", help="final DEF that the abstract was written from")
     parser.add_argument("--reference", help="abstract of an earlier release that must have the same size and pins")
+    parser.add_argument("--signal-pins", action="store_true",
+                        help="compare only the signal pins with the reference, for a release that moves its straps")
     parser.add_argument("--floorplan", help="floorplan description whose pin edges apply, by default the flow's")
     arguments = parser.parse_args()
     load_edges(arguments.floorplan)
@@ -391,7 +397,7 @@ def main():
         if list(references) != [design["name"]]:
             raise CheckError(f"the reference holds macros {', '.join(references) or 'none'}, "
                              f"not {design['name']} alone")
-        for text in check_reference(macro, references[design["name"]]):
+        for text in check_reference(macro, references[design["name"]], arguments.signal_pins):
             progress(f"FAIL {text}")
             failures += 1
 

@@ -15,9 +15,8 @@ FLAT_TOP_SPEF_PATTERN ?= $(FLAT_TOP_FLOW_DIR)/final.spef
 FLAT_SDC_DIR ?= constraints
 FLAT_BLOCK_VIEWS ?= $(FLOW_DIR)/views
 
-# The block's models of release 2.1 carry the scan arcs. Where they are missing the 2.0 models
-# stand in, and the first line of the summary says so.
-FLAT_MODEL_RELEASE ?= $(if $(wildcard views/$(DESIGN)_2_1_slow.lib),2_1,2_0)
+# The block's models of release 2.2 carry the scan arcs, as 2.1's did.
+FLAT_MODEL_RELEASE ?= 2_2
 FLAT_MODEL_PATTERN = views/$(DESIGN)_$(FLAT_MODEL_RELEASE)_CORNER.lib
 
 # Runs as mode:period:constraints, each at both corners

@@ -20,6 +20,8 @@ MANIFEST = "MANIFEST.csv"
 COLUMNS = ["file", "kind", "grade", "corner", "mode", "bytes", "md5", "release", "commit"]
 TRIAL_RELEASE = (2, 1)
 TRIAL_RECORD = "regnitz_rrg_quad_trial.rst"
+ROW_RELEASE = (2, 2)
+ROW_RECORD = "regnitz_rrg_row.rst"
 CLOCK = re.compile(r"^create_clock -name clk -period ([\d.]+) ", re.MULTILINE)
 
 
@@ -50,7 +52,9 @@ def package(design, release):
     for grade in power_shares.GRADES.values():
         files.append((f"{design}_power_typical_{grade.label}.csv", "power report", grade.name, CORNERS["typical"],
                       "func"))
-    if with_trial:
+    if tuple(map(int, release.split(".")[:2])) >= ROW_RELEASE:
+        files.append((ROW_RECORD, "row record", BOTH_GRADES, "", ""))
+    elif with_trial:
         files.append((TRIAL_RECORD, "trial top record", BOTH_GRADES, "", ""))
     return files
 
