@@ -334,6 +334,16 @@ dict for {bin count} $cell_counts {
   }
 }
 
+# Count each SRAM clock gate spot as logic
+# Placement fixes the gates there later, and the registers that drive their enables gather
+# beside them, where the trial, which has no gate in place, may leave the rows empty.
+foreach spot [lrange $spots 1 end] {
+  lassign $spot x_min y_min x_max y_max
+  set column [expr {(($x_min + $x_max) / 2 - [$core xMin]) / $step}]
+  set row [expr {(($y_min + $y_max) / 2 - [$core yMin]) / $step}]
+  dict set filled $column,$row 1
+}
+
 # Sample the logic area
 # The logic area is the core outside the macros and their halos, within spare_trial_margin um
 # of a filled bin. Corners that the trial leaves empty drop out, and the margin covers the cells

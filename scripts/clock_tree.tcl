@@ -71,6 +71,7 @@ foreach clock [all_clocks] {
     continue
   }
   set arrivals {}
+  set sram_pins {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival > 1e20} {
@@ -78,7 +79,15 @@ foreach clock [all_clocks] {
       incr failures
       continue
     }
+    # The SRAM clocks are advanced on purpose and stand apart from the registers' skew
+    if {[get_property [$pin instance] ref_name] in $macro_masters} {
+      lappend sram_pins [list $arrival [get_full_name $pin]]
+      continue
+    }
     lappend arrivals $arrival
+  }
+  foreach sram [lsort -real -index 0 $sram_pins] {
+    puts [format "clock_tree: %s: SRAM pin %s at %.1f ps" $name [lindex $sram 1] [lindex $sram 0]]
   }
   if {[llength $arrivals] == 0} {
     continue
