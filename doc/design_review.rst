@@ -415,6 +415,52 @@ model optimism allowed against flat timing with a cause for any difference over
        others idle. ``saturation`` was found to be APB-timed too and runs alone.
      - the top's bench: every locked case in some slot, every rotated case in
        every slot (``make bench-quad``, ``bench-quad-1300``)
+   * - V1
+     - Release 2.2: a gate for the constellation SRAM enabled from the pins'
+       accepted symbol passes edge s, but the SRAM reads the symbol registered
+       at s at edge s+1, so an isolated symbol gets the previous lookup's point
+       and an APB access with no traffic gets no edge.
+     - high
+     - The gate takes the SRAM's own chip enable, ``symbol_accept ||
+       access_run``, both registers, and hangs on the free clock; no port path
+       reaches it.
+     - ``make gate-test`` (isolated symbols, APB write and read-back with no
+       traffic, every SRAM edge against its access) on RTL and on the final
+       netlist in the own checks; ``make gate-test-mutants`` kills the gate
+       enabled from the accepted symbol and 13 other mutants; sign-off
+       ``bench``, ``gatesim`` and ``clocks`` of both grades
+       (``runs/rev22.rst``)
+   * - V2
+     - Release 2.2: an SRAM clock advanced by its hold cells' delay at FF costs
+       more at SS and moves its gate's clock pin too, so the SRAM inputs and the
+       gate's enable lose setup.
+     - high
+     - Each gate's advance is its SRAM's hold-cell delay at FF in 2.0 times
+       the gate's own SS/FF insertion ratio, bounded by the SS slack of its
+       inputs and its enable less 25 ps, and is made through a buffer of its
+       own on a higher tree net, so no register branch carries its wire.
+     - sign-off ``slack`` in both grades; ``make sram-table`` before and after
+       (input, enable and output slack and hold cells of each SRAM, in
+       ``runs/rev22.rst``)
+   * - V3
+     - Release 2.2: 14 top flops reset asynchronously and the kit has no scan
+       flop with a reset; swapped scan flops no longer match the top's tree
+       pattern and would hang on the root net, about 240 ps early.
+     - medium
+     - The 312 flops without reset are swapped and stitched in the top's
+       layout; the tree's register pattern takes scan flops and the tree stage
+       stops if a cell other than a slot is left on a root net; the 14 others
+       stay off the chains with their reason.
+     - ``make quad-scan-shift`` (fails on a chain broken among the new flops),
+       ``make quad-clocks``, sign-off ``slack`` and ``sdc`` of both top
+       configurations (``runs/rev22.rst``)
+   * - V4
+     - Release 2.2: moving the residual registers next to the north pins moves
+       about 140 ps of route from the output port's path (+174 ps) into the
+       subtract, round and saturate stage (+47 ps).
+     - low
+     - Dropped: the residual registers stay where 2.0 put them.
+     - none needed; the port's slack stays in sign-off ``sdc`` and ``slack``
 
 The budget review found the timing budgets to close: about 630 ps of logic per
 update-loop stage, 580 ps for the accumulator read after the SRAM's derated

@@ -655,8 +655,11 @@ short of the instances' edges).
 Timing
 ~~~~~~
 
-The trial is signed off with the block's 2.1 models, which is how a chip times the
-row. The project's flat run (``make flat-timing``) reads both levels' netlists and
+The trial is signed off with the block's models, 2.1's in release 2.1 and 2.2's
+from release 2.2, which is how a chip times the row. In function mode the row
+disables its lock-up latches, since ``scan_enable`` is 0 and nothing moves along the
+chains; left in, they borrowed time and set the setup figure to 0.0 ps. Shift mode
+times the chains through them. The project's flat run (``make flat-timing``) reads both levels' netlists and
 parasitics, each instance's under its name, and times the whole row in function and
 shift mode at SS and FF and both periods. Every instance meets setup and hold inside
 the row: at 769.2 ps their worst setup is +15.8 ps at SS, against +22.0 ps for the
@@ -669,9 +672,11 @@ path from the reset synchronizer, which shift holds still.
 Bound ``rst_n`` and ``presetn`` at each instance with a maximum delay that ignores
 clock latency, as the trial does. Give the scan chains a lock-up latch at every
 instance boundary, clocked by ``pclk`` on chain 0 and by ``clk`` on the others,
-which are transparent while their clock is low. The trial flushes all 16 chains
-through the four instances on both levels' final netlists (``make
-quad-scan-shift``). In function mode it cuts setup to ``scan_out[1]`` to ``[15]``,
+which are transparent while their clock is low. From release 2.2 the trial's
+interface flops without reset are scan flops on the chains, each instance's after its
+``scan_out``, and stay on the instance's balanced branch of the tree. The trial
+flushes all 16 chains through the four instances on both levels' final netlists
+(``make quad-scan-shift``). In function mode it cuts setup to ``scan_out[1]`` to ``[15]``,
 which no core period reaches from the last instance and nothing samples while
 ``scan_enable`` is low; shift mode times them at 10 ns.
 
@@ -680,11 +685,13 @@ What your chip must repeat
 
 * register each instance's sample and symbol ports beside its pins, on a branch
   balanced to the model's insertion after its ``clk`` pin
-* land the bump pads on the instance's M9 straps through V9 with the 2.1 abstract,
-  and keep your own drop within 0.4% of each rail
+* land the bump pads on the instance's M9 straps through V9 with the 2.2 abstract,
+  whose straps lie where 2.2 moved them, and keep your own drop within 0.4% of each
+  rail
 * repair hold at the APB inputs, or register the bus
 * bound the resets with a latency-free maximum delay of 769.2 ps
-* put a lock-up latch at each instance boundary of every chain and flush them all
+* put a lock-up latch at each instance boundary of every chain, disable the latches
+  in function mode, and flush them all
 
 
 Estimates

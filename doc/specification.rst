@@ -1201,12 +1201,21 @@ its clock is low, so it holds the bit that the slot before it launches at a
 rising edge until the clock falls. The bit reaches the next slot's first flop
 half a period after its launch, and that flop takes it at the following rising
 edge, so the skew between the slots' trees cannot break hold at the boundary. The latches add no shift cycle, so a bit
-appears at ``scan_out[k]`` after the sum of the four slots' chain lengths. On
-the 2.0 block these are 288 shifts for chain 0 and 3,328 or 3,332 for the
-others, and no chain inverts, since every slot inverts its chain in the same
-way. The top's own registers are not on the chains, and the block ties
-``scan_out`` to 0 in the RTL, so only the netlists of both levels hold the
-chains.
+appears at ``scan_out[k]`` after the sum of the four slots' chain lengths and
+the top's flops on it.
+
+From release 2.2 the top's 312 interface flops without reset (the composite and
+residual stages and the symbol slices' data registers) are scan flops on chains 1
+to 15. Each slot's 78 follow that slot's ``scan_out`` and come before the next
+lock-up latch, or before ``scan_out`` after ``u_slot3``: 21 a chain on chains 1 to
+12 and 20 on chains 13 to 15, 5 or 6 a slot. Chain 0 takes none. On the 2.2 block
+a chain then takes 288 shifts (chain 0) or 3,348 to 3,353. The scan flop has only
+an inverted output, so chains 1 to 12 deliver their data inverted and 13 to 15 and
+0 do not. The 12 control flops of the symbol slices reset asynchronously, so that
+``symbol_ready`` falls as ``rst_n`` asserts, and the kit has no scan flop with a
+reset; they and the two flops of the reset synchronizer stay off the chains. The
+block ties ``scan_out`` to 0 in the RTL and the top's flops become scan flops in
+its layout, so only the netlists of both levels hold the chains.
 
 ``scan_out`` carries chain data only while ``scan_enable`` is high. In function
 mode it follows the last flop of each chain and has no meaning, so nothing may

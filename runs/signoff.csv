@@ -114,32 +114,32 @@ regnitz_rrg_quad_1300,wire_length_um,119863
 regnitz_rrg_t,bench_activity_end_ns,10036.4
 regnitz_rrg_t,bench_activity_start_ns,4912.3
 regnitz_rrg_t,bench_cycles_per_output,2
-regnitz_rrg_t,cell_area_um2,10084.7
+regnitz_rrg_t,cell_area_um2,10027.7
 regnitz_rrg_t,core_area_um2,26202
 regnitz_rrg_t,die_area_um2,29160
 regnitz_rrg_t,excepted_endpoints,302
 regnitz_rrg_t,exceptions,12
-regnitz_rrg_t,hold_slack_ns,0.005806
+regnitz_rrg_t,hold_slack_ns,0.005216
 regnitz_rrg_t,max_delays_ns,0.7692
 regnitz_rrg_t,period_ns,0.8333
-regnitz_rrg_t,power_mw,56.1083
-regnitz_rrg_t,setup_slack_ns,0.086055
-regnitz_rrg_t,synth_cells,54371
-regnitz_rrg_t,timed_endpoints,53668
-regnitz_rrg_t,wire_length_um,425206
+regnitz_rrg_t,power_mw,55.4509
+regnitz_rrg_t,setup_slack_ns,0.097814
+regnitz_rrg_t,synth_cells,54360
+regnitz_rrg_t,timed_endpoints,53670
+regnitz_rrg_t,wire_length_um,436434
 regnitz_rrg_t_1300,bench_activity_end_ns,9510.3
 regnitz_rrg_t_1300,bench_activity_start_ns,4779.4
 regnitz_rrg_t_1300,bench_cycles_per_output,2
-regnitz_rrg_t_1300,cell_area_um2,10084.7
+regnitz_rrg_t_1300,cell_area_um2,10027.7
 regnitz_rrg_t_1300,core_area_um2,26202
 regnitz_rrg_t_1300,die_area_um2,29160
 regnitz_rrg_t_1300,excepted_endpoints,302
 regnitz_rrg_t_1300,exceptions,12
-regnitz_rrg_t_1300,hold_slack_ns,0.005806
+regnitz_rrg_t_1300,hold_slack_ns,0.005216
 regnitz_rrg_t_1300,max_delays_ns,0.7692
 regnitz_rrg_t_1300,period_ns,0.7692
-regnitz_rrg_t_1300,power_mw,57.4444
-regnitz_rrg_t_1300,setup_slack_ns,0.021955
-regnitz_rrg_t_1300,synth_cells,54371
-regnitz_rrg_t_1300,timed_endpoints,53668
-regnitz_rrg_t_1300,wire_length_um,425206
+regnitz_rrg_t_1300,power_mw,56.7689
+regnitz_rrg_t_1300,setup_slack_ns,0.033714
+regnitz_rrg_t_1300,synth_cells,54360
+regnitz_rrg_t_1300,timed_endpoints,53670
+regnitz_rrg_t_1300,wire_length_um,436434
