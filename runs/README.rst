@@ -364,7 +364,137 @@ clocks are ideal and the wires estimated from placement.
      - n/a
      - n/a
      - README, Earlier releases
-
+   * - ci22a
+     - dd9be54
+     - .ci/run alone in a fresh clone, empty environment, nothing else running: 13 of 13 steps in 13 min 15 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - sram20
+     - 0d07816
+     - make sram-table on release 2.1's build of the 2.0 layout: the per-SRAM baseline, 1,068 hold cells
+     - +15.8 at 769.2 (flow)
+     - 0
+     - +5.1 (FF, flow)
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - adv1 to adv3
+     - 0d07816
+     - SRAM clock advance trials at the clock tree: gates straight on higher nets (70 ps late registers, -23 ps hold), then through a tap buffer
+     - +22.6 to +30.0 (flow)
+     - 0
+     - -23.3 to +7.5 (FF, one corner)
+     - 0
+     - n/a
+     - 10,110
+     - `rev22.rst`_
+   * - skew12
+     - 0d07816
+     - the tree's skew bound at 12 ps instead of 25: the same tree and the same 595 hold cells
+     - +26.9 (flow)
+     - 0
+     - +7.0 (FF, one corner)
+     - 0
+     - n/a
+     - 10,115
+     - `rev22.rst`_
+   * - ir study
+     - 0d07816
+     - make ir-study of four grids: M8 over macros, M9 offset, M9 width; 16.91 to 16.29 mV at the east register file
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - t1300_22, t_22
+     - 8b8943a
+     - first sign-off of the 2.2 block: everything but record passed (wire length moved); the own spare check failed on two flops at 24.4 um
+     - +31.5 at 769.2, +95.6 at 833.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 10,115
+     - `rev22.rst`_
+   * - rev22
+     - c182abf
+     - the 2.2 block routed with the spare fix (DEF md5 1d87b76b), 469 hold cells, and the row on its views (DEF md5 975fc4eb)
+     - +31.6 at 769.2 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - 10,028
+     - `rev22.rst`_
+   * - t1300_rec, t_rec
+     - c182abf
+     - sign-off of the 2.2 block with --record, both grades: SIGNOFF PASS
+     - +33.7 at 769.2, +97.8 at 833.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 10,028
+     - `rev22.rst`_
+   * - quad1300_rec, quad_rec
+     - c182abf
+     - the row's sign-off on the 2.2 views with --record: all passed but equiv and rtl, whose [[inserted]] named slot pins; recorded
+     - +50.5 at 769.2, +114.6 at 833.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 439.5 (top's own cells)
+     - `rev22.rst`_
+   * - quad1300_fix, quad_fix
+     - c182abf, with the [[inserted]] entry mended
+     - equiv, rtl, gatesim and power of the row again, the latches' D held at 0 in function mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - flat22
+     - c182abf
+     - make quad-own-checks on the 2.2 row: floorplan, scan flush, four-state and the flat run, 4 of 4
+     - slots +31.6 at 769.2 (flat)
+     - 0
+     - +10.0 (FF, flat)
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - apbcount21
+     - c0a0f1a
+     - make apb-access-count on release 2.1's sign-off build: 96 of 96 runs with every access at the pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - ci22b
+     - 2f2250a
+     - .ci/run in a fresh clone, niced beside the row's two sign-off runs: 14 of 14 in 28 min 38 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+.. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst
 .. _release20.rst: release20.rst

@@ -82,35 +82,35 @@ regnitz_rrg_1_3_1,wire_length_um,454372
 regnitz_rrg_quad,bench_activity_end_ns,17187.1
 regnitz_rrg_quad,bench_activity_start_ns,12063
 regnitz_rrg_quad,bench_cycles_per_output,2
-regnitz_rrg_quad,cell_area_um2,421.552
+regnitz_rrg_quad,cell_area_um2,439.485
 regnitz_rrg_quad,core_area_um2,153452
 regnitz_rrg_quad,die_area_um2,157287
 regnitz_rrg_quad,excepted_endpoints,37
-regnitz_rrg_quad,exceptions,9
-regnitz_rrg_quad,hold_slack_ns,0.002165
+regnitz_rrg_quad,exceptions,11
+regnitz_rrg_quad,hold_slack_ns,0.009138
 regnitz_rrg_quad,max_delays_ns,0.7692
 regnitz_rrg_quad,period_ns,0.8333
-regnitz_rrg_quad,power_mw,225.811
-regnitz_rrg_quad,setup_slack_ns,0
+regnitz_rrg_quad,power_mw,223.175
+regnitz_rrg_quad,setup_slack_ns,0.114572
 regnitz_rrg_quad,synth_cells,909
-regnitz_rrg_quad,timed_endpoints,1846
-regnitz_rrg_quad,wire_length_um,119863
+regnitz_rrg_quad,timed_endpoints,2374
+regnitz_rrg_quad,wire_length_um,132997
 regnitz_rrg_quad_1300,bench_activity_end_ns,16661.3
 regnitz_rrg_quad_1300,bench_activity_start_ns,11930.4
 regnitz_rrg_quad_1300,bench_cycles_per_output,2
-regnitz_rrg_quad_1300,cell_area_um2,421.552
+regnitz_rrg_quad_1300,cell_area_um2,439.485
 regnitz_rrg_quad_1300,core_area_um2,153452
 regnitz_rrg_quad_1300,die_area_um2,157287
 regnitz_rrg_quad_1300,excepted_endpoints,37
-regnitz_rrg_quad_1300,exceptions,9
-regnitz_rrg_quad_1300,hold_slack_ns,0.002165
+regnitz_rrg_quad_1300,exceptions,11
+regnitz_rrg_quad_1300,hold_slack_ns,0.009138
 regnitz_rrg_quad_1300,max_delays_ns,0.7692
 regnitz_rrg_quad_1300,period_ns,0.7692
-regnitz_rrg_quad_1300,power_mw,231.262
-regnitz_rrg_quad_1300,setup_slack_ns,0
+regnitz_rrg_quad_1300,power_mw,228.551
+regnitz_rrg_quad_1300,setup_slack_ns,0.050472
 regnitz_rrg_quad_1300,synth_cells,909
-regnitz_rrg_quad_1300,timed_endpoints,1846
-regnitz_rrg_quad_1300,wire_length_um,119863
+regnitz_rrg_quad_1300,timed_endpoints,2374
+regnitz_rrg_quad_1300,wire_length_um,132997
 regnitz_rrg_t,bench_activity_end_ns,10036.4
 regnitz_rrg_t,bench_activity_start_ns,4912.3
 regnitz_rrg_t,bench_cycles_per_output,2
