@@ -494,6 +494,36 @@ clocks are ideal and the wires estimated from placement.
      - n/a
      - n/a
      - `rev22.rst`_
+   * - release22
+     - 0337e08
+     - fresh clone, make signoff THREADS=8 with --release for the block and the row in both grades (69 min), own checks 12 of 12 and 4 of 4 with the flat run, hand-off of 15 files
+     - block +33.7 at 769.2, +97.8 at 833.3; row +50.5, +114.6
+     - 0
+     - block +5.2, row +9.1 (FF)
+     - 0
+     - 0
+     - 10,028 and 439.5
+     - `rev22.rst`_
+   * - apbcount22
+     - 0337e08
+     - make apb-access-count on release22's sign-off build of the 2.2 netlist: 96 of 96 runs with every access at the pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
+   * - ci22c
+     - 0337e08
+     - .ci/run alone in a fresh clone with an empty environment: 14 of 14 in 20 min 42 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev22.rst`_
 .. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst

@@ -18,7 +18,12 @@ Baseline
 ``.ci/run`` took 13 min 15 s (``real``) in a fresh clone of dd9be54 with an empty
 environment and nothing else running on the machine (run ``ci22a``, 13 steps). Release
 2.1's record had 29 min 24 s for the same steps beside the release run's four sign-off
-runs. No step was changed for speed; 2.2 adds the gate test (about 25 s).
+runs. No step was changed for speed; 2.2 adds the gate test. In a fresh clone of
+0337e08 the 14 steps took 20 min 42 s alone, with an empty environment (run
+``ci22c``, on the machine of the release run ``release22b``): the sign-off command's
+early check of the four configurations 485 s, its function checks of the block 368 s,
+the gate test 14 s. The four early checks side by side at 3 cores each took 431 s,
+since each block check then took 426 s, so the steps stay one after another.
 
 The 2.0 layout was measured as it stands by ``make sram-table`` (the flow's own
 extraction, one corner a session, both grades) on release 2.1's build of it. Hold
@@ -316,8 +321,11 @@ accesses at the netlist's pins (``psel && penable && pready`` at a rising ``pclk
 direction and address) with the cases' programs and the bench's own count. On the 2.0
 netlist of release 2.1 every one of 96 runs (12 tests, both grades, four starts)
 agreed, the only missing accesses being the six that ``apb_reset`` cuts with
-``presetn`` on purpose. A case with one access dropped fails. So every APB access of
-the locked bench reaches the design in sign-off's netlist build; the bench was not
+``presetn`` on purpose. A case with one access dropped fails. The run was repeated on
+the 2.2 netlist in the build of the release run ``release22`` (run ``apbcount22``,
+``make apb-access-count APB_COUNT_JOBS=8``, 5 min 40 s): "PASS 96 of 96 runs: every
+issued access reached the netlist's pins". So every APB access of the locked bench
+reaches the design in sign-off's netlist build of both netlists; the bench was not
 changed.
 
 Sign-off
@@ -344,4 +352,20 @@ the entry holds their D pins at 0 on both sides in function mode, and ``equiv`` 
 Release run
 -----------
 
-The release run of the commit that carries this record is run ``release22`` (README).
+Run ``release22``: ``make signoff THREADS=8`` in a fresh clone of 0337e08 with an empty
+build folder and an empty environment, 69 min (``real``), the two levels' lanes side by
+side. It rebuilt the block and the row from committed files (final DEF md5 1d87b76b and
+975fc4eb, as in ``rev22``) and ended::
+
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record`` holding 18 of 18 items in each configuration. The block's own checks
+passed 12 of 12, the top's 4 of 4 (floorplan, scan flush, four-state run and the flat
+run, which passed in six runs with no model more than 10 ps optimistic). Each block
+configuration took about 19 min of sign-off (1,120 s and 1,176 s), each top
+configuration about 35 min (2,099 s and 2,096 s). In the same clone ``make handoff
+THREADS=8`` collected 15 files, every manifest row release 2.2 from commit 0337e08
+(11 min 44 s), and ``make apb-access-count`` ran on its netlist build (above).

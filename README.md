@@ -6,58 +6,89 @@ symbols and a set of adaptive taps, subtracts it from the composite that the
 channelizer delivers, and outputs the residual. The taps adapt by an LMS rule with a
 shift step, and per-tap correlation accumulators can be read and cleared over APB. The
 block is one flat ASAP7 hard macro in two speed grades on one layout, 1.2 GHz and
-1.3 GHz, with eight complex MAC lanes (`LANES` = 8), 53,412 placed function cells,
-960 spare cells, 16 revision tie cells and ten SRAMs. Release 2.1 adds a trial top of
-four instances in a row, as the next hub chip places them, signed off as a second level
-above the block.
+1.3 GHz, with eight complex MAC lanes (`LANES` = 8), ten SRAMs, 960 spare cells and
+16 revision tie cells. Release 2.1 added a trial top of four instances in a row, as the
+next hub chip places them, signed off as a second level above the block. Release 2.2
+revises the block before that chip's tape-out and signs the row off again on it.
 
-![Routed quad top of release 2.1](doc/images/quad_routed_2_1.png)
+![Routed quad top of release 2.2](doc/images/quad_routed_2_2.png)
 
-The picture is the routed trial top of release 2.1 from `make quad-picture` (run
-`quad21`, commit 519a83c): four Regnitz-RRG-T instances in R0 on a die of 650.16 x
-241.92 um, 160 um apart, the top's wires in the 25 um gaps and the 13 um margins, each
+The picture is the routed row of release 2.2 from `make quad-picture` (run `rev22`):
+four Regnitz-RRG-T instances in R0 on a die of 650.16 x 241.92 um, 160 um apart, the
+top's wires and its scan flops in the 25 um gaps and the 13 um margins, each
 instance's composite and symbol pins below it and its residual pins above it, and the
-APB port, clocks, resets and scan on the west edge. The block itself is the routed
-layout of release 2.0 ([doc/images/routed_2_0.png](doc/images/routed_2_0.png)).
+APB port, clocks, resets and scan on the west edge. The block's own layout of 2.2 is
+in [doc/images/routed_2_2.png](doc/images/routed_2_2.png).
 
 ## Status
 
-This is **release 2.1**, commit a6a2dd7. It is **signed off at both levels in both
-grades**: in a fresh clone of a6a2dd7, `make signoff THREADS=8` rebuilt the block and
-the quad top exactly and ended in `SIGNOFF PASS` with `--release` for
-`regnitz_rrg_t_1300`, `regnitz_rrg_t`, `regnitz_rrg_quad_1300` and `regnitz_rrg_quad`,
-and the project's own checks passed at both levels (run `release21`, below). The
-commits after a6a2dd7 add records and documents only; nothing that the build reads
-changed.
+This is **release 2.2**, commit 0337e08. It is signed off at both levels in
+both grades: the release run `release22` (`make signoff THREADS=8` in a fresh clone of
+0337e08 with an empty build folder) gave SIGNOFF PASS with `--release` for
+`regnitz_rrg_t_1300`, `regnitz_rrg_quad_1300`, `regnitz_rrg_t` and `regnitz_rrg_quad`,
+the block's own checks passed 12 of 12 and the top's 4 of 4 with the flat run, and
+`signoff/pending` is empty. Its figures are those of the records below, which the run's
+`record` check held, 18 of 18 items in each configuration; the commits after 0337e08
+change documents only.
 
-Release 2.1 keeps the 2.0 block and its layout (final DEF md5 9ec43594) and changes its
-views only where the row of four needs it. What changed since 2.0:
+Release 2.2 revises the block with the same function, outline, signal pins, macro
+placement and levels as 2.0, and lays out and signs off the row of four again on its
+views. What changed since 2.1:
 
-- The trial top `regnitz_rrg_quad` (`rtl/quad/`): `u_slot0` to `u_slot3`, a register
-  stage on `composite_*` and `residual_*` and a register slice with a skid buffer on
-  the `symbol_*` handshake beside each slot, clocked from a branch balanced to the
-  slots' internal arrival (review row Q1), a combinational APB decoder on
-  `paddr[13:12]`, and 16 scan chains through the four slots with 48 lock-up latches.
-  Its specification is the section "Trial top" of
-  [doc/specification.rst](doc/specification.rst).
-- The top's layout (`flow/quad/`): the four slots in R0 at the grid points nearest 25 +
-  160 s um, and the chip's bump grid drawn as pads on the Pad layer, landing through V9
-  on every slot's M9 straps and on the top's own straps and joined on Pad (review row
-  Q3; [runs/quad21.rst](runs/quad21.rst)).
-- The block's 2.1 views: an abstract that leaves its M9 straps open
-  (`views/regnitz_rrg_2_1.lef`) and timing models of both modes, with `scan_enable`'s
-  arcs and with `rst_n` and `presetn` arcs mended after the flat run found them up to
-  148 ps optimistic ([views/README.rst](views/README.rst)). The 2.0 views stay as
-  they were.
-- The 1.3 GHz grade's bench runs at 769.2 ps on cases that the locked model writes for
-  13 `clk` cycles a `pclk` period (`tests/cases_1300`, with their generator), in both
-  1.3 GHz configurations. The block's IR limit is 2.6% per rail and the top's 0.4%
-  (review row Q2, locked files copied unchanged).
-- New own checks: the top's floorplan, the scan flush through the four slots on both
-  levels' final netlists, and the flat run against the models, each seen failing on a
-  bad input.
+- The constellation SRAM has a clock gate of its own on the free clock, enabled by its
+  chip enable `symbol_accept || access_run` (review row V1), with an own directed test
+  on RTL and netlist, 14 mutants and full coverage of the new logic.
+- Each SRAM's clock gate moves ahead of the flops that launch its inputs, by the delay
+  its hold cells added at FF in 2.0, scaled by the tree's ratio between the corners and
+  bounded by the setup slack of its inputs and its enable (V2). Hold cells fall from
+  1,068 to 469, into SRAM pins from 595 to 6.
+- The grid is stronger in M8 and M9 only: wider M8 over the macros where their bars
+  allow, M9 straps 1.7 um wide and shifted so that a ground strap crosses the east
+  register files. The drop falls to 2.20% / 2.30% at 1.3 GHz from 2.23% / 2.54%.
+- The row disables its lock-up latches in function mode, so its setup figure is a
+  functional path's; its 312 interface flops without reset are scan flops on the 16
+  chains, on their slots' balanced branches (V3); it has a four-state run of its own.
+- `make sram-table` gives each SRAM's hold cells and its setup and hold sides in both
+  grades, `make ir-study` compares grids in minutes, and `make apb-access-count` shows
+  in sign-off's own netlist build that every APB access of the locked bench reaches
+  the netlist's pins.
+- The residual registers stay where 2.0 put them (V4).
 
+The record is [runs/rev22.rst](runs/rev22.rst).
+
+## Release 2.2 against 2.0 and 2.1
+
+Figures of 2.2 come from runs `t1300_rec` and `t_rec` (sign-off of the block with
+`--record` on the layout of commit c182abf), `quad1300_rec` and `quad_rec` (the row's
+sign-off with `--record`), `rev22` (`make own-checks`, `make sram-table`, `make
+quad-own-checks`), and those of 2.0 and 2.1 from their records (`record20`,
+`release21`; the per-SRAM baseline from `make sram-table` on release 2.1's build of the
+2.0 layout). The 2.0 block is the 2.1 block.
+
+| Figure | Goal or limit | 2.0 / 2.1 | 2.2 |
+|---|---|---|---|
+| Hold cells in the block | at most 600 | 1,068: 38 from inputs, 595 into SRAM pins, 138 into scan inputs, 297 between registers | 469: 40, 6, 157, 266 |
+| Block hold at FF, both grades | at least +5 ps | +5.8 ps | +5.2 ps |
+| Block setup at 769.2 ps, SS | at least +15 ps | +22.0 ps | +33.7 ps |
+| Block setup at 833.3 ps, SS | 0 | +86.1 ps | +97.8 ps |
+| Block drop, VDD / VSS, 1.3 GHz | at most 2.4% (limit 2.6%) | 2.23% / 2.54% | 2.20% / 2.30% |
+| Block drop, VDD / VSS, 1.2 GHz | at most 2.4% (limit 2.6%) | 2.19% / 2.50% | 2.17% / 2.28% |
+| Block power at 1.3 GHz, idle / partial / full | 7.0 / 32.0 / 84.0 mW | 5.47 / 23.17 / 73.39 mW | 5.79 / 22.95 / 71.64 mW |
+| Block power at 1.2 GHz, idle / partial / full | 7.0 / 32.0 / 84.0 mW | 5.16 / 21.49 / 67.85 mW | 5.45 / 21.29 / 66.24 mW |
+| Constellation SRAM at the 1.3 GHz workload | | 3.40 mW, clocked whenever the intake runs | 2.56 mW, clocked at its accesses only |
+| Block cells | about 50,000 plus ten SRAMs | 59,670 placed | 59,533 placed |
+| Clock insertion of the registers, SS | | 291.7 to 346.8 ps (skew 55.1 ps) | 319.5 to 354.4 ps (skew 34.9 ps); SRAM pins 208.0 to 313.4 ps |
+| Row's setup at 769.2 ps, SS (sign-off) | 0 | 0.0 ps, set by borrowing lock-up latches | +50.5 ps, `symbol_link[0]` to a symbol slice register |
+| Row's setup at 833.3 ps, SS (sign-off) | 0 | 0.0 ps (latches) | +114.6 ps |
+| Row's hold at FF (sign-off) | 0 | +2.2 ps (`scan_in[8]`) | +9.1 ps |
+| Row's own drop, 1.3 / 1.2 GHz | 0.4% | 0.359% / 0.331% | 0.365% / 0.337% |
+| Row's interface flops on the chains | | none of 326 | the 312 without reset; chains of 288 and 3,348 to 3,353 |
+| Row's four-state run | | not run | passes, fails on a slice flop without its reset |
+| Row's placed cells | | 3,965 | 4,131 |
+| Model against flat, func | optimism at most 10 ps | within 1 ps | -1.02 to +0.31 ps |
 ## Release 2.1: the row of four
+
+This section is release 2.1's, kept as recorded.
 
 Figures of the block come from release 2.0 (run `record20`), rebuilt byte for byte and
 signed off again in runs `t1300_full` and `t_full` (commit 519a83c). The trial's figures come from runs
@@ -175,9 +206,10 @@ specification (Floorplan, Outline) and printed by `scripts/outline.py`. RTL free
 | 1.3 | 85be00c | new layout at 769.2 ps with spare cells, signed off at 1.3 and 1.2 GHz | `regnitz_rrg_1_3.*` |
 | 1.3.1 | 19b73f9 (record 119c305) | metal-only ECO on the 1.3 layout, not signed off (one ECO goal missed by 1.2 ps) | `regnitz_rrg_1_3_1.*` |
 | 2.0 | 9597d0d | tall derivative, new layout, built at aad43c5 | `regnitz_rrg_2_0.*` |
-| 2.1 | this one | the 2.0 layout with new views, and the trial top of four | `regnitz_rrg_2_1.*` |
+| 2.1 | a6a2dd7 | the 2.0 layout with new views, and the trial top of four | `regnitz_rrg_2_1.*` |
+| 2.2 | this one | block revision on a new layout, the row of four on it | `regnitz_rrg_2_2.*` |
 
-Main builds the 2.0 layout with the views of 2.1 and the trial top. To rebuild an earlier release, check out its commit in a clone
+Main builds the 2.2 layout, its views and the row of four on them. To rebuild an earlier release, check out its commit in a clone
 of its own and run its own targets there:
 
     git worktree add ../regnitz-rrg-1.3.1 119c305
@@ -205,26 +237,57 @@ lock` failed there with "49 of 89 locked files are missing or changed". 1.0, 1.1
 
     make handoff THREADS=8
 
-builds the layout if needed and collects release 2.1 into `build/handoff`: the GDS
-(the 2.0 layout), the 2.1 abstract with the M9 supply straps open, Liberty of both
-modes at SS, FF and TT, the netlist, SPEF at each corner, the functional SDC of each
-grade and the shift SDC, the power table at TT of each grade, the trial top's record
-(`regnitz_rrg_quad_trial.rst`, a copy of [runs/quad21.rst](runs/quad21.rst)) and
-`MANIFEST.csv` (each file with its kind, grade, corner or mode, checksum, release and
-commit). The abstract and the timing models are also committed in
-[views/](views/README.rst), those of 2.0 as `regnitz_rrg_2_0.*` and those of 2.1 as
-`regnitz_rrg_2_1.*`, and sign-off's `rebuilt` check holds both sets equal to the ones
-built. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
+builds the layout if needed and collects release 2.2 into `build/handoff`: the GDS,
+the 2.2 abstract with the M9 supply straps open, Liberty of both modes at SS, FF and
+TT, the netlist, SPEF at each corner, the functional SDC of each grade and the shift
+SDC, the power table at TT of each grade, the row's record (`regnitz_rrg_row.rst`, a
+copy of [runs/rev22.rst](runs/rev22.rst)) and `MANIFEST.csv` (each file with its kind,
+grade, corner or mode, checksum, release and commit). The abstract and the timing
+models are also committed in [views/](views/README.rst): those of 2.2 as
+`regnitz_rrg_2_2.*`, which sign-off's `rebuilt` check holds equal to the ones built,
+and those of 2.0 and 2.1 as released, from the 2.0 layout, which main no longer
+builds. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
 feed, clock, reset and test the four instances, and its section "Four instances in a
-row" gives what the trial top did and what a chip must repeat: register each
-instance's ports on a branch balanced to its internal arrival, land the bump pads on
-its M9 straps through V9, keep the chip's own drop within 0.4%, bound the resets with a
-latency-free maximum delay, and put a lock-up latch at every instance boundary of
-every chain. In the release clone, brought to commit 5263dd8 (records and documents
-only after a6a2dd7, and the trial record first there), `make handoff THREADS=8`
-packed 15 files, every manifest row with release 2.1 and commit 5263dd8.
+row" gives what the row did and what a chip must repeat. In the release clone `make handoff THREADS=8` collected
+15 files, every manifest row release 2.2 from commit 0337e08 (run `release22`, 12
+minutes).
 
 ## Closed and open
+
+Closed in release 2.2: the CI baseline timed alone; the per-SRAM baseline of 2.0 in
+both grades; the SRAM clock advance with its per-SRAM table before and after; the
+stronger M8 and M9 with the drop maps of 2.0 and 2.2 and the row's pads found on
+every slot's straps; the constellation SRAM's own gate with its specification, directed
+test on RTL and netlist, mutants, coverage and power before and after; the 2.2 views
+under `[[rebuilt]]`; the row's function-mode timing without the latches, its interface
+flops on the chains, its four-state run, its layout, flat run and sign-off on the 2.2
+views; the APB access count of the locked bench in sign-off's netlist build; the spare
+check after the gate spots joined the logic area; sign-off of the block in both grades.
+
+Open in release 2.2:
+
+No goal of release 2.2 is open, and `signoff/pending` is empty. These weaknesses, found
+by probes or by reasoning, are known and left as they are:
+
+- The block's hold margin at FF is +5.2 ps against the goal of +5 ps, at an input port
+  whose budget has a minimum delay of 0 ps. The goal of 600 hold cells is met by the
+  SRAM advance alone; the tree's skew bound, the named lever for the hold cells between
+  registers, did not bind (a bound of 12 ps gave the same tree), and those cells fell
+  from 297 to 266 only with the new placement.
+- The VSS drop at 1.3 GHz, 2.30%, is 0.10 points inside the goal of 2.4%; its worst
+  point is the east register file's single current point, 1.8 um from the nearest
+  ground stack. More stacks over the register files would take M5 to M7 tracks and were
+  not tried.
+- The correlator write gates moved 20 to 35 ps short of their aim, since their branch
+  climbs in large steps; their inputs needed no hold cell but six.
+- Idle power rose from 5.47 to 5.79 mW at 1.3 GHz, since the new gate and the advanced
+  gates' tap buffers run on the free clock (limit 7.0 mW).
+- CI takes about 21 minutes alone: 20 min 42 s for 14 of 14 steps in a fresh clone of
+  0337e08 with an empty environment and nothing else running (run `ci22c`), against
+  13 min 15 s for the 13 steps before the gate test on the machine of run `ci22a`. The
+  sign-off command's early check (485 s for four configurations) and its function checks
+  (368 s) take most of it; the four early checks side by side at 3 cores each took 431 s
+  together, as the block's two took 426 s each, so they stay one after another.
 
 Closed in release 2.1: the locked limits of the top and the block's shared drop; the
 trial top's RTL, specification and bench, which runs every locked case in some slot,
@@ -248,8 +311,9 @@ the trial, found by probes or by reasoning, are known and left as they are:
   the west pins, 919 of them added in the repair after global routing, and 504 are hold
   cells. Neither a second metal rule for the long wires nor registering the APB bus was
   tried.
-- The model-based setup slack at SS reads 0.0 ps, because the scan lock-up latches on
-  chains 10 to 13 borrow time in function mode; the least slack at a flop, slot pin or
+- (Closed in 2.2, where function mode disables the latches.) The model-based setup
+  slack at SS read 0.0 ps, because the scan lock-up latches on chains 10 to 13 borrow
+  time in function mode; the least slack at a flop, slot pin or
   port is +86.8 ps. The model-based hold at FF is +2.2 ps (`scan_in[8]` into the first
   slot), against +10.7 ps in the flow's own timing.
 - In function mode the top cuts setup to `scan_out[1]` to `[15]`, since the last
@@ -257,7 +321,8 @@ the trial, found by probes or by reasoning, are known and left as they are:
   while `scan_enable` is low. Shift mode times them at 10 ns and hold stays timed.
   This rests on the specification's statement that `scan_out` carries data only while
   shifting; no bench assertion checks it.
-- The interface registers are not on a scan chain.
+- The interface registers are not on a scan chain (closed in 2.2 for the 312 without
+  reset).
 - The top's drop, 0.359% of 0.4% at 1.3 GHz, leaves 0.04 points; its worst points are
   clock buffers in the first gap, fed from the Pad comb through the gap's M9 straps.
 - The 2.1 models are up to 127 ps pessimistic at `symbol_ready` in shift mode, and
@@ -266,8 +331,10 @@ the trial, found by probes or by reasoning, are known and left as they are:
 - The trial's supply way B was judged on a scratch abstract and grid at placement
   only, not routed or signed off.
 - The quad bench avoids a recursive task, which Verilator 5.046 with `--timing`
-  mis-evaluates; the block's locked bench keeps one, passes, and was not examined for
-  the same hazard.
+  mis-evaluates; the block's locked bench keeps one and passes. Release 2.2 showed in
+  sign-off's own netlist build, on the 2.0 netlist (run `apbcount21`) and on the 2.2
+  netlist (run `apbcount22`), that every one of its APB accesses reaches the pins, 96
+  of 96 runs each.
 - The four surviving mutants of the top's main draw and the two of its control draw
   lie in the block's RTL, which the block's own runs cover; the top's draw catches 26 of
   30, exactly the bar.
@@ -297,11 +364,11 @@ reasoning, are known and left as they are:
   flops. They are kept, since the check asks for every flop's distance, not for every
   cluster's use.
 - The drop rose by 0.25 points on VDD and 0.38 on VSS against 1.3, with its worst point
-  at the constellation SRAM at the core's south edge; the cause was not analysed. The
+  at the constellation SRAM at the core's south edge (analysed and lowered in 2.2). The
   block leaves 5.4 mV on VDD and 3.2 mV on VSS of the 3% (at the 1.3 GHz grade's
   workload) for the chip's own grid and package, and the figure holds only for the bump
   feed that the integration notes give as a requirement on the chip.
-- 1,068 hold cells remain, 122 more than in 1.3: 595 drive SRAM inputs, whose views ask
+- (2.0; 469 in 2.2.) 1,068 hold cells remain, 122 more than in 1.3: 595 drive SRAM inputs, whose views ask
   50 ps of hold, 138 drive scan inputs where a chain moves between clock subtrees, and
   the rest functional paths. The smallest hold margin, +5.8 ps at FF at the
   `symbol_link[3]` input, rests on the port budget of 0 ps minimum delay.
@@ -320,8 +387,9 @@ reasoning, are known and left as they are:
   configurations and `make bench-1300` run every test at 769.2 ps on the cases of
   `tests/cases_1300`, which the same model writes for 13 cycles, and pass at `LANES` 6,
   8 and 10.
-- The constellation SRAM has no clock gate of its own and runs whenever the intake's
-  root gate is on, because its lookups follow `symbol_valid` in the same cycle. Every
+- (Closed in 2.2, which gates it by its own chip enable.) The constellation SRAM has
+  no clock gate of its own and runs whenever the intake's root gate is on, because its
+  lookups follow `symbol_valid` in the same cycle. Every
   other SRAM port is gated. The own test of the gates judges the RTL with its cell
   models; it does not look at glitches or at the enable's timing against the gate's
   latch (sign-off's clock-gating checks cover the timing).
@@ -357,10 +425,9 @@ power table check's own test, synthesis, the block's flow to stitched placement,
 placement gate in both modes with the floorplan check, equivalence of the block's
 netlist with the RTL, the top's flow to placement with its floorplan check and the
 proof of its placed netlist, and sign-off's early check on the placed block and top in
-both grades. `.ci/run` passed 13 of 13 with an empty environment in a fresh clone of
-c64e635 in 29 minutes 24 seconds, niced beside the release run's four sign-off runs
-(its steps took 4 to 6 minutes each where they call the sign-off command); release
-2.0's ten steps alone took about 9 minutes.
+both grades. `.ci/run` passed 14 of 14 with an empty environment in a fresh clone of
+0337e08 in 20 minutes 42 seconds with nothing else running (run `ci22c`); release
+2.1's 13 steps took 29 minutes 24 seconds niced beside its release run.
 
     make signoff THREADS=8
 
