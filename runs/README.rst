@@ -524,6 +524,16 @@ clocks are ideal and the wires estimated from placement.
      - n/a
      - n/a
      - `rev22.rst`_
+   * - release22b
+     - bcb4a54
+     - release22 repeated on the new machine: fresh clone, make signoff THREADS=8, SIGNOFF PASS with --release for all four (153 min), own checks 12 of 12 and 4 of 4, hand-off of 15 files, APB count 96 of 96
+     - block +33.7 at 769.2, +97.8 at 833.3; row +50.5, +114.6
+     - 0
+     - block +5.2, row +9.1 (FF)
+     - 0
+     - 0
+     - 10,028 and 439.5
+     - `rev22.rst`_
 .. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst

@@ -369,3 +369,25 @@ configuration took about 19 min of sign-off (1,120 s and 1,176 s), each top
 configuration about 35 min (2,099 s and 2,096 s). In the same clone ``make handoff
 THREADS=8`` collected 15 files, every manifest row release 2.2 from commit 0337e08
 (11 min 44 s), and ``make apb-access-count`` ran on its netlist build (above).
+
+The logs of ``release22`` stayed on its machine, which was replaced before the
+hand-in, so the run was repeated as ``release22b`` on the new machine: ``make signoff
+THREADS=8`` in a fresh clone of bcb4a54 (records and documents only after 0337e08)
+with an empty build folder and an empty environment. It rebuilt the final DEFs byte for
+byte (md5 1d87b76b and 975fc4eb), held ``record`` at 18 of 18 items in each
+configuration and ended::
+
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks: 12 passed, 0 failed
+    own checks of the top: 4 passed, 0 failed
+
+It took 152 min 36 s: 7 min for both layouts and the views, about 40 min for the block's
+runs, 75 min for the top's and 29 min for the block's own checks after them, about
+twice ``release22``'s times, as CI took 20 min 42 s there against 13 min 15 s. In the
+same clone ``make handoff THREADS=8`` collected 15 files, every manifest row release
+2.2 from commit bcb4a54 (28 min 33 s), and ``make apb-access-count APB_COUNT_JOBS=8``
+gave "PASS 96 of 96 runs: every issued access reached the netlist's pins" (run
+``apbcount22b``, 13 min).

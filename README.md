@@ -29,7 +29,20 @@ both grades: the release run `release22` (`make signoff THREADS=8` in a fresh cl
 the block's own checks passed 12 of 12 and the top's 4 of 4 with the flat run, and
 `signoff/pending` is empty. Its figures are those of the records below, which the run's
 `record` check held, 18 of 18 items in each configuration; the commits after 0337e08
-change documents only.
+change documents only. The release run was repeated as `release22b` on another
+machine in a fresh clone of bcb4a54 (documents only after 0337e08), with an empty
+environment and build folder, and rebuilt both layouts byte for byte (final DEF md5
+1d87b76b and 975fc4eb):
+
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks: 12 passed, 0 failed
+    own checks of the top: 4 passed, 0 failed
+
+It took 153 minutes there against 69 for `release22`: the same steps ran about twice
+as long on that machine, as CI did (20 min 42 s against 13 min 15 s).
 
 Release 2.2 revises the block with the same function, outline, signal pins, macro
 placement and levels as 2.0, and lays out and signs off the row of four again on its
@@ -136,7 +149,7 @@ top's, and 13 for the block's own checks after them.
 `make signoff THREADS=8` builds the block and the top and runs four sign-off runs in
 two lanes of seven threads, one lane a grade: the block's run, then the top's run,
 which reads the block's run of its own grade, then the own checks (the block's in lane
-a, the top's in lane b). Measured in this session: a block run takes about 20 to 23
+a, the top's in lane b). Measured in run `release21`: a block run takes about 20 to 23
 minutes and 10.7 GB, a top run about 36 to 39 minutes and 14 GB, most of it DRC on the
 merged GDS (330 windows); the flat run 1.5 minutes and 1.5 GB a session. A block run
 beside a top run, and two top runs side by side, peaked at about 30 GB of the machine's
@@ -250,7 +263,7 @@ builds. [doc/integration.rst](doc/integration.rst) tells the chip team how to pl
 feed, clock, reset and test the four instances, and its section "Four instances in a
 row" gives what the row did and what a chip must repeat. In the release clone `make handoff THREADS=8` collected
 15 files, every manifest row release 2.2 from commit 0337e08 (run `release22`, 12
-minutes).
+minutes), and again from commit bcb4a54 in run `release22b`.
 
 ## Closed and open
 
