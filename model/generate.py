@@ -89,8 +89,11 @@ def slot_of(links, order):
     return order * (16 // len(links))
 
 
-def full_load(test, links, rounds, delays):
-    """Bursts of the given links back to back, each link at its full-load rate."""
+def full_load(test, links, rounds, delays, quiet=()):
+    """Bursts of the given links back to back, each link at its full-load rate.
+
+    The links in quiet get no bursts, but their symbols arrive at the same rate.
+    """
     period = 32 * test.beats
     port = SymbolPort(test, 3)
 
@@ -105,6 +108,9 @@ def full_load(test, links, rounds, delays):
     schedule = []
     for order, link in enumerate(links):
         first = begin + slot_of(links, order) * period + 20 + (2 * test.beats * link) % period
+        schedule += [(first + k * period, link) for k in range(16 * rounds)]
+    for link in quiet:
+        first = begin + 20 + (2 * test.beats * link) % period
         schedule += [(first + k * period, link) for k in range(16 * rounds)]
     for time, link in sorted(schedule):
         stream.send(time, link)
@@ -134,13 +140,26 @@ def partial(test):
     delays = {link: 20 for link in links}
     settings = {link: link_word(1, 2, 0, 20) for link in links}
     set_up(test, settings)
-    full_load(test, links, 5, delays)
+    # the outbound symbols of the other links go on without bursts
+    quiet = [link for link in range(16) if link not in links]
+    full_load(test, links, 5, delays, quiet)
     final_checks(test, link_accumulators(11) + centre_accumulators(links))
 
 
 def idle(test):
     settings = {link: link_word(1, 3, 0, 24) for link in range(16)}
     set_up(test, settings)
+
+    # no bursts, but the outbound symbols of every link go on at the full-load rate
+    period = 32 * test.beats
+    port = SymbolPort(test, 1)
+    schedule = []
+    for link in range(16):
+        first = (2 * test.beats * link) % period
+        schedule += [(time, link) for time in range(first, 4000 + period, period)]
+    for time, link in sorted(schedule):
+        port.send(time, link)
+
     test.mark(0, sc.TRAFFIC_START)
     test.mark(4000, sc.TRAFFIC_END)
     final_checks(test, [0, 100, 511])
