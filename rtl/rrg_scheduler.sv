@@ -510,6 +510,7 @@ module rrg_scheduler
   logic [15:0] p2_reach;
   logic [15:0] p2_offset;
   logic [7:0]  p2_fill;
+  logic [7:0]  p2_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -537,13 +538,16 @@ module rrg_scheduler
       p2_reach <= symbol_count[f_link] - 16'd1 - offset_now;
       p2_offset <= offset_now;
       p2_fill <= symbol_fill[f_link];
+
+      // Take DELAY at the stage that takes ENABLE and STEP, so that a LINK write meeting a start
+      // gives the burst all old or all new settings.
+      p2_delay <= link_delay[8 * f_link +: 8];
     end
   end
 
   // Compute the window distance
   logic [15:0] base_previous;
   logic [15:0] base_selected;
-  logic [7:0]  delay_now;
 
   logic        p3_valid;
   logic        p3_member;
@@ -557,13 +561,12 @@ module rrg_scheduler
   logic [1:0]  p3_tag;
   logic        p3_fresh;
   logic [7:0]  p3_fill;
-  logic [7:0]  p3_delay;
+  logic        p3_realign_short;
   logic [15:0] p3_newest;
   logic [15:0] p3_distance;
   logic [15:0] p3_realign_base;
 
   assign base_previous = link_base[p2_link];
-  assign delay_now = link_delay[8 * p2_link +: 8];
   assign base_selected = p2_start ? base_previous : b_base;
 
   always_ff @(posedge clk) begin
@@ -589,10 +592,10 @@ module rrg_scheduler
       p3_tag <= p2_tag;
       p3_fresh <= p2_fresh;
       p3_fill <= p2_fill;
-      p3_delay <= delay_now;
+      p3_realign_short <= {1'b0, p2_delay} + 9'd16 > {1'b0, p2_fill};
       p3_newest <= base_selected + p2_offset;
       p3_distance <= p2_reach - base_selected;
-      p3_realign_base <= p2_count - 16'd1 - 16'(delay_now);
+      p3_realign_base <= p2_count - 16'd1 - 16'(p2_delay);
     end
   end
 
@@ -603,11 +606,11 @@ module rrg_scheduler
   logic        under;
   logic        over;
   logic        realign;
-  logic        realign_short;
   logic        final_under;
   logic        final_over;
   logic [15:0] final_newest;
   logic        checked;
+  logic        banked;
   logic        cancellable;
 
   assign ring_full = p3_fill == 8'(rrg_pkg::RING_SPAN);
@@ -616,13 +619,12 @@ module rrg_scheduler
   assign under = negative || (short_window && !ring_full);
   assign over = short_window && ring_full;
   assign realign = p3_fresh || under || over;
-  assign realign_short = {1'b0, p3_delay} + 9'd16 > {1'b0, p3_fill};
 
   always_comb begin
     if (p3_start && realign) begin
       final_newest = p3_realign_base;
-      final_under = realign_short && !ring_full;
-      final_over = realign_short && ring_full;
+      final_under = p3_realign_short && !ring_full;
+      final_over = p3_realign_short && ring_full;
     end else if (p3_start) begin
       final_newest = p3_newest;
       final_under = 1'b0;
@@ -634,8 +636,11 @@ module rrg_scheduler
     end
   end
 
+  // A start sets the base with or without a bank. A sample without a bank has set no_bank
+  // already, so only a banked one reports its window.
   assign checked = p3_valid && p3_member && p3_enable;
-  assign cancellable = checked && p3_has_bank && !final_under && !final_over;
+  assign banked = checked && p3_has_bank;
+  assign cancellable = banked && !final_under && !final_over;
 
   // Keep the base of each link
   always_ff @(posedge clk) begin
@@ -654,8 +659,8 @@ module rrg_scheduler
       status_set[1] <= (opens && burst_open) || orphan;
       status_set[2] <= rate_error;
       status_set[3] <= f_valid && f_member && (f_start ? link_on && !got_bank : b_enable && !b_has_bank);
-      status_set[4] <= checked && final_under;
-      status_set[5] <= checked && final_over;
+      status_set[4] <= banked && final_under;
+      status_set[5] <= banked && final_over;
     end
   end
 
