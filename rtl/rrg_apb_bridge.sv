@@ -121,7 +121,8 @@ module rrg_apb_bridge (
     end
   end
 
-  // Take read data with the acknowledge, which the core holds stable while it is high
+  // Take read data with the acknowledge. The core keeps its answer until the next one, also
+  // through a core reset, so the data is stable when a reset has already cleared the acknowledge.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       prdata <= '0;

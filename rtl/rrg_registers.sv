@@ -41,7 +41,7 @@ module rrg_registers #(
   localparam logic [23:0] IDENTIFIER_HIGH = 24'h52_5247;
   localparam logic [31:0] LANES_WORD = {24'h0, 4'(BEATS), 4'(LANES)};
   localparam logic [11:0] TIMEOUT = 12'd4095;
-  // A read taken in the cycle that the count expires is answered two cycles later
+  // A read taken at the edge that withdraws it is answered two cycles later
   localparam logic [11:0] CLOSING_WAIT = 12'd1;
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -166,13 +166,12 @@ module rrg_registers #(
     end
   end
 
-  // Step the handshake
+  // Step the handshake. The answer is loaded only as the acknowledge rises and is kept through a
+  // core reset, because the bridge can still take it after the reset has cleared the acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_data <= '0;
       constellation_request <= 1'b0;
       accumulator_request <= 1'b0;
       timeout_set <= 1'b0;
@@ -212,13 +211,15 @@ module rrg_registers #(
             constellation_request <= 1'b0;
             state <= armed ? IDLE : ANSWER;
             acknowledge <= !armed;
-            acknowledge_error <= 1'b0;
-            acknowledge_data <= '0;
-            if (!access_write) begin
-              acknowledge_data <= {4'h0,
-                                   constellation_read_data[23:12],
-                                   4'h0,
-                                   constellation_read_data[11:0]};
+            if (!armed) begin
+              acknowledge_error <= 1'b0;
+              acknowledge_data <= '0;
+              if (!access_write) begin
+                acknowledge_data <= {4'h0,
+                                     constellation_read_data[23:12],
+                                     4'h0,
+                                     constellation_read_data[11:0]};
+              end
             end
           end
         end
@@ -227,11 +228,13 @@ module rrg_registers #(
             accumulator_request <= 1'b0;
             state <= armed ? IDLE : ANSWER;
             acknowledge <= !armed;
-            acknowledge_error <= 1'b0;
-            acknowledge_data <= accumulator_data;
-          end else if (wait_count == TIMEOUT) begin
-            // Withdraw the request as the count expires. The correlator may have taken the read
-            // in this cycle or the one before, so wait for its answer before giving up.
+            if (!armed) begin
+              acknowledge_error <= 1'b0;
+              acknowledge_data <= accumulator_data;
+            end
+          end else if (armed || wait_count == TIMEOUT) begin
+            // Withdraw the read when its request has fallen or the count expires. The correlator
+            // may have taken it in this cycle or the one before, so wait for its answer.
             accumulator_request <= 1'b0;
             state <= CLOSING;
             wait_count <= '0;
@@ -243,14 +246,19 @@ module rrg_registers #(
           if (accumulator_acknowledge) begin
             state <= armed ? IDLE : ANSWER;
             acknowledge <= !armed;
-            acknowledge_error <= 1'b0;
-            acknowledge_data <= accumulator_data;
+            if (!armed) begin
+              acknowledge_error <= 1'b0;
+              acknowledge_data <= accumulator_data;
+            end
           end else if (wait_count == CLOSING_WAIT) begin
-            timeout_set <= 1'b1;
+            // Time out only a read whose request still stands
+            timeout_set <= !armed;
             state <= armed ? IDLE : ANSWER;
             acknowledge <= !armed;
-            acknowledge_error <= 1'b1;
-            acknowledge_data <= '0;
+            if (!armed) begin
+              acknowledge_error <= 1'b1;
+              acknowledge_data <= '0;
+            end
           end else begin
             wait_count <= wait_count + 12'd1;
           end

@@ -99,7 +99,7 @@ reason = "the access is held stable while the request is high and is latched onl
 scheme = "qualified"
 from = ["u_registers.acknowledge_error", "u_registers.acknowledge_data"]
 to = ["u_apb_bridge.pslverr", "u_apb_bridge.prdata"]
-reason = "the answer is held stable while the acknowledge is high and is taken only after the synchronized acknowledge rises"
+reason = "the answer is loaded only as the acknowledge rises and keeps its value, through a core reset too, until the next answer, which needs a new request; the bridge takes it only after the synchronized acknowledge has risen and while its own request still stands"
 
 # Scan is added in layout
 [[inserted]]
