@@ -310,14 +310,18 @@ the outcomes rest on are in the specification.
      - The correlator takes a read at one ``clk`` edge, when no datapath
        read-modify-write needs the accumulator SRAMs, and answers it two edges
        later. When 4,096 cycles have passed since the read reached the core,
-       the core withdraws the read from the correlator and waits two more
-       cycles for the answer of a read taken up to that edge. A read that the
-       correlator has taken completes with the accumulator's value and
-       ``pslverr`` = 0, clears that accumulator and does not set
-       ``STATUS.acc_timeout``, even if the count has expired. A read that the
-       correlator has not taken completes with ``pslverr`` = 1, sets
-       ``STATUS.acc_timeout`` and changes no accumulator. So every read either
-       returns and clears its accumulator or changes nothing. Revision 1
+       or when the core sees the request fall, the core withdraws the read
+       from the correlator and waits two more cycles for the answer of a read
+       taken up to that edge. A read that the correlator has taken clears its
+       accumulator and does not set ``STATUS.acc_timeout``. It completes with
+       the accumulator's value and ``pslverr`` = 0, even if the count has
+       expired, unless its request has fallen (`APB reset alone`_). A read
+       that the correlator has not taken changes no accumulator. If its
+       request still stands, it completes with ``pslverr`` = 1 and sets
+       ``STATUS.acc_timeout``, and if its request has fallen, it sets nothing.
+       So every read either returns and clears its accumulator or changes
+       nothing, unless an APB reset ends a transfer that the correlator had
+       already carried out. Revision 1
        (release 1.0) gave up at the expiry itself, so a read taken in the
        expiring cycle or the one before it cleared the accumulator and still
        completed with ``pslverr`` = 1 and ``acc_timeout`` set, and its value
@@ -351,7 +355,8 @@ the outcomes rest on are in the specification.
        burst of the link starts from the centre tap and realigns. A write that
        leaves the enable bit as it is changes nothing here.
    * - ``LINK`` write whose service edge is a burst start of that link
-     - Order free. The burst uses either the old or the new settings.
+     - Order free. The burst uses either all old or all new settings:
+       ``ENABLE``, ``STEP`` and ``DELAY`` are taken at one edge.
    * - Tap SRAM load and write-back
      - Not visible at the ports. A load has priority and a write-back pauses
        for it, so every burst starts on a fully loaded bank. The spacing rule
@@ -372,14 +377,19 @@ the outcomes rest on are in the specification.
    * - APB access and core reset
      - See `Resets`_. A transfer that is waiting when the core reset asserts
        completes either normally or with ``pslverr``, and the order is free.
-       Its write may be lost, and a register that it wrote is cleared by the
-       reset anyway. A short core reset ends in the core up to three ``pclk``
+       A read that completes normally returns the value that it found at its
+       service edge, before the reset, and an access that the register map
+       refuses always completes with ``pslverr`` = 1. The core keeps its
+       answer through the reset until the next answer, so the bridge never
+       takes a value that the reset has cleared. A write may be lost, and a
+       register that it wrote is cleared by the reset anyway. A short core reset ends in the core up to three ``pclk``
        cycles before the bridge sees it, so a write that starts in that time
        can take effect and still complete with ``pslverr``. Firmware must
        therefore set up the block again after every core reset.
    * - APB access and APB reset
      - See `Resets`_. The transfer never completes. Its effect in the core is
-       either fully done or not done at all.
+       either fully done or not done at all. An accumulator read is done only
+       if the correlator took it before the core withdrew it.
 
 
 Resets
@@ -436,11 +446,15 @@ edge P + 2.
 
 While ``presetn`` is low, ``pready``, ``pslverr`` and ``irq`` are 0 and no
 transfer is accepted. A transfer in flight is abandoned. If the core has not yet
-carried it out, the core drops it when it sees the request fall. If the core
-has carried it out, the effect stays. A write is then done, and a read of
-``ACC`` has cleared its accumulator and its value is lost. After its reset the
+carried it out, the core drops it when it sees the request fall. An
+accumulator read that the correlator has not taken is withdrawn at the fourth
+``clk`` edge after the request falls at the core, and the core is ready for the
+next access two edges later. Such a read changes no accumulator and sets no
+``STATUS.acc_timeout``. If the core has carried the transfer out, the effect
+stays. A write is then done, and a read of ``ACC`` that the correlator had
+taken has cleared its accumulator and its value is lost. After its reset the
 bridge raises no request until it has seen the acknowledge low, so the first
-transfer can wait longer than usual.
+transfer can wait a few cycles longer than usual.
 
 The core domain runs on unchanged. Samples, symbols, registers, ``STATUS`` and
 the accumulators are not touched. From edge P + 2 ``irq`` follows

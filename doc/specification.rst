@@ -410,10 +410,12 @@ of that word is in flight. It returns the accumulator it names and clears that
 accumulator alone through the write mask. Terms still in the holding registers
 land after the clear and count toward the next read. The correlator takes a
 read at an edge with no read-modify-write in flight and answers it two edges
-later. When 4,096 cycles have passed since the read reached the core, the core
-withdraws it and waits two more cycles for an answer, so a read that was taken
-always completes with its value, and one that was not completes with an error
-and changes nothing. Release 1.0 gave up at the expiry itself, which lost the
+later. When 4,096 cycles have passed since the read reached the core, or when
+the core sees the request fall after an APB reset, the core withdraws it and
+waits two more cycles for an answer. A read that was taken then completes with
+its value, unless its request has fallen, and one that was not changes nothing.
+It completes with an error and sets ``STATUS.acc_timeout`` only if its request
+still stands. Release 1.0 gave up at the expiry itself, which lost the
 value of a read taken in the expiring cycle or the one before. After a core
 reset the correlator clears all 256 words in its first 64 cycles, and firmware
 reads wait until it has finished.
