@@ -67,6 +67,8 @@ help:
 	@echo "make quad-four-state  the quad top's four-state run: no control output unknown after reset"
 	@echo "make clipped-status   the own directed test of STATUS.clipped, IRQ_MASK[7] and ID at LANES 6, 8 and 10"
 	@echo "make clipped-status-mutants  the clipped test against 38 mutants of the new logic"
+	@echo "make rule-tests       the own directed tests of four request rules: status order, answer at a core reset,"
+	@echo "                      LINK write at a burst start, accumulator read abandoned by an APB reset"
 	@echo "make power-table-test the power check judging committed tables of both grades and bad ones"
 	@echo "make eco-patch        a metal-only ECO's patch on spares and its estimate (eco/README.rst)"
 	@echo "make eco              a metal-only ECO on the routed layout, through GDS and views"
@@ -507,7 +509,7 @@ power-table-test:
 	bash scripts/check_power_table.sh
 
 # Everything CI runs, step by step
-CI_STEPS := signoff-function signoff-function-quad bench-lanes cases-1300 sram-clocks gate-test clipped-status \
+CI_STEPS := signoff-function signoff-function-quad bench-lanes cases-1300 sram-clocks gate-test clipped-status rule-tests \
   power-table-test synth place gate equivalence quad-ci early
 
 ci: $(CI_STEPS)

@@ -219,3 +219,90 @@ gate-test-coverage: $(GATE_COVERAGE_DIR)/obj/V$(GATE_TOP)
 	  echo "gate coverage: FAIL the gate test did not pass"; tail -n 5 $(GATE_COVERAGE_DIR)/run.log; exit 1; \
 	fi
 	python3 tb/own/gate_coverage.py $(GATE_COVERAGE_DIR)/coverage.dat
+
+# Request rule tests
+
+.PHONY: rule-tests rule-status-order rule-reset-answer rule-link-start rule-abandoned-read
+
+RULES_RTL_DIR ?= rtl
+RULES_DIR ?= build/rules
+RULES_BENCH := tb/own/rrg_rules_tb.sv
+RULES_TOP := rrg_rules_tb
+RULES_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
+RULES_RTL := $(RULES_RTL_DIR)/rrg_pkg.sv $(filter-out %/rrg_pkg.sv,$(sort $(wildcard $(RULES_RTL_DIR)/*.sv)))
+RULES_PERIODS := 0.8333 0.7692
+RULES_TESTS := status_order reset_answer link_start abandoned_read
+
+# The stream of the abandoned read holds the accumulator SRAMs only at two beats a sample
+RULES_LANES_status_order := 8 6
+RULES_LANES_reset_answer := 8 6
+RULES_LANES_link_start := 8 6
+RULES_LANES_abandoned_read := 8
+
+# Runs as test:lanes:period, and the builds that they need
+rules_runs = $(foreach test,$(1),$(foreach lanes,$(RULES_LANES_$(test)),$(foreach period,$(RULES_PERIODS),$(test):$(lanes):$(period))))
+rules_builds = $(foreach lanes,$(sort $(foreach test,$(1),$(RULES_LANES_$(test)))),$(RULES_DIR)/lanes$(lanes)/obj/V$(RULES_TOP))
+
+# Record the RTL folder, so that a build from another folder is redone
+$(RULES_DIR)/lanes%/rtl_folder: FORCE
+	@mkdir -p $(dir $@)
+	@[ "$$(cat $@ 2>/dev/null)" = "$(abspath $(RULES_RTL_DIR))" ] || echo "$(abspath $(RULES_RTL_DIR))" > $@
+
+.PRECIOUS: $(RULES_DIR)/lanes%/rtl_folder
+
+# Build the rules testbench at one LANES
+# Loops are not unrolled, because the testbench's timed loops with their tasks inlined would
+# take the compiler minutes. Unrolling changes no result.
+$(RULES_DIR)/lanes%/obj/V$(RULES_TOP): $(RULES_RTL) $(RULES_MODELS) $(RULES_BENCH) tb/own/own.mk $(RULES_DIR)/lanes%/rtl_folder
+	@echo "rules: building LANES $* from $(RULES_RTL_DIR)"
+	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --unroll-count 1 +define+RRG_LANES=$* \
+	  --top-module $(RULES_TOP) --Mdir $(RULES_DIR)/lanes$*/obj $(RULES_RTL) $(RULES_MODELS) \
+	  $(RULES_BENCH) > $(RULES_DIR)/lanes$*/build.log 2>&1 \
+	  || { tail -n 30 $(RULES_DIR)/lanes$*/build.log; exit 1; }
+
+# Run the tests in $(1), THREADS runs at a time, and judge every log
+# A run passes when it exits 0 and its last verdict is BENCH PASS with no mismatch line.
+define rules_recipe
+	@echo "rules: RTL from $(RULES_RTL_DIR)"; \
+	runs="$(call rules_runs,$(1))"; \
+	for run in $$runs; do \
+	  IFS=: read -r test lanes period <<< "$$run"; \
+	  log=$(RULES_DIR)/lanes$$lanes/$${test}_$$period.log; \
+	  rm -f $$log $$log.status; \
+	  while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n; done; \
+	  echo "rules: $$test at LANES $$lanes and $$period ns running"; \
+	  { status=0; $(RULES_DIR)/lanes$$lanes/obj/V$(RULES_TOP) +test=$$test +period_ns=$$period > $$log 2>&1 \
+	      || status=$$?; echo $$status > $$log.status; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for run in $$runs; do \
+	  IFS=: read -r test lanes period <<< "$$run"; \
+	  log=$(RULES_DIR)/lanes$$lanes/$${test}_$$period.log; \
+	  status=$$(cat $$log.status 2>/dev/null || echo 1); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	  if [ "$$status" = 0 ] && [ "$$verdict" = 'BENCH PASS' ] && ! grep -q '] mismatch: ' $$log; then \
+	    passed=$$((passed + 1)); echo "rules: $$test at LANES $$lanes and $$period ns passed, $$(grep -h '^rules: .* checks' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "rules: $$test at LANES $$lanes and $$period ns FAILED"; \
+	    grep -h -E 'mismatch|FAILED|neither|answered|watchdog|BENCH' $$log | head -n 12 || tail -n 5 $$log; \
+	  fi; \
+	done; \
+	echo "rules: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(call rules_runs,$(1))) ]
+endef
+
+rule-tests: $(call rules_builds,$(RULES_TESTS))
+	$(call rules_recipe,$(RULES_TESTS))
+
+rule-status-order: $(call rules_builds,status_order)
+	$(call rules_recipe,status_order)
+
+rule-reset-answer: $(call rules_builds,reset_answer)
+	$(call rules_recipe,reset_answer)
+
+rule-link-start: $(call rules_builds,link_start)
+	$(call rules_recipe,link_start)
+
+rule-abandoned-read: $(call rules_builds,abandoned_read)
+	$(call rules_recipe,abandoned_read)
