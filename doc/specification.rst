@@ -456,6 +456,15 @@ reset is asserted, so that synchronous resets act, and while ``scan_enable`` is
 enables. The scheduler, input capture, delay line control, register file, core
 side of the handshake and the ring run on the free clock.
 
+The intake gate passes one edge for each accepted symbol, the edge at which the
+symbol is counted. The lookup and ring-write stages behind it run on the free
+clock, because they pass one bit of valid a cycle. The ring keeps the partly
+filled word and the next slot of each link in registers of 12-bit positions,
+too narrow for a leaf gate from synthesis, so the ring clocks each link's word
+and slot through a gate of its own, ``u_symbol_ring.g_link[L].u_clock_gate``.
+It is enabled when a symbol of link L is written, and like the root gates it is
+forced on during core reset and while ``scan_enable`` is 1.
+
 The kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the
 chip enable, so a clock pin that runs costs 3.23 mW at 1.2 GHz, access or not.
 From release 1.2 every SRAM port that would otherwise be clocked in cycles

@@ -81,12 +81,12 @@ module rrg_symbol_intake (
     end
   end
 
-  // Open the intake clock one edge ahead of every stage that has work
+  // Open the intake clock for the edge after each acceptance, at which the symbol is counted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
     end else begin
-      clock_enable <= accepted || symbol_accept || lookup_valid || access_hold;
+      clock_enable <= accepted;
     end
   end
 
@@ -132,13 +132,9 @@ module rrg_symbol_intake (
   // Count symbols per link
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      lookup_valid <= 1'b0;
       write_pointer <= '0;
-    end else begin
-      lookup_valid <= symbol_accept;
-      if (symbol_accept) begin
-        write_pointer[symbol_accept_link] <= write_pointer[symbol_accept_link] + 8'd1;
-      end
+    end else if (symbol_accept) begin
+      write_pointer[symbol_accept_link] <= write_pointer[symbol_accept_link] + 8'd1;
     end
   end
 
@@ -151,15 +147,18 @@ module rrg_symbol_intake (
   end
 
   // Hand the point to the ring
-  always_ff @(posedge gated_clk) begin
+  // These stages run on the free clock, so that the intake clock passes one edge a symbol.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lookup_valid <= 1'b0;
       ring_write <= 1'b0;
     end else begin
+      lookup_valid <= symbol_accept;
       ring_write <= lookup_valid;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (lookup_valid) begin
       ring_write_link <= lookup_link;
       ring_write_slot <= lookup_slot;

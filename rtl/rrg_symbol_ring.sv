@@ -84,18 +84,38 @@ module rrg_symbol_ring (
   assign word_complete = ring_write && write_position == 2'd3;
   assign complete_data = {ring_write_symbol, staging[ring_write_link]};
 
-  always_ff @(posedge clk) begin
-    if (ring_write && write_position != 2'd3) begin
-      staging[ring_write_link][write_position] <= ring_write_symbol;
-    end
-  end
+  // Clock each link's word and slot only when a symbol of that link arrives
+  // Each 12-bit position loads on its own, too few bits for a gate from synthesis, so without these
+  // gates the words and slots would take every edge of the free clock. Like the root gates, each gate
+  // is forced on during core reset, so that the slots clear.
+  for (genvar link = 0; link < 16; link++) begin : g_link
+    logic             link_clk;
+    logic [2:0][11:0] word;
+    logic [7:0]       slot;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_slot <= '0;
-    end else if (ring_write) begin
-      next_slot[ring_write_link] <= ring_write_slot + 8'd1;
+    rrg_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((ring_write && ring_write_link == 4'(link)) || !rst_n),
+      .test_enable (scan_enable),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      if (ring_write && ring_write_link == 4'(link) && write_position != 2'd3) begin
+        word[write_position] <= ring_write_symbol;
+      end
     end
+
+    always_ff @(posedge link_clk) begin
+      if (!rst_n) begin
+        slot <= '0;
+      end else if (ring_write && ring_write_link == 4'(link)) begin
+        slot <= ring_write_slot + 8'd1;
+      end
+    end
+
+    assign staging[link] = word;
+    assign next_slot[link] = slot;
   end
 
   // Pick a free entry for a completed word
