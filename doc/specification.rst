@@ -258,6 +258,35 @@ reads for the sample at ``a`` happen after edge ``a + 8``. Every symbol accepted
 at or before the sample's own edge is therefore in the ring when its window is
 read.
 
+A completed word waits in a buffer of six entries until its SRAM is free, and
+each SRAM takes one waiting word a cycle. A window read holds all four SRAMs for
+one cycle and, when the window does not start on a word boundary, the SRAM of
+its first word for the next cycle as well. ``symbol_ready`` is 1 only in a
+cycle after one in which the buffer held at most one word, which leaves room for
+the four symbols that the intake already holds when it falls. The bounds of the interface follow
+from these rules:
+
+* At ``BEATS`` = 2 windows come at most every second cycle. Within a burst the
+  window's first word moves on every fourth symbol, so second reads fall on one
+  SRAM for at most three symbols (six samples) in a row. At the boundary of two
+  whole bursts an SRAM can be held for 25 cycles in a row, and otherwise it is
+  free at least every second cycle.
+* The last word arrives 3 cycles after ``symbol_ready`` falls. In the worst case
+  five of the six words wait for one SRAM that is held for 25 cycles and then
+  frees one word every second cycle, and ``symbol_ready`` rises one cycle after
+  the fifth has left: 3 + 25 + 9 + 1 = 38 cycles. A constellation access that
+  starts next to the run adds one, which gives 39.
+* At ``BEATS`` = 3 an SRAM is held for at most two cycles in any three, so the
+  run is 3 + 15 + 1 = 19 cycles, or 20 with an access.
+* After a run of 4 cycles or more the intake is empty, so no word arrives for 4
+  cycles and ``symbol_ready`` stays 1 for at least 5 cycles, or 4 when a
+  constellation access starts among them.
+
+A start that cuts a burst short can give the next window any alignment. At
+``BEATS`` = 2 a stream of starts can therefore put the second read of every
+window on the same SRAM, which then takes no word for as long as the stream
+lasts.
+
 
 Window and realignment
 ----------------------
