@@ -134,8 +134,11 @@ model optimism allowed against flat timing with a cause for any difference over
      - Disabling a link in mid-burst freed the bank that the burst was still
        using, so a burst of another link could load over it.
      - high
-     - An enable change clears only the bank's tag. The bank stays busy, and
-       only the burst that owns it frees it after the write-back.
+     - An enable change clears only the bank's tag, and the bank stays busy to
+       the end of the burst that owns it. If its tag has been cleared, the
+       bank is not written back and becomes free once its burst's updates have
+       drained, 25 + 2 x ``BEATS`` edges after the burst's last sample or the
+       start that cut it.
      - ``errors``, ``relink``
    * - S3
      - The core reset reached running bridge logic asynchronously through the

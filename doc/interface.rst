@@ -365,9 +365,13 @@ the outcomes rest on are in the specification.
    * - ``LINK.ENABLE`` change and bursts in flight
      - Enable is latched at a burst start. A write that changes the enable bit
        makes the link fresh and clears the tag of any tap bank that names it.
-       A burst already running keeps its enable, step and bank to its end, and
-       only that burst frees its bank after the write-back. The next enabled
-       burst of the link starts from the centre tap and realigns. A write that
+       A burst already running keeps its enable, step and bank to its end.
+       If its tag has been cleared, the bank is not written back and becomes
+       free once its burst's updates have drained, so a start accepted
+       25 + 2 x ``BEATS`` edges or more after the burst's last sample (or
+       after the start that cut it) can take it. A bank whose write-back is
+       running becomes free for a start accepted after the service edge. The
+       next enabled burst of the link starts from the centre tap and realigns. A write that
        leaves the enable bit as it is changes nothing here.
    * - ``LINK`` write whose service edge is a burst start of that link
      - Order free. The burst uses either all old or all new settings:

@@ -346,29 +346,46 @@ without the SRAM and is not held back by a running load. With starts at least
 32 x ``BEATS`` cycles apart this never happens.
 
 A bank is busy from the start of the burst that takes or claims it until that
-burst's last update has landed and the bank's 16 words have been written back
-to the tap SRAM. It then becomes free and keeps its tag. A bank is busy for at
-least 32 cycles after such a start.
+burst has ended and its updates have drained. A burst ends at position 31 or at
+the start that cuts it short, so the bank of a burst that stays open stays busy
+until the next start. Let e be the edge of that last sample or cutting start.
+The updates have drained 25 + 2 x ``BEATS`` edges after e. While the bank's tag
+still names the link, its 16 words are then written back to the tap SRAM, one an
+edge, and the bank becomes free and keeps its tag. A start accepted at e + 42 + 2 x ``BEATS`` or later (e + 46 at
+``LANES`` = 8) can take it, one edge later for every edge at which the write-back
+pauses (see below), and one more plus the other bank's remaining write-back when
+that bank is written back first. A start accepted fewer than 25 + 3 x ``BEATS``
+edges (31 at ``LANES`` = 8) after the start that took or claimed a bank never
+takes it.
 
 A write that changes a link's ``ENABLE`` bit makes the link fresh and clears the
-tag of any bank that names it. A bank that is in use stays busy. Only the burst
-that owns a bank frees it, after its own write-back. A fresh link's next enabled
-burst therefore takes a free bank, loads the start values and realigns.
+tag of any bank that names it. A bank that is in use stays busy to the end of
+its burst. If its tag has been cleared, the bank is not written back and becomes
+free once its burst's updates have drained, so a start accepted at
+e + 25 + 2 x ``BEATS`` or later (e + 29 at ``LANES`` = 8) can take it. A bank
+whose write-back is running when the tag is cleared stops it and becomes free
+for a start accepted after the write's service edge. The next owner's first
+write, of start values or of its first loaded word, comes after the last update
+of the old burst, so no tap is lost. A fresh link's next enabled burst takes a
+free bank, loads the start values and realigns.
 
 The tap SRAM has a single port. A load takes priority and a write-back pauses
 while the other bank loads, so a burst always starts its FIR on a fully loaded
 bank. The load takes 16 cycles, and the composite delay line is long enough to
-cover it.
+cover it. The write-back pauses for one edge at every burst start and for the
+15 further edges of a load from the tap SRAM.
 
 A burst that starts at least 32 x ``BEATS`` cycles (64 at ``LANES`` = 8) after
 the previous burst's start always gets a bank. At ``LANES`` = 8, a full burst k
-starting at edge t_k has its last sample at t_k + 62, and its last update lands
-about 32 cycles later. Its write-back starts near t_k + 94 and, with one pause
-of 16 cycles for the load of burst k + 1, ends by the later of t_k + 110 and
-t_(k+1) + 32. Burst k + 2 cannot start before t_k + 128 or before
-t_(k+1) + 64, so the bank of burst k is free by then. A burst that a start cut
-short ends sooner and frees its bank sooner. A burst of the same link that
-follows directly claims its own bank and needs no load.
+starting at edge t_k has its last sample at t_k + 62, and its updates have
+drained by t_k + 91. Its 16 words are written at edges t_k + 94 to t_k + 109,
+so a start accepted at t_k + 108 or later can take the bank, or from t_k + 124
+at the latest when the load of burst k + 1 pauses the write-back. Burst k + 2
+cannot start before t_k + 128, so the bank of burst k is free by then. A burst
+that a start cuts short ends at that start, however early its last sample came,
+so its bank is free for a start accepted 46 edges after the cut, which the
+spacing rule also covers. A burst of the same link that follows directly claims
+its own bank and needs no load.
 
 
 Pipeline and tap visibility
