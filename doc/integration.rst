@@ -487,9 +487,9 @@ discarded, ``residual_valid`` is 0 and ``symbol_ready`` is 0, and APB transfers 
 the bridge sees during the reset complete with ``pslverr``. Firmware must set up the
 block again after every core reset.
 
-``presetn`` alone clears the bridge and ``irq``. While it is low, ``pready``,
-``pslverr`` and ``irq`` are 0 and no transfer is accepted. A transfer in flight is
-abandoned, and its effect in the core is either done in full or not at all. The
+``presetn`` alone clears the bridge and ``irq``. From the first ``pclk`` edge
+after ``presetn`` falls until the bridge leaves reset, ``pready``, ``pslverr`` and
+``irq`` are 0 and no transfer is accepted. A transfer in flight is abandoned, and its effect in the core is either done in full or not at all. The
 core runs on unchanged.
 
 Let E be the first ``clk`` edge at which the first flop of the core reset

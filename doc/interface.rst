@@ -463,8 +463,9 @@ Let P be the first ``pclk`` edge at which the first flop of the APB reset
 synchronizer samples ``presetn`` high. The bridge leaves reset at ``pclk``
 edge P + 2.
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``irq`` are 0 and no
-transfer is accepted. A transfer in flight is abandoned. If the core has not yet
+From the first ``pclk`` edge after ``presetn`` falls until the bridge leaves
+reset, ``pready``, ``pslverr`` and ``irq`` are 0 and no transfer is accepted. A
+transfer in flight is abandoned. If the core has not yet
 carried it out, the core drops it when it sees the request fall. An
 accumulator read that the correlator has not taken is withdrawn at the fourth
 ``clk`` edge after the request falls at the core, and the core is ready for the
