@@ -395,16 +395,9 @@ the outcomes rest on are in the specification.
        ``framing`` in addition to whatever its own sample sets.
    * - APB access and core reset
      - See `Resets`_. A transfer that is waiting when the core reset asserts
-       completes either normally or with ``pslverr``, and the order is free.
-       A read that completes normally returns the value that it found at its
-       service edge, before the reset, and an access that the register map
-       refuses always completes with ``pslverr`` = 1. The core keeps its
-       answer through the reset until the next answer, so the bridge never
-       takes a value that the reset has cleared. A write may be lost, and a
-       register that it wrote is cleared by the reset anyway. A short core reset ends in the core up to three ``pclk``
-       cycles before the bridge sees it, so a write that starts in that time
-       can take effect and still complete with ``pslverr``. Firmware must
-       therefore set up the block again after every core reset.
+       acts at one service edge, before the reset or after it, or not at all,
+       and can complete with ``pslverr`` either way. A read that completes
+       with ``pslverr`` = 0 returns the register as it stood at that edge.
    * - APB access and APB reset
      - See `Resets`_. The transfer never completes. Its effect in the core is
        either fully done or not done at all. An accumulator read is done only
