@@ -474,7 +474,11 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock domain, so you can release ``rst_n`` and
-``presetn`` without regard to the clocks. At power-up you must assert
+``presetn`` without regard to the clocks. Hold each low for at least 100 ps,
+measured at the pin with the port's driving cell. Every pulse of that length is
+caught by every synchronizer, also one shorter than a ``clk`` period, while a
+shorter one can clear the core's synchronizer and not the bridge's, and a
+transfer that waits then never completes until ``presetn`` is asserted. At power-up you must assert
 ``presetn`` before ``rst_n`` is released, because the core reads the bridge's
 request line, which is undefined until the bridge has been reset. After that first
 reset either reset can be applied alone.

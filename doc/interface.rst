@@ -441,9 +441,13 @@ contents. The tap SRAM and the ring keep theirs too, but they are never read
 before they are written again, because every link must be enabled afresh and
 every symbol count restarts from 0.
 
+``rst_n`` must stay low for at least 100 ps. Every pulse of that length is
+caught by both of its synchronizers, also one shorter than a ``clk`` period. A
+shorter pulse can clear the core's synchronizer and not the bridge's, and a
+transfer that waits then does not complete until ``presetn`` is asserted.
+
 The APB side takes the core reset through a reset synchronizer on ``pclk``
-that asserts at once, so a pulse of any length is caught, followed by a
-two-flop synchronizer. Let Q be the first ``pclk`` edge at which the first flop
+that asserts as soon as ``rst_n`` falls, followed by a two-flop synchronizer. Let Q be the first ``pclk`` edge at which the first flop
 of that reset synchronizer samples ``rst_n`` high. While the bridge sees the
 core reset, every transfer completes with ``pslverr`` = 1 and no request
 reaches the core. ``irq`` falls as ``STATUS`` and ``IRQ_MASK`` clear. After the
@@ -452,9 +456,9 @@ reset the core ignores a request until it has seen the request low once.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-Let P be the first ``pclk`` edge at which the first flop of the APB reset
-synchronizer samples ``presetn`` high. The bridge leaves reset at ``pclk``
-edge P + 2.
+``presetn`` must stay low for at least 100 ps. Let P be the first ``pclk``
+edge at which the first flop of the APB reset synchronizer samples ``presetn``
+high. The bridge leaves reset at ``pclk`` edge P + 2.
 
 From the first ``pclk`` edge after ``presetn`` falls until the bridge leaves
 reset, ``pready``, ``pslverr`` and ``irq`` are 0 and no transfer is accepted. A

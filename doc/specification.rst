@@ -580,9 +580,20 @@ the handshake, the interrupt level and the reset copies, each through
 Each reset is asserted asynchronously and released through ``rrg_reset_sync``,
 two flops in its own domain. Every other register has a synchronous reset or
 none. The APB side receives the core reset through its own ``pclk``
-``rrg_reset_sync`` of ``rst_n``, which asserts at once and so catches a pulse of
-any length. Its output then passes a two-flop ``rrg_sync`` before any bridge
-logic uses it, so that ``pready`` and ``pslverr`` always see the same value.
+``rrg_reset_sync`` of ``rst_n``, which asserts as soon as ``rst_n`` falls. Its
+output then passes a two-flop ``rrg_sync`` before any bridge logic uses it, so
+that ``pready`` and ``pslverr`` always see the same value.
+
+``rst_n`` and ``presetn`` must stay low for at least 100 ps, so that every
+reset synchronizer catches the pulse, also one shorter than a ``clk`` period.
+The synchronizer flops are ``DFFASRHQNx1_ASAP7_75t_L``, whose reset pin needs a
+low pulse of 28 to 30 ps at SS with a sharp edge, 40 ps at a 40 ps transition
+and 81 ps at 80 ps. In the layout the transition at those pins is at most 37 ps
+at SS, which asks for about 40 ps. The input buffers between the port and the
+pins delay both edges by 25 to 78 ps, which can shorten the pulse by up to
+11 ps with 5% OCV, so the port needs 51 ps, and 100 ps leaves about twice
+that. A shorter pulse can clear the core's synchronizer and not the bridge's,
+and a transfer that waits then never completes until ``presetn`` is asserted.
 What each reset does alone, and when each port accepts again, is given in the
 interface description.
 
