@@ -245,6 +245,11 @@ Bit  Name              Set when
 7    ``clipped``       a residual's I or Q saturated (revision 3)
 ===  ================  ========================================================
 
+For the sample at edge ``a``, ``rate`` and ``framing`` are set at edge
+``a + 3``, ``disabled`` and ``no_bank`` at ``a + 4``, and ``underrun`` and
+``overrun`` at ``a + 6``, so a read whose service edge comes after that edge
+returns it.
+
 A residual saturates when the rounded difference of its I or Q lies outside
 -2048 to 2047, so that the port carries 0x7FF or 0x800 in its place. A residual
 that is on ``residual_*`` in the cycle after edge ``r`` sets ``clipped`` at edge
@@ -385,9 +390,10 @@ the outcomes rest on are in the specification.
        every sample whose window is read from edge s + 8 on, which every sample
        accepted at or after s is.
    * - ``STATUS`` write-one-to-clear and a new event on the same bit
-     - The bit stays set. For ``clipped`` the event's edge is ``r + 1`` of the
-       saturated residual, so a write whose service edge is ``r + 1`` leaves it
-       set and a later one clears it.
+     - The bit stays set. The event's edge is the one given under the
+       ``STATUS`` table (``r + 1`` of the saturated residual for ``clipped``),
+       so a write whose service edge is that edge leaves it set and a later
+       one clears it.
    * - Several pass-through causes for one sample
      - The sample sets the bit of its first cause in the order ``rate``,
        ``framing``, ``disabled``, ``no_bank``, then ``underrun`` or
