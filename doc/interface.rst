@@ -159,7 +159,18 @@ acknowledge, completes the transfer and drops the request, and the core then
 drops the acknowledge. The bridge raises its next request only after it has
 seen the acknowledge low. One access is in flight at a time.
 
-The number of wait states is not fixed, and a testbench must not rely on it.
+With the clocks of `Timing at the ports`_, a transfer other than an ``ACC``
+read completes after at most 4 wait states, also the first after either reset.
+It takes 3, and can take 4 when its setup phase directly follows the completing
+cycle of the previous transfer or when it is the first after an APB reset,
+because the bridge raises its request only after it has seen the previous
+acknowledge low. An
+``ACC`` read can wait 4,098 ``clk`` cycles longer (the 4,096-cycle timeout and
+the two cycles in which the core waits for the answer of a withdrawn read),
+which is at most 346 wait states at 833.3 ps and 320 at 769.2 ps. A transfer
+that completes with ``pslverr`` because the bridge sees the core reset can take
+fewer. A testbench must not rely on the exact number within these bounds.
+
 ``pready`` is 1 in exactly one cycle of every transfer, the cycle in which the
 transfer completes, and is 0 at all other times, including while ``psel`` is 0.
 ``pslverr`` is 0 whenever ``pready`` is 0. ``prdata`` is defined only in the
