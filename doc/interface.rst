@@ -286,7 +286,8 @@ Bits     Field         Meaning
 w / 16 (integer division), so point p of constellation s is in
 ``CONST[16s + p/2]``. Each coordinate is 6-bit two's complement. The
 constellation SRAM has no reset, so you must write every point that a link can
-use before you enable the link. Its contents survive a core reset.
+use before the link's symbols arrive, because each symbol is mapped as it is
+accepted. Its contents survive a core reset.
 
 =======  ======================================================================
 Bits     Field
