@@ -334,9 +334,10 @@ the outcomes rest on are in the specification.
        Every update term is counted exactly once, either in the value of one
        read or in the accumulator afterwards. Which read takes a term is free
        within two bounds: a read whose setup phase comes at least 40 ``clk``
-       cycles after a burst's last residual includes every term of that burst
-       not read before, and no read includes a term of a sample accepted after
-       the read completes. Without saturation, the sum of all reads and the
+       cycles after a burst's last residual so far includes every term of
+       that burst up to it not read before, also when the burst stays open,
+       and no read includes a term of a sample accepted after the read
+       completes. Without saturation, the sum of all reads and the
        final contents is therefore exact.
    * - Accumulator read-and-clear and its 4,096-cycle timeout
      - The correlator takes a read at one ``clk`` edge, when no datapath

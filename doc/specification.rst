@@ -447,9 +447,12 @@ The terms of sample n are held in registers until sample n + 2 of the same
 link, phase and burst brings its own. One read-modify-write then adds both
 terms in order, saturating after each, which equals two single updates. Each
 SRAM is therefore busy in at most half of the cycles at full load. Terms left
-without a partner, at the end of a burst or before a pass-through sample, are
-written alone within 32 cycles. All terms of a burst are in the SRAMs 40 cycles
-after its last residual leaves the block.
+without a partner, also those of a burst that stays open, are written alone
+within 32 cycles. The correlator writes a held term alone when another sample
+of its phase completes, or after 16 cycles at the first cycle in which no term
+arrives. All terms of a burst up
+to its last residual so far are in the SRAMs 40 cycles after that residual
+leaves the block.
 
 A firmware read of ``ACC[i]`` is served at an edge at which no read-modify-write
 of that word is in flight. It returns the accumulator it names and clears that
