@@ -124,11 +124,11 @@ Symbol port
 
 A symbol is accepted at an edge at which both ``symbol_valid`` and
 ``symbol_ready`` are 1. The port is shared by all links and is never throttled
-for one link. ``symbol_ready`` falls for all links for one cycle when an APB access to
-the constellation starts, and while two or more words of the ring wait for
-their SRAM, which the window reads of cancellable samples can hold. While no
-start cuts a burst short, and with a symbol waiting throughout, the port keeps
-these bounds:
+for one link. ``symbol_ready`` falls for all links for one cycle when an APB
+access to the constellation starts, and while two or more words of the ring
+wait for their SRAM, which the window reads of cancellable samples can hold.
+While no start cuts a burst short, and with a symbol waiting throughout, the
+port keeps these bounds:
 
 =============  ==================================  ==============================
 ``LANES``      Longest run of ``symbol_ready`` 0   Fewest symbols taken
@@ -164,12 +164,12 @@ read completes after at most 4 wait states, also the first after either reset.
 It takes 3, and can take 4 when its setup phase directly follows the completing
 cycle of the previous transfer or when it is the first after an APB reset,
 because the bridge raises its request only after it has seen the previous
-acknowledge low. An
-``ACC`` read can wait 4,098 ``clk`` cycles longer (the 4,096-cycle timeout and
-the two cycles in which the core waits for the answer of a withdrawn read),
-which is at most 346 wait states at 833.3 ps and 320 at 769.2 ps. A transfer
-that completes with ``pslverr`` because the bridge sees the core reset can take
-fewer. A testbench must not rely on the exact number within these bounds.
+acknowledge low. An ``ACC`` read can wait 4,098 ``clk`` cycles longer (the
+4,096-cycle timeout and the two cycles in which the core waits for the answer
+of a withdrawn read), which is at most 346 wait states at 833.3 ps and 320 at
+769.2 ps. A transfer that completes with ``pslverr`` because the bridge sees
+the core reset can take fewer. A testbench must not rely on the exact number
+within these bounds.
 
 ``pready`` is 1 in exactly one cycle of every transfer, the cycle in which the
 transfer completes, and is 0 at all other times, including while ``psel`` is 0.
@@ -382,15 +382,15 @@ the outcomes rest on are in the specification.
        value acts at the first realignment after the service edge.
    * - ``LINK.ENABLE`` change and bursts in flight
      - Enable is latched at a burst start. A write that changes the enable bit
-       makes the link fresh and clears the tag of any tap bank that names it.
-       A burst already running keeps its enable, step and bank to its end.
-       If its tag has been cleared, the bank is not written back and becomes
-       free once its burst's updates have drained, so a start accepted
-       25 + 2 x ``BEATS`` edges or more after the burst's last sample (or
-       after the start that cut it) can take it. A bank whose write-back is
-       running becomes free for a start accepted after the service edge. The
-       next enabled burst of the link starts from the centre tap and realigns. A write that
-       leaves the enable bit as it is changes nothing here.
+       makes the link fresh and clears the tag of any tap bank that names it. A
+       burst already running keeps its enable, step and bank to its end. If its
+       tag has been cleared, the bank is not written back and becomes free once
+       its burst's updates have drained, so a start accepted 25 + 2 x ``BEATS``
+       edges or more after the burst's last sample (or after the start that cut
+       it) can take it. A bank whose write-back is running becomes free for a
+       start accepted after the service edge. The next enabled burst of the
+       link starts from the centre tap and realigns. A write that leaves the
+       enable bit as it is changes nothing here.
    * - ``LINK`` write whose service edge is a burst start of that link
      - Order free. The burst uses either all old or all new settings:
        ``ENABLE``, ``STEP`` and ``DELAY`` are taken at one edge.
@@ -465,12 +465,13 @@ caught by both of its synchronizers, also one shorter than a ``clk`` period. A
 shorter pulse can clear the core's synchronizer and not the bridge's, and a
 transfer that waits then does not complete until ``presetn`` is asserted.
 
-The APB side takes the core reset through a reset synchronizer on ``pclk``
-that asserts as soon as ``rst_n`` falls, followed by a two-flop synchronizer. Let Q be the first ``pclk`` edge at which the first flop
-of that reset synchronizer samples ``rst_n`` high. While the bridge sees the
-core reset, every transfer completes with ``pslverr`` = 1 and no request
-reaches the core. ``irq`` falls as ``STATUS`` and ``IRQ_MASK`` clear. After the
-reset the core ignores a request until it has seen the request low once.
+The APB side takes the core reset through a reset synchronizer on ``pclk`` that
+asserts as soon as ``rst_n`` falls, followed by a two-flop synchronizer. Let Q
+be the first ``pclk`` edge at which the first flop of that reset synchronizer
+samples ``rst_n`` high. While the bridge sees the core reset, every transfer
+completes with ``pslverr`` = 1 and no request reaches the core. ``irq`` falls
+as ``STATUS`` and ``IRQ_MASK`` clear. After the reset the core ignores a
+request until it has seen the request low once.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
