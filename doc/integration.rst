@@ -472,16 +472,16 @@ budget holds for them in both grades.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock domain, so you can release ``rst_n`` and
-``presetn`` without regard to the clocks. Hold each low for at least 100 ps,
-measured at the pin with the port's driving cell. Every pulse of that length is
-caught by every synchronizer, also one shorter than a ``clk`` period, while a
-shorter one can clear the core's synchronizer and not the bridge's, and a
-transfer that waits then never completes until ``presetn`` is asserted. At power-up you must assert
-``presetn`` before ``rst_n`` is released, because the core reads the bridge's
-request line, which is undefined until the bridge has been reset. After that first
-reset either reset can be applied alone.
+Each reset is asserted asynchronously and released through a two-flop synchronizer
+in its own clock domain, so you can release ``rst_n`` and ``presetn`` without
+regard to the clocks. Hold each low for at least 100 ps, measured at the pin with
+the port's driving cell. Every pulse of that length is caught by every
+synchronizer, also one shorter than a ``clk`` period, while a shorter one can clear
+the core's synchronizer and not the bridge's, and a transfer that waits then never
+completes until ``presetn`` is asserted. At power-up you must assert ``presetn``
+before ``rst_n`` is released, because the core reads the bridge's request line,
+which is undefined until the bridge has been reset. After that first reset either
+reset can be applied alone.
 
 ``rst_n`` alone clears the link table (every link is disabled), ``STATUS``,
 ``IRQ_MASK``, the scheduler and the valid bits of the composite delay line. The
@@ -491,10 +491,11 @@ discarded, ``residual_valid`` is 0 and ``symbol_ready`` is 0, and APB transfers 
 the bridge sees during the reset complete with ``pslverr``. Firmware must set up the
 block again after every core reset.
 
-``presetn`` alone clears the bridge and ``irq``. From the first ``pclk`` edge
-after ``presetn`` falls until the bridge leaves reset, ``pready``, ``pslverr`` and
-``irq`` are 0 and no transfer is accepted. A transfer in flight is abandoned, and its effect in the core is either done in full or not at all. The
-core runs on unchanged.
+``presetn`` alone clears the bridge and ``irq``. From the first ``pclk`` edge after
+``presetn`` falls until the bridge leaves reset, ``pready``, ``pslverr`` and
+``irq`` are 0 and no transfer is accepted. A transfer in flight is abandoned, and
+its effect in the core is either done in full or not at all. The core runs on
+unchanged.
 
 Let E be the first ``clk`` edge at which the first flop of the core reset
 synchronizer samples ``rst_n`` high, Q the same ``pclk`` edge for the bridge's copy

@@ -259,12 +259,12 @@ at or before the sample's own edge is therefore in the ring when its window is
 read.
 
 A completed word waits in a buffer of six entries until its SRAM is free, and
-each SRAM takes one waiting word a cycle. A window read holds all four SRAMs for
-one cycle and, when the window does not start on a word boundary, the SRAM of
-its first word for the next cycle as well. ``symbol_ready`` is 1 only in a
-cycle after one in which the buffer held at most one word, which leaves room for
-the four symbols that the intake already holds when it falls. The bounds of the interface follow
-from these rules:
+each SRAM takes one waiting word a cycle. A window read holds all four SRAMs
+for one cycle and, when the window does not start on a word boundary, the SRAM
+of its first word for the next cycle as well. ``symbol_ready`` is 1 only in a
+cycle after one in which the buffer held at most one word, which leaves room
+for the four symbols that the intake already holds when it falls. The bounds of
+the interface follow from these rules:
 
 * At ``BEATS`` = 2 windows come at most every second cycle. Within a burst the
   window's first word moves on every fourth symbol, so second reads fall on one
@@ -350,13 +350,13 @@ burst has ended and its updates have drained. A burst ends at position 31 or at
 the start that cuts it short, so the bank of a burst that stays open stays busy
 until the next start. Let e be the edge of that last sample or cutting start.
 The updates have drained 25 + 2 x ``BEATS`` edges after e. While the bank's tag
-still names the link, its 16 words are then written back to the tap SRAM, one an
-edge, and the bank becomes free and keeps its tag. A start accepted at e + 42 + 2 x ``BEATS`` or later (e + 46 at
-``LANES`` = 8) can take it, one edge later for every edge at which the write-back
-pauses (see below), and one more plus the other bank's remaining write-back when
-that bank is written back first. A start accepted fewer than 25 + 3 x ``BEATS``
-edges (31 at ``LANES`` = 8) after the start that took or claimed a bank never
-takes it.
+still names the link, its 16 words are then written back to the tap SRAM, one
+an edge, and the bank becomes free and keeps its tag. A start accepted at e +
+42 + 2 x ``BEATS`` or later (e + 46 at ``LANES`` = 8) can take it, one edge
+later for every edge at which the write-back pauses (see below), and one more
+plus the other bank's remaining write-back when that bank is written back
+first. A start accepted fewer than 25 + 3 x ``BEATS`` edges (31 at ``LANES`` =
+8) after the start that took or claimed a bank never takes it.
 
 A write that changes a link's ``ENABLE`` bit makes the link fresh and clears the
 tag of any bank that names it. A bank that is in use stays busy to the end of
