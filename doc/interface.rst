@@ -124,10 +124,25 @@ Symbol port
 
 A symbol is accepted at an edge at which both ``symbol_valid`` and
 ``symbol_ready`` are 1. The port is shared by all links and is never throttled
-for one link. ``symbol_ready`` can fall for all links for a few cycles while the
-constellation SRAM serves an APB access or while the ring drains its write
-buffer. Over any longer stretch the port takes at least one symbol every second
-cycle. The block looks at ``symbol_valid``, ``symbol_index`` and ``symbol_link``
+for one link. ``symbol_ready`` falls for all links for one cycle when an APB
+access to the constellation starts, and while two or more words of the ring
+wait for their SRAM, which the window reads of cancellable samples can hold.
+While no start cuts a burst short, and with a symbol waiting throughout, the
+port keeps these bounds:
+
+=============  ==================================  ==============================
+``LANES``      Longest run of ``symbol_ready`` 0   Fewest symbols taken
+=============  ==================================  ==============================
+8, 9 and 10    39 cycles                           4 in any 43 cycles
+6 and 7        20 cycles                           4 in any 24 cycles
+=============  ==================================  ==============================
+
+A run of 4 cycles or more is always followed by at least 4 cycles with
+``symbol_ready`` = 1. Size the source's buffer for these figures. At ``LANES``
+6 and 7 they also hold when starts cut bursts short. At 8 to 10, a stream of
+bursts that starts cut short can hold ``symbol_ready`` at 0 for as long as it
+lasts. The figures are derived in the specification under Symbols and the
+ring. The block looks at ``symbol_valid``, ``symbol_index`` and ``symbol_link``
 only at edges where ``symbol_ready`` is 1, so the source can change or withdraw
 them at any time.
 
@@ -144,7 +159,18 @@ acknowledge, completes the transfer and drops the request, and the core then
 drops the acknowledge. The bridge raises its next request only after it has
 seen the acknowledge low. One access is in flight at a time.
 
-The number of wait states is not fixed, and a testbench must not rely on it.
+With the clocks of `Timing at the ports`_, a transfer other than an ``ACC``
+read completes after at most 4 wait states, also the first after either reset.
+It takes 3, and can take 4 when its setup phase directly follows the completing
+cycle of the previous transfer or when it is the first after an APB reset,
+because the bridge raises its request only after it has seen the previous
+acknowledge low. An ``ACC`` read can wait 4,098 ``clk`` cycles longer (the
+4,096-cycle timeout and the two cycles in which the core waits for the answer
+of a withdrawn read), which is at most 346 wait states at 833.3 ps and 320 at
+769.2 ps. A transfer that completes with ``pslverr`` because the bridge sees
+the core reset can take fewer. A testbench must not rely on the exact number
+within these bounds.
+
 ``pready`` is 1 in exactly one cycle of every transfer, the cycle in which the
 transfer completes, and is 0 at all other times, including while ``psel`` is 0.
 ``pslverr`` is 0 whenever ``pready`` is 0. ``prdata`` is defined only in the
@@ -230,6 +256,11 @@ Bit  Name              Set when
 7    ``clipped``       a residual's I or Q saturated (revision 3)
 ===  ================  ========================================================
 
+For the sample at edge ``a``, ``rate`` and ``framing`` are set at edge
+``a + 3``, ``disabled`` and ``no_bank`` at ``a + 4``, and ``underrun`` and
+``overrun`` at ``a + 6``, so a read whose service edge comes after that edge
+returns it.
+
 A residual saturates when the rounded difference of its I or Q lies outside
 -2048 to 2047, so that the port carries 0x7FF or 0x800 in its place. A residual
 that is on ``residual_*`` in the cycle after edge ``r`` sets ``clipped`` at edge
@@ -255,7 +286,8 @@ Bits     Field         Meaning
 w / 16 (integer division), so point p of constellation s is in
 ``CONST[16s + p/2]``. Each coordinate is 6-bit two's complement. The
 constellation SRAM has no reset, so you must write every point that a link can
-use before you enable the link. Its contents survive a core reset.
+use before the link's symbols arrive, because each symbol is mapped as it is
+accepted. Its contents survive a core reset.
 
 =======  ======================================================================
 Bits     Field
@@ -302,9 +334,10 @@ the outcomes rest on are in the specification.
        Every update term is counted exactly once, either in the value of one
        read or in the accumulator afterwards. Which read takes a term is free
        within two bounds: a read whose setup phase comes at least 40 ``clk``
-       cycles after a burst's last residual includes every term of that burst
-       not read before, and no read includes a term of a sample accepted after
-       the read completes. Without saturation, the sum of all reads and the
+       cycles after a burst's last residual so far includes every term of
+       that burst up to it not read before, also when the burst stays open,
+       and no read includes a term of a sample accepted after the read
+       completes. Without saturation, the sum of all reads and the
        final contents is therefore exact.
    * - Accumulator read-and-clear and its 4,096-cycle timeout
      - The correlator takes a read at one ``clk`` edge, when no datapath
@@ -349,11 +382,15 @@ the outcomes rest on are in the specification.
        value acts at the first realignment after the service edge.
    * - ``LINK.ENABLE`` change and bursts in flight
      - Enable is latched at a burst start. A write that changes the enable bit
-       makes the link fresh and clears the tag of any tap bank that names it.
-       A burst already running keeps its enable, step and bank to its end, and
-       only that burst frees its bank after the write-back. The next enabled
-       burst of the link starts from the centre tap and realigns. A write that
-       leaves the enable bit as it is changes nothing here.
+       makes the link fresh and clears the tag of any tap bank that names it. A
+       burst already running keeps its enable, step and bank to its end. If its
+       tag has been cleared, the bank is not written back and becomes free once
+       its burst's updates have drained, so a start accepted 25 + 2 x ``BEATS``
+       edges or more after the burst's last sample (or after the start that cut
+       it) can take it. A bank whose write-back is running becomes free for a
+       start accepted after the service edge. The next enabled burst of the
+       link starts from the centre tap and realigns. A write that leaves the
+       enable bit as it is changes nothing here.
    * - ``LINK`` write whose service edge is a burst start of that link
      - Order free. The burst uses either all old or all new settings:
        ``ENABLE``, ``STEP`` and ``DELAY`` are taken at one edge.
@@ -366,9 +403,10 @@ the outcomes rest on are in the specification.
        every sample whose window is read from edge s + 8 on, which every sample
        accepted at or after s is.
    * - ``STATUS`` write-one-to-clear and a new event on the same bit
-     - The bit stays set. For ``clipped`` the event's edge is ``r + 1`` of the
-       saturated residual, so a write whose service edge is ``r + 1`` leaves it
-       set and a later one clears it.
+     - The bit stays set. The event's edge is the one given under the
+       ``STATUS`` table (``r + 1`` of the saturated residual for ``clipped``),
+       so a write whose service edge is that edge leaves it set and a later
+       one clears it.
    * - Several pass-through causes for one sample
      - The sample sets the bit of its first cause in the order ``rate``,
        ``framing``, ``disabled``, ``no_bank``, then ``underrun`` or
@@ -376,16 +414,9 @@ the outcomes rest on are in the specification.
        ``framing`` in addition to whatever its own sample sets.
    * - APB access and core reset
      - See `Resets`_. A transfer that is waiting when the core reset asserts
-       completes either normally or with ``pslverr``, and the order is free.
-       A read that completes normally returns the value that it found at its
-       service edge, before the reset, and an access that the register map
-       refuses always completes with ``pslverr`` = 1. The core keeps its
-       answer through the reset until the next answer, so the bridge never
-       takes a value that the reset has cleared. A write may be lost, and a
-       register that it wrote is cleared by the reset anyway. A short core reset ends in the core up to three ``pclk``
-       cycles before the bridge sees it, so a write that starts in that time
-       can take effect and still complete with ``pslverr``. Firmware must
-       therefore set up the block again after every core reset.
+       acts at one service edge, before the reset or after it, or not at all,
+       and can complete with ``pslverr`` either way. A read that completes
+       with ``pslverr`` = 0 returns the register as it stood at that edge.
    * - APB access and APB reset
      - See `Resets`_. The transfer never completes. Its effect in the core is
        either fully done or not done at all. An accumulator read is done only
@@ -429,23 +460,29 @@ contents. The tap SRAM and the ring keep theirs too, but they are never read
 before they are written again, because every link must be enabled afresh and
 every symbol count restarts from 0.
 
-The APB side takes the core reset through a reset synchronizer on ``pclk``
-that asserts at once, so a pulse of any length is caught, followed by a
-two-flop synchronizer. Let Q be the first ``pclk`` edge at which the first flop
-of that reset synchronizer samples ``rst_n`` high. While the bridge sees the
-core reset, every transfer completes with ``pslverr`` = 1 and no request
-reaches the core. ``irq`` falls as ``STATUS`` and ``IRQ_MASK`` clear. After the
-reset the core ignores a request until it has seen the request low once.
+``rst_n`` must stay low for at least 100 ps. Every pulse of that length is
+caught by both of its synchronizers, also one shorter than a ``clk`` period. A
+shorter pulse can clear the core's synchronizer and not the bridge's, and a
+transfer that waits then does not complete until ``presetn`` is asserted.
+
+The APB side takes the core reset through a reset synchronizer on ``pclk`` that
+asserts as soon as ``rst_n`` falls, followed by a two-flop synchronizer. Let Q
+be the first ``pclk`` edge at which the first flop of that reset synchronizer
+samples ``rst_n`` high. While the bridge sees the core reset, every transfer
+completes with ``pslverr`` = 1 and no request reaches the core. ``irq`` falls
+as ``STATUS`` and ``IRQ_MASK`` clear. After the reset the core ignores a
+request until it has seen the request low once.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-Let P be the first ``pclk`` edge at which the first flop of the APB reset
-synchronizer samples ``presetn`` high. The bridge leaves reset at ``pclk``
-edge P + 2.
+``presetn`` must stay low for at least 100 ps. Let P be the first ``pclk``
+edge at which the first flop of the APB reset synchronizer samples ``presetn``
+high. The bridge leaves reset at ``pclk`` edge P + 2.
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``irq`` are 0 and no
-transfer is accepted. A transfer in flight is abandoned. If the core has not yet
+From the first ``pclk`` edge after ``presetn`` falls until the bridge leaves
+reset, ``pready``, ``pslverr`` and ``irq`` are 0 and no transfer is accepted. A
+transfer in flight is abandoned. If the core has not yet
 carried it out, the core drops it when it sees the request fall. An
 accumulator read that the correlator has not taken is withdrawn at the fourth
 ``clk`` edge after the request falls at the core, and the core is ready for the

@@ -258,6 +258,35 @@ reads for the sample at ``a`` happen after edge ``a + 8``. Every symbol accepted
 at or before the sample's own edge is therefore in the ring when its window is
 read.
 
+A completed word waits in a buffer of six entries until its SRAM is free, and
+each SRAM takes one waiting word a cycle. A window read holds all four SRAMs
+for one cycle and, when the window does not start on a word boundary, the SRAM
+of its first word for the next cycle as well. ``symbol_ready`` is 1 only in a
+cycle after one in which the buffer held at most one word, which leaves room
+for the four symbols that the intake already holds when it falls. The bounds of
+the interface follow from these rules:
+
+* At ``BEATS`` = 2 windows come at most every second cycle. Within a burst the
+  window's first word moves on every fourth symbol, so second reads fall on one
+  SRAM for at most three symbols (six samples) in a row. At the boundary of two
+  whole bursts an SRAM can be held for 25 cycles in a row, and otherwise it is
+  free at least every second cycle.
+* The last word arrives 3 cycles after ``symbol_ready`` falls. In the worst case
+  five of the six words wait for one SRAM that is held for 25 cycles and then
+  frees one word every second cycle, and ``symbol_ready`` rises one cycle after
+  the fifth has left: 3 + 25 + 9 + 1 = 38 cycles. A constellation access that
+  starts next to the run adds one, which gives 39.
+* At ``BEATS`` = 3 an SRAM is held for at most two cycles in any three, so the
+  run is 3 + 15 + 1 = 19 cycles, or 20 with an access.
+* After a run of 4 cycles or more the intake is empty, so no word arrives for 4
+  cycles and ``symbol_ready`` stays 1 for at least 5 cycles, or 4 when a
+  constellation access starts among them.
+
+A start that cuts a burst short can give the next window any alignment. At
+``BEATS`` = 2 a stream of starts can therefore put the second read of every
+window on the same SRAM, which then takes no word for as long as the stream
+lasts.
+
 
 Window and realignment
 ----------------------
@@ -317,29 +346,46 @@ without the SRAM and is not held back by a running load. With starts at least
 32 x ``BEATS`` cycles apart this never happens.
 
 A bank is busy from the start of the burst that takes or claims it until that
-burst's last update has landed and the bank's 16 words have been written back
-to the tap SRAM. It then becomes free and keeps its tag. A bank is busy for at
-least 32 cycles after such a start.
+burst has ended and its updates have drained. A burst ends at position 31 or at
+the start that cuts it short, so the bank of a burst that stays open stays busy
+until the next start. Let e be the edge of that last sample or cutting start.
+The updates have drained 25 + 2 x ``BEATS`` edges after e. While the bank's tag
+still names the link, its 16 words are then written back to the tap SRAM, one
+an edge, and the bank becomes free and keeps its tag. A start accepted at e +
+42 + 2 x ``BEATS`` or later (e + 46 at ``LANES`` = 8) can take it, one edge
+later for every edge at which the write-back pauses (see below), and one more
+plus the other bank's remaining write-back when that bank is written back
+first. A start accepted fewer than 25 + 3 x ``BEATS`` edges (31 at ``LANES`` =
+8) after the start that took or claimed a bank never takes it.
 
 A write that changes a link's ``ENABLE`` bit makes the link fresh and clears the
-tag of any bank that names it. A bank that is in use stays busy. Only the burst
-that owns a bank frees it, after its own write-back. A fresh link's next enabled
-burst therefore takes a free bank, loads the start values and realigns.
+tag of any bank that names it. A bank that is in use stays busy to the end of
+its burst. If its tag has been cleared, the bank is not written back and becomes
+free once its burst's updates have drained, so a start accepted at
+e + 25 + 2 x ``BEATS`` or later (e + 29 at ``LANES`` = 8) can take it. A bank
+whose write-back is running when the tag is cleared stops it and becomes free
+for a start accepted after the write's service edge. The next owner's first
+write, of start values or of its first loaded word, comes after the last update
+of the old burst, so no tap is lost. A fresh link's next enabled burst takes a
+free bank, loads the start values and realigns.
 
 The tap SRAM has a single port. A load takes priority and a write-back pauses
 while the other bank loads, so a burst always starts its FIR on a fully loaded
 bank. The load takes 16 cycles, and the composite delay line is long enough to
-cover it.
+cover it. The write-back pauses for one edge at every burst start and for the
+15 further edges of a load from the tap SRAM.
 
 A burst that starts at least 32 x ``BEATS`` cycles (64 at ``LANES`` = 8) after
 the previous burst's start always gets a bank. At ``LANES`` = 8, a full burst k
-starting at edge t_k has its last sample at t_k + 62, and its last update lands
-about 32 cycles later. Its write-back starts near t_k + 94 and, with one pause
-of 16 cycles for the load of burst k + 1, ends by the later of t_k + 110 and
-t_(k+1) + 32. Burst k + 2 cannot start before t_k + 128 or before
-t_(k+1) + 64, so the bank of burst k is free by then. A burst that a start cut
-short ends sooner and frees its bank sooner. A burst of the same link that
-follows directly claims its own bank and needs no load.
+starting at edge t_k has its last sample at t_k + 62, and its updates have
+drained by t_k + 91. Its 16 words are written at edges t_k + 94 to t_k + 109,
+so a start accepted at t_k + 108 or later can take the bank, or from t_k + 124
+at the latest when the load of burst k + 1 pauses the write-back. Burst k + 2
+cannot start before t_k + 128, so the bank of burst k is free by then. A burst
+that a start cuts short ends at that start, however early its last sample came,
+so its bank is free for a start accepted 46 edges after the cut, which the
+spacing rule also covers. A burst of the same link that follows directly claims
+its own bank and needs no load.
 
 
 Pipeline and tap visibility
@@ -401,9 +447,12 @@ The terms of sample n are held in registers until sample n + 2 of the same
 link, phase and burst brings its own. One read-modify-write then adds both
 terms in order, saturating after each, which equals two single updates. Each
 SRAM is therefore busy in at most half of the cycles at full load. Terms left
-without a partner, at the end of a burst or before a pass-through sample, are
-written alone within 32 cycles. All terms of a burst are in the SRAMs 40 cycles
-after its last residual leaves the block.
+without a partner, also those of a burst that stays open, are written alone
+within 32 cycles. The correlator writes a held term alone when another sample
+of its phase completes, or after 16 cycles at the first cycle in which no term
+arrives. All terms of a burst up
+to its last residual so far are in the SRAMs 40 cycles after that residual
+leaves the block.
 
 A firmware read of ``ACC[i]`` is served at an edge at which no read-modify-write
 of that word is in flight. It returns the accumulator it names and clears that
@@ -543,9 +592,20 @@ the handshake, the interrupt level and the reset copies, each through
 Each reset is asserted asynchronously and released through ``rrg_reset_sync``,
 two flops in its own domain. Every other register has a synchronous reset or
 none. The APB side receives the core reset through its own ``pclk``
-``rrg_reset_sync`` of ``rst_n``, which asserts at once and so catches a pulse of
-any length. Its output then passes a two-flop ``rrg_sync`` before any bridge
-logic uses it, so that ``pready`` and ``pslverr`` always see the same value.
+``rrg_reset_sync`` of ``rst_n``, which asserts as soon as ``rst_n`` falls. Its
+output then passes a two-flop ``rrg_sync`` before any bridge logic uses it, so
+that ``pready`` and ``pslverr`` always see the same value.
+
+``rst_n`` and ``presetn`` must stay low for at least 100 ps, so that every
+reset synchronizer catches the pulse, also one shorter than a ``clk`` period.
+The synchronizer flops are ``DFFASRHQNx1_ASAP7_75t_L``, whose reset pin needs a
+low pulse of 28 to 30 ps at SS with a sharp edge, 40 ps at a 40 ps transition
+and 81 ps at 80 ps. In the layout the transition at those pins is at most 37 ps
+at SS, which asks for about 40 ps. The input buffers between the port and the
+pins delay both edges by 25 to 78 ps, which can shorten the pulse by up to
+11 ps with 5% OCV, so the port needs 51 ps, and 100 ps leaves about twice
+that. A shorter pulse can clear the core's synchronizer and not the bridge's,
+and a transfer that waits then never completes until ``presetn`` is asserted.
 What each reset does alone, and when each port accepts again, is given in the
 interface description.
 
