@@ -23,8 +23,15 @@ supply straps are open for your bump pads, and timing models of both modes. It
 adds a trial top of four instances in a row, signed off above the block, which
 shows what your chip must do around each instance (`Four instances in a row`_).
 
-Every figure below that comes from the layout (pins, feed points, clock
-insertion, drop, chain lengths and power) is taken from the 2.0 final layout in
+Releases 2.2 and 2.3 revise the block and keep the outline, signal pins and
+macro placement of 2.0. Release 2.3 mends four defects of 2.2 at the ports
+(interface, Where requests meet) and clocks the symbol intake more finely, on a
+new layout with 2.2's floorplan and grid. Use its views, ``regnitz_rrg_2_3.*``.
+Its abstract is byte for byte that of 2.2.
+
+The power tables below are release 2.3's. Every other figure below that comes
+from the layout (pins, feed points, clock insertion, drop and chain lengths) is
+taken from the 2.0 final layout, unless it names a later release, in
 ``build/flow/lanes8``, from which the 2.0 views in ``views/`` were built, with
 its sign-off runs ``record20_1300`` and ``record20_1200`` (in ``build/signoff``)
 and the project's own checks of that layout in ``build/checks_run/lanes8``.
@@ -318,15 +325,22 @@ buffers and clock gates that drive clock nets, with the switching power of those
 nets, while the registers' own power at their clock pins stays outside it. The SRAM
 column rests on the SRAM views and is an estimate.
 
+Idle means no bursts while every link's outbound symbols go on at their
+full-load rate, one symbol of each link a burst period (32 x ``BEATS`` cycles, so
+one every 2 x ``BEATS`` cycles at the port). Partial load is 4 of 16 links at
+their full-load rate with the other 12 links' symbols at the same rate. These are
+the ``idle`` and ``partial`` runs of the testbench. The figures below are release
+2.3's, measured on its final layout.
+
 1.3 GHz grade (``clk`` at 769.2 ps):
 
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  45.59       11.62       27.80    73.39    84.0
-Idle          idle      4.18        1.59        1.29     5.47     7.0          9.2%       12%
-Partial load  partial   15.23       4.41        7.94     23.17    32.0         33.4%      40%
+Full load     workload  43.88       10.96       26.19    70.06    84.0
+Idle          idle      3.69        1.74        2.39     6.08     7.0          8.4%       12%
+Partial load  partial   14.36       4.34        8.36     22.72    32.0         32.7%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 1.2 GHz grade (``clk`` at 833.3 ps):
@@ -335,9 +349,9 @@ Partial load  partial   15.23       4.41        7.94     23.17    32.0         3
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  42.09       10.73       25.76    67.85    84.0
-Idle          idle      3.87        1.47        1.29     5.16     7.0          9.2%       12%
-Partial load  partial   14.07       4.07        7.43     21.49    32.0         33.4%      40%
+Full load     workload  40.51       10.12       24.27    64.78    84.0
+Idle          idle      3.42        1.61        2.30     5.72     7.0          8.4%       12%
+Partial load  partial   13.27       4.01        7.82     21.08    32.0         32.7%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 The testbench drives the same core traffic, cycle for cycle, at either period.
@@ -352,13 +366,15 @@ The kit's SRAM views charge 1.345 pJ at every edge of a clock pin whatever the c
 enable, so an SRAM whose clock runs draws 3.23 mW at 1.2 GHz whether it is accessed
 or not. From release 1.2 each ring SRAM, the tap SRAM and each read and write port
 of the accumulator register files has a clock gate of its own that passes only the
-edges at which the port is accessed. In idle every SRAM then draws its leakage of
-0.13 mW and nothing more, against 3.36 mW for each ring and tap SRAM in 1.1, and the
-block's idle power at 1.2 GHz fell from 21.65 mW in 1.1 to 5.31 mW in 1.2 (5.16 mW
-in 1.3 and in 2.0). At full load and 1.2 GHz the ten SRAMs draw 25.76 mW in 2.0
-against 45.52 mW in 1.1. The views do not model what a chip enable saves,
+edges at which the port is accessed, and from release 2.2 the constellation SRAM
+has one too. Without an access an SRAM draws its leakage of 0.13 mW and nothing
+more, against 3.36 mW for each ring and tap SRAM whose clock runs. At idle with
+the symbols running, the constellation SRAM draws 0.94 mW at 1.2 GHz (one lookup
+a symbol), each ring SRAM about 0.18 mW and the other six their leakage. At full
+load and 1.2 GHz the ten SRAMs draw 24.27 mW. The views do not model what a chip enable saves,
 so the SRAM figures are estimates of the views and not of a production memory.
-For the chip's standby budget, take the block column of the idle row.
+For the chip's standby budget, take the block column of the idle row, which
+includes the outbound symbols that go on while no burst arrives.
 
 
 Clocks
@@ -660,8 +676,8 @@ short of the instances' edges).
 Timing
 ~~~~~~
 
-The trial is signed off with the block's models, 2.1's in release 2.1 and 2.2's
-from release 2.2, which is how a chip times the row. In function mode the row
+The trial is signed off with the block's models, 2.1's in release 2.1, 2.2's in
+release 2.2 and 2.3's from release 2.3, which is how a chip times the row. In function mode the row
 disables its lock-up latches, since ``scan_enable`` is 0 and nothing moves along the
 chains; left in, they borrowed time and set the setup figure to 0.0 ps. Shift mode
 times the chains through them. The project's flat run (``make flat-timing``) reads both levels' netlists and
@@ -690,7 +706,7 @@ What your chip must repeat
 
 * register each instance's sample and symbol ports beside its pins, on a branch
   balanced to the model's insertion after its ``clk`` pin
-* land the bump pads on the instance's M9 straps through V9 with the 2.2 abstract,
+* land the bump pads on the instance's M9 straps through V9 with the 2.3 abstract,
   whose straps lie where 2.2 moved them, and keep your own drop within 0.4% of each
   rail
 * repair hold at the APB inputs, or register the bus

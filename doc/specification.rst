@@ -573,17 +573,23 @@ constellation's is forced on while the synchronized core reset is asserted, and
 every SRAM gate is on while ``scan_enable`` is 1. The SRAM models ignore an edge without an access, so the
 gates change no function.
 
-At idle every ring, tap, register-file and constellation clock pin is then stopped, and each
-SRAM draws only its leakage of 0.13 mW. The SRAM figures remain estimates of the
-views.
+Without an access every ring, tap, register-file and constellation clock pin is
+stopped, and the SRAM draws only its leakage of 0.13 mW. The SRAM figures remain
+estimates of the views.
 
-With no bursts and no symbols every root gate and every SRAM gate is off, and
-only the free-clock logic toggles. Standard-cell power must then be at most 12%
-of full load, and at most 40% with 4 of 16 links at their full-load rate. The
-whole block, standard cells and SRAMs, must draw at most 7.0 mW at idle,
-32.0 mW at partial load and 84.0 mW at full load, at TT from testbench activity
-on the final netlist with extracted parasitics. Keep the free-clock logic small
-to meet the idle figures.
+Idle means no bursts while the outbound symbols go on at their full-load rate,
+one symbol of every link a burst period (32 x ``BEATS`` cycles). The pipe, bank
+and correlator gates and the tap and register-file SRAM gates are then off. The
+intake gate, the ring's link gates and the constellation and ring SRAM gates
+pass only the edges at which a symbol is counted, looked up or written, and the
+free-clock logic toggles.
+Standard-cell power must then be at most 12% of full load. At partial load 4 of
+16 links run at their full-load rate and the other 12 receive their symbols at
+the same rate without bursts, and standard-cell power must be at most 40% of
+full load. The whole block, standard cells and SRAMs, must draw at most 7.0 mW
+at idle, 32.0 mW at partial load and 84.0 mW at full load, at TT from testbench
+activity on the final netlist with extracted parasitics. Keep the free-clock
+logic and the logic that runs with each symbol small to meet the idle figures.
 
 ``pclk`` (10 ns) clocks the APB bridge and ``irq``. The two domains meet only in
 the handshake, the interrupt level and the reset copies, each through
@@ -1034,8 +1040,12 @@ Run                    Contents
 =====================  ========================================================
 ``workload``           16 links at full load with back-to-back bursts. Measures
                        cycles per output and gives the activity for power
-``idle``               No bursts and no symbols after set-up
-``partial``            4 of 16 links at their full-load rate
+``idle``               No bursts after set-up. Every link gets one symbol a
+                       burst period (32 x ``BEATS`` cycles), so the port
+                       takes one every 2 x ``BEATS`` cycles, the full-load
+                       rate
+``partial``            4 of 16 links at their full-load rate, and the other
+                       12 links' symbols at the same rate without bursts
 ``apb_races``          APB accesses against datapath events and each other
 ``accumulator_races``  Read-and-clears around a burst's first and last beats,
                        on both halves of a word, reads under 8 links at
@@ -1077,18 +1087,8 @@ method for all three. The shares judge standard-cell power and the block limits
 standard cells and SRAMs together. Sign-off's own power figure averages the whole
 workload run and feeds the IR analysis.
 
-The three measurements of the release 1.2 layout (run ``record12``) are as
-follows. The clock tree is part of the standard cells, and the SRAM column rests
-on the typical-only SRAM views, so it is an estimate.
-
-============  ==========  ==========  =======  =======  ===========  =========  =====
-Measurement   Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
-                          (mW)        (mW)     (mW)     (mW)         full load  limit
-============  ==========  ==========  =======  =======  ===========  =========  =====
-Full load     41.39       10.29       25.74    67.13    84.0
-Idle          4.02        1.61        1.29     5.31     7.0          9.7%       12%
-Partial load  13.97       4.02        7.42     21.39    32.0         33.7%      40%
-============  ==========  ==========  =======  =======  ===========  =========  =====
+The measurements of the current layout in both grades are in the integration
+notes (Power at TT).
 
 
 Trial top ``regnitz_rrg_quad``
