@@ -164,6 +164,102 @@ for {set round 1} {$round <= $delay_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# Keep every clock buffer between two via stacks of each rail
+# A rail is fed only where a strap's stack reaches it. Beyond the last stack before the core edge
+# or a slot, a buffer draws its current along the 18 nm rails from one side, and a BUFx16f 4.7 um
+# out read 0.81% of drop against the top's 0.4%. Each such buffer moves along its row to the
+# nearest point that has stacks of both rails on either side.
+proc rail_stacks {block net_name} {
+  set stacks [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || $via eq ""} {
+        set via [$box getTechVia]
+      }
+      if {[string match "VIA23*" [$via getName]]} {
+        dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return $stacks
+}
+
+set rail_stacks [dict create]
+foreach net_name [list $power_net $ground_net] {
+  dict set rail_stacks $net_name [rail_stacks $block $net_name]
+}
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {!$drives_clock} {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Bound the rail's piece by the core edges and the slots beside the row
+  set left [$core xMin]
+  set right [$core xMax]
+  dict for {index slot} $slots {
+    set slot_box [$slot getBBox]
+    if {$row_y < [$slot_box yMin] || $row_y > [$slot_box yMax]} {
+      continue
+    }
+    if {[$slot_box xMax] <= $center} {
+      set left [expr {max($left, [$slot_box xMax])}]
+    } elseif {[$slot_box xMin] >= $center} {
+      set right [expr {min($right, [$slot_box xMin])}]
+    }
+  }
+
+  # Find the span that both rails' stacks cover on this piece
+  set low $left
+  set high $right
+  foreach net_name [list $power_net $ground_net] {
+    set xs {}
+    dict for {y columns} [dict get $rail_stacks $net_name] {
+      if {$y < [$box yMin] - 20 || $y > [$box yMax] + 20} {
+        continue
+      }
+      foreach x $columns {
+        if {$x > $left && $x < $right} {
+          lappend xs $x
+        }
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set low [expr {max($low, [lindex $xs 0])}]
+    set high [expr {min($high, [lindex $xs end])}]
+  }
+  if {$low >= $high || ($center >= $low && $center <= $high)} {
+    continue
+  }
+  set target [expr {$center < $low ? $low : $high}]
+  puts [format "cts: %s moved from %.3f to %.3f um, between its rails' stacks" [$inst getName] \
+    [expr {double($center) / $units}] [expr {double($target) / $units}]]
+  $inst setLocation [expr {$target - $width / 2}] [$box yMin]
+  incr moved
+}
+puts "cts: $moved clock buffers moved between their rails' stacks"
+
 # Legalize the tree's cells
 detailed_placement
 estimate_parasitics -placement

@@ -15,6 +15,14 @@ foreach liberty $fast_liberty_files {
 read_db $run_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Keep a reserve of hold into the slots
+# Sign-off's extraction reads some long nets lighter than this one does, so a path or a branch
+# whose delay is mostly wire is faster there. On the first 2.3 layout the hold into slot 0 read
+# 13 ps below this stage's figure, and with that reserve on clk alone the APB inputs into slot 0
+# read +0.1 ps. A larger hold uncertainty at the slots' clock pins makes the repair keep that much
+# more on the paths into the slots alone.
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $slot_hold_reserve}] [get_pins {u_slot*/clk u_slot*/pclk}]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

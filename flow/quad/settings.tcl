@@ -161,5 +161,8 @@ set route_hold_margin 8
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 0
 set eco_hold_margin 10
+# The SDC's hold uncertainty of both clocks, and the reserve added to it at the slots' clock pins
+set clock_hold_uncertainty 8
+set slot_hold_reserve 15
 set eco_rounds 3
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
