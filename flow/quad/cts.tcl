@@ -164,11 +164,13 @@ for {set round 1} {$round <= $delay_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
-# Keep every clock buffer between two via stacks of each rail
+# Set every clock buffer midway between two via stacks of its rails
 # A rail is fed only where a strap's stack reaches it. Beyond the last stack before the core edge
 # or a slot, a buffer draws its current along the 18 nm rails from one side, and a BUFx16f 4.7 um
-# out read 0.81% of drop against the top's 0.4%. Each such buffer moves along its row to the
-# nearest point that has stacks of both rails on either side.
+# out read 0.81% of drop against the top's 0.4%. Between stacks a BUFx12f 2.6 um from its VSS
+# stacks still read 0.43%. The stacks of the two rails alternate every 2.7 um, so each such cell
+# moves along its row to the nearest point midway between two neighbouring stacks, 1.35 um from
+# either rail's, with stacks of both rails on both sides.
 proc rail_stacks {block net_name} {
   set stacks [dict create]
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -194,6 +196,7 @@ foreach net_name [list $power_net $ground_net] {
 }
 set core [$block getCoreArea]
 set moved 0
+set tolerance [expr {round(0.1 * $units)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
@@ -227,9 +230,10 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Find the span that both rails' stacks cover on this piece
+  # Collect both rails' stacks on this piece and the span that both cover
   set low $left
   set high $right
+  set all_stacks {}
   foreach net_name [list $power_net $ground_net] {
     set xs {}
     dict for {y columns} [dict get $rail_stacks $net_name] {
@@ -245,20 +249,36 @@ foreach inst [$block getInsts] {
     if {[llength $xs] < 2} {
       continue
     }
-    set xs [lsort -integer $xs]
+    set xs [lsort -integer -unique $xs]
     set low [expr {max($low, [lindex $xs 0])}]
     set high [expr {min($high, [lindex $xs end])}]
+    lappend all_stacks {*}$xs
   }
-  if {$low >= $high || ($center >= $low && $center <= $high)} {
+  if {$low >= $high} {
     continue
   }
-  set target [expr {$center < $low ? $low : $high}]
-  puts [format "cts: %s moved from %.3f to %.3f um, between its rails' stacks" [$inst getName] \
+
+  # Pick the nearest midpoint between neighbouring stacks inside the span
+  set all_stacks [lsort -integer -unique $all_stacks]
+  set target ""
+  foreach first [lrange $all_stacks 0 end-1] second [lrange $all_stacks 1 end] {
+    set middle [expr {($first + $second) / 2}]
+    if {$middle < $low || $middle > $high} {
+      continue
+    }
+    if {$target eq "" || abs($middle - $center) < abs($target - $center)} {
+      set target $middle
+    }
+  }
+  if {$target eq "" || abs($target - $center) <= $tolerance} {
+    continue
+  }
+  puts [format "cts: %s moved from %.3f to %.3f um, midway between its rails' stacks" [$inst getName] \
     [expr {double($center) / $units}] [expr {double($target) / $units}]]
   $inst setLocation [expr {$target - $width / 2}] [$box yMin]
   incr moved
 }
-puts "cts: $moved clock buffers moved between their rails' stacks"
+puts "cts: $moved clock buffers moved midway between their rails' stacks"
 
 # Legalize the tree's cells
 detailed_placement
