@@ -534,6 +534,107 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,028 and 439.5
      - `rev22.rst`_
+   * - power_base
+     - d387159
+     - the new idle and partial runs (symbols running) on the 2.2 layout: idle 7.55 mW at 1.3 GHz (11.3%) and 7.07 mW at 1.2 GHz, over the 7.0 mW limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
+   * - power_trial
+     - 09f224c
+     - the intake and ring gating on the 2.2 floorplan: idle 5.84 mW at 1.3 GHz (7.9%), partial 22.51 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
+   * - rev23
+     - 634578b
+     - the 2.3 block with the four mends and the intake gating (DEF md5 57c15002, 59,129 cells), and the row on its views (DEF md5 b57b6fb9)
+     - +26.4 at 769.2 (flow)
+     - 0
+     - +10.1 (FF, flow)
+     - 0
+     - 0
+     - 9,994.6
+     - `rev23.rst`_
+   * - power23
+     - 634578b
+     - power on the 2.3 layout, symbols running: idle 6.08 / 5.72 mW (8.4%), partial 22.72 / 21.08 mW (32.7%), full 70.06 / 64.78 mW at 1.3 / 1.2 GHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
+   * - t1300_rec23, t_rec23
+     - 47baefd
+     - sign-off of the 2.3 block with --record in both grades: SIGNOFF PASS, 29 passed each (record not applicable)
+     - +36.8 at 769.2, +100.9 at 833.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 9,994.6
+     - `rev23.rst`_
+   * - quad23a, quad1300_23a, quad_23a
+     - 634578b
+     - the row on the 2.3 views with 2.2's flow (DEF md5 b57b6fb9); sign-off failed drop (0.81% VDD at the root buffer, 0.48% VSS), hold into slot 0 (-1.7 ps at FF) and port skew at 769.2 ps (41.0 of 38.5 ps)
+     - +43.9 (flow)
+     - 0
+     - -1.7 (FF)
+     - 0
+     - 0
+     - 449.0
+     - `rev23.rst`_
+   * - quad23b
+     - 183c82f
+     - clock buffers between their rails' stacks and 15 ps of hold reserve into the slots (DEF md5 b70232ba): slack and clocks pass in both grades, drop passes at 833.3 ps, VSS 0.426% at 769.2 ps
+     - +47.4 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 465.5
+     - `rev23.rst`_
+   * - quad23, quad1300_rec23, quad_rec23
+     - 0b072aa
+     - clock buffers midway between neighbouring stacks (DEF md5 8bc316cd); the row's sign-off with --record in both grades: SIGNOFF PASS, 29 passed each (record not applicable); drop 0.373% / 0.345%
+     - +41.0 at 769.2, +105.1 at 833.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 463.0
+     - `rev23.rst`_
+   * - own23, quadown23
+     - 0b072aa
+     - make own-checks on the 2.3 block: 12 of 12; make quad-own-checks on the row: 4 of 4 (floorplan, scan flush, four-state, flat run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
+   * - ci23
+     - 183c82f
+     - .ci/run in a fresh clone with an empty environment: 15 of 15 in 33 min 37 s, niced beside two sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
+.. _rev23.rst: rev23.rst
 .. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst
 .. _floorplan20.rst: floorplan20.rst
