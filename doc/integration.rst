@@ -710,6 +710,10 @@ What your chip must repeat
   whose straps lie where 2.2 moved them, and keep your own drop within 0.4% of each
   rail
 * repair hold at the APB inputs, or register the bus
+* set every clock buffer between via stacks of both rails, best midway between two
+  neighbouring stacks: in the 2.3 trial a root buffer 4.7 um beyond the last VDD
+  stack before the die edge drew 0.81% of drop on its own, and a BUFx12f 2.6 um
+  from both its VSS stacks 0.43%
 * bound the resets with a latency-free maximum delay of 769.2 ps
 * put a lock-up latch at each instance boundary of every chain, disable the latches
   in function mode, and flush them all

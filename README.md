@@ -9,20 +9,102 @@ block is one flat ASAP7 hard macro in two speed grades on one layout, 1.2 GHz an
 1.3 GHz, with eight complex MAC lanes (`LANES` = 8), ten SRAMs, 960 spare cells and
 16 revision tie cells. Release 2.1 added a trial top of four instances in a row, as the
 next hub chip places them, signed off as a second level above the block. Release 2.2
-revises the block before that chip's tape-out and signs the row off again on it.
+revised the block before that chip's tape-out, and release 2.3 mends four defects of
+2.2 at the ports and measures idle power with the outbound symbols running, on a new
+layout with the row signed off again on it.
 
-![Routed quad top of release 2.2](doc/images/quad_routed_2_2.png)
+![Routed quad top of release 2.3](doc/images/quad_routed_2_3.png)
 
-The picture is the routed row of release 2.2 from `make quad-picture` (run `rev22`):
+The picture is the routed row of release 2.3 from `make quad-picture` (run `rev23`):
 four Regnitz-RRG-T instances in R0 on a die of 650.16 x 241.92 um, 160 um apart, the
 top's wires and its scan flops in the 25 um gaps and the 13 um margins, each
 instance's composite and symbol pins below it and its residual pins above it, and the
-APB port, clocks, resets and scan on the west edge. The block's own layout of 2.2 is
-in [doc/images/routed_2_2.png](doc/images/routed_2_2.png).
+APB port, clocks, resets and scan on the west edge. The block's own layout of 2.3 is
+in [doc/images/routed_2_3.png](doc/images/routed_2_3.png).
 
 ## Status
 
-This is **release 2.2**, commit 0337e08. It is signed off at both levels in
+This is **release 2.3**. Its layouts come from commit 0b072aa and its figures from
+the runs named below; the commits after it add records and documents only. The block
+and the row are signed off in both grades by sign-off runs with `--record`, which
+write the figures into `runs/signoff.csv` and so leave the `record` check not
+applicable:
+
+    SIGNOFF PASS regnitz_rrg_t_1300: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS regnitz_rrg_t: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS regnitz_rrg_quad_1300: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS regnitz_rrg_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: 12 passed, 0 failed
+    own checks of the top: 4 passed, 0 failed
+
+The block's runs are `t1300_rec23` and `t_rec23` on the layout of commit 634578b (the
+block's flow has not changed since), the row's `quad1300_rec23` and `quad_rec23` on
+the layout of 0b072aa, and the own checks `own23` and `quadown23`. `signoff/pending`
+is empty. No release run with `--release` in a fresh clone was made in this round, so
+no run has yet held these figures with the `record` check; `make signoff THREADS=8`
+in a clone of this commit is that run. CI passed 15 of 15 in a fresh clone of 183c82f
+with an empty environment, in 33 min 37 s niced beside two of the row's sign-off runs
+(run `ci23`).
+
+Release 2.3 mends four defects of 2.2 that broke rules of the interface, and measures
+idle and partial-load power with the outbound symbols running. Both go into one new
+layout of the block with 2.2's floorplan, pins, macros and grid, and the row of four
+is laid out again on the 2.3 views. What changed since 2.2:
+
+- A `no_bank` sample whose window also fails sets `no_bank` alone. The core keeps its
+  APB answer through a core reset, so a transfer in flight never completes with a
+  value that the reset cleared, and a refused access always ends with `pslverr`. A
+  burst takes `ENABLE`, `STEP` and `DELAY` at one edge. An accumulator read whose
+  request has fallen after an APB reset is withdrawn within a few cycles and sets no
+  `acc_timeout`. Each mend has an own directed test in `make rule-tests` (CI), which
+  fails on the 2.2 RTL and passes on 2.3.
+- The generator's `idle` run sends every link one symbol a burst period and
+  `partial` gives the 12 links without bursts their symbols at the same rate. On the
+  2.2 layout idle then read 7.55 mW at 1.3 GHz, over the 7.0 mW limit. The intake's
+  root gate now opens only for the count edge of each symbol, and each link's staging
+  word and slot in the ring has a clock gate of its own, so idle reads 6.08 mW (8.4% of
+  full load).
+- The row's clock tree sets every clock buffer midway between neighbouring via stacks
+  of its two rails, and its routed repair keeps 15 ps of hold reserve into the slots,
+  against a drop of 0.81%, a hold miss of 1.7 ps and a port skew 2.5 ps over its
+  bound on the row's first 2.3 layout.
+- The interface and the specification state ten more rules exactly: when a bank
+  whose tag was cleared goes free, bounds of `symbol_ready` and of the APB wait
+  states, when `pready`, `pslverr` and `irq` fall at an APB reset, a transfer in
+  flight at a core reset, the edge of each pass-through status bit, when the
+  constellation must be written, the accumulator bounds of an open burst, and the
+  reset pulse width of 100 ps.
+
+The record is [runs/rev23.rst](runs/rev23.rst).
+
+## Release 2.3 against 2.2
+
+Figures of 2.3 come from runs `t1300_rec23` and `t_rec23` (sign-off of the block with
+`--record` on the layout of commit 634578b), `quad1300_rec23` and `quad_rec23` (the
+row's sign-off with `--record` on the layout of commit 183c82f), `power23` and
+`own23` (`make own-checks`); those of 2.2 from its records (`rev22`, `power_base` for
+2.2 with the symbols running).
+
+| Figure | Goal or limit | 2.2 | 2.3 |
+|---|---|---|---|
+| Block power at 1.3 GHz, idle / partial / full, symbols running | 7.0 / 32.0 / 84.0 mW | 7.55 / 24.21 / 71.64 mW | 6.08 / 22.72 / 70.06 mW |
+| Block power at 1.2 GHz, idle / partial / full, symbols running | 7.0 / 32.0 / 84.0 mW | 7.07 / 22.45 / 66.24 mW | 5.72 / 21.08 / 64.78 mW |
+| Standard-cell share of full load, idle / partial, both grades | 12% / 40% | 11.3% / 34.9% (1.3 GHz) | 8.4% / 32.7% |
+| Block setup at 769.2 ps, SS | at least +15 ps | +33.7 ps | +36.8 ps |
+| Block setup at 833.3 ps, SS | 0 | +97.8 ps | +100.9 ps |
+| Block hold at FF, both grades | at least +5 ps | +5.2 ps | +8.3 ps |
+| Block drop, VDD / VSS, 1.3 GHz | at most 2.4% (limit 2.6%) | 2.20% / 2.30% | 2.20% / 2.31% |
+| Block drop, VDD / VSS, 1.2 GHz | at most 2.4% (limit 2.6%) | 2.17% / 2.28% | 2.17% / 2.28% |
+| Block cells | about 50,000 plus ten SRAMs | 59,533 placed | 59,129 placed |
+| Row's setup at 769.2 / 833.3 ps, SS (sign-off) | 0 | +50.5 / +114.6 ps | +41.0 / +105.1 ps |
+| Row's hold at FF (sign-off) | 0 | +9.1 ps | +9.9 ps |
+| Row's own drop, 1.3 / 1.2 GHz | 0.4% | 0.365% / 0.337% | 0.373% / 0.345% |
+| Row's placed cells | | 4,131 | 4,177 |
+
+
+## Release 2.2
+
+Release 2.2, commit 0337e08, was signed off at both levels in
 both grades: the release run `release22` (`make signoff THREADS=8` in a fresh clone of
 0337e08 with an empty build folder) gave SIGNOFF PASS with `--release` for
 `regnitz_rrg_t_1300`, `regnitz_rrg_quad_1300`, `regnitz_rrg_t` and `regnitz_rrg_quad`,
@@ -190,7 +272,9 @@ details, the worst paths and their causes are in [runs/release20.rst](runs/relea
 | Revision cells | eight tie pairs, twin within 3 um, fixed | revision 0x03, twins 0.16 um apart | the same layout | `check_revision` |
 
 The SRAM views are the kit's typical-only abstracts, so every figure at an SRAM pin
-(its timing, its share of the drop, the SRAM power) is an estimate.
+(its timing, its share of the drop, the SRAM power) is an estimate. The idle and
+partial-load rows of this table were measured with no symbols. Release 2.3 measures
+them with the outbound symbols running (Release 2.3 against 2.2).
 
 The release run (`release20`, [runs/release20.rst](runs/release20.rst)) was `make
 signoff THREADS=8` in a fresh clone of 9597d0d with an empty build folder, run with
@@ -220,9 +304,10 @@ specification (Floorplan, Outline) and printed by `scripts/outline.py`. RTL free
 | 1.3.1 | 19b73f9 (record 119c305) | metal-only ECO on the 1.3 layout, not signed off (one ECO goal missed by 1.2 ps) | `regnitz_rrg_1_3_1.*` |
 | 2.0 | 9597d0d | tall derivative, new layout, built at aad43c5 | `regnitz_rrg_2_0.*` |
 | 2.1 | a6a2dd7 | the 2.0 layout with new views, and the trial top of four | `regnitz_rrg_2_1.*` |
-| 2.2 | this one | block revision on a new layout, the row of four on it | `regnitz_rrg_2_2.*` |
+| 2.2 | 0337e08 (record bcb4a54) | block revision on a new layout, the row of four on it | `regnitz_rrg_2_2.*` |
+| 2.3 | this one | four defects mended and the intake gated, new layout, the row of four on it | `regnitz_rrg_2_3.*` |
 
-Main builds the 2.2 layout, its views and the row of four on them. To rebuild an earlier release, check out its commit in a clone
+Main builds the 2.3 layout, its views and the row of four on them. To rebuild an earlier release, check out its commit in a clone
 of its own and run its own targets there:
 
     git worktree add ../regnitz-rrg-1.3.1 119c305
@@ -250,22 +335,64 @@ lock` failed there with "49 of 89 locked files are missing or changed". 1.0, 1.1
 
     make handoff THREADS=8
 
-builds the layout if needed and collects release 2.2 into `build/handoff`: the GDS,
-the 2.2 abstract with the M9 supply straps open, Liberty of both modes at SS, FF and
+builds the layout if needed and collects release 2.3 into `build/handoff`: the GDS,
+the 2.3 abstract with the M9 supply straps open, Liberty of both modes at SS, FF and
 TT, the netlist, SPEF at each corner, the functional SDC of each grade and the shift
 SDC, the power table at TT of each grade, the row's record (`regnitz_rrg_row.rst`, a
-copy of [runs/rev22.rst](runs/rev22.rst)) and `MANIFEST.csv` (each file with its kind,
+copy of [runs/rev23.rst](runs/rev23.rst)) and `MANIFEST.csv` (each file with its kind,
 grade, corner or mode, checksum, release and commit). The abstract and the timing
-models are also committed in [views/](views/README.rst): those of 2.2 as
-`regnitz_rrg_2_2.*`, which sign-off's `rebuilt` check holds equal to the ones built,
-and those of 2.0 and 2.1 as released, from the 2.0 layout, which main no longer
-builds. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
+models are also committed in [views/](views/README.rst): those of 2.3 as
+`regnitz_rrg_2_3.*`, which sign-off's `rebuilt` check holds equal to the ones built,
+those of 2.2 as released from the 2.2 layout, and those of 2.0 and 2.1 as released,
+from the 2.0 layout. Main builds neither of these layouts. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
 feed, clock, reset and test the four instances, and its section "Four instances in a
-row" gives what the row did and what a chip must repeat. In the release clone `make handoff THREADS=8` collected
-15 files, every manifest row release 2.2 from commit 0337e08 (run `release22`, 12
-minutes), and again from commit bcb4a54 in run `release22b`.
+row" gives what the row did and what a chip must repeat. `make handoff THREADS=8`
+collected 15 files of release 2.3 in `build/handoff` (run `handoff23`).
 
 ## Closed and open
+
+Closed in release 2.3: the four defects of issue 35 in the RTL (a `no_bank` sample that
+also set `underrun` or `overrun`, an APB answer cleared by a core reset under the
+bridge, `LINK` settings torn at a burst start, an accumulator read kept after its
+request fell), each with an own directed test in `make rule-tests` that fails on the
+2.2 RTL and passes on 2.3; the crossing reason of the answer registers; idle and
+partial-load power measured with the outbound symbols running, with the intake
+gated one edge a symbol and the ring's link words on gates of their own, within
+every limit in both grades; the locked generator and `idle` and `partial` cases, and
+the 13-cycle cases regenerated from them; the ten interface and specification
+statements of issue 37; the row laid out and signed off again on the 2.3 views, with its clock buffers
+midway between via stacks and a hold reserve into the slots; the 2.3 views; sign-off of
+the block and the row in both grades with `--record`.
+
+Open in release 2.3:
+
+No goal of release 2.3 is open, and `signoff/pending` is empty. The release run with
+`--release` from a fresh clone has not been made. These weaknesses, found by probes or by reasoning, are known and left as they
+are:
+
+- At `LANES` 8 to 10 a stream of bursts that starts cut short can hold `symbol_ready`
+  at 0 for as long as the stream lasts, so the port's bounds in the interface hold only
+  while no start cuts a burst short. This was found by reasoning on the ring's write
+  buffer and seen in one run of a scratch testbench at `LANES` 8 (19,856 cycles low),
+  which is not committed. Whole-burst traffic there stayed within the bounds (at most
+  26 cycles low). The bounds themselves (39 cycles, 4 symbols in 43) are derived from
+  the RTL, not proven.
+- The APB wait-state bound of the interface was seen in runs at both periods for
+  transfers other than `ACC` reads. The `ACC` bound and the first transfer after each
+  reset rest on reasoning, not on runs.
+- The 32-cycle bound for terms written alone, also for a burst that stays open, is
+  the specification's figure, checked against the correlator's 16-cycle ageing rule
+  but not derived in full.
+- The trial top's own reset synchronizer is described as asserting at once, without
+  the minimum pulse that the block's resets now state; review row S2 names runs that
+  may not reach a bank freed without its write-back.
+- The rule tests are two-state only, `status_order` covers only `no_bank` with
+  `underrun` or `overrun`, and `reset_answer` only register accesses (more in
+  [tb/own/README.rst](tb/own/README.rst)).
+- The idle figure at 1.3 GHz, 6.08 mW, leaves 0.92 mW of the block's 7.0 mW.
+- The metal-only ECO stage and the revision trial ([eco/README.rst](eco/README.rst))
+  are outside `make signoff` and CI; they last ran at commit d816a4c on the 2.0 layout
+  and have not been run on the 2.3 layout.
 
 Closed in release 2.2: the CI baseline timed alone; the per-SRAM baseline of 2.0 in
 both grades; the SRAM clock advance with its per-SRAM table before and after; the
@@ -410,9 +537,10 @@ reasoning, are known and left as they are:
   chains. No capture-mode constraints, test patterns or fault coverage come with the
   block.
 - A write that races a short core reset can take effect and still end with `pslverr`.
-  An accumulator read-and-clear cut short by an APB reset can clear the accumulator
-  without returning its value. `presetn` must be applied before `rst_n` is released at
-  power-up ([doc/interface.rst](doc/interface.rst)).
+  An accumulator read-and-clear that the core had already carried out when an APB
+  reset cut its transfer short has cleared the accumulator, and its value is lost.
+  `presetn` must be applied before `rst_n` is released at power-up
+  ([doc/interface.rst](doc/interface.rst)).
 - Three mutants of the main draw survive, as in earlier releases: a step bit that
   recovers by the last beat at eight lanes, the correlator's clock-hold counter (power
   only), and a pairing tag that only moves term timing that the specification leaves
@@ -434,13 +562,14 @@ It runs, step by step, sign-off's function checks of `regnitz_rrg_t` (`lock`, `d
 `regnitz_rrg_quad_1300`, the testbench at `LANES` 6 and 10 at both periods with `make
 bench-1300`, the comparison of `tests/cases_1300` with its generator, the own test of
 the SRAM clock gates, the own test of `STATUS.clipped`, `IRQ_MASK[7]` and `ID`, the
-power table check's own test, synthesis, the block's flow to stitched placement, the
+own tests of four request rules (`make rule-tests`), the power table check's own test, synthesis, the block's flow to stitched placement, the
 placement gate in both modes with the floorplan check, equivalence of the block's
 netlist with the RTL, the top's flow to placement with its floorplan check and the
 proof of its placed netlist, and sign-off's early check on the placed block and top in
-both grades. `.ci/run` passed 14 of 14 with an empty environment in a fresh clone of
-0337e08 in 20 minutes 42 seconds with nothing else running (run `ci22c`); release
-2.1's 13 steps took 29 minutes 24 seconds niced beside its release run.
+both grades. `.ci/run` passed 15 of 15 with an empty environment in a fresh clone of
+183c82f in 33 minutes 37 seconds, niced beside two sign-off runs of the row (run
+`ci23`); release 2.2's 14 steps took 20 minutes 42 seconds with nothing else running
+(run `ci22c`).
 
     make signoff THREADS=8
 
@@ -450,7 +579,7 @@ the project's own checks of both levels, in two lanes side by side (see Running
 sign-off above). The layout stages repeat exactly only at a fixed thread
 count, and the committed views were built at 8 threads, so `rebuilt` holds only at
 `THREADS=8`. `make floorplan-study` places and globally routes both tall candidates.
-The next metal-only ECO, release 2.0.1 by default, and the revision trial are described
+The next metal-only ECO, release 2.3.1 by default, and the revision trial are described
 in [eco/README.rst](eco/README.rst). Other targets: `make help`.
 
 The project needs these tools on the machine: the sign-off command `signoff`, which
@@ -468,7 +597,7 @@ runs each step.
 | [doc/integration.rst](doc/integration.rst) | releases, hand-off views, outline and pins of the tall macro, supply feed and drop, power, clocks, port timing, resets and scan for chip integration, and the row of four |
 | [views/README.rst](views/README.rst) | committed abstracts and timing models of each release |
 | [eco/README.rst](eco/README.rst) | how the next metal-only ECO and a revision change run on the routed layout |
-| [tb/own/README.rst](tb/own/README.rst) | the own tests of the SRAM clock gates and of the clipped status |
+| [tb/own/README.rst](tb/own/README.rst) | the own tests of the SRAM clock gates, of the clipped status and of four request rules |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [model/README.rst](model/README.rst) | reference model and test cases |
 | [runs/quad21.rst](runs/quad21.rst) | the trial top of release 2.1: floorplan, supply choice, clock balance, model against flat |
