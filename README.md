@@ -347,7 +347,8 @@ those of 2.2 as released from the 2.2 layout, and those of 2.0 and 2.1 as releas
 from the 2.0 layout. Main builds neither of these layouts. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
 feed, clock, reset and test the four instances, and its section "Four instances in a
 row" gives what the row did and what a chip must repeat. `make handoff THREADS=8`
-collected 15 files of release 2.3 in `build/handoff` (run `handoff23`).
+collected 15 files in `build/handoff`, every manifest row release 2.3 from commit
+c9e6c83 (run `handoff23`, 26 s on the built layouts).
 
 ## Closed and open
 
