@@ -634,6 +634,16 @@ clocks are ideal and the wires estimated from placement.
      - n/a
      - n/a
      - `rev23.rst`_
+   * - ci23b
+     - 3810fbd
+     - .ci/run alone in a fresh clone with an empty environment: 15 of 15 in 25 min 24 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev23.rst`_
 .. _rev23.rst: rev23.rst
 .. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst

@@ -205,7 +205,9 @@ its floorplan check (18 items), the scan flush of the 16 chains through the four
 its four-state runs on RTL and netlist, and the flat run against the 2.3 models.
 
 CI (``ci23``): ``.ci/run`` in a fresh clone of 183c82f with an empty environment
-passed 15 of 15 steps in 33 min 37 s, niced beside the row's two sign-off runs.
+passed 15 of 15 steps in 33 min 37 s, niced beside the row's two sign-off runs. Run
+``ci23b`` repeated it in a fresh clone of 3810fbd with nothing else running: 15 of 15
+in 25 min 24 s.
 
 No release run with ``--release`` in a fresh clone was made in this round. The block's
 and the row's figures in ``runs/signoff.csv`` come from the runs above, so the

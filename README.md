@@ -42,9 +42,8 @@ block's flow has not changed since), the row's `quad1300_rec23` and `quad_rec23`
 the layout of 0b072aa, and the own checks `own23` and `quadown23`. `signoff/pending`
 is empty. No release run with `--release` in a fresh clone was made in this round, so
 no run has yet held these figures with the `record` check; `make signoff THREADS=8`
-in a clone of this commit is that run. CI passed 15 of 15 in a fresh clone of 183c82f
-with an empty environment, in 33 min 37 s niced beside two of the row's sign-off runs
-(run `ci23`).
+in a clone of this commit is that run. CI passed 15 of 15 in a fresh clone of 3810fbd
+with an empty environment and nothing else running, in 25 min 24 s (run `ci23b`).
 
 Release 2.3 mends four defects of 2.2 that broke rules of the interface, and measures
 idle and partial-load power with the outbound symbols running. Both go into one new
@@ -568,9 +567,10 @@ placement gate in both modes with the floorplan check, equivalence of the block'
 netlist with the RTL, the top's flow to placement with its floorplan check and the
 proof of its placed netlist, and sign-off's early check on the placed block and top in
 both grades. `.ci/run` passed 15 of 15 with an empty environment in a fresh clone of
-183c82f in 33 minutes 37 seconds, niced beside two sign-off runs of the row (run
-`ci23`); release 2.2's 14 steps took 20 minutes 42 seconds with nothing else running
-(run `ci22c`).
+3810fbd in 25 minutes 24 seconds with nothing else running (run `ci23b`), and in 33
+minutes 37 seconds niced beside two sign-off runs of the row (run `ci23`, 183c82f);
+release 2.2's 14 steps took 20 minutes 42 seconds alone on another machine (run
+`ci22c`).
 
     make signoff THREADS=8
 
