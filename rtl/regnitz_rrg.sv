@@ -199,6 +199,7 @@ module regnitz_rrg
   logic         ring_write_ready;
   logic         window_request;
   logic [3:0]   window_link;
+  logic         window_bank;
   logic [7:0]   window_newest;
   logic [191:0] window_symbols;
 
@@ -241,6 +242,7 @@ module regnitz_rrg
     .ring_write_ready  (ring_write_ready),
     .window_request    (window_request),
     .window_link       (window_link),
+    .window_bank       (window_bank),
     .window_newest     (window_newest),
     .window_valid      (),
     .window_symbols    (window_symbols)
@@ -289,6 +291,7 @@ module regnitz_rrg
     .delay_read_slot         (delay_read_slot),
     .window_request          (window_request),
     .window_link             (window_link),
+    .window_bank             (window_bank),
     .window_newest           (window_newest),
     .issue_valid             (issue_valid),
     .issue_info              (issue_info),

@@ -31,6 +31,7 @@ module rrg_scheduler
 
   output logic         window_request,
   output logic [3:0]   window_link,
+  output logic         window_bank,
   output logic [7:0]   window_newest,
 
   output logic         issue_valid,
@@ -705,6 +706,7 @@ module rrg_scheduler
   always_ff @(posedge clk) begin
     if (descriptor_valid[descriptor_window]) begin
       window_link <= descriptor_info[descriptor_window].link;
+      window_bank <= descriptor_info[descriptor_window].bank;
       window_newest <= descriptor_newest[descriptor_window];
     end
   end

@@ -11,6 +11,7 @@ module rrg_symbol_ring (
   output logic         ring_write_ready,
   input  logic         window_request,
   input  logic [3:0]   window_link,
+  input  logic         window_bank,
   input  logic [7:0]   window_newest,
   output logic         window_valid,
   output logic [191:0] window_symbols
@@ -50,6 +51,30 @@ module rrg_symbol_ring (
   logic [47:0]               last_data;
   logic [1:0]                last_memory;
   logic [1:0]                last_offset;
+
+  // Word of the doubled SRAM kept for each tap bank
+  logic [1:0]                kept_valid;
+  logic [1:0][3:0]           kept_link;
+  logic [1:0][5:0]           kept_word;
+  logic [1:0][47:0]          kept_data;
+  logic [1:0]                kept_overwritten;
+  logic                      pending_load;
+  logic                      expected_valid;
+  logic [3:0]                expected_link;
+  logic [5:0]                expected_word;
+  logic                      take_first;
+  logic                      take_last;
+  logic                      first_bank;
+  logic                      first_take_first;
+  logic                      first_take_last;
+  logic                      second_bank;
+  logic                      second_take_first;
+  logic                      second_take_last;
+  logic                      load_second;
+  logic                      keep_load;
+  logic [3:0]                keep_link;
+  logic [5:0]                keep_word;
+  logic                      keep_drained;
 
   // SRAM ports
   logic [3:0]                memory_enable;
@@ -232,7 +257,8 @@ module rrg_symbol_ring (
     end
     for (int memory = 0; memory < 4; memory++) begin
       memory_clock_enable_next[memory] = window_request
-        || (read_first && first_offset != 2'd0 && first_word[1:0] == 2'(memory));
+        || (read_first && first_offset != 2'd0 && !first_take_first && !first_take_last
+            && first_word[1:0] == 2'(memory));
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_valid_next[i] && entry_memory_next[i] == 2'(memory)) begin
           memory_clock_enable_next[memory] = 1'b1;
@@ -264,7 +290,8 @@ module rrg_symbol_ring (
   end
 
   // Register the request and the first read addresses. The window starts at word w in SRAM w mod 4,
-  // which is read a second time for word w + 4 when the window is not word aligned.
+  // which is read a second time for word w + 4 when the window is not word aligned, unless the
+  // bank's kept word is one of the two. The SRAM then reads the other one with the rest.
   assign window_start = window_newest - 8'd15;
 
   always_comb begin
@@ -282,13 +309,42 @@ module rrg_symbol_ring (
     end
   end
 
+  // Find the word that the bank will hold when this window assembles
+  // The window before may still be loading it: at this edge, or at the next from its second read.
+  // A kept word that a drain overwrites at this edge is dropped, because the window would miss the
+  // drained word in the buffer.
+  assign pending_load = keep_load || read_second;
+
+  always_comb begin
+    if (pending_load && second_bank == window_bank) begin
+      expected_valid = !(keep_load && keep_drained);
+      expected_link = keep_link;
+      expected_word = keep_word;
+    end else begin
+      expected_valid = kept_valid[window_bank] && !kept_overwritten[window_bank];
+      expected_link = kept_link[window_bank];
+      expected_word = kept_word[window_bank];
+    end
+    take_first = window_start[1:0] != 2'd0 && expected_valid && expected_link == window_link
+      && expected_word == window_start[7:2];
+    take_last = window_start[1:0] != 2'd0 && expected_valid && expected_link == window_link
+      && expected_word == window_start[7:2] + 6'd4;
+  end
+
   always_ff @(posedge clk) begin
     if (window_request) begin
       first_link <= window_link;
+      first_bank <= window_bank;
       first_word <= window_start[7:2];
       first_offset <= window_start[1:0];
+      first_take_first <= take_first;
+      first_take_last <= take_last;
       for (int memory = 0; memory < 4; memory++) begin
-        first_address[memory] <= {window_link, request_word[memory][5:2]};
+        if (take_first && memory_step[memory] == 2'd0) begin
+          first_address[memory] <= {window_link, request_word[memory][5:2] + 4'd1};
+        end else begin
+          first_address[memory] <= {window_link, request_word[memory][5:2]};
+        end
       end
     end
   end
@@ -297,11 +353,13 @@ module rrg_symbol_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_second <= 1'b0;
+      load_second <= 1'b0;
       assemble <= 1'b0;
       finish <= 1'b0;
       window_valid <= 1'b0;
     end else begin
-      read_second <= read_first && first_offset != 2'd0;
+      read_second <= read_first && first_offset != 2'd0 && !first_take_first && !first_take_last;
+      load_second <= read_second;
       assemble <= read_first;
       finish <= assemble;
       window_valid <= finish;
@@ -315,6 +373,9 @@ module rrg_symbol_ring (
       second_link <= first_link;
       second_word <= first_word;
       second_offset <= first_offset;
+      second_bank <= first_bank;
+      second_take_first <= first_take_first;
+      second_take_last <= first_take_last;
     end
   end
 
@@ -340,16 +401,78 @@ module rrg_symbol_ring (
     end
   end
 
-  // Hold the first four words in window order
+  // Hold the first four words in window order, and the fifth when it needs no second read
   always_ff @(posedge clk) begin
     if (assemble) begin
       for (int q = 0; q < 4; q++) begin
-        held_word[q] <= word_hit[q] ? word_data[q] : memory_read_data[2'(second_word[1:0] + 2'(q))][47:0];
+        if (word_hit[q]) begin
+          held_word[q] <= word_data[q];
+        end else if (q == 0 && second_take_first) begin
+          held_word[q] <= kept_data[second_bank];
+        end else begin
+          held_word[q] <= memory_read_data[2'(second_word[1:0] + 2'(q))][47:0];
+        end
       end
-      last_hit <= word_hit[4];
-      last_data <= word_data[4];
+      last_hit <= word_hit[4] || second_take_first || second_take_last;
+      if (word_hit[4]) begin
+        last_data <= word_data[4];
+      end else if (second_take_last) begin
+        last_data <= kept_data[second_bank];
+      end else begin
+        last_data <= memory_read_data[second_word[1:0]][47:0];
+      end
       last_memory <= second_word[1:0];
       last_offset <= second_offset;
+    end
+  end
+
+  // Keep word w + 4 of the doubled SRAM for the bank
+  // It is on the SRAM's output in the cycle after its read, which is the first read when word w was
+  // kept and the second read otherwise, and the window's registers still name it then.
+  assign keep_load = (assemble && second_take_first) || load_second;
+  assign keep_link = second_link;
+  assign keep_word = second_word + 6'd4;
+
+  // Drop a kept word that a drain overwrites, and skip a load at the edge of its drain
+  always_comb begin
+    keep_drained = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (drain_select[keep_word[1:0]][i] && entry_link[i] == keep_link && entry_word[i] == keep_word) begin
+        keep_drained = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      kept_overwritten[bank] = 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (drain_select[kept_word[bank][1:0]][i] && entry_link[i] == kept_link[bank]
+            && entry_word[i] == kept_word[bank]) begin
+          kept_overwritten[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (keep_load && !keep_drained && second_bank == 1'(bank)) begin
+          kept_valid[bank] <= 1'b1;
+        end else if (kept_overwritten[bank]) begin
+          kept_valid[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (keep_load && !keep_drained && second_bank == 1'(bank)) begin
+        kept_link[bank] <= keep_link;
+        kept_word[bank] <= keep_word;
+        kept_data[bank] <= memory_read_data[second_word[1:0]][47:0];
+      end
     end
   end
 
