@@ -222,7 +222,7 @@ gate-test-coverage: $(GATE_COVERAGE_DIR)/obj/V$(GATE_TOP)
 
 # Request rule tests
 
-.PHONY: rule-tests rule-status-order rule-reset-answer rule-link-start rule-abandoned-read
+.PHONY: rule-tests rule-status-order rule-reset-answer rule-link-start rule-abandoned-read rule-cut-stream
 
 RULES_RTL_DIR ?= rtl
 RULES_DIR ?= build/rules
@@ -231,13 +231,14 @@ RULES_TOP := rrg_rules_tb
 RULES_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 RULES_RTL := $(RULES_RTL_DIR)/rrg_pkg.sv $(filter-out %/rrg_pkg.sv,$(sort $(wildcard $(RULES_RTL_DIR)/*.sv)))
 RULES_PERIODS := 0.8333 0.7692
-RULES_TESTS := status_order reset_answer link_start abandoned_read
+RULES_TESTS := status_order reset_answer link_start abandoned_read cut_stream
 
 # The stream of the abandoned read holds the accumulator SRAMs only at two beats a sample
 RULES_LANES_status_order := 8 6
 RULES_LANES_reset_answer := 8 6
 RULES_LANES_link_start := 8 6
 RULES_LANES_abandoned_read := 8
+RULES_LANES_cut_stream := 8 10 6
 
 # Runs as test:lanes:period, and the builds that they need
 rules_runs = $(foreach test,$(1),$(foreach lanes,$(RULES_LANES_$(test)),$(foreach period,$(RULES_PERIODS),$(test):$(lanes):$(period))))
@@ -306,3 +307,16 @@ rule-link-start: $(call rules_builds,link_start)
 
 rule-abandoned-read: $(call rules_builds,abandoned_read)
 	$(call rules_recipe,abandoned_read)
+
+rule-cut-stream: $(call rules_builds,cut_stream)
+	$(call rules_recipe,cut_stream)
+
+# Ring keep mutants
+
+.PHONY: ring-mutants
+
+RING_MUTANTS_DIR ?= build/ring_mutants
+
+# Every mutant of the kept ring word must fail the cut stream or the locked workload at LANES $(LANES)
+ring-mutants:
+	python3 tb/own/ring_mutants.py --work $(RING_MUTANTS_DIR) --lanes $(LANES) --threads $(THREADS)

@@ -205,10 +205,11 @@ module rrg_rules_tb;
     return 31 - 2 * index;
   endfunction
 
-  // Symbols sent to each link, by number
-  localparam int RECORDED = 512;
+  // Symbols sent to each link, by number, with the edge that took each
+  localparam int RECORDED = 4096;
   int sent [16];
   int sent_index [16][RECORDED];
+  longint unsigned sent_edge [16][RECORDED];
 
   // Residual checker
   // Each sample queues its due edge and what to do with its residual: compare the value, ignore
@@ -287,7 +288,10 @@ module rrg_rules_tb;
 
   // Symbols
   task automatic record_symbol(int link, int index);
-    if (sent[link] < RECORDED) sent_index[link][sent[link]] = index;
+    if (sent[link] < RECORDED) begin
+      sent_index[link][sent[link]] = index;
+      sent_edge[link][sent[link]] = cycle + 1;
+    end
     sent[link]++;
   endtask
 
@@ -947,6 +951,518 @@ module rrg_rules_tb;
       abandoned_case(falls[trial], lengths[trial], trial % 2 == 0 ? 4700 : 700);
   endtask
 
+  // Symbol port under cut bursts
+
+  localparam int CUT_CYCLES = 3000;
+  localparam int CUT_CYCLES_MOST = 12000;
+  localparam int CUT_LEAD = 8;
+  localparam int CUT_TAIL = 200;
+  localparam int CUT_SAMPLES = CUT_CYCLES_MOST / BEATS + 1;
+  localparam int CUT_LINKS = 3;
+
+  // The third link of a handover starts this many cycles after the first link's last start, well
+  // after the first link's bank has been written back and freed.
+  localparam int HANDOVER_GAP = 160;
+
+  // Symbol port bounds
+  localparam int READY_RUN_BOUND = BEATS == 2 ? 39 : 20;
+  localparam int TAKE_SPAN = BEATS == 2 ? 43 : 24;
+  localparam int TAKE_LEAST = 4;
+  localparam int RECOVERY = 4;
+
+  // Fewest symbols taken in any 128 cycles, the interface's figures
+  localparam int MIN_IN_128_LANES_8_TO_10 = 34;
+  localparam int MIN_IN_128_LANES_6_AND_7 = 56;
+  localparam int MIN_IN_128 = LANES >= 8 ? MIN_IN_128_LANES_8_TO_10 : MIN_IN_128_LANES_6_AND_7;
+
+  // Bursting links of the trial, by turn
+  int cut_links = 1;
+  int cut_link [CUT_LINKS];
+  int cut_delay [CUT_LINKS];
+  int cut_step [CUT_LINKS];
+  int cut_symbols_before [CUT_LINKS];
+  int cut_own = 0;
+  logic cut_pairs = 1'b1;
+  int cut_pause = 0;
+  int cut_cycles = CUT_CYCLES;
+
+  // Planned samples and their residuals
+  int cut_count = 0;
+  int cut_offset [CUT_SAMPLES];
+  int cut_turn [CUT_SAMPLES];
+  logic cut_start [CUT_SAMPLES];
+  int cut_phase [CUT_SAMPLES];
+  logic cut_held [CUT_SAMPLES];
+  logic [23:0] cut_composite [CUT_SAMPLES];
+  logic [23:0] cut_residual [CUT_SAMPLES];
+  int cut_term_i [CUT_SAMPLES][16];
+  int cut_term_q [CUT_SAMPLES][16];
+  logic ready_trace [$];
+
+  task automatic set_cut_link(int turn, int link, int delay, int step, int symbols);
+    cut_link[turn] = link;
+    cut_delay[turn] = delay;
+    cut_step[turn] = step;
+    cut_symbols_before[turn] = symbols;
+  endtask
+
+  function automatic logic bursting(int link);
+    for (int turn = 0; turn < cut_links; turn++)
+      if (cut_link[turn] == link) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Pick the turn of the next start
+  // Two links alternate, or with cut_pause set the first takes three starts and the second the next
+  // cut_pause. With three links, the first stops halfway, the second bursts alone for HANDOVER_GAP
+  // cycles, and the third then takes the first one's turns and its freed bank.
+  function automatic int next_turn(int offset, int index, int previous);
+    if (cut_links == 1) return 0;
+    if (cut_pause != 0) return index % (3 + cut_pause) < 3 ? 0 : 1;
+    if (cut_links == 2 || offset < cut_cycles / 2) return previous == 0 ? 1 : 0;
+    if (offset < cut_cycles / 2 + HANDOVER_GAP) return 1;
+    return previous == 2 ? 1 : 2;
+  endfunction
+
+  // Plan starts BEATS or 2 BEATS edges apart, so that every start after the first cuts a burst
+  // With cut_pairs clear every burst has one sample.
+  task automatic plan_cut_bursts(output int bursts, output int singles);
+    int offset;
+    int turn;
+    cut_count = 0;
+    bursts = 0;
+    singles = 0;
+    offset = 0;
+    turn = 1;
+    while (offset < cut_cycles) begin
+      turn = next_turn(offset, bursts, turn);
+      cut_offset[cut_count] = offset;
+      cut_turn[cut_count] = turn;
+      cut_start[cut_count] = 1'b1;
+      cut_composite[cut_count] = pack(random_range(-1000, 1000), random_range(-1000, 1000));
+      cut_count++;
+      bursts++;
+      offset += BEATS;
+      if (offset < cut_cycles && cut_pairs && random_range(0, 1) == 1) begin
+        cut_offset[cut_count] = offset;
+        cut_turn[cut_count] = turn;
+        cut_start[cut_count] = 1'b0;
+        cut_composite[cut_count] = pack(random_range(-1000, 1000), random_range(-1000, 1000));
+        cut_count++;
+        offset += BEATS;
+      end else begin
+        singles++;
+      end
+    end
+  endtask
+
+  function automatic logic window_held(int count, int limit, int newest);
+    int behind;
+    behind = count - 1 - newest;
+    return behind >= 0 && behind + 16 <= limit;
+  endfunction
+
+  // Symbols of a link taken at or before an edge
+  function automatic int taken_by(int link, longint unsigned edge_number);
+    int count;
+    count = sent[link] < RECORDED ? sent[link] : RECORDED;
+    while (count > 0 && sent_edge[link][count - 1] > edge_number) count--;
+    return count;
+  endfunction
+
+  // Residuals of the planned samples, from the symbols that each link had at each sample's edge
+  // Each link keeps its bank across its cut bursts, so its taps carry on, and updates follow the
+  // visibility rule per link and phase.
+  task automatic model_cut_stream(longint unsigned first, output int clipped, output int unheld);
+    int tap_i [CUT_LINKS][2][16];
+    int tap_q [CUT_LINKS][2][16];
+    int next [CUT_LINKS][2];
+    int base [CUT_LINKS];
+    int position [CUT_LINKS];
+    logic fresh [CUT_LINKS];
+    clipped = 0;
+    unheld = 0;
+    for (int turn = 0; turn < CUT_LINKS; turn++) begin
+      base[turn] = 0;
+      position[turn] = 0;
+      fresh[turn] = 1'b1;
+      for (int phase = 0; phase < 2; phase++) begin
+        next[turn][phase] = 0;
+        for (int j = 0; j < 16; j++) begin
+          tap_i[turn][phase][j] = 0;
+          tap_q[turn][phase][j] = 0;
+        end
+      end
+      tap_i[turn][0][8] = 16384;
+    end
+
+    for (int m = 0; m < cut_count; m++) begin
+      int turn;
+      int link;
+      int count;
+      int limit;
+      int phase;
+      int newest;
+      int sum_i;
+      int sum_q;
+      int sample_i;
+      int sample_q;
+      int exact_i;
+      int exact_q;
+      int residual_i;
+      int residual_q;
+      turn = cut_turn[m];
+      link = cut_link[turn];
+      count = taken_by(link, first + longint'(cut_offset[m]));
+      limit = count < 224 ? count : 224;
+
+      // Continue the base by 16 at a start, or realign it
+      if (cut_start[m]) begin
+        if (fresh[turn] || !window_held(count, limit, base[turn] + 16)) base[turn] = count - 1 - cut_delay[turn];
+        else base[turn] += 16;
+        fresh[turn] = 1'b0;
+        position[turn] = 0;
+      end
+      phase = position[turn] % 2;
+      newest = base[turn] + position[turn] / 2;
+      position[turn]++;
+      cut_phase[m] = phase;
+      cut_held[m] = window_held(count, limit, newest);
+      sample_i = signed12(cut_composite[m][11:0]);
+      sample_q = signed12(cut_composite[m][23:12]);
+      for (int j = 0; j < 16; j++) begin
+        cut_term_i[m][j] = 0;
+        cut_term_q[m][j] = 0;
+      end
+
+      // A window that is not held passes the sample through
+      if (!cut_held[m]) begin
+        unheld++;
+        cut_residual[m] = cut_composite[m];
+        continue;
+      end
+
+      // Apply the updates of this link and phase that this sample sees
+      while (next[turn][phase] < m) begin
+        int n;
+        n = next[turn][phase];
+        if (cut_turn[n] == turn && cut_phase[n] == phase && cut_held[n]) begin
+          if (cut_offset[m] - cut_offset[n] < VISIBLE) break;
+          for (int j = 0; j < 16; j++) begin
+            tap_i[turn][phase][j] = saturate(tap_i[turn][phase][j] + cut_term_i[n][j], 16);
+            tap_q[turn][phase][j] = saturate(tap_q[turn][phase][j] + cut_term_q[n][j], 16);
+          end
+        end
+        next[turn][phase]++;
+      end
+
+      // Reference and residual
+      sum_i = 0;
+      sum_q = 0;
+      for (int j = 0; j < 16; j++) begin
+        int symbol;
+        symbol = sent_index[link][newest - j];
+        sum_i += (tap_i[turn][phase][j] >>> 4) * point_i(symbol) - (tap_q[turn][phase][j] >>> 4) * point_q(symbol);
+        sum_q += (tap_i[turn][phase][j] >>> 4) * point_q(symbol) + (tap_q[turn][phase][j] >>> 4) * point_i(symbol);
+      end
+      exact_i = (32 * sample_i - sum_i + 16) >>> 5;
+      exact_q = (32 * sample_q - sum_q + 16) >>> 5;
+      residual_i = saturate(exact_i, 12);
+      residual_q = saturate(exact_q, 12);
+      if (residual_i != exact_i || residual_q != exact_q) clipped++;
+      cut_residual[m] = pack(residual_i, residual_q);
+
+      // Update terms
+      for (int j = 0; j < 16; j++) begin
+        int symbol;
+        symbol = sent_index[link][newest - j];
+        cut_term_i[m][j] = (residual_i * point_i(symbol) + residual_q * point_q(symbol)) >>> (8 + cut_step[turn]);
+        cut_term_q[m][j] = (residual_q * point_i(symbol) - residual_i * point_q(symbol)) >>> (8 + cut_step[turn]);
+      end
+    end
+  endtask
+
+  // Keep the residuals and judge them after the stream
+  // The symbols that a bursting link takes during the stream depend on symbol_ready, so the model
+  // runs once the stream is over.
+  task automatic cut_bursts(longint unsigned first);
+    for (int m = 0; m < cut_count; m++)
+      sample_at(first + longint'(cut_offset[m]), cut_start[m], cut_link[cut_turn[m]], cut_composite[m], '0, CAPTURE);
+  endtask
+
+  // Pick the link of the next symbol of the stream
+  // The symbols go to the other links in turn. With cut_own set, every cut_own-th symbol goes to
+  // the bursting links in turn instead.
+  function automatic int stream_link(int given, int turn, inout int other);
+    if (cut_own != 0 && given % cut_own == cut_own - 1) return cut_link[turn];
+    while (bursting(other)) other = (other + 1) % 16;
+    return other;
+  endfunction
+
+  // Hold a symbol at every edge and record symbol_ready
+  task automatic cut_symbols(longint unsigned first, longint unsigned last);
+    int other;
+    int turn;
+    int given;
+    int link;
+    int index;
+    other = 0;
+    turn = 0;
+    given = 0;
+    link = stream_link(given, turn, other);
+    index = random_range(0, 31);
+    while (cycle + 1 < first) @(negedge clk);
+    symbol_valid = 1'b1;
+    while (cycle + 1 <= last) begin
+      symbol_link = 4'(link);
+      symbol_index = 5'(index);
+      ready_trace.push_back(symbol_ready === 1'b1);
+      if (symbol_ready === 1'b1) begin
+        record_symbol(link, index);
+        given++;
+        if (bursting(link)) turn = (turn + 1) % cut_links;
+        else other = (other + 1) % 16;
+        link = stream_link(given, turn, other);
+        index = random_range(0, 31);
+      end
+      @(negedge clk);
+    end
+    symbol_valid = 1'b0;
+  endtask
+
+  // Fewest symbols taken in any span of the trace
+  function automatic int fewest_taken(int span);
+    int taken;
+    int fewest;
+    taken = 0;
+    for (int k = 0; k < span; k++) taken += int'(ready_trace[k]);
+    fewest = taken;
+    for (int k = span; k < ready_trace.size(); k++) begin
+      taken += int'(ready_trace[k]) - int'(ready_trace[k - span]);
+      if (taken < fewest) fewest = taken;
+    end
+    return fewest;
+  endfunction
+
+  task automatic judge_symbol_port(string name);
+    int longest;
+    int run;
+    int taken;
+    int short_recoveries;
+    int fewest_span;
+    int fewest_128;
+    if (ready_trace.size() < 128) begin
+      fail($sformatf("%s: only %0d cycles of symbol_ready recorded", name, ready_trace.size()));
+      return;
+    end
+    longest = 0;
+    run = 0;
+    taken = 0;
+    short_recoveries = 0;
+    for (int k = 0; k < ready_trace.size(); k++) begin
+      if (ready_trace[k]) begin
+        taken++;
+
+        // Judge a run of RECOVERY or more once the trace holds the RECOVERY cycles after it
+        if (run >= RECOVERY && k + RECOVERY <= ready_trace.size()) begin
+          int ones;
+          ones = 0;
+          while (ones < RECOVERY && ready_trace[k + ones]) ones++;
+          if (ones < RECOVERY) begin
+            short_recoveries++;
+            if (short_recoveries == 1)
+              fail($sformatf("%s: a run of %0d cycles at 0 ending at stream cycle %0d is followed by %0d at 1",
+                             name, run, k, ones));
+          end
+        end
+        run = 0;
+      end else begin
+        run++;
+        if (run > longest) longest = run;
+      end
+    end
+    fewest_span = fewest_taken(TAKE_SPAN);
+    fewest_128 = fewest_taken(128);
+    $display("cut stream: %0d symbols taken in %0d cycles, longest run of symbol_ready 0 %0d (bound %0d), fewest %0d in %0d (bound %0d), fewest %0d in 128 (bound %0d), %0d short recoveries",
+             taken, ready_trace.size(), longest, READY_RUN_BOUND, fewest_span, TAKE_SPAN, TAKE_LEAST, fewest_128,
+             MIN_IN_128, short_recoveries);
+    checks += 4;
+    if (longest > READY_RUN_BOUND)
+      fail($sformatf("%s: symbol_ready 0 for %0d cycles in a row, bound %0d", name, longest, READY_RUN_BOUND));
+    if (fewest_span < TAKE_LEAST)
+      fail($sformatf("%s: %0d symbols taken in %0d cycles, bound %0d", name, fewest_span, TAKE_SPAN, TAKE_LEAST));
+    if (fewest_128 < MIN_IN_128)
+      fail($sformatf("%s: %0d symbols taken in 128 cycles, bound %0d", name, fewest_128, MIN_IN_128));
+    if (short_recoveries > 0)
+      fail($sformatf("%s: %0d runs of %0d or more followed by fewer than %0d cycles at 1", name, short_recoveries,
+                     RECOVERY, RECOVERY));
+  endtask
+
+  // Compare the kept residuals with the model's
+  task automatic judge_cut_residuals(string name, longint unsigned first, output int wrong);
+    int compared;
+    string kind;
+    wrong = 0;
+    compared = captured.size() < cut_count ? captured.size() : cut_count;
+    checks++;
+    if (captured.size() != cut_count)
+      fail($sformatf("%s: %0d residuals kept, %0d samples sent", name, captured.size(), cut_count));
+    for (int m = 0; m < compared; m++) begin
+      checks++;
+      if (captured[m] !== cut_residual[m]) begin
+        wrong++;
+        kind = "second sample";
+        if (cut_start[m]) kind = "start";
+        fail($sformatf("%s: residual of the sample at edge %0d (link %0d, %s) expected %06h, seen %06h", name,
+                       first + longint'(cut_offset[m]), cut_link[cut_turn[m]], kind, cut_residual[m], captured[m]));
+      end
+    end
+  endtask
+
+  // Name a trial by its links, their DELAY and STEP, and its own symbols
+  function automatic string cut_name();
+    string links;
+    string delays;
+    string steps;
+    string name;
+    links = "";
+    delays = "";
+    steps = "";
+    for (int turn = 0; turn < cut_links; turn++) begin
+      string separator;
+      separator = turn == 0 ? "" : ", ";
+      links = {links, separator, $sformatf("%0d", cut_link[turn])};
+      delays = {delays, separator, $sformatf("%0d", cut_delay[turn])};
+      steps = {steps, separator, $sformatf("%0d", cut_step[turn])};
+    end
+    name = cut_links == 1 ? "cut stream: link " : "cut stream: links ";
+    name = {name, links, " with DELAY ", delays, " and STEP ", steps};
+    if (cut_own != 0) name = {name, $sformatf(", own symbols 1 in %0d", cut_own)};
+    if (!cut_pairs) name = {name, ", one-sample bursts"};
+    if (cut_pause != 0) name = {name, $sformatf(", pauses of %0d starts", cut_pause)};
+    return name;
+  endfunction
+
+  task automatic cut_stream_case(int links, int own = 0, logic pairs = 1'b1, int pause = 0, int cycles = CUT_CYCLES);
+    longint unsigned stream_first;
+    longint unsigned burst_first;
+    longint unsigned stream_last;
+    int bursts;
+    int singles;
+    int clipped;
+    int unheld;
+    int wrong;
+    int taken_during;
+    string name;
+    cut_links = links;
+    cut_own = own;
+    cut_pairs = pairs;
+    cut_pause = pause;
+    cut_cycles = cycles;
+    name = cut_name();
+    $display("%s at LANES %0d", name, LANES);
+    begin_case();
+    core_reset();
+
+    // Make the links fresh and give them their symbols
+    for (int turn = 0; turn < cut_links; turn++)
+      write_register(link_address(cut_link[turn]), link_word(1, cut_step[turn], cut_delay[turn]));
+    for (int turn = 0; turn < cut_links; turn++)
+      for (int k = 0; k < cut_symbols_before[turn]; k++) send_symbol(cut_link[turn], random_range(0, 31));
+
+    plan_cut_bursts(bursts, singles);
+    $display("cut stream: %0d bursts, %0d of one sample, %0d residuals to compare", bursts, singles, cut_count);
+
+    // Stream the symbols around the bursts and keep the residuals
+    ready_trace.delete();
+    captured.delete();
+    stream_first = cycle + 4;
+    burst_first = stream_first + CUT_LEAD;
+    stream_last = burst_first + longint'(cut_cycles + CUT_TAIL);
+    fork
+      cut_symbols(stream_first, stream_last);
+      cut_bursts(burst_first);
+    join
+    wait_residuals();
+    judge_symbol_port(name);
+
+    // Judge the residuals against the symbols that each link had taken at each sample
+    taken_during = 0;
+    checks++;
+    for (int turn = 0; turn < cut_links; turn++) begin
+      taken_during += sent[cut_link[turn]] - cut_symbols_before[turn];
+      if (sent[cut_link[turn]] > RECORDED)
+        fail($sformatf("%s: link %0d took %0d symbols, more than the %0d recorded", name, cut_link[turn],
+                       sent[cut_link[turn]], RECORDED));
+    end
+    model_cut_stream(burst_first, clipped, unheld);
+    checks++;
+    if (unheld != 0) fail($sformatf("%s: %0d windows are not held", name, unheld));
+    judge_cut_residuals(name, burst_first, wrong);
+    $display("cut stream: %0d residuals compared, %0d of them clipped, %0d wrong, %0d symbols of the bursting links taken during the stream",
+             cut_count, clipped, wrong, taken_during);
+
+    // Expect framing alone, since every start after the first cuts a burst and none passes through
+    read_register(STATUS, 32'hff, 32'(FRAMING) | (clipped != 0 ? 32'h80 : 32'h00),
+                  $sformatf("%s: STATUS after the stream", name));
+    end_case(name);
+  endtask
+
+  task automatic cut_stream_test();
+    int links [7];
+    int delays [7];
+    int steps [7];
+
+    // One link with a fixed window, off a word boundary and, with DELAY 8, on one
+    links = '{15, 3, 13, 4, 9, 0, 6};
+    delays = '{14, 2, 2, 2, 7, 13, 8};
+    steps = '{3, 0, 7, 5, 2, 6, 4};
+    for (int trial = 0; trial < 7; trial++) begin
+      set_cut_link(0, links[trial], delays[trial], steps[trial], 40);
+      cut_stream_case(1, 0);
+    end
+
+    // One link whose base continues by 16 and realigns back
+    set_cut_link(0, 5, 21, 3, 40);
+    cut_stream_case(1, 0, 1'b0);
+    set_cut_link(0, 12, 40, 5, 70);
+    cut_stream_case(1);
+    set_cut_link(0, 8, 100, 1, 130);
+    cut_stream_case(1);
+
+    // Two links in turns, their windows in one SRAM and in two
+    set_cut_link(0, 2, 2, 4, 40);
+    set_cut_link(1, 11, 6, 2, 44);
+    cut_stream_case(2, 0, 1'b0);
+    set_cut_link(0, 6, 21, 0, 40);
+    set_cut_link(1, 14, 25, 5, 44);
+    cut_stream_case(2, 0, 1'b0);
+    set_cut_link(0, 7, 14, 6, 40);
+    set_cut_link(1, 10, 21, 3, 40);
+    cut_stream_case(2);
+
+    // Hand the first link's bank to a third link with the same windows
+    set_cut_link(0, 1, 2, 5, 40);
+    set_cut_link(1, 14, 6, 3, 44);
+    set_cut_link(2, 12, 2, 7, 40);
+    cut_stream_case(3);
+
+    // Own symbols during the stream
+    set_cut_link(0, 5, 1, 4, 40);
+    cut_stream_case(1, 8);
+    set_cut_link(0, 9, 17, 2, 40);
+    cut_stream_case(1, 8);
+    set_cut_link(0, 3, 2, 6, 40);
+    set_cut_link(1, 13, 18, 1, 40);
+    cut_stream_case(2, 6);
+
+    // Three starts of the first link and a pause, in which the first link's own symbols continue
+    // its base by 16 at its next start
+    set_cut_link(0, 11, 17, 3, 40);
+    set_cut_link(1, 4, 8, 6, 40);
+    cut_stream_case(2, 4, 1'b0, 64, CUT_CYCLES_MOST);
+  endtask
+
   // Watchdog
   initial begin
     #(2000.0 * 1000.0);
@@ -968,6 +1484,7 @@ module rrg_rules_tb;
       "reset_answer": reset_answer_test();
       "link_start": link_start_test();
       "abandoned_read": abandoned_read_test();
+      "cut_stream": cut_stream_test();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     wait_residuals();
