@@ -126,25 +126,23 @@ A symbol is accepted at an edge at which both ``symbol_valid`` and
 ``symbol_ready`` are 1. The port is shared by all links and is never throttled
 for one link. ``symbol_ready`` falls for all links for one cycle when an APB
 access to the constellation starts, and while two or more words of the ring
-wait for their SRAM, which the window reads of cancellable samples can hold.
-While no start cuts a burst short, and with a symbol waiting throughout, the
-port keeps these bounds:
+wait for their SRAM. With a symbol waiting throughout, the port keeps these
+bounds, whatever arrives at the composite port:
 
-=============  ==================================  ==============================
-``LANES``      Longest run of ``symbol_ready`` 0   Fewest symbols taken
-=============  ==================================  ==============================
-8, 9 and 10    39 cycles                           4 in any 43 cycles
-6 and 7        20 cycles                           4 in any 24 cycles
-=============  ==================================  ==============================
+=============  ===================  ====================  =====================
+``LANES``      Longest run of       Fewest symbols taken  Fewest symbols taken
+               ``symbol_ready`` 0                         in any 128 cycles
+=============  ===================  ====================  =====================
+8, 9 and 10    39 cycles            4 in any 43 cycles    34
+6 and 7        20 cycles            4 in any 24 cycles    56
+=============  ===================  ====================  =====================
 
 A run of 4 cycles or more is always followed by at least 4 cycles with
-``symbol_ready`` = 1. Size the source's buffer for these figures. At ``LANES``
-6 and 7 they also hold when starts cut bursts short. At 8 to 10, a stream of
-bursts that starts cut short can hold ``symbol_ready`` at 0 for as long as it
-lasts. The figures are derived in the specification under Symbols and the
-ring. The block looks at ``symbol_valid``, ``symbol_index`` and ``symbol_link``
-only at edges where ``symbol_ready`` is 1, so the source can change or withdraw
-them at any time.
+``symbol_ready`` = 1, apart from the one cycle in which an APB access to the
+constellation starts. Size the source's buffer for these figures. They are
+derived in the specification under Symbols and the ring. The block looks at
+``symbol_valid``, ``symbol_index`` and ``symbol_link`` only at edges where
+``symbol_ready`` is 1, so the source can change or withdraw them at any time.
 
 
 APB port

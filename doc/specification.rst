@@ -260,32 +260,45 @@ read.
 
 A completed word waits in a buffer of six entries until its SRAM is free, and
 each SRAM takes one waiting word a cycle. A window read holds all four SRAMs
-for one cycle and, when the window does not start on a word boundary, the SRAM
-of its first word for the next cycle as well. ``symbol_ready`` is 1 only in a
-cycle after one in which the buffer held at most one word, which leaves room
-for the four symbols that the intake already holds when it falls. The bounds of
-the interface follow from these rules:
+for one cycle. When the window does not start on a word boundary, its first and
+last words (w and w + 4) lie in one SRAM. Each tap bank keeps a copy of the last
+word w + 4 that its windows read from such an SRAM, with its link and word
+number, and drops the copy when that word is written. A window that finds word
+w or w + 4 in its bank's copy reads the other one in the first cycle. Otherwise
+it holds the SRAM of word w for a second cycle to read word w + 4, which its
+bank then keeps. ``symbol_ready`` is 1 only in a cycle after one in which the
+buffer held at most one word, which leaves room for the four symbols that the
+intake already holds when it falls. The bounds of the interface follow from
+these rules:
 
 * At ``BEATS`` = 2 windows come at most every second cycle. Within a burst the
-  window's first word moves on every fourth symbol, so second reads fall on one
-  SRAM for at most three symbols (six samples) in a row. At the boundary of two
-  whole bursts an SRAM can be held for 25 cycles in a row, and otherwise it is
-  free at least every second cycle.
+  window moves on one symbol a sample, so only the first window on each word
+  holds an SRAM for a second cycle. A start that continues the link's base
+  after a burst of one or two samples moves the window on by 16 symbols from
+  the burst's first, so that its word w is the copy. The window of a start
+  therefore needs a second cycle only when the start realigns to another place,
+  follows a longer burst, or finds its copy written since. At most every other
+  window of a bank does so, when its starts alternate between continuing and
+  realigning. With both banks on one SRAM, that SRAM is held for at most 5
+  cycles in a row and is free at least twice in any 8 cycles.
 * The last word arrives 3 cycles after ``symbol_ready`` falls. In the worst case
-  five of the six words wait for one SRAM that is held for 25 cycles and then
-  frees one word every second cycle, and ``symbol_ready`` rises one cycle after
-  the fifth has left: 3 + 25 + 9 + 1 = 38 cycles. A constellation access that
-  starts next to the run adds one, which gives 39.
+  five of the six words wait for one SRAM held in this way, the fifth leaves at
+  most 21 cycles after the words have arrived, and ``symbol_ready`` rises one
+  cycle later: 3 + 21 + 1 = 25 cycles. A constellation access that starts next
+  to the run adds one, which gives 26, within the 39 of the interface.
 * At ``BEATS`` = 3 an SRAM is held for at most two cycles in any three, so the
   run is 3 + 15 + 1 = 19 cycles, or 20 with an access.
 * After a run of 4 cycles or more the intake is empty, so no word arrives for 4
-  cycles and ``symbol_ready`` stays 1 for at least 5 cycles, or 4 when a
-  constellation access starts among them.
-
-A start that cuts a burst short can give the next window any alignment. At
-``BEATS`` = 2 a stream of starts can therefore put the second read of every
-window on the same SRAM, which then takes no word for as long as the stream
-lasts.
+  cycles, and ``symbol_ready`` stays 1 for 5 cycles apart from the one cycle in
+  which a constellation access starts.
+* Over 128 cycles the port takes the fewest symbols when the partly filled words
+  of the 16 links are completed by one symbol each, at the moments that keep the
+  most words waiting, and every further word costs four symbols. A search over
+  every timing of the words, with the buffer and the intake full at the start
+  and the SRAM held as above, gives 38 symbols at ``BEATS`` = 2 and 60 at
+  ``BEATS`` = 3 (``scripts/symbol_rate.py``). A transfer takes at least five
+  ``pclk`` cycles, so at most four constellation accesses start in 128 cycles,
+  which leaves 34 and 56.
 
 
 Window and realignment
