@@ -29,19 +29,22 @@ detailed_placement
 
 # Keep the port buffers through every later repair
 # Repair may otherwise remove a port's buffer to win a few ps, and sign-off wants one at every
-# port that switches.
+# port that switches. Timing-driven placement can already have buffered a port with a larger
+# buffer, which the buffering command then passes over, so any lone buffer on a port is kept.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match $port_buffer [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUFx* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
   }
 }
 puts "place: $port_buffers port buffers kept from repair"
