@@ -25,7 +25,7 @@ export FLOW_HOME
 DESIGN := regnitz_rrg
 # Release 2.0 is the tall derivative Regnitz-RRG-T. Its module keeps the name regnitz_rrg, and its
 # two grades are judged on one layout.
-RELEASE := 2.3
+RELEASE := 2.4
 SIGNOFF_CONFIG := signoff/$(DESIGN)_t.toml
 SIGNOFF_CONFIG_1300 := signoff/$(DESIGN)_t_1300.toml
 QUAD_SIGNOFF_CONFIG := signoff/$(DESIGN)_quad.toml
@@ -57,7 +57,7 @@ help:
 	@echo "make own-checks       spare cells, revision cells, scan flush, four-state, floorplan, layout, abstract, feed points, clock tree, power"
 	@echo "make signoff          the block and the quad top to GDS, the sign-off command for both grades of each and the own checks of release $(RELEASE)"
 	@echo "make quad-own-checks  the quad top's floorplan check, scan flush through the four slots and flat timing against the models"
-	@echo "make handoff          GDS, 2.3 views, power report, the row's record and manifest in $(HANDOFF_DIR); update-views refreshes views/"
+	@echo "make handoff          GDS, 2.4 views, power report, the row's record and manifest in $(HANDOFF_DIR); update-views refreshes views/"
 	@echo "make sram-clocks      the own test of the SRAM clock gates on the testbench's power runs"
 	@echo "make gate-test        the own directed test of the constellation SRAM's clock gate; gate-test-netlist runs GATE_NETLIST"
 	@echo "make gate-test-mutants  the gate test against 14 mutants of the constellation gate; gate-test-coverage its coverage"
@@ -209,9 +209,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(call stamps,flow/stream_gds.py)
 	@echo "flow: GDS written"
 
 MODEL_CORNERS := slow fast typical
-# The views of release 2.3 serve the quad top. The models also time shift: written with scan_enable
+# The views of release 2.4 serve the quad top. The models also time shift: written with scan_enable
 # free, they add its own arcs. The abstract leaves the M9 supply straps open for the top's bump pads.
-SCAN_MODEL := $(DESIGN)_2_3
+SCAN_MODEL := $(DESIGN)_2_4
 
 $(FLOW_DIR)/views/$(DESIGN)_slow.lib: $(FLOW_DIR)/final.odb $(call stamps,flow/views.tcl flow/timing_model.tcl flow/timing_model_reset.tcl \
   scripts/mend_reset_arcs.py scripts/quad_slot_abstract.py flow/final_timing.tcl)
@@ -330,7 +330,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/$(DESIGN)_slow.lib
 # Whole sign-off from a clean checkout: every stage to GDS, the command, then the own checks
 SIGNOFF_OPTIONS ?= --release
 
-# Release 2.3, the block in both grades and the quad top above it in both grades
+# Release 2.4, the block in both grades and the quad top above it in both grades
 # The block and the top are built first at THREADS, so that they repeat exactly. Their sign-off
 # runs then go in two lanes side by side, of SIGNOFF_LANE_THREADS each, one lane a grade: the
 # block's run, then the top's, which reads the block's run of its grade, then own checks. Each
@@ -448,7 +448,7 @@ POWER_REPORTS := $(POWER_GRADES:%=$(CHECKS_DIR)/power/power_table_%.csv)
 HANDOFF_VIEWS := $(DESIGN).lef $(DESIGN).v $(MODEL_CORNERS:%=$(DESIGN)_%.lib) $(MODEL_CORNERS:%=$(DESIGN)_%.spef) \
   $(DESIGN)_func.sdc $(DESIGN)_1300_func.sdc $(DESIGN)_shift.sdc
 
-# Releases 2.2 and 2.3 keep the outline and the signal pins of 2.0, and move the M9 supply straps.
+# Releases 2.2 to 2.4 keep the outline and the signal pins of 2.0, and move the M9 supply straps.
 PIN_REFERENCE := views/$(DESIGN)_2_0.lef
 REFERENCE_OPTION = $(if $(PIN_REFERENCE),--reference $(PIN_REFERENCE) --signal-pins)
 
@@ -486,19 +486,19 @@ handoff: $(PACKED_FLOW_DIR)/final.gds $(PACKED_FLOW_DIR)/views/$(DESIGN)_slow.li
 	  cp $(PACKED_CHECKS_DIR)/power/power_table_$$grade.csv $(HANDOFF_DIR)/$(DESIGN)_power_typical_$$grade.csv || exit 1; \
 	done
 ifeq ($(REVISION),$(RELEASE))
-# Release 2.3 packs its abstract with the M9 straps open and its models of both modes under the
+# Release 2.4 packs its abstract with the M9 straps open and its models of both modes under the
 # package's names, and the row's record
 	python3 scripts/check_abstract.py $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL).lef $(PACKED_FLOW_DIR)/final.def
 	cp $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL).lef $(HANDOFF_DIR)/$(DESIGN).lef
 	for corner in $(MODEL_CORNERS); do cp $(PACKED_FLOW_DIR)/views/$(SCAN_MODEL)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || exit 1; done
-	cp runs/rev23.rst $(HANDOFF_DIR)/regnitz_rrg_row.rst
+	cp runs/rev24.rst $(HANDOFF_DIR)/regnitz_rrg_row.rst
 endif
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --design $(DESIGN) --release $(REVISION)
 
 # Copy the abstract and the timing models of this release over the committed ones in views/
 RELEASE_VIEW = views/$(DESIGN)_$(subst .,_,$(RELEASE))
 
-# Release 2.3's views are the ones written under its own names; the 2.0, 2.1 and 2.2 copies stay as they are.
+# Release 2.4's views are the ones written under its own names; the copies of 2.0 to 2.3 stay as they are.
 update-views: $(VIEW_DIR)/$(DESIGN)_slow.lib
 	python3 scripts/check_abstract.py $(VIEW_DIR)/$(SCAN_MODEL).lef $(FLOW_DIR)/final.def $(REFERENCE_OPTION)
 	cp $(VIEW_DIR)/$(SCAN_MODEL).lef $(RELEASE_VIEW).lef

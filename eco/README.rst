@@ -9,9 +9,9 @@ routed layout of release 1.3. Its patches, configurations and record
 sources. Release 2.0 folds its function into ``rtl/``, and the stage and its
 scripts stay here as the tools of the next metal-only ECO. They are not part of
 ``make signoff`` or CI. They last ran at commit d816a4c, on the 2.0 layout, where
-``make revision-trial`` moved one revision bit. Release 2.3 mends its four defects
-in the RTL on a new layout and needs no ECO, and the stage has not been run on
-the 2.3 layout.
+``make revision-trial`` moved one revision bit. Releases 2.3 and 2.4 mend their
+defects in the RTL on new layouts and need no ECO, and the stage has not been
+run on either layout.
 
 Release 1.1 was a functional ECO, which places new cells. Its patches and
 record are in commit 989a783, and ``flow/functional_eco.tcl`` is its layout
@@ -24,10 +24,10 @@ Patches
 ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay as released. Every change of
 the ECO is a patch in ``eco/patches/``, applied in name order to a copy in
 ``build/eco/src``. A patch that does not apply exactly stops the build. The
-next ECO is release 2.3.1 unless ``ECO_RELEASE`` names another; it needs its
+next ECO is release 2.4.1 unless ``ECO_RELEASE`` names another; it needs its
 patches, ``eco/design.json`` for the patched copy and the sign-off
-configurations ``signoff/regnitz_rrg_t_2_3_1.toml``, ``regnitz_rrg_t_1300_2_3_1.toml``
-and ``regnitz_rrg_t_layout_2_3_1.toml``, written as 1.3.1's were. Until then the
+configurations ``signoff/regnitz_rrg_t_2_4_1.toml``, ``regnitz_rrg_t_1300_2_4_1.toml``
+and ``regnitz_rrg_t_layout_2_4_1.toml``, written as 1.3.1's were. Until then the
 ECO's targets stop.
 
 A change of the ``ID`` revision alone needs no spare. Each revision bit reads one

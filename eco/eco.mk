@@ -11,9 +11,9 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
-# The next one is release 2.3.1 on the 2.3 layout. Its patches, design description and sign-off
+# The next one is release 2.4.1 on the 2.4 layout. Its patches, design description and sign-off
 # configurations do not exist yet, so its targets stop until they are written.
-ECO_RELEASE ?= 2.3.1
+ECO_RELEASE ?= 2.4.1
 ECO_TAG := $(subst .,_,$(ECO_RELEASE))
 ECO_CONFIG ?= signoff/$(DESIGN)_t_$(ECO_TAG).toml
 ECO_CONFIG_1300 ?= signoff/$(DESIGN)_t_1300_$(ECO_TAG).toml

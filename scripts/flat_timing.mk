@@ -15,8 +15,8 @@ FLAT_TOP_SPEF_PATTERN ?= $(FLAT_TOP_FLOW_DIR)/final.spef
 FLAT_SDC_DIR ?= constraints
 FLAT_BLOCK_VIEWS ?= $(FLOW_DIR)/views
 
-# The block's models of release 2.3 carry the scan arcs, as those of 2.1 and 2.2 did.
-FLAT_MODEL_RELEASE ?= 2_3
+# The block's models of release 2.4 carry the scan arcs, as those of 2.1 to 2.3 did.
+FLAT_MODEL_RELEASE ?= 2_4
 FLAT_MODEL_PATTERN = views/$(DESIGN)_$(FLAT_MODEL_RELEASE)_CORNER.lib
 
 # Runs as mode:period:constraints, each at both corners

@@ -14,10 +14,10 @@ QUAD_LAYOUT_SDC := constraints/regnitz_rrg_quad_1300_func.sdc
 QUAD_SETTINGS := flow/quad/settings.tcl flow/quad/floorplan_quad.tcl flow/figures.tcl flow/quad/slot_insertion.tcl
 
 # The slot's views
-# The top reads the block's 2.3 abstract, whose M9 supply straps are open so that the bump pads
-# reach them, and the 2.3 timing models, which hold the scan arcs.
-QUAD_SLOT_LEF ?= views/regnitz_rrg_2_3.lef
-QUAD_SLOT_MODELS ?= views/regnitz_rrg_2_3
+# The top reads the block's 2.4 abstract, whose M9 supply straps are open so that the bump pads
+# reach them, and the 2.4 timing models, which hold the scan arcs.
+QUAD_SLOT_LEF ?= views/regnitz_rrg_2_4.lef
+QUAD_SLOT_MODELS ?= views/regnitz_rrg_2_4
 QUAD_BLOCK_GDS ?= build/flow/lanes8/final.gds
 
 QUAD_LAYOUT_ENV = RUN_DIR=$(QUAD_FLOW_DIR) NETLIST=$(QUAD_SYNTH_DIR)/regnitz_rrg_quad.v SDC_FILE=$(QUAD_LAYOUT_SDC) \

@@ -1,7 +1,7 @@
 # Quad top checks
 
 QUAD_FLOW_DIR ?= build/flow/quad
-QUAD_SLOT_LEF ?= views/regnitz_rrg_2_3.lef
+QUAD_SLOT_LEF ?= views/regnitz_rrg_2_4.lef
 QUAD_FLOORPLAN_DIR := build/quad_floorplan
 
 # Floorplan check of the top against the plan
