@@ -93,7 +93,7 @@ equivalence: $(SYNTH_DIR)/equivalence.json
 # The four slots are the hardened block, a cell of its timing model, so only the top's own RTL
 # is synthesized, with the block's reset synchronizer that it reuses.
 QUAD_RTL_FILES ?= rtl/rrg_reset_sync.sv $(sort $(wildcard rtl/quad/*.sv))
-QUAD_SLOT_LIB ?= views/regnitz_rrg_2_3_slow.lib
+QUAD_SLOT_LIB ?= views/regnitz_rrg_2_4_slow.lib
 QUAD_SYNTH_DIR = $(SYNTH_ROOT)/quad
 QUAD_SDC_FILES = $(wildcard constraints/regnitz_rrg_quad*.sdc)
 
