@@ -82,64 +82,64 @@ regnitz_rrg_1_3_1,wire_length_um,454372
 regnitz_rrg_quad,bench_activity_end_ns,17187.1
 regnitz_rrg_quad,bench_activity_start_ns,12063
 regnitz_rrg_quad,bench_cycles_per_output,2
-regnitz_rrg_quad,cell_area_um2,463.046
+regnitz_rrg_quad,cell_area_um2,442.488
 regnitz_rrg_quad,core_area_um2,153452
 regnitz_rrg_quad,die_area_um2,157287
 regnitz_rrg_quad,excepted_endpoints,37
 regnitz_rrg_quad,exceptions,11
-regnitz_rrg_quad,hold_slack_ns,0.009937
+regnitz_rrg_quad,hold_slack_ns,0.010398
 regnitz_rrg_quad,max_delays_ns,0.7692
 regnitz_rrg_quad,period_ns,0.8333
-regnitz_rrg_quad,power_mw,218.216
-regnitz_rrg_quad,setup_slack_ns,0.105106
+regnitz_rrg_quad,power_mw,216.698
+regnitz_rrg_quad,setup_slack_ns,0.075202
 regnitz_rrg_quad,synth_cells,909
 regnitz_rrg_quad,timed_endpoints,2374
-regnitz_rrg_quad,wire_length_um,133113
+regnitz_rrg_quad,wire_length_um,132081
 regnitz_rrg_quad_1300,bench_activity_end_ns,16661.3
 regnitz_rrg_quad_1300,bench_activity_start_ns,11930.4
 regnitz_rrg_quad_1300,bench_cycles_per_output,2
-regnitz_rrg_quad_1300,cell_area_um2,463.046
+regnitz_rrg_quad_1300,cell_area_um2,442.488
 regnitz_rrg_quad_1300,core_area_um2,153452
 regnitz_rrg_quad_1300,die_area_um2,157287
 regnitz_rrg_quad_1300,excepted_endpoints,37
 regnitz_rrg_quad_1300,exceptions,11
-regnitz_rrg_quad_1300,hold_slack_ns,0.009937
+regnitz_rrg_quad_1300,hold_slack_ns,0.010398
 regnitz_rrg_quad_1300,max_delays_ns,0.7692
 regnitz_rrg_quad_1300,period_ns,0.7692
-regnitz_rrg_quad_1300,power_mw,223.193
-regnitz_rrg_quad_1300,setup_slack_ns,0.041006
+regnitz_rrg_quad_1300,power_mw,221.574
+regnitz_rrg_quad_1300,setup_slack_ns,0.011102
 regnitz_rrg_quad_1300,synth_cells,909
 regnitz_rrg_quad_1300,timed_endpoints,2374
-regnitz_rrg_quad_1300,wire_length_um,133113
+regnitz_rrg_quad_1300,wire_length_um,132081
 regnitz_rrg_t,bench_activity_end_ns,10036.4
 regnitz_rrg_t,bench_activity_start_ns,4912.3
 regnitz_rrg_t,bench_cycles_per_output,2
-regnitz_rrg_t,cell_area_um2,9994.59
+regnitz_rrg_t,cell_area_um2,10180.5
 regnitz_rrg_t,core_area_um2,26202
 regnitz_rrg_t,die_area_um2,29160
 regnitz_rrg_t,excepted_endpoints,302
 regnitz_rrg_t,exceptions,12
-regnitz_rrg_t,hold_slack_ns,0.008311
+regnitz_rrg_t,hold_slack_ns,0.008702
 regnitz_rrg_t,max_delays_ns,0.7692
 regnitz_rrg_t,period_ns,0.8333
-regnitz_rrg_t,power_mw,54.178
-regnitz_rrg_t,setup_slack_ns,0.100938
-regnitz_rrg_t,synth_cells,53893
-regnitz_rrg_t,timed_endpoints,53706
-regnitz_rrg_t,wire_length_um,435750
+regnitz_rrg_t,power_mw,53.8201
+regnitz_rrg_t,setup_slack_ns,0.085509
+regnitz_rrg_t,synth_cells,54512
+regnitz_rrg_t,timed_endpoints,54226
+regnitz_rrg_t,wire_length_um,420447
 regnitz_rrg_t_1300,bench_activity_end_ns,9510.3
 regnitz_rrg_t_1300,bench_activity_start_ns,4779.4
 regnitz_rrg_t_1300,bench_cycles_per_output,2
-regnitz_rrg_t_1300,cell_area_um2,9994.59
+regnitz_rrg_t_1300,cell_area_um2,10180.5
 regnitz_rrg_t_1300,core_area_um2,26202
 regnitz_rrg_t_1300,die_area_um2,29160
 regnitz_rrg_t_1300,excepted_endpoints,302
 regnitz_rrg_t_1300,exceptions,12
-regnitz_rrg_t_1300,hold_slack_ns,0.008311
+regnitz_rrg_t_1300,hold_slack_ns,0.008702
 regnitz_rrg_t_1300,max_delays_ns,0.7692
 regnitz_rrg_t_1300,period_ns,0.7692
-regnitz_rrg_t_1300,power_mw,55.3934
-regnitz_rrg_t_1300,setup_slack_ns,0.036838
-regnitz_rrg_t_1300,synth_cells,53893
-regnitz_rrg_t_1300,timed_endpoints,53706
-regnitz_rrg_t_1300,wire_length_um,435750
+regnitz_rrg_t_1300,power_mw,55.0122
+regnitz_rrg_t_1300,setup_slack_ns,0.021409
+regnitz_rrg_t_1300,synth_cells,54512
+regnitz_rrg_t_1300,timed_endpoints,54226
+regnitz_rrg_t_1300,wire_length_um,420447
