@@ -23,13 +23,16 @@ supply straps are open for your bump pads, and timing models of both modes. It
 adds a trial top of four instances in a row, signed off above the block, which
 shows what your chip must do around each instance (`Four instances in a row`_).
 
-Releases 2.2 and 2.3 revise the block and keep the outline, signal pins and
+Releases 2.2 to 2.4 revise the block and keep the outline, signal pins and
 macro placement of 2.0. Release 2.3 mends four defects of 2.2 at the ports
-(interface, Where requests meet) and clocks the symbol intake more finely, on a
-new layout with 2.2's floorplan and grid. Use its views, ``regnitz_rrg_2_3.*``.
-Its abstract is byte for byte that of 2.2.
+(interface, Where requests meet) and clocks the symbol intake more finely.
+Release 2.4 keeps the symbol port within its bounds under bursts cut short
+(interface, Symbol port), on a new layout with 2.2's floorplan and grid. Use its
+views, ``regnitz_rrg_2_4.*``. Its abstract is byte for byte that of 2.2. Size
+the symbol source's buffer from the bounds of the Symbol port, which from 2.4
+hold whatever arrives at the composite port.
 
-The power tables below are release 2.3's. Every other figure below that comes
+The power tables below are release 2.4's. Every other figure below that comes
 from the layout (pins, feed points, clock insertion, drop and chain lengths) is
 taken from the 2.0 final layout, unless it names a later release, in
 ``build/flow/lanes8``, from which the 2.0 views in ``views/`` were built, with
@@ -330,7 +333,7 @@ full-load rate, one symbol of each link a burst period (32 x ``BEATS`` cycles, s
 one every 2 x ``BEATS`` cycles at the port). Partial load is 4 of 16 links at
 their full-load rate with the other 12 links' symbols at the same rate. These are
 the ``idle`` and ``partial`` runs of the testbench. The figures below are release
-2.3's, measured on its final layout.
+2.4's, measured on its final layout.
 
 1.3 GHz grade (``clk`` at 769.2 ps):
 
@@ -338,9 +341,9 @@ the ``idle`` and ``partial`` runs of the testbench. The figures below are releas
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  43.88       10.96       26.19    70.06    84.0
-Idle          idle      3.69        1.74        2.39     6.08     7.0          8.4%       12%
-Partial load  partial   14.36       4.34        8.36     22.72    32.0         32.7%      40%
+Full load     workload  44.34       11.51       25.11    69.45    84.0
+Idle          idle      3.44        1.48        2.39     5.83     7.0          7.8%       12%
+Partial load  partial   14.35       4.34        8.09     22.44    32.0         32.4%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 1.2 GHz grade (``clk`` at 833.3 ps):
@@ -349,9 +352,9 @@ Partial load  partial   14.36       4.34        8.36     22.72    32.0         3
 Measurement   Run       Cells (mW)  Clock tree  SRAMs    Block    Block limit  Share of   Share
                                     (mW)        (mW)     (mW)     (mW)         full load  limit
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
-Full load     workload  40.51       10.12       24.27    64.78    84.0
-Idle          idle      3.42        1.61        2.30     5.72     7.0          8.4%       12%
-Partial load  partial   13.27       4.01        7.82     21.08    32.0         32.7%      40%
+Full load     workload  40.94       10.63       23.28    64.22    84.0
+Idle          idle      3.18        1.36        2.30     5.48     7.0          7.8%       12%
+Partial load  partial   13.25       4.01        7.57     20.82    32.0         32.4%      40%
 ============  ========  ==========  ==========  =======  =======  ===========  =========  =========
 
 The testbench drives the same core traffic, cycle for cycle, at either period.
@@ -677,7 +680,7 @@ Timing
 ~~~~~~
 
 The trial is signed off with the block's models, 2.1's in release 2.1, 2.2's in
-release 2.2 and 2.3's from release 2.3, which is how a chip times the row. In function mode the row
+release 2.2, 2.3's in release 2.3 and 2.4's from release 2.4, which is how a chip times the row. In function mode the row
 disables its lock-up latches, since ``scan_enable`` is 0 and nothing moves along the
 chains; left in, they borrowed time and set the setup figure to 0.0 ps. Shift mode
 times the chains through them. The project's flat run (``make flat-timing``) reads both levels' netlists and
@@ -706,7 +709,7 @@ What your chip must repeat
 
 * register each instance's sample and symbol ports beside its pins, on a branch
   balanced to the model's insertion after its ``clk`` pin
-* land the bump pads on the instance's M9 straps through V9 with the 2.3 abstract,
+* land the bump pads on the instance's M9 straps through V9 with the 2.4 abstract,
   whose straps lie where 2.2 moved them, and keep your own drop within 0.4% of each
   rail
 * repair hold at the APB inputs, or register the bus

@@ -644,6 +644,97 @@ clocks are ideal and the wires estimated from placement.
      - n/a
      - n/a
      - `rev23.rst`_
+   * - rules24
+     - fc307c1
+     - make rule-tests with cut_stream: on the 2.3 RTL (b1eb1d0) fails at LANES 8 and 10, symbol_ready 0 for 2,746 to 2,983 cycles; on 2.4 20 of 20, longest run 9 to 21 cycles, fewest 68 to 96 in 128; make ring-mutants 16 of 17 killed, one equivalent
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev24.rst`_
+   * - rev24
+     - fc307c1
+     - final (filled, GDS, views) of the block with the kept ring word
+     - +18.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,180.5
+     - `rev24.rst`_
+   * - quad24a
+     - e03ba1b
+     - the row on the 2.4 views; sign-off's electrical check failed at psel, a port meeting logic without its buffer
+     - +36.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 433.9
+     - `rev24.rst`_
+   * - quad24
+     - a8fabae
+     - the row with every lone port buffer kept from repair: final, GDS
+     - +7.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 442.5
+     - `rev24.rst`_
+   * - t1300_rec24, t_rec24
+     - fc307c1
+     - sign-off of the block with --record: SIGNOFF PASS in both grades, 29 passed
+     - +21.4 at 769.2, +85.5 at 833.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,180.5
+     - `rev24.rst`_
+   * - quad1300_rec24, quad_rec24
+     - a8fabae
+     - sign-off of the row with --record, every group but drc: 28 passed in both grades
+     - +11.1 at 769.2, +75.2 at 833.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - n/a
+     - 442.5
+     - `rev24.rst`_
+   * - ci24
+     - d11ff7a
+     - .ci/run in a fresh clone with an empty environment: 15 of 15 in 14 min 37 s, niced beside two sign-off runs of the row
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev24.rst`_
+   * - quaddrc24
+     - a8fabae
+     - sign-off's drc alone on the row: 3 of 3 in 38 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `rev24.rst`_
+   * - release24
+     - cf15824
+     - make signoff THREADS=8 in a fresh clone: both layouts byte for byte, SIGNOFF PASS with --release for the block and the row in both grades (record 18 of 18 each), own checks 12 of 12 and 4 of 4, power 5.83 / 22.44 / 69.45 mW at 1.3 GHz, in 72 min
+     - +21.4 at 769.2 (row +11.1)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,180.5
+     - `rev24.rst`_
+.. _rev24.rst: rev24.rst
 .. _rev23.rst: rev23.rst
 .. _rev22.rst: rev22.rst
 .. _speed13.rst: speed13.rst

@@ -9,72 +9,87 @@ block is one flat ASAP7 hard macro in two speed grades on one layout, 1.2 GHz an
 1.3 GHz, with eight complex MAC lanes (`LANES` = 8), ten SRAMs, 960 spare cells and
 16 revision tie cells. Release 2.1 added a trial top of four instances in a row, as the
 next hub chip places them, signed off as a second level above the block. Release 2.2
-revised the block before that chip's tape-out, and release 2.3 mends four defects of
-2.2 at the ports and measures idle power with the outbound symbols running, on a new
-layout with the row signed off again on it.
+revised the block before that chip's tape-out, release 2.3 mended four defects of 2.2
+at the ports and measured idle power with the outbound symbols running, and release
+2.4 mends the symbol port, which a stream of bursts cut short could stop at `LANES` 8
+to 10. Each revision has a new layout, with the row signed off again on it.
 
-![Routed quad top of release 2.3](doc/images/quad_routed_2_3.png)
+![Routed quad top of release 2.4](doc/images/quad_routed_2_4.png)
 
-The picture is the routed row of release 2.3 from `make quad-picture` (run `rev23`):
+The picture is the routed row of release 2.4 from `make quad-picture` (run `rev24`):
 four Regnitz-RRG-T instances in R0 on a die of 650.16 x 241.92 um, 160 um apart, the
 top's wires and its scan flops in the 25 um gaps and the 13 um margins, each
 instance's composite and symbol pins below it and its residual pins above it, and the
-APB port, clocks, resets and scan on the west edge. The block's own layout of 2.3 is
-in [doc/images/routed_2_3.png](doc/images/routed_2_3.png).
+APB port, clocks, resets and scan on the west edge. The block's own layout of 2.4 is
+in [doc/images/routed_2_4.png](doc/images/routed_2_4.png).
 
 ## Status
 
-This is **release 2.3**. Its layouts come from commit 0b072aa and its figures from
-the runs named below; the commits after it add records and documents only. The block
-and the row are signed off in both grades by sign-off runs with `--record`, which
-write the figures into `runs/signoff.csv` and so leave the `record` check not
-applicable:
+This is **release 2.4**. Its layouts come from commits fc307c1 (the block) and a8fabae
+(the row), and its figures from the runs named below; the commits after a8fabae add
+views, records and documents only. The release run `release24`, `make signoff
+THREADS=8` in a fresh clone of cf15824 with an empty build folder, rebuilt both
+layouts byte for byte and signed them off with `--release`, with `record` passing 18
+of 18 in each configuration:
 
-    SIGNOFF PASS regnitz_rrg_t_1300: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS regnitz_rrg_t: 29 passed; not applicable: frozen, antenna, levels, faults, record
-    SIGNOFF PASS regnitz_rrg_quad_1300: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS regnitz_rrg_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS regnitz_rrg_t_1300: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     own checks: 12 passed, 0 failed
+    SIGNOFF PASS regnitz_rrg_t: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS regnitz_rrg_quad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     own checks of the top: 4 passed, 0 failed
 
-The block's runs are `t1300_rec23` and `t_rec23` on the layout of commit 634578b (the
-block's flow has not changed since), the row's `quad1300_rec23` and `quad_rec23` on
-the layout of 0b072aa, and the own checks `own23` and `quadown23`. `signoff/pending`
-is empty. No release run with `--release` in a fresh clone was made in this round, so
-no run has yet held these figures with the `record` check; `make signoff THREADS=8`
-in a clone of this commit is that run. CI passed 15 of 15 in a fresh clone of 3810fbd
-with an empty environment and nothing else running, in 25 min 24 s (run `ci23b`).
+The figures in `runs/signoff.csv` come from the runs `t1300_rec24`, `t_rec24`,
+`quad1300_rec24` and `quad_rec24` with `--record` on the same layouts. `signoff/pending`
+is empty. CI passed 15 of 15 in a fresh clone of d11ff7a with an empty environment in
+14 min 37 s (run `ci24`).
 
-Release 2.3 mends four defects of 2.2 that broke rules of the interface, and measures
-idle and partial-load power with the outbound symbols running. Both go into one new
-layout of the block with 2.2's floorplan, pins, macros and grid, and the row of four
-is laid out again on the 2.3 views. What changed since 2.2:
+Release 2.4 mends the one defect of 2.3 that its interface listed as a limit. A window
+of 16 symbols that does not start on a word boundary needs two words from one ring
+SRAM, and 2.3 read that SRAM twice, before any waiting word could be written. At two
+beats a sample (`LANES` 8 to 10) a stream of starts that each cut a burst short could
+put both reads of every window on one SRAM, so that the ring's write buffer stayed full
+and `symbol_ready` stayed 0 for as long as the stream lasted. What changed since 2.3:
 
-- A `no_bank` sample whose window also fails sets `no_bank` alone. The core keeps its
-  APB answer through a core reset, so a transfer in flight never completes with a
-  value that the reset cleared, and a refused access always ends with `pslverr`. A
-  burst takes `ENABLE`, `STEP` and `DELAY` at one edge. An accumulator read whose
-  request has fallen after an APB reset is withdrawn within a few cycles and sets no
-  `acc_timeout`. Each mend has an own directed test in `make rule-tests` (CI), which
-  fails on the 2.2 RTL and passes on 2.3.
-- The generator's `idle` run sends every link one symbol a burst period and
-  `partial` gives the 12 links without bursts their symbols at the same rate. On the
-  2.2 layout idle then read 7.55 mW at 1.3 GHz, over the 7.0 mW limit. The intake's
-  root gate now opens only for the count edge of each symbol, and each link's staging
-  word and slot in the ring has a clock gate of its own, so idle reads 6.08 mW (8.4% of
-  full load).
-- The row's clock tree sets every clock buffer midway between neighbouring via stacks
-  of its two rails, and its routed repair keeps 15 ps of hold reserve into the slots,
-  against a drop of 0.81%, a hold miss of 1.7 ps and a port skew 2.5 ps over its
-  bound on the row's first 2.3 layout.
-- The interface and the specification state ten more rules exactly: when a bank
-  whose tag was cleared goes free, bounds of `symbol_ready` and of the APB wait
-  states, when `pready`, `pslverr` and `irq` fall at an APB reset, a transfer in
-  flight at a core reset, the edge of each pass-through status bit, when the
-  constellation must be written, the accumulator bounds of an open burst, and the
-  reset pulse width of 100 ps.
+- Each tap bank keeps the second word of its last such window, with its link and word
+  number, and a window that finds either of its two words there reads the other with
+  its first read. A drain of the kept word drops it. Within a burst only the first
+  window on each word now reads an SRAM twice.
+- The own directed test `cut_stream` in `make rule-tests` (CI) drives 18 streams of
+  cut bursts at `LANES` 6, 8 and 10, judges the symbol port's bounds and every residual,
+  fails on the 2.3 RTL and passes on 2.4. `make ring-mutants` kills 16 of 17 mutants of
+  the new logic; the 17th is equivalent.
+- The interface's bounds of the symbol port hold whatever arrives at the composite
+  port, and gain the fewest symbols taken in any 128 cycles (34 at `LANES` 8 to 10, 56
+  at 6 and 7), derived with `scripts/symbol_rate.py`. The recovery rule after a run of
+  `symbol_ready` at 0 now allows the one cycle of a constellation access.
+- The row's placement keeps every lone buffer on a port from repair; on the 2.4 views
+  repair had removed `psel`'s.
 
-The record is [runs/rev23.rst](runs/rev23.rst).
+The record is [runs/rev24.rst](runs/rev24.rst).
+
+## Release 2.4 against 2.3
+
+Figures of 2.4 come from runs `t1300_rec24` and `t_rec24` (the block's sign-off with
+`--record`), `quad1300_rec24` and `quad_rec24` (the row's), `rules24` and the release
+run `release24`; those of 2.3 from its record (`rev23`).
+
+| Figure | Goal or limit | 2.3 | 2.4 |
+|---|---|---|---|
+| Longest run of `symbol_ready` 0 at `LANES` 8, cut bursts | 39 cycles | 2,983 (no bound) | 21 in `cut_stream`; 25 derived |
+| Fewest symbols in 128 cycles at `LANES` 8, cut bursts | 34 | 0 | 68 in `cut_stream`; 34 derived |
+| Block power at 1.3 GHz, idle / partial / full | 7.0 / 32.0 / 84.0 mW | 6.08 / 22.72 / 70.06 mW | 5.83 / 22.44 / 69.45 mW |
+| Block power at 1.2 GHz, idle / partial / full | 7.0 / 32.0 / 84.0 mW | 5.72 / 21.08 / 64.78 mW | 5.48 / 20.82 / 64.22 mW |
+| Standard-cell share of full load, idle / partial | 12% / 40% | 8.4% / 32.7% | 7.8% / 32.4% |
+| Block setup at 769.2 ps, SS | at least +15 ps | +36.8 ps | +21.4 ps |
+| Block setup at 833.3 ps, SS | 0 | +100.9 ps | +85.5 ps |
+| Block hold at FF, both grades | at least +5 ps | +8.3 ps | +8.7 ps |
+| Block drop, 1.3 / 1.2 GHz | at most 2.4% (limit 2.6%) | 2.31% / 2.28% | 2.29% / 2.27% |
+| Block cells | about 50,000 plus ten SRAMs | 59,129 placed | 59,821 placed |
+| Row's setup at 769.2 / 833.3 ps, SS | 0 | +41.0 / +105.1 ps | +11.1 / +75.2 ps |
+| Row's hold at FF | 0 | +9.9 ps | +10.4 ps |
+| Row's own drop, 1.3 / 1.2 GHz | 0.4% | 0.373% / 0.345% | 0.330% / 0.305% |
+| Row's placed cells | | 4,177 | 4,192 |
 
 ## Release 2.3 against 2.2
 
@@ -100,6 +115,38 @@ row's sign-off with `--record` on the layout of commit 183c82f), `power23` and
 | Row's own drop, 1.3 / 1.2 GHz | 0.4% | 0.365% / 0.337% | 0.373% / 0.345% |
 | Row's placed cells | | 4,131 | 4,177 |
 
+Release 2.3 mended four defects of 2.2 that broke rules of the interface, and measured
+idle and partial-load power with the outbound symbols running. Both went into one new
+layout of the block with 2.2's floorplan, pins, macros and grid, and the row of four
+was laid out again on the 2.3 views. It was signed off with `--record` only; no
+release run from a fresh clone was made for it. What changed since 2.2:
+
+- A `no_bank` sample whose window also fails sets `no_bank` alone. The core keeps its
+  APB answer through a core reset, so a transfer in flight never completes with a
+  value that the reset cleared, and a refused access always ends with `pslverr`. A
+  burst takes `ENABLE`, `STEP` and `DELAY` at one edge. An accumulator read whose
+  request has fallen after an APB reset is withdrawn within a few cycles and sets no
+  `acc_timeout`. Each mend has an own directed test in `make rule-tests` (CI), which
+  fails on the 2.2 RTL and passes on 2.3.
+- The generator's `idle` run sends every link one symbol a burst period and
+  `partial` gives the 12 links without bursts their symbols at the same rate. On the
+  2.2 layout idle then read 7.55 mW at 1.3 GHz, over the 7.0 mW limit. The intake's
+  root gate now opens only for the count edge of each symbol, and each link's staging
+  word and slot in the ring has a clock gate of its own, so idle reads 6.08 mW (8.4% of
+  full load).
+- The row's clock tree sets every clock buffer midway between neighbouring via stacks
+  of its two rails, and its routed repair keeps 15 ps of hold reserve into the slots,
+  against a drop of 0.81%, a hold miss of 1.7 ps and a port skew 2.5 ps over its
+  bound on the row's first 2.3 layout.
+- The interface and the specification state ten more rules exactly: when a bank
+  whose tag was cleared goes free, bounds of `symbol_ready` and of the APB wait
+  states, when `pready`, `pslverr` and `irq` fall at an APB reset, a transfer in
+  flight at a core reset, the edge of each pass-through status bit, when the
+  constellation must be written, the accumulator bounds of an open burst, and the
+  reset pulse width of 100 ps. Of these, the bounds of `symbol_ready` excluded cut
+  bursts at `LANES` 8 to 10, which release 2.4 mends.
+
+The record is [runs/rev23.rst](runs/rev23.rst).
 
 ## Release 2.2
 
@@ -304,9 +351,10 @@ specification (Floorplan, Outline) and printed by `scripts/outline.py`. RTL free
 | 2.0 | 9597d0d | tall derivative, new layout, built at aad43c5 | `regnitz_rrg_2_0.*` |
 | 2.1 | a6a2dd7 | the 2.0 layout with new views, and the trial top of four | `regnitz_rrg_2_1.*` |
 | 2.2 | 0337e08 (record bcb4a54) | block revision on a new layout, the row of four on it | `regnitz_rrg_2_2.*` |
-| 2.3 | this one | four defects mended and the intake gated, new layout, the row of four on it | `regnitz_rrg_2_3.*` |
+| 2.3 | b1eb1d0 (layout 634578b, row 0b072aa) | four defects mended and the intake gated, new layout, the row of four on it | `regnitz_rrg_2_3.*` |
+| 2.4 | this one | the symbol port mended under cut bursts, new layout, the row of four on it | `regnitz_rrg_2_4.*` |
 
-Main builds the 2.3 layout, its views and the row of four on them. To rebuild an earlier release, check out its commit in a clone
+Main builds the 2.4 layout, its views and the row of four on them. To rebuild an earlier release, check out its commit in a clone
 of its own and run its own targets there:
 
     git worktree add ../regnitz-rrg-1.3.1 119c305
@@ -334,22 +382,72 @@ lock` failed there with "49 of 89 locked files are missing or changed". 1.0, 1.1
 
     make handoff THREADS=8
 
-builds the layout if needed and collects release 2.3 into `build/handoff`: the GDS,
-the 2.3 abstract with the M9 supply straps open, Liberty of both modes at SS, FF and
+builds the layout if needed and collects release 2.4 into `build/handoff`: the GDS,
+the 2.4 abstract with the M9 supply straps open, Liberty of both modes at SS, FF and
 TT, the netlist, SPEF at each corner, the functional SDC of each grade and the shift
 SDC, the power table at TT of each grade, the row's record (`regnitz_rrg_row.rst`, a
-copy of [runs/rev23.rst](runs/rev23.rst)) and `MANIFEST.csv` (each file with its kind,
+copy of [runs/rev24.rst](runs/rev24.rst)) and `MANIFEST.csv` (each file with its kind,
 grade, corner or mode, checksum, release and commit). The abstract and the timing
-models are also committed in [views/](views/README.rst): those of 2.3 as
-`regnitz_rrg_2_3.*`, which sign-off's `rebuilt` check holds equal to the ones built,
-those of 2.2 as released from the 2.2 layout, and those of 2.0 and 2.1 as released,
-from the 2.0 layout. Main builds neither of these layouts. [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
+models are also committed in [views/](views/README.rst): those of 2.4 as
+`regnitz_rrg_2_4.*`, which sign-off's `rebuilt` check holds equal to the ones built,
+those of 2.2 and 2.3 as released from their layouts, and those of 2.0 and 2.1 as
+released, from the 2.0 layout. Main builds none of these earlier layouts.
+[doc/integration.rst](doc/integration.rst) tells the chip team how to place,
 feed, clock, reset and test the four instances, and its section "Four instances in a
-row" gives what the row did and what a chip must repeat. `make handoff THREADS=8`
-collected 15 files in `build/handoff`, every manifest row release 2.3 from commit
-c9e6c83 (run `handoff23`, 26 s on the built layouts).
+row" gives what the row did and what a chip must repeat. HANDOFF_LINE
 
 ## Closed and open
+
+Closed in release 2.4: the symbol port's stop under a stream of bursts cut short at
+`LANES` 8 to 10 (issue 41), mended by the kept ring word and removed from the
+interface and the specification as a limit; its own directed test `cut_stream`,
+which fails on the 2.3 RTL and passes on 2.4, and the mutant run of the new logic; the
+interface's figure of the fewest symbols in any 128 cycles and the corrected recovery
+rule after a run of `symbol_ready` at 0 (issue 40); the 2.4 layout and views, the row
+laid out and signed off again on them with every lone port buffer kept; sign-off of
+the block and the row in both grades with `--record`, and the release run
+`make signoff THREADS=8` from a fresh clone with `--release` at both levels in both
+grades, the three power figures measured on the new layout within every limit.
+
+Open in release 2.4:
+
+No goal of release 2.4 is open, and `signoff/pending` is empty. These weaknesses, found
+by probes or by reasoning, are known and left as they are:
+
+- The bounds of the symbol port are derived, not proven. The derivation rests on the
+  argument that a bank never reads one SRAM a second time at two of its windows in a
+  row, so that an SRAM is held for at most 5 cycles; the 128-cycle figure comes from a
+  search over a model of the buffer and intake (`scripts/symbol_rate.py`) whose SRAM
+  pattern is that worst stream. With holds of 9 cycles twice in 128 cycles the same
+  search gives 30 symbols, below the stated 34, so the figure stands or falls with
+  that argument. `cut_stream` saw at most 21 cycles at 0 and at least 68 symbols in
+  128 at `LANES` 8.
+- No trial of `cut_stream` makes a window find its first word both kept and still in
+  the buffer or staging registers, so that priority is reached only by reasoning (the
+  word is at least 13 symbols older than the window's newest).
+- The row's setup at 769.2 ps fell from +41.0 to +11.1 ps. Its worst paths run from
+  the symbol ports through hold cells into the interface registers; the layout
+  changed only through the kept port buffer and the new views, and the margin was not
+  worked on.
+- The `ID` revision byte has read 3 since release 2.0, so software cannot tell 2.0 to
+  2.4 apart; the 2.3 and 2.4 mends change the function at the ports without a new
+  revision number.
+- The idle figure at 1.3 GHz, 5.83 mW, leaves 1.17 mW of the block's 7.0 mW.
+- The APB wait-state bound of the interface was seen in runs at both periods for
+  transfers other than `ACC` reads. The `ACC` bound and the first transfer after each
+  reset rest on reasoning, not on runs.
+- The 32-cycle bound for terms written alone, also for a burst that stays open, is
+  the specification's figure, checked against the correlator's 16-cycle ageing rule
+  but not derived in full.
+- The trial top's own reset synchronizer is described as asserting at once, without
+  the minimum pulse that the block's resets state; review row S2 names runs that may
+  not reach a bank freed without its write-back.
+- The rule tests are two-state only (more in [tb/own/README.rst](tb/own/README.rst)).
+- On some of the row's nets the flow's extraction and sign-off's disagree by more
+  than twice (seen in 2.3); the cause was not found.
+- The metal-only ECO stage and the revision trial ([eco/README.rst](eco/README.rst))
+  are outside `make signoff` and CI; they last ran at commit d816a4c on the 2.0 layout
+  and have not been run on the 2.3 or 2.4 layout.
 
 Closed in release 2.3: the four defects of issue 35 in the RTL (a `no_bank` sample that
 also set `underrun` or `overrun`, an APB answer cleared by a core reset under the
@@ -370,7 +468,7 @@ No goal of release 2.3 is open, and `signoff/pending` is empty. The release run 
 `--release` from a fresh clone has not been made. These weaknesses, found by probes or by reasoning, are known and left as they
 are:
 
-- At `LANES` 8 to 10 a stream of bursts that starts cut short can hold `symbol_ready`
+- (Closed in 2.4.) At `LANES` 8 to 10 a stream of bursts that starts cut short can hold `symbol_ready`
   at 0 for as long as the stream lasts, so the port's bounds in the interface hold only
   while no start cuts a burst short. This was found by reasoning on the ring's write
   buffer and seen in one run of a scratch testbench at `LANES` 8 (19,856 cycles low),
@@ -562,15 +660,14 @@ It runs, step by step, sign-off's function checks of `regnitz_rrg_t` (`lock`, `d
 `regnitz_rrg_quad_1300`, the testbench at `LANES` 6 and 10 at both periods with `make
 bench-1300`, the comparison of `tests/cases_1300` with its generator, the own test of
 the SRAM clock gates, the own test of `STATUS.clipped`, `IRQ_MASK[7]` and `ID`, the
-own tests of four request rules (`make rule-tests`), the power table check's own test, synthesis, the block's flow to stitched placement, the
+own tests of four request rules and of the symbol port under cut bursts (`make
+rule-tests`), the power table check's own test, synthesis, the block's flow to stitched placement, the
 placement gate in both modes with the floorplan check, equivalence of the block's
 netlist with the RTL, the top's flow to placement with its floorplan check and the
 proof of its placed netlist, and sign-off's early check on the placed block and top in
 both grades. `.ci/run` passed 15 of 15 with an empty environment in a fresh clone of
-3810fbd in 25 minutes 24 seconds with nothing else running (run `ci23b`), and in 33
-minutes 37 seconds niced beside two sign-off runs of the row (run `ci23`, 183c82f);
-release 2.2's 14 steps took 20 minutes 42 seconds alone on another machine (run
-`ci22c`).
+d11ff7a in 14 minutes 37 seconds, niced beside the row's sign-off runs (run `ci24`);
+release 2.3's took 25 minutes 24 seconds alone (run `ci23b`, 3810fbd).
 
     make signoff THREADS=8
 
@@ -580,7 +677,7 @@ the project's own checks of both levels, in two lanes side by side (see Running
 sign-off above). The layout stages repeat exactly only at a fixed thread
 count, and the committed views were built at 8 threads, so `rebuilt` holds only at
 `THREADS=8`. `make floorplan-study` places and globally routes both tall candidates.
-The next metal-only ECO, release 2.3.1 by default, and the revision trial are described
+The next metal-only ECO, release 2.4.1 by default, and the revision trial are described
 in [eco/README.rst](eco/README.rst). Other targets: `make help`.
 
 The project needs these tools on the machine: the sign-off command `signoff`, which
