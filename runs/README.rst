@@ -734,6 +734,16 @@ clocks are ideal and the wires estimated from placement.
      - 0
      - 10,180.5
      - `rev24.rst`_
+   * - handoff24
+     - ec21a85
+     - make handoff THREADS=8 in the release clone: 15 files, every manifest row release 2.4 from ec21a85
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rev24.rst`_
 .. _rev24.rst: rev24.rst
 .. _rev23.rst: rev23.rst
 .. _rev22.rst: rev22.rst

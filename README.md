@@ -394,7 +394,10 @@ those of 2.2 and 2.3 as released from their layouts, and those of 2.0 and 2.1 as
 released, from the 2.0 layout. Main builds none of these earlier layouts.
 [doc/integration.rst](doc/integration.rst) tells the chip team how to place,
 feed, clock, reset and test the four instances, and its section "Four instances in a
-row" gives what the row did and what a chip must repeat. HANDOFF_LINE
+row" gives what the row did and what a chip must repeat. `make handoff THREADS=8` in
+the clone of the release run collected 15 files in `build/handoff`, every manifest row
+release 2.4 from commit ec21a85 (run `handoff24`; its power tables, measured again,
+equal the release run's).
 
 ## Closed and open
 
